@@ -1,0 +1,669 @@
+=========================
+lannion-ire specification
+=========================
+
+The design
+==========
+
+``ire_top`` is the multi-camera interference rejection engine of the robot
+iToF depth processor. It takes 13-bit I and Q samples from a read DMA, turns
+each 128-pixel strip into pixel order in eight SRAMs, and hands one pixel at
+a time to each of four identical tiles, ``ire_tile``. A tile derotates the
+eight subframes of one pixel at one frequency by the frame's phase code,
+rejects the subframes that another robot's light has corrupted, refits the
+phasor from the survivors and returns its phase, amplitude and survivor mask. Results leave
+in pixel order on a 64-bit link to the dealiasing block.
+
+The tile is one hardened partition, placed four times. The top holds the
+SRAMs, the write and read sequencers, the coefficient feeder, the result
+collector, the BIST port and the AXI4-Lite registers, and is hardened as
+well. Both levels use the IHP SG13G2 PDK at 133.33 MHz (7.5 ns).
+
+What is visible at the ports and registers, with every handshake and every
+case where two requests meet, is given in the lannion-ire interface
+specification. This document gives the structure, the arithmetic, the timing
+and the physical plan.
+
+Data flow
+=========
+
+Strips and passes
+-----------------
+
+A depth frame has two modulation frequencies of eight subframes each. The
+DMA sends each strip as two passes, frequency 0 and then frequency 1. A pass
+is 128 pixels of 8 subframes, 1,024 samples in 256 beats of four samples,
+subframe-major. Beat *b* of a pass carries subframe *s* = *b* div 32 of the
+pixel group *g* = *b* mod 32, and lane *t* carries strip pixel 4\ *g* + *t*.
+The beat marked ``dma_sof`` is beat 0 of the frequency 0 pass that starts a
+frame.
+
+Banks
+-----
+
+Each tile owns a ping-pong pair of 256 x 32 single-port SRAMs (A and B), one
+being written while the other is read. Lane *t* is written to tile *t*'s
+write bank at word address 32\ *s* + *g*, so every beat writes one word into
+each tile's bank and no SRAM sees more than one access in a cycle. The word
+holds ``{6'b0, Q, I}``.
+
+Tile *t* reads its other bank at addresses *j*, 32 + *j*, up to 224 + *j* for
+local pixel *j* (strip pixel 4\ *j* + *t*), so a pixel's eight subframes
+arrive in eight consecutive cycles. All four tiles read the same address in
+the same cycle. One read sequencer and one feeder therefore serve every tile,
+and the tiles run in lockstep.
+
+The banks swap when the 256th write of the pass has reached the SRAM and the
+read side has issued its 256 reads. The swap waits for the write to reach the
+SRAM rather than for the 256th beat to be accepted, because the write path is
+registered and the first read of the new pass would otherwise meet the last
+write on the same edge. After reset both banks are empty and the read side
+counts as done. Both sides take 256 cycles a pass, so a sustained stream
+loses no cycle at the swap.
+
+Pass attributes
+---------------
+
+When beat 0 of a pass is accepted, the write side latches the pass's
+attributes with its bank: the code word of its frequency, the frequency, the
+frame-start bit, the stale-code bit and the two threshold multiples. They are
+used when that bank is read. A threshold written in mid-pass therefore takes
+effect at the next pass.
+
+The tile samples the multiples with each pixel's subframe 0 and carries them
+with the pixel's tag to the weight stage. This is needed because the last
+pixels of a pass reach the weight stage up to 15 cycles after the next pass
+has started reading.
+
+Results and backpressure
+------------------------
+
+The four tiles finish pixels 4\ *j* to 4\ *j* + 3 in the same cycle. The
+collector writes them into a FIFO of 50-bit results and sends them in that
+order, so results leave in pixel order, four in every eight cycles. The read
+sequencer starts a pixel only when the FIFO has room for every result then in
+flight plus the four of the new pixel. A tile never stalls, and ``res_ready``
+pushes back through the banks to ``dma_ready``.
+
+The FIFO holds at least 24 results. A pixel group reaches the FIFO *L* + 1
+cycles after its last read, where *L* is the tile latency, and one result can
+leave every cycle. Under a sustained stream the credit rule then needs 20
+entries at *L* = 28 and 24 at *L* = 31, so 24 entries cover every latency
+within the budget.
+
+Throughput
+----------
+
+The engine takes four samples a cycle, which is 533 M samples/s or
+66.7 M results/s at 133.33 MHz. A 640 x 480 sensor at 60 frames/s with two
+frequencies needs 36.9 M results/s. A sustained workload (``dma_valid`` and
+``res_ready`` always high) must yield at least 500 results per 1,000 cycles.
+
+Frame codes
+-----------
+
+The sequencer sends frame N+1's code (``code_valid`` with ``code_phase``)
+while frame N is still streaming, because the DMA sends a frame only after
+the sensor has captured it. A frame's code can therefore arrive before the
+previous frame has started, when captures follow back to back or when the DMA
+is held up by backpressure or BIST. A single pending register would then be
+overwritten before its frame had used it.
+
+The codes are held in a two-entry queue, in arrival order:
+
+* ``code_valid`` pushes ``code_phase``. A push into a full queue is dropped
+  and raises ``EVENTS.code_overflow``.
+* Every accepted beat with ``dma_sof`` pops the oldest entry into the frame
+  code register and clears the stale bit. When the queue is empty and
+  ``code_valid`` comes in the same cycle, ``code_phase`` is taken directly.
+* When the queue is empty and no code comes with the ``dma_sof`` beat, the
+  frame code keeps its previous value, the frame is marked stale (result bit
+  49) and ``EVENTS.code_missing`` is raised.
+* A push in the same cycle as a pop from a non-empty queue lands behind the
+  remaining entry.
+
+Both passes of a frame use the frame code register. Subframe *s* of the
+frequency *f* pass uses the 4-bit code *c* at bits 32\ *f* + 4\ *s* + 3 to
+32\ *f* + 4\ *s* of ``code_phase``.
+
+The queue never reorders or discards a code except on overflow, so the
+pairing of codes and frames stays as the sequencer made it. When the pairing
+is lost, it is restored as follows.
+
+* After a missing code, a code that arrives late is queued and used by the
+  next frame, one frame behind. Write ``CONTROL.flush`` once the late code
+  has arrived and before the sequencer sends the next one.
+* A core reset empties the queue and sets the frame code to 0 (every phase
+  0). Codes sent during the reset are lost, so the sequencer must send the
+  next frame's code after the core leaves reset.
+* BIST entry and exit leave the queue as it is. If the DMA skips frames
+  around BIST, their codes stay queued, and you must flush the queue before
+  the sequencer sends the code of the first frame after BIST.
+* ``CONTROL.flush`` empties the queue.
+
+``STATUS`` shows the number of pending codes. The outcome of every
+combination of push, pop and flush is given in the lannion-ire interface
+specification, section "Frame code queue".
+
+Arithmetic
+==========
+
+The reference model and the RTL agree bit for bit. ``>>`` is an arithmetic
+shift right (floor). For each subframe *k* of a pixel, with I and Q signed
+13 bits and the coefficients C and S of its code:
+
+============ ==================================================== ================
+Step         Operation                                            Result
+============ ==================================================== ================
+derotate     zI = (I C + Q S + 512) >> 10,                        signed 14 bits,
+             zQ = (Q C - I S + 512) >> 10                         \|z\| <= 5,792
+mean         mI = (sum of zI + 4) >> 3, mQ likewise               signed 14 bits
+difference   dI = zI - mI, dQ = zQ - mQ                           signed 15 bits
+residual     r = dI\ :sup:`2` + dQ\ :sup:`2`                      unsigned 28 bits
+median       med = fourth smallest of the eight r (lower median)  unsigned 28 bits
+weight       w = 2 if 16 r <= Tfull med, else 1 if                0, 1 or 2
+             16 r <= Tpart med, else 0
+refit        PI = sum of w zI, PQ = sum of w zQ, W = sum of w     signed 18 bits,
+                                                                  W 8 to 16
+CORDIC       vectoring, 16 iterations                             phase 16 bits
+amplitude    amp = (x RECIP[W - 8] + 2\ :sup:`21`) >> 22          unsigned 14 bits
+============ ==================================================== ================
+
+The compares are exact integer compares of 36-bit products, with the
+multiples Tfull and Tpart in unsigned 4.4 format (16 = 1.0). The datapath
+never sees a multiple below 1.0, so the four residuals at or below the lower
+median always get weight 2 and W is 8 to 16, never 0. The RTL may form the
+refit as the sum of w d plus W m, which gives the same integers and lets the
+sample buffer hold differences instead of samples.
+
+The survivor mask has bit *k* set when w is not 0. The partial flag is set
+when some w is 1, and the rejected flag when some w is 0.
+
+CORDIC
+------
+
+The CORDIC starts in the right half-plane. If PI < 0, then x = -4 PI,
+y = -4 PQ and a = 32,768, otherwise x = 4 PI, y = 4 PQ and a = 0. For
+*i* = 0 to 15, when y >= 0 the step is x + (y >> *i*), y - (x >> *i*),
+a + ATAN[*i*], and otherwise x - (y >> *i*), y + (x >> *i*), a - ATAN[*i*].
+Both updates use the old x and y. The angle a is kept modulo 65,536 and is
+the phase over a full turn.
+
+x and y fit 22 bits signed, because \|PI\| and \|PQ\| are at most
+16 x 5,792 and the CORDIC gain K is 1.64676, which bounds x by 610,435. The
+amplitude is then at most 5,792 and needs no saturation. The model asserts
+amp < 16,384.
+
+Constant tables
+---------------
+
+The coefficient table is indexed by the code *c*, with angle *c* x 22.5
+degrees, C = round(1024 cos) and S = round(1024 sin), 12 bits signed.
+
+=== ====== ====== === ====== ======
+c   COS    SIN    c   COS    SIN
+=== ====== ====== === ====== ======
+0   1024   0      8   -1024  0
+1   946    392    9   -946   -392
+2   724    724    10  -724   -724
+3   392    946    11  -392   -946
+4   0      1024   12  0      -1024
+5   -392   946    13  392    -946
+6   -724   724    14  724    -724
+7   -946   392    15  946    -392
+=== ====== ====== === ====== ======
+
+ATAN[*i*] = round(atan(2\ :sup:`-i`) x 65,536 / 2 pi):
+
+=== ===== === ===== === ===== === =====
+i   ATAN  i   ATAN  i   ATAN  i   ATAN
+=== ===== === ===== === ===== === =====
+0   8192  4   651   8   41    12  3
+1   4836  5   326   9   20    13  1
+2   2555  6   163   10  10    14  1
+3   1297  7   81    11  5     15  0
+=== ===== === ===== === ===== === =====
+
+RECIP[W - 8] = round(2\ :sup:`22` / (4 K W)), 17 bits unsigned, with
+K = product over *i* = 0 to 15 of sqrt(1 + 2\ :sup:`-2i`) = 1.6467602578654548:
+
+== ======
+W  RECIP
+== ======
+8  79594
+9  70750
+10 63675
+11 57886
+12 53063
+13 48981
+14 45482
+15 42450
+16 39797
+== ======
+
+Tile pipeline and latency
+=========================
+
+Edge 0 is the SRAM read of a pixel's subframe 7, which is the edge before that
+subframe is on the tile port. The result's ``res_valid`` is the output of a
+register clocked by edge *L*. *L* is fixed and equal for every pixel, and must
+not exceed 31. The plan places the units as below, with *L* = 28 and three
+spare edges.
+
+==================== ============== ===================================================
+Unit                 Edges (plan)   Work
+==================== ============== ===================================================
+input registers      1              SRAM data of both banks, coefficients, controls
+``ire_derotate``     2 to 3         bank select, four 13 x 12 products, two sums
+``ire_mean``         4              accumulate, divide by 8
+``ire_residual``     5 to 10        two subframes a cycle over 4 cycles, 3 stages deep
+``ire_median``       11 to 12       sort each group of four, select the fourth of eight
+``ire_weight``       13 to 15       two products of the median, 16 compares, mask
+``ire_refit``        16 to 17       weighted sums and W
+``ire_cordic``       18 to 27       two iterations a cycle over 8 cycles, amplitude
+output register      28             ``res_*`` at the tile port
+==================== ============== ===================================================
+
+A pixel enters every 8 cycles, so a unit that works once a pixel may stay
+busy for up to 8 cycles. A stage added to one unit must come out of another.
+
+Storage is the exception. A pixel's z values are written from edge -4 and
+read by the refit at edge 16, while the next two pixels arrive. The sample
+buffer therefore holds three pixels (24 x 28 bits), or two pixels of
+differences when the refit uses the sum of w d plus W m. The multiples and the
+tag travel with each pixel in the same way.
+
+Clocks
+======
+
+=========== ====== ============ ========= ===========================================
+Clock       Port   func         shift     Logic
+=========== ====== ============ ========= ===========================================
+clk_core    south  7.5 ns       40 ns     datapath, SRAMs, tiles, counters, BIST port
+clk_ctrl    south  15 ns        40 ns     AXI4-Lite port and its registers
+=========== ====== ============ ========= ===========================================
+
+``clk_ctrl`` is divided by two from ``clk_core`` outside the block, and each
+of its rising edges coincides with a rising ``clk_core`` edge. It is timed
+together with ``clk_core``, so a transfer between the two domains has one
+``clk_core`` period. The ``clk_ctrl`` tree is balanced to the ``clk_core``
+registers that it exchanges data with. There is no asynchronous clock, and
+the only synchronizers are the two reset synchronizers.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_ctrl_n`` are active low. Each passes through its own
+two-flop synchronizer, ``ire_reset_sync``, for assertion as well as release.
+The other domain therefore sees a reset only through timed paths, and never
+captures a half-cleared register or a threshold that nobody wrote. The logic
+flops use the synchronized reset as an asynchronous clear, timed by recovery
+and removal checks, and the tiles take the top's synchronized core reset as a
+timed input.
+
+A domain is in reset from the second rising edge of its clock after its pin
+falls to the second rising edge after it rises. The minimum low time at each
+pin is 4 cycles of its own clock, 30 ns for ``rst_core_n`` and 60 ns for
+``rst_ctrl_n``:
+
+* The pin is asynchronous, so the first edge after it falls may sample it
+  late, and only the second edge is certain to pass it through both
+  synchronizer flops. This takes 2 cycles.
+* The domain must then stay in reset for a full ``clk_ctrl`` period. For the
+  core this is 2 cycles. The control domain's copy of the core reset state
+  (``core_in_reset``) then samples it on at least one edge, and a
+  one-cycle ``CONTROL`` pulse sent while that copy still lagged has ended
+  before the core leaves reset. For the control domain it is 2 of its own
+  cycles, so the AXI ready and valid outputs stay low for at least one full
+  ``clk_ctrl`` cycle, which the master sees on an edge.
+
+No pipeline needs to be clocked out. Every valid bit, handshake register and
+counter is cleared on the first edge in reset, so the tile pipelines, the
+FIFO, the credit count and ``dma_ready`` are empty or low from that edge on.
+
+A core reset alone clears all core state. The banks are empty, the write side
+is unsynchronized, the code queue is empty, the frame code is 0, the FIFO and
+the tiles are empty, the counters and ``EVENTS`` are 0 and BIST is idle.
+``dma_ready``, ``res_valid`` and ``bist_ack`` are low. ``THRESH`` keeps its
+value, the AXI port stays up and the core registers answer SLVERR.
+
+A control reset alone sets ``THRESH`` back to 0x3060 and the AXI port to idle.
+Responses in progress are lost. The core keeps running, and passes that
+start after the reset take the reset thresholds.
+
+The port-level rules, including an access in the first cycle after each
+reset, are in the interface specification, section "Resets at the ports".
+
+Modes, scan and clock gating
+============================
+
+======= ========= =========== ========================================
+Mode    scan_en   test_mode   Clocks
+======= ========= =========== ========================================
+func    0         0           clk_core 7.5 ns, clk_ctrl 15 ns
+shift   1         1           both 25 MHz (40 ns) from the tester
+======= ========= =========== ========================================
+
+Every flop is a scan flop. There are 40 chains: 8 in each tile (scan bits
+8\ *t* + 7 to 8\ *t* for tile *t*) and 8 in the top (bits 39 to 32). Each
+chain stays in one clock domain and holds at most 400 flops.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``ire_clock_gate``. They gate
+register groups that load together on one enable (FIFO entries, per-pixel
+stage registers, counters), and ``scan_en`` forces them open.
+
+In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset
+pins drive the resets directly, and holds ``A_MEN`` and ``A_BIST_MEN`` of
+every SRAM low inside ``ire_sram``. A scan-loaded enable can then never
+access a macro.
+
+SRAM BIST
+=========
+
+BIST takes the eight SRAMs from the functional path through the macros' own
+BIST port. When ``bist_en`` rises, ``dma_ready`` falls at the next edge, the
+read side starts no new pixel and the write path drains. When no SRAM read or
+write is left, every enable is held low for one cycle, ``A_BIST_EN`` rises on
+all eight SRAMs, the enables stay low one more cycle, and ``bist_ack`` rises.
+The macro forbids any access in the cycle before and after ``A_BIST_EN``
+changes, and these two idle cycles meet that rule.
+
+Pixels read before BIST keep flowing through the tiles and out of the FIFO.
+When ``bist_en`` falls, the same two idle cycles surround the fall of
+``A_BIST_EN`` and ``bist_ack`` falls. Both banks then count as empty, the
+write side is unsynchronized and ``dma_ready`` rises. Writing restarts at the
+next ``dma_sof``. The command timing is in the interface specification,
+section "BIST port".
+
+Floorplan
+=========
+
+Arrangement
+-----------
+
+::
+
+                north: bist_* (west end)              axi_* (east end)
+    +-------+--------------------------+--+--------------------------+-------+
+    |       | tile 0 (R0)              |  | tile 1 (R0)              |       |
+    |       |        pins on south edge|  |                          |       |
+    | west  +--------------------------+  +--------------------------+ east  |
+    | strip |  pin channel                                           | strip |
+    |       |  [0A FS]     [0B FS]           [1A FS]     [1B FS]     |       |
+  W | DMA,  |  [2A R0]     [2B R0]           [3A R0]     [3B R0]     | FIFO, | E
+    | seqs, |  pin channel                                           | coll, |
+    | feed, +--------------------------+  +--------------------------+ regs  |
+    | BIST  | tile 2 (MX)              |  | tile 3 (MX)              |       |
+    |       |        pins on north edge|  |                          |       |
+    +-------+--------------------------+--+--------------------------+-------+
+                south: clk_*, rst_*, scan_*, test_mode
+
+The tiles form two rows with a band of SRAMs between them. The SRAM has all
+its signal pins on one long edge (the south edge in R0, on Metal2). Each
+tile's two SRAMs lie side by side next to it, with their pin edge facing the
+tile's pin edge across a pin channel. The upper SRAMs are flipped (FS) so
+their pins face up to tiles 0 and 1. The lower tiles are mirrored (MX) so
+their pin edge faces up onto the band, where the lower SRAMs in R0 face them.
+The tile's ``smp_a`` and ``smp_b`` pins sit directly over the ``A_DOUT[25:0]``
+pins of its SRAMs, which lie at a 12.75 um pitch from 10.6 um to 405.9 um
+along the macro. Data enters at the west, runs east along the two pin
+channels and leaves at the east.
+
+Tile outline
+------------
+
+The tile width is fixed at 960 um by the two SRAMs beneath it. They take
+2 x 416.64 um, with 20.16 um between them and 53.28 um at either end, on the
+0.48 um site grid. The core lies 4.8 um inside the west and east edges and
+one row (3.78 um) inside the north and south edges, so it is 950.4 um wide.
+Its height is the cell area after scan replacement divided by 0.58 and by
+that width, rounded up to whole rows. The estimate of 18,000 cells averages
+about 16.7 um\ :sup:`2` a cell, with its scan flops (68.9 um\ :sup:`2` each)
+and multipliers, so:
+
+  cell area = 18,000 x 16.7 = 300,600 um\ :sup:`2`
+
+  core height = 300,600 / (0.58 x 950.4) = 545.3 um, or 145 rows = 548.1 um
+
+  tile = 960 x 555.7 um
+
+The floorplan script repeats this calculation from the synthesized area on
+every run, so only the height moves with the cell count.
+
+Top outline
+-----------
+
+==================================== ============ ==================================
+Width, west to east                  um           Height, south to north
+==================================== ============ ==================================
+west strip                           130          edge margin 20
+tile 0 and tile 2                    960          tile 2: 555.7
+channel between tile columns         30           pin channel 70
+tile 1 and tile 3                    960          SRAM row (R0) 118.8
+east strip                           310          gap between SRAM rows 22.4
+                                                  SRAM row (FS) 118.8
+                                                  pin channel 70
+                                                  tile 0: 555.7
+                                                  edge margin 20
+total                                2,390        total 1,551
+==================================== ============ ==================================
+
+With the estimate the top is 2,390 x 1,551 um, an aspect ratio of 1.54:1. A
+tile cell area 10% below the estimate gives 1.66:1, and 10% above gives
+1.44:1, so the first synthesis count decides whether the strips must be
+widened to stay near the specification's 1.6:1. The 22.4 um between the back
+edges of the two SRAM rows holds their halos. The channel between the tile
+columns is 30 um, the most the specification allows for a plain channel, and
+carries only the clock trunk and power.
+
+Strips
+------
+
+The strips run the full core height of about 1,510 um and are sized from
+their contents, kept near 40% utilization because the clock tree, the repeaters of
+the long east-west buses and the timing repair still have to fit.
+
+=========== ================================================ ============ ============ ===========
+Strip       Contents                                         Cells        Area         Utilization
+=========== ================================================ ============ ============ ===========
+west        input skid buffer, write and read sequencers,    64,000       196,400      33%
+            feeder, BIST registers
+east        collector, 24 x 50-bit FIFO, counters, registers 180,000      468,400      38%
+=========== ================================================ ============ ============ ===========
+
+Areas are in um\ :sup:`2`.
+
+Pin channels
+------------
+
+Each pin channel is 70 um and is sized by its horizontal routing. Next to the
+west strip, the upper channel carries about 300 east-west signals:
+
+========================================================================== =====
+Signals                                                                    Count
+========================================================================== =====
+write data, address and enables for tiles 0 and 1                          80
+feeder set for tiles 0 and 1 (``coef_*``, ``thr_*``, ``smp_*`` controls)   112
+BIST address, data, mask, enables and read-back                            110
+========================================================================== =====
+
+Metal3 and Metal5 give 166 tracks each in 70 um at their 0.42 um pitch. The
+SRAMs block only Metal1 to Metal4, so Metal5 over the SRAM row adds
+280 tracks for the longer buses, less the Metal5 supply stripes. Further east
+the tile 0 results (51 signals) join the channel as the tile 0 inputs end.
+The channel's cells are the feeder output registers and the bank steering,
+placed at the pins they drive.
+
+Pins
+----
+
+=========== ========== ==============================================================
+Edge        Pins       Contents
+=========== ========== ==============================================================
+west        196        DMA link (131) and frame code (65), in the middle of the edge
+east        66         result link
+north       210        BIST port (112) at the west end, AXI4-Lite (98) at the east end
+south       86         clocks, resets, ``scan_en``, ``test_mode``, 40 + 40 scan pins
+=========== ========== ==============================================================
+
+The tile has 177 pins, all on its south edge in R0 on Metal2. Its power
+pins are its Metal5 straps.
+
+Power grid
+----------
+
+The static IR drop limit of 3% per rail is shared out, 1.5% in the tile and
+1.5% in the top (18 mV each at 1.2 V), because the drops of the two levels
+add.
+
+============ ========================= ==============================================
+Level        Layer                     Use
+============ ========================= ==============================================
+tile         Metal1                    standard-cell rails, horizontal
+tile         Metal4                    VDD and VSS strap pairs, vertical, 2 um wide,
+                                       2 um apart, at a 60 um pitch
+tile         Metal5                    straps, horizontal, 4 um wide at a 54 um pitch,
+                                       the tile's power pins
+top          Metal1, Metal4            rails and straps in the strips and channels
+top          Metal5                    stripes over the SRAMs, horizontal
+top          TopMetal1                 straps, vertical, over the whole top
+============ ========================= ==============================================
+
+Metal1 and Metal5 both run horizontally, so the tile needs the vertical
+Metal4 pairs to join them. The pairs take 4 um in every 60 um, which is 6.7%
+of the Metal4 tracks. The pitch can move between 50 and 75 um (5 to 8%) if
+the IR check asks for it. The top reaches the tiles' Metal5 pins from
+TopMetal1 through a macro grid. The SRAM supply pins are vertical Metal4 bars
+(``VSS!`` over the full 118.8 um height, ``VDD!`` in the 38.8 um next to the
+pin edge and ``VDDARRAY!`` in the 73.3 um beyond it). Each SRAM therefore
+needs Metal5 stripes in both bands. The top is fed where the chip's
+TopMetal2 crosses its TopMetal1 straps.
+
+Clock distribution
+------------------
+
+``clk_core`` enters at the south edge below the channel between the tile
+columns. The trunk runs north in that channel to the middle of the SRAM band
+(about 780 um), then east and west along the band to the tiles' clock pins
+and the SRAMs' ``A_CLK`` pins (up to about 700 um more). Every tile clock
+pin faces the band.
+
+================================================ ============
+Insertion delay at the slow corner               ns
+================================================ ============
+top trunk, south pin to tile clock pin           2.3
+tile tree, clock pin to flop                     1.5
+planned total                                    3.8
+specification's limit                            4.6
+left for the placed tree and OCV                 0.8
+================================================ ============
+
+The SRAM ``A_CLK`` pins are tapped from the trunk so that they arrive within
+0.3 ns of the tile input flops that capture ``A_DOUT``.
+
+SRAM read path
+--------------
+
+``A_DOUT`` goes straight to a tile input flop with no logic. At the slow
+corner (1.08 V, 125 C):
+
+================================================ ==========
+Item                                             ns
+================================================ ==========
+clock period                                     7.50
+uncertainty                                      -0.25
+clock to ``A_DOUT``, largest table entry, +5%    -5.71
+70 um of wire and the tile pin                   -0.10
+flop setup                                       -0.25
+slack with balanced clocks                       1.19
+SRAM clock late by the full 0.3 ns               -0.30
+worst slack                                      0.89
+================================================ ==========
+
+At the fast corner the clock to ``A_DOUT`` is at least 1.84 ns, which covers
+the hold requirement with any skew inside the 0.3 ns window.
+
+Port and path timing
+--------------------
+
+The feeder keeps one output register set for each tile, placed at that
+tile's ``coef_`` pins. The tile registers the coefficients at its edge and
+copies that register for each pair of products, so that no data flop drives
+more than 20 loads, counted through buffers. The threshold multiples (each
+bit drives a 30-gate product row) and the bank select (26 mux inputs) get two
+copies each. The copies are revised against placed timing.
+
+Long paths are fixed in the RTL whenever placed slow-corner timing, with scan
+flops, clock gates, OCV and uncertainty, comes within 5% of the period. The
+likely ones are the CORDIC's two iterations a cycle, the 36-bit compares and
+the threshold products.
+
+Sizing
+======
+
+``TILES`` = 4. The specification accepts 4 to 6 tiles, with the DMA link
+32 x ``TILES`` bits wide, but only 4 divides the 128 samples of a subframe row
+into whole beats. At 5 tiles, beat 25 carries pixels 125 to 127 of one
+subframe and pixels 0 and 1 of the next, so tiles 0 and 1 need two writes in
+one cycle. Six tiles fail the same way at beat 21. The tiles would also hold
+unequal pixel counts and fall out of lockstep.
+
+============ ========= =====================
+Level        Count     Cells (estimate)
+============ ========= =====================
+tile         4         18,000 each
+top          1         11,000 of its own
+total                  83,000
+============ ========= =====================
+
+The estimate is replaced by the first synthesis count. If 5 or 6 tiles would
+come nearer 83,000 placed cells, the planned size is corrected here with that
+count and the reason above. The design is neither padded nor cut.
+
+Verification
+============
+
+The reference model is written from this specification and is bit-exact. A
+committed generator writes its vectors into ``tests/cases/``: 8 strips,
+4 code words and 4 threshold pairs, with the expected result of every pixel.
+
+The top testbench, ``ire_top_tb``, is written from the specification by
+someone other than the RTL's author. Each of its seven runs finishes
+within 40 s.
+
+============= ==================================================================
+Run           Checks
+============= ==================================================================
+workload      sustained stream, every result bit for bit, prints
+              ``FIGURE results_per_kcycle`` (at least 500)
+backpressure  random stalls on both links, no result lost, duplicated or reordered
+codes         codes with ``dma_sof``, in mid-frame, twice, never, back to back,
+              overflow and flush
+thresholds    threshold writes under sustained traffic, every pixel of the passes
+              on either side bit for bit
+bist          BIST entered and left in mid-traffic, macro access rule, read-back
+resets        each reset alone and both together, in mid-traffic, at every
+              ``clk_core`` cycle of a transfer between clocks, an access in the
+              first cycle after each reset, minimum reset length
+axi           handshake orders, a read and a write of one register together,
+              write strobes, clear against increment, SLVERR during core reset
+============= ==================================================================
+
+The tile testbench, ``ire_tile_tb``, prints ``FIGURE latency_cycles``.
+
+============= ==================================================================
+Run           Checks
+============= ==================================================================
+sustained     back-to-back pixels that all differ, bit-exact, latency *L*
+thresholds    multiples changing with every pixel
+gaps          pixels with random gaps, *L* fixed
+reset         reset in mid-traffic, no result for a pixel in flight
+============= ==================================================================
+
+The project's own scripts cover the rest: the scan shift simulation through
+every chain (which also checks that no SRAM enable rises in shift mode), a
+four-state Icarus run in which no control output is unknown after reset,
+flat timing across the hierarchy, insertion delay and skew, the fanout
+script on the signed-off netlists, the latency, and ``scripts/check_floorplan``
+for utilization, keep-outs, pin sides, macro orientation, chains and routing
+layers.
