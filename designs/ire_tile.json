@@ -20,7 +20,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=sustained"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=sustained",
+      "+test=thresholds",
+      "+test=gaps",
+      "+test=reset",
+      "+test=reset_sweep",
+      "+test=corners",
+      "+test=banks",
+      "+test=ties",
+      "+test=rounding",
+      "+test=gaps +seed=2",
+      "+test=reset +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ire_model.py",

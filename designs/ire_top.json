@@ -34,11 +34,13 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=codes",
+                  "+test=thresholds", "+test=bist", "+test=reset_core +seed=3", "+test=reset_ctrl +seed=4",
+                  "+test=reset_both +seed=5", "+test=registers"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ire_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "ire_tile"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/ire_top/config.mk", "sdc": ["constraints/ire_top_func.sdc"]},
   "goal": {"figure": "bench_results_per_kcycle", "claimed": null},

@@ -1,0 +1,2282 @@
+// Top testbench of the interference rejection engine
+
+`timescale 1ns/1ps
+
+module ire_top_tb;
+
+    // register map
+    localparam logic [7:0]  ADDRESS_ID            = 8'h00;
+    localparam logic [7:0]  ADDRESS_THRESH        = 8'h04;
+    localparam logic [7:0]  ADDRESS_CONTROL       = 8'h08;
+    localparam logic [7:0]  ADDRESS_STATUS        = 8'h0C;
+    localparam logic [7:0]  ADDRESS_EVENTS        = 8'h10;
+    localparam logic [7:0]  ADDRESS_RESULTS       = 8'h14;
+    localparam logic [7:0]  ADDRESS_REJECTED      = 8'h18;
+    localparam logic [7:0]  ADDRESS_REJECT_PIXELS = 8'h1C;
+    localparam logic [7:0]  ADDRESS_PARTIAL       = 8'h20;
+    localparam logic [31:0] ID_VALUE              = 32'h4952_4501;
+    localparam logic [15:0] THRESH_RESET          = 16'h6030;
+    localparam logic [1:0]  OKAY                  = 2'b00;
+    localparam logic [1:0]  SLVERR                = 2'b10;
+
+    // event bits
+    localparam logic [3:0] EVENT_CODE_MISSING  = 4'b0001;
+    localparam logic [3:0] EVENT_CODE_OVERFLOW = 4'b0010;
+    localparam logic [3:0] EVENT_SOF_RESTART   = 4'b0100;
+    localparam logic [3:0] EVENT_DROPPED       = 4'b1000;
+
+    // pool limits
+    localparam int MAX_STRIPS     = 16;
+    localparam int MAX_CODES      = 16;
+    localparam int MAX_THRESHOLDS = 16;
+    localparam int HISTORY        = 64;
+
+    // design ports
+    logic         clk_core = 1'b0;
+    logic         clk_ctrl = 1'b0;
+    logic         rst_core_n = 1'b1;
+    logic         rst_ctrl_n = 1'b1;
+    logic         scan_en = 1'b0;
+    logic         test_mode = 1'b0;
+    logic [39:0]  scan_in = '0;
+    wire  [39:0]  scan_out;
+    logic         dma_valid = 1'b0;
+    wire          dma_ready;
+    logic         dma_sof = 1'b0;
+    logic [127:0] dma_data = '0;
+    logic         code_valid = 1'b0;
+    logic [63:0]  code_phase = '0;
+    wire          res_valid;
+    logic         res_ready = 1'b0;
+    wire  [63:0]  res_data;
+    logic         axi_awvalid = 1'b0;
+    wire          axi_awready;
+    logic [7:0]   axi_awaddr = '0;
+    logic         axi_wvalid = 1'b0;
+    wire          axi_wready;
+    logic [31:0]  axi_wdata = '0;
+    logic [3:0]   axi_wstrb = '0;
+    wire          axi_bvalid;
+    logic         axi_bready = 1'b0;
+    wire  [1:0]   axi_bresp;
+    logic         axi_arvalid = 1'b0;
+    wire          axi_arready;
+    logic [7:0]   axi_araddr = '0;
+    wire          axi_rvalid;
+    logic         axi_rready = 1'b0;
+    wire  [31:0]  axi_rdata;
+    wire  [1:0]   axi_rresp;
+    logic         bist_en = 1'b0;
+    wire          bist_ack;
+    logic [2:0]   bist_sel = '0;
+    logic         bist_men = 1'b0;
+    logic         bist_wen = 1'b0;
+    logic         bist_ren = 1'b0;
+    logic [7:0]   bist_addr = '0;
+    logic [31:0]  bist_din = '0;
+    logic [31:0]  bist_bm = '0;
+    wire  [31:0]  bist_dout;
+
+    ire_top dut (.*);
+
+    // run state
+    string test_name = "workload";
+    int    seed = 1;
+    int    errors = 0;
+    int    watchdog_cycles = 200000;
+    int    error_limit = 12;
+    bit    judging = 1'b0;
+
+    // report a failed check
+    task automatic fail(input string text);
+        errors = errors + 1;
+        $display("[%0.1f ns] check failed (%s): %s", $realtime, test_name, text);
+        if (errors >= error_limit) begin
+            $display("BENCH FAIL (%0d checks failed, run stopped)", errors);
+            $finish;
+        end
+    endtask
+
+    // print progress
+    task automatic note(input string text);
+        $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+    endtask
+
+    // random numbers
+    int unsigned random_state = 32'h2545_f491;
+
+    function automatic int unsigned random_word();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 17);
+        random_state = random_state ^ (random_state << 5);
+        return random_state;
+    endfunction
+
+    function automatic int random_below(input int limit);
+        return int'(random_word() % limit);
+    endfunction
+
+    function automatic logic [127:0] random_beat();
+        return {random_word(), random_word(), random_word(), random_word()};
+    endfunction
+
+    // clocks: clk_ctrl rises with every other clk_core rising edge
+    real    period_ns = 7.5;
+    real    half_ns = 3.75;
+    longint cycle = 0;
+    logic   early = 1'b0;
+    logic   strobe = 1'b0;
+
+    initial begin : clock_generator
+        string period_text;
+        if ($value$plusargs("period_ns=%s", period_text))
+            period_ns = period_text.atoreal();
+        half_ns = period_ns / 2.0;
+        #(half_ns);
+        forever begin
+            clk_core = 1'b1;
+            clk_ctrl = ~clk_ctrl;
+            cycle = cycle + 1;
+            #0.1 early = 1'b1;
+            #(half_ns - 0.1) clk_core = 1'b0;
+            early = 1'b0;
+            #(half_ns - 0.1) strobe = 1'b1;
+            #0.1 strobe = 1'b0;
+        end
+    end
+
+    // watchdog
+    always @(posedge clk_core) begin
+        if (cycle > watchdog_cycles) begin
+            fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+            $display("BENCH FAIL (%0d checks failed)", errors);
+            $finish;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // reference arithmetic
+
+    int cosine_table [16] = '{1024, 946, 724, 392, 0, -392, -724, -946, -1024, -946, -724, -392, 0, 392, 724, 946};
+    int sine_table [16] = '{0, 392, 724, 946, 1024, 946, 724, 392, 0, -392, -724, -946, -1024, -946, -724, -392};
+    int arctangent_table [16] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0};
+    longint reciprocal_table [9] = '{79594, 70750, 63675, 57886, 53063, 48981, 45482, 42450, 39797};
+
+    // compute one pixel: {rejected, partial, mask, amplitude, phase}
+    function automatic logic [39:0] pixel_model(input logic [207:0] samples, input logic [31:0] code_word,
+                                                input logic [7:0] full, input logic [7:0] part);
+        longint rotated_i [8];
+        longint rotated_q [8];
+        longint residual [8];
+        longint ordered [8];
+        int weight [8];
+        longint sum_i;
+        longint sum_q;
+        longint mean_i;
+        longint mean_q;
+        longint difference_i;
+        longint difference_q;
+        longint median;
+        longint swap;
+        longint refit_i;
+        longint refit_q;
+        longint x;
+        longint y;
+        longint x_next;
+        longint y_next;
+        longint angle;
+        longint amplitude;
+        int weight_sum;
+        int code;
+        logic [7:0] mask;
+        logic partial;
+        logic rejected;
+        logic signed [12:0] sample_i;
+        logic signed [12:0] sample_q;
+
+        // derotate and average
+        sum_i = 0;
+        sum_q = 0;
+        for (int s = 0; s < 8; s++) begin
+            sample_i = samples[26*s +: 13];
+            sample_q = samples[26*s+13 +: 13];
+            code = int'(code_word[4*s +: 4]);
+            rotated_i[s] = (longint'(sample_i) * cosine_table[code] + longint'(sample_q) * sine_table[code] + 512) >>> 10;
+            rotated_q[s] = (longint'(sample_q) * cosine_table[code] - longint'(sample_i) * sine_table[code] + 512) >>> 10;
+            sum_i = sum_i + rotated_i[s];
+            sum_q = sum_q + rotated_q[s];
+        end
+        mean_i = (sum_i + 4) >>> 3;
+        mean_q = (sum_q + 4) >>> 3;
+
+        // residuals and lower median
+        for (int s = 0; s < 8; s++) begin
+            difference_i = rotated_i[s] - mean_i;
+            difference_q = rotated_q[s] - mean_q;
+            residual[s] = difference_i * difference_i + difference_q * difference_q;
+            ordered[s] = residual[s];
+        end
+        for (int i = 0; i < 8; i++)
+            for (int j = 0; j < 7 - i; j++)
+                if (ordered[j] > ordered[j+1]) begin
+                    swap = ordered[j];
+                    ordered[j] = ordered[j+1];
+                    ordered[j+1] = swap;
+                end
+        median = ordered[3];
+
+        // weights and refit
+        refit_i = 0;
+        refit_q = 0;
+        weight_sum = 0;
+        partial = 1'b0;
+        rejected = 1'b0;
+        for (int s = 0; s < 8; s++) begin
+            if (16 * residual[s] <= longint'(full) * median)
+                weight[s] = 2;
+            else if (16 * residual[s] <= longint'(part) * median)
+                weight[s] = 1;
+            else
+                weight[s] = 0;
+            mask[s] = (weight[s] != 0);
+            if (weight[s] == 1)
+                partial = 1'b1;
+            if (weight[s] == 0)
+                rejected = 1'b1;
+            refit_i = refit_i + weight[s] * rotated_i[s];
+            refit_q = refit_q + weight[s] * rotated_q[s];
+            weight_sum = weight_sum + weight[s];
+        end
+
+        // vectoring CORDIC
+        if (refit_i < 0) begin
+            x = -4 * refit_i;
+            y = -4 * refit_q;
+            angle = 32768;
+        end else begin
+            x = 4 * refit_i;
+            y = 4 * refit_q;
+            angle = 0;
+        end
+        for (int i = 0; i < 16; i++) begin
+            if (y >= 0) begin
+                x_next = x + (y >>> i);
+                y_next = y - (x >>> i);
+                angle = angle + arctangent_table[i];
+            end else begin
+                x_next = x - (y >>> i);
+                y_next = y + (x >>> i);
+                angle = angle - arctangent_table[i];
+            end
+            x = x_next;
+            y = y_next;
+        end
+        amplitude = (x * reciprocal_table[weight_sum - 8] + 64'sd2097152) >>> 22;
+        return {rejected, partial, mask, amplitude[13:0], angle[15:0]};
+    endfunction
+
+    // ------------------------------------------------------------------
+    // vector files
+
+    logic [127:0] strip_beats [0:MAX_STRIPS*256-1];
+    logic [31:0]  code_pool [0:MAX_CODES-1];
+    logic [15:0]  threshold_pool [0:MAX_THRESHOLDS-1];
+    logic [23:0]  coefficient_file [0:15];
+    logic [39:0]  expected_file [0:MAX_STRIPS*MAX_CODES*MAX_THRESHOLDS*128-1];
+    int strip_count = 0;
+    int code_count = 0;
+    int threshold_count = 0;
+
+    // gather a strip pixel's eight samples
+    function automatic logic [207:0] strip_samples(input int strip, input int pixel);
+        logic [207:0] samples;
+        logic [127:0] beat;
+        for (int s = 0; s < 8; s++) begin
+            beat = strip_beats[strip*256 + s*32 + pixel/4];
+            samples[26*s +: 26] = beat[32*(pixel%4) +: 26];
+        end
+        return samples;
+    endfunction
+
+    // read the pools and check the arithmetic against the expected words
+    task automatic load_vectors();
+        int file;
+        int count;
+        string key;
+        string line;
+        int value;
+        int mismatches;
+        logic [39:0] computed;
+        file = $fopen("tests/cases/pools.txt", "r");
+        if (file == 0) begin
+            fail("tests/cases/pools.txt is missing");
+            $display("BENCH FAIL (vector files missing)");
+            $finish;
+        end
+        while ($fgets(line, file) > 0) begin
+            count = $sscanf(line, "%s %d", key, value);
+            if (count == 2) begin
+                if (key == "D")
+                    strip_count = value;
+                else if (key == "C")
+                    code_count = value;
+                else if (key == "T")
+                    threshold_count = value;
+            end
+        end
+        $fclose(file);
+        if (strip_count < 2 || strip_count > MAX_STRIPS || code_count < 2 || code_count > MAX_CODES
+            || threshold_count < 2 || threshold_count > MAX_THRESHOLDS) begin
+            fail($sformatf("pool sizes D %0d C %0d T %0d out of range", strip_count, code_count, threshold_count));
+            $display("BENCH FAIL (vector files unusable)");
+            $finish;
+        end
+        foreach (expected_file[i])
+            expected_file[i] = '0;
+        $readmemh("tests/cases/strip_beats.hex", strip_beats, 0, strip_count*256 - 1);
+        $readmemh("tests/cases/codes.hex", code_pool, 0, code_count - 1);
+        $readmemh("tests/cases/thresholds.hex", threshold_pool, 0, threshold_count - 1);
+        $readmemh("tests/cases/coef.hex", coefficient_file);
+        $readmemh("tests/cases/expected.hex", expected_file, 0, strip_count*code_count*threshold_count*128 - 1);
+
+        // compare the coefficient table
+        for (int c = 0; c < 16; c++)
+            if ($signed(coefficient_file[c][11:0]) != cosine_table[c] || $signed(coefficient_file[c][23:12]) != sine_table[c])
+                fail($sformatf("coef.hex line %0d is %06h, expected cos %0d sin %0d", c, coefficient_file[c],
+                               cosine_table[c], sine_table[c]));
+
+        // compare the arithmetic with every expected word
+        mismatches = 0;
+        for (int d = 0; d < strip_count; d++)
+            for (int c = 0; c < code_count; c++)
+                for (int t = 0; t < threshold_count; t++)
+                    for (int p = 0; p < 128; p++) begin
+                        computed = pixel_model(strip_samples(d, p), code_pool[c], threshold_pool[t][7:0], threshold_pool[t][15:8]);
+                        if (computed != expected_file[((d*code_count + c)*threshold_count + t)*128 + p]) begin
+                            mismatches = mismatches + 1;
+                            if (mismatches <= 3)
+                                fail($sformatf("expected.hex strip %0d code %0d thresholds %0d pixel %0d: file %010h, arithmetic %010h",
+                                               d, c, t, p, expected_file[((d*code_count + c)*threshold_count + t)*128 + p], computed));
+                        end
+                    end
+        note($sformatf("vectors: %0d strips, %0d codes, %0d threshold pairs, %0d expected words checked, %0d differ",
+                       strip_count, code_count, threshold_count, strip_count*code_count*threshold_count*128, mismatches));
+    endtask
+
+    // ------------------------------------------------------------------
+    // stimulus state shared by drivers and scenarios
+
+    typedef struct {
+        int          strip;
+        bit          sof;
+        int          length;
+        bit          garbage;
+        int          code_beat;
+        logic [63:0] code_word;
+        bit          code_on_accept;
+    } pass_plan_t;
+
+    pass_plan_t  plan_queue [$];
+    pass_plan_t  replacement_plan [$];
+    bit          plan_to_replacement = 1'b0;
+    int          plan_beat = 0;
+    bit          plan_code_done = 1'b0;
+    bit          dma_abort_request = 1'b0;
+    bit          dma_taken = 1'b0;
+    int          dma_meta_strip = -1;
+    int          dma_meta_beat = 0;
+    int          dma_gap_percent = 0;
+    int          dma_long_gap_permille = 0;
+    int          dma_gap_remaining = 0;
+    logic [63:0] code_requests [$];
+
+    int          res_mode = 0;
+    int          res_low_percent = 0;
+    int          res_long_low_permille = 0;
+    int          res_long_low_remaining = 0;
+    bit          res_hold_low = 1'b0;
+
+    // ------------------------------------------------------------------
+    // model state
+
+    typedef struct {
+        logic [63:0] word;
+        bit          droppable;
+        int          pass_number;
+    } expected_entry_t;
+
+    expected_entry_t expected_queue [$];
+
+    // write side
+    bit           write_synced = 1'b0;
+    int           write_position = 0;
+    bit           next_frequency = 1'b0;
+    logic [127:0] pass_data [256];
+    int           pass_strip = -1;
+    bit           pass_meta_consistent = 1'b0;
+    logic [31:0]  pass_code_word = '0;
+    bit           pass_frequency = 1'b0;
+    bit           pass_sof = 1'b0;
+    bit           pass_stale = 1'b0;
+    logic [15:0]  pass_thresholds = '0;
+    int           passes_completed = 0;
+    int           passes_from_pool = 0;
+    logic [15:0]  previous_pass_thresholds = '0;
+    int           threshold_sensitive_pixels = 0;
+    logic [127:0] last_written [256];
+    bit           last_written_valid [256];
+
+    // frame code queue
+    logic [63:0]  frame_code = '0;
+    bit           frame_stale = 1'b0;
+    logic [63:0]  code_queue [$];
+
+    // registers seen from the core
+    logic [3:0]   events_model = '0;
+    int unsigned  count_results = 0;
+    int unsigned  count_rejected_subframes = 0;
+    int unsigned  count_reject_pixels = 0;
+    int unsigned  count_partial_pixels = 0;
+    logic [15:0]  thresh_model = THRESH_RESET;
+
+    // pending effects of control writes on the core
+    longint       control_edge = -1;
+    bit           control_clear = 1'b0;
+    bit           control_flush = 1'b0;
+    longint       events_clear_edge = -1;
+    logic [3:0]   events_clear_bits = '0;
+
+    // register history by core edge
+    logic [31:0]  history_results [HISTORY];
+    logic [31:0]  history_rejected [HISTORY];
+    logic [31:0]  history_reject_pixels [HISTORY];
+    logic [31:0]  history_partial [HISTORY];
+    logic [31:0]  history_events [HISTORY];
+    logic [31:0]  history_status [HISTORY];
+    logic [31:0]  history_status_mask [HISTORY];
+    bit           history_in_reset [HISTORY];
+
+    // reset synchronizer mirrors
+    bit           core_stage1 = 1'b0;
+    bit           core_stage2 = 1'b0;
+    bit           core_reset_hold = 1'b1;
+    longint       core_release_edge = -1;
+    longint       core_assert_edge = -1;
+    bit           ctrl_stage1 = 1'b0;
+    bit           ctrl_stage2 = 1'b0;
+    bit           ctrl_reset_hold = 1'b1;
+    longint       ctrl_release_edge = -1;
+
+    // output history
+    bit           previous_res_valid = 1'b0;
+    bit           previous_res_ready = 1'b0;
+    logic [63:0]  previous_res_data = '0;
+    bit           previous_bist_ack = 1'b0;
+    bit           previous_bist_en = 1'b0;
+    bit           early_dma_ready;
+    bit           early_res_valid;
+    logic [63:0]  early_res_data;
+    bit           early_bist_ack;
+    logic [31:0]  early_bist_dout;
+
+    // BIST
+    typedef enum int {BIST_IDLE, BIST_ENTERING, BIST_ACTIVE, BIST_EXITING} bist_phase_t;
+    bist_phase_t  bist_phase = BIST_IDLE;
+    longint       bist_entry_edge = -1;
+    longint       bist_ack_rise_edge = -1;
+    longint       bist_exit_edge = -1;
+    longint       bist_ack_fall_edge = -1000;
+    longint       last_beat_edge = -1000;
+    logic [31:0]  bist_memory [8][256];
+    bit           bist_known [8][256];
+
+    typedef struct {
+        longint      due_edge;
+        int          select;
+        int          address;
+        logic [31:0] value;
+        bit          known;
+    } bist_read_t;
+
+    bist_read_t   bist_reads_pending [$];
+    bist_read_t   bist_reads_done [$];
+
+    // measurements
+    longint       result_edges [$];
+    bit           sustained_check = 1'b0;
+    int           sustained_from_pass = 0;
+    bit           capacity_check = 1'b0;
+    longint       accepted_pass_beats = 0;
+    longint       delivered_results = 0;
+    int           dma_stalls_seen = 0;
+    int           droppable_delivered = 0;
+    int           idle_cycles = 0;
+
+    // AXI monitor
+    typedef enum int {RESPONSE_NONE, RESPONSE_DUE, RESPONSE_HELD} response_state_t;
+    response_state_t write_state = RESPONSE_NONE;
+    response_state_t read_state = RESPONSE_NONE;
+    logic [1:0]   write_expected_response = OKAY;
+    bit           write_response_either = 1'b0;
+    logic [1:0]   held_bresp = OKAY;
+    longint       read_edge = 0;
+    logic [7:0]   read_address = '0;
+    logic [31:0]  read_value_ctrl = '0;
+    logic [1:0]   held_rresp = OKAY;
+    logic [31:0]  held_rdata = '0;
+    int           aw_handshakes = 0;
+    int           b_handshakes = 0;
+    int           ar_handshakes = 0;
+    int           r_handshakes = 0;
+    longint       last_aw_edge = 0;
+    longint       last_ar_edge = 0;
+    logic [1:0]   last_bresp = OKAY;
+    logic [1:0]   last_rresp = OKAY;
+    logic [31:0]  last_rdata = '0;
+    int           same_edge_pairs = 0;
+    int           write_wait = 0;
+    int           read_wait = 0;
+    bit           axi_first_half_valid = 1'b0;
+    logic [38:0]  axi_first_half = '0;
+    int           axi_abort_generation = 0;
+    bit           previous_write_request = 1'b0;
+    bit           previous_read_request = 1'b0;
+    bit           write_withdrawn = 1'b0;
+    bit           read_withdrawn = 1'b0;
+
+    // ------------------------------------------------------------------
+    // early sample of registered outputs
+
+    always @(posedge early) begin
+        early_dma_ready = dma_ready;
+        early_res_valid = res_valid;
+        early_res_data = res_data;
+        early_bist_ack = bist_ack;
+        early_bist_dout = bist_dout;
+    end
+
+    // ------------------------------------------------------------------
+    // DMA, frame code and result drivers
+
+    always @(negedge clk_core) begin : stream_drivers
+        pass_plan_t plan;
+        bit code_sent;
+
+        // drop the stream on request
+        if (dma_abort_request) begin
+            plan_queue = replacement_plan;
+            replacement_plan.delete();
+            plan_beat = 0;
+            plan_code_done = 1'b0;
+            dma_valid = 1'b0;
+            dma_taken = 1'b0;
+            dma_gap_remaining = 0;
+            dma_abort_request = 1'b0;
+        end
+
+        // retire the accepted beat
+        if (dma_valid && dma_taken) begin
+            dma_valid = 1'b0;
+            plan_beat = plan_beat + 1;
+            if (plan_beat >= plan_queue[0].length) begin
+                void'(plan_queue.pop_front());
+                plan_beat = 0;
+                plan_code_done = 1'b0;
+            end
+        end
+        dma_taken = 1'b0;
+
+        // present the next beat or idle
+        if (!dma_valid) begin
+            if (dma_gap_remaining > 0)
+                dma_gap_remaining = dma_gap_remaining - 1;
+            else if (plan_queue.size() > 0) begin
+                if (dma_long_gap_permille > 0 && random_below(1000) < dma_long_gap_permille)
+                    dma_gap_remaining = 20 + random_below(200);
+                else if (random_below(100) >= dma_gap_percent) begin
+                    plan = plan_queue[0];
+                    dma_valid = 1'b1;
+                    dma_meta_beat = plan_beat;
+                    if (plan.garbage) begin
+                        dma_data = random_beat();
+                        dma_sof = 1'b0;
+                        dma_meta_strip = -1;
+                    end else begin
+                        dma_data = strip_beats[plan.strip*256 + plan_beat];
+                        for (int t = 0; t < 4; t++)
+                            dma_data[32*t+26 +: 6] = 6'(random_word());
+                        dma_sof = plan.sof && (plan_beat == 0);
+                        dma_meta_strip = plan.strip;
+                    end
+                end
+            end
+            if (!dma_valid) begin
+                dma_data = random_beat();
+                dma_sof = random_word() % 2 == 0;
+            end
+        end
+
+        // send a frame code tied to a beat, else a requested one
+        code_sent = 1'b0;
+        if (dma_valid && plan_queue.size() > 0 && !plan_code_done && plan_queue[0].code_beat == plan_beat
+            && (!plan_queue[0].code_on_accept || dma_ready)) begin
+            code_valid = 1'b1;
+            code_phase = plan_queue[0].code_word;
+            plan_code_done = 1'b1;
+            code_sent = 1'b1;
+        end else if (code_requests.size() > 0) begin
+            code_valid = 1'b1;
+            code_phase = code_requests.pop_front();
+            code_sent = 1'b1;
+        end
+        if (!code_sent) begin
+            code_valid = 1'b0;
+            code_phase = {random_word(), random_word()};
+        end
+
+        // pace the result link
+        if (res_hold_low)
+            res_ready = 1'b0;
+        else if (res_mode == 0)
+            res_ready = 1'b1;
+        else if (res_long_low_remaining > 0) begin
+            res_long_low_remaining = res_long_low_remaining - 1;
+            res_ready = 1'b0;
+        end else if (res_long_low_permille > 0 && random_below(1000) < res_long_low_permille) begin
+            res_long_low_remaining = 100 + random_below(600);
+            res_ready = 1'b0;
+        end else
+            res_ready = random_below(100) >= res_low_percent;
+    end
+
+    // ------------------------------------------------------------------
+    // core-domain model, one call per clk_core edge
+
+    // push a code into the queue
+    task automatic push_code(input logic [63:0] word);
+        if (code_queue.size() >= 2)
+            events_model = events_model | EVENT_CODE_OVERFLOW;
+        else
+            code_queue.push_back(word);
+    endtask
+
+    // latch a pass's attributes at its beat 0
+    task automatic start_pass(input bit frequency, input bit sof);
+        write_position = 0;
+        pass_frequency = frequency;
+        pass_sof = sof;
+        pass_stale = frame_stale;
+        pass_code_word = frame_code[32*frequency +: 32];
+        pass_thresholds = thresh_model;
+        pass_strip = dma_meta_strip;
+        pass_meta_consistent = (dma_meta_strip >= 0);
+    endtask
+
+    // queue the results of a written pass
+    task automatic complete_pass();
+        expected_entry_t entry;
+        logic [207:0] samples;
+        logic [39:0] result;
+        int code_index;
+        int threshold_index;
+        code_index = -1;
+        threshold_index = -1;
+        for (int c = 0; c < code_count; c++)
+            if (code_pool[c] == pass_code_word)
+                code_index = c;
+        for (int t = 0; t < threshold_count; t++)
+            if (threshold_pool[t] == pass_thresholds)
+                threshold_index = t;
+        if (pass_meta_consistent && code_index >= 0 && threshold_index >= 0)
+            passes_from_pool = passes_from_pool + 1;
+        for (int p = 0; p < 128; p++) begin
+            if (p >= 120 && pass_thresholds != previous_pass_thresholds) begin
+                for (int s = 0; s < 8; s++)
+                    samples[26*s +: 26] = pass_data[s*32 + p/4][32*(p%4) +: 26];
+                if (pixel_model(samples, pass_code_word, pass_thresholds[7:0], pass_thresholds[15:8])
+                    != pixel_model(samples, pass_code_word, previous_pass_thresholds[7:0], previous_pass_thresholds[15:8]))
+                    threshold_sensitive_pixels = threshold_sensitive_pixels + 1;
+            end
+            if (pass_meta_consistent && code_index >= 0 && threshold_index >= 0)
+                result = expected_file[((pass_strip*code_count + code_index)*threshold_count + threshold_index)*128 + p];
+            else begin
+                for (int s = 0; s < 8; s++)
+                    samples[26*s +: 26] = pass_data[s*32 + p/4][32*(p%4) +: 26];
+                result = pixel_model(samples, pass_code_word, pass_thresholds[7:0], pass_thresholds[15:8]);
+            end
+            entry.word = {14'b0, pass_stale, pass_sof && (p == 0), pass_frequency, 7'(p), result};
+            entry.droppable = (bist_phase != BIST_IDLE);
+            entry.pass_number = passes_completed;
+            expected_queue.push_back(entry);
+        end
+        passes_completed = passes_completed + 1;
+        previous_pass_thresholds = pass_thresholds;
+    endtask
+
+    // take one DMA beat
+    task automatic accept_beat(input longint edge_number);
+        accepted_pass_beats = accepted_pass_beats + 1;
+        if (!write_synced && !dma_sof) begin
+            events_model = events_model | EVENT_DROPPED;
+            accepted_pass_beats = accepted_pass_beats - 1;
+            return;
+        end
+        last_beat_edge = edge_number;
+        if (dma_sof) begin
+            if (write_synced && write_position != 0) begin
+                events_model = events_model | EVENT_SOF_RESTART;
+                accepted_pass_beats = accepted_pass_beats - write_position;
+            end
+            write_synced = 1'b1;
+            start_pass(1'b0, 1'b1);
+        end else if (write_position == 0)
+            start_pass(next_frequency, 1'b0);
+        if (dma_meta_strip != pass_strip || dma_meta_beat != write_position)
+            pass_meta_consistent = 1'b0;
+        pass_data[write_position] = dma_data;
+        last_written[write_position] = dma_data;
+        last_written_valid[write_position] = 1'b1;
+        write_position = write_position + 1;
+        if (write_position == 256) begin
+            complete_pass();
+            write_position = 0;
+            next_frequency = ~pass_frequency;
+        end
+    endtask
+
+    // compare one delivered result
+    task automatic take_result(input longint edge_number);
+        expected_entry_t head;
+        if (expected_queue.size() > 0 && expected_queue[0].droppable && expected_queue[0].word != res_data)
+            while (expected_queue.size() > 0 && expected_queue[0].droppable)
+                void'(expected_queue.pop_front());
+        if (expected_queue.size() == 0)
+            fail($sformatf("unexpected result %016h (pixel %0d, frequency %0d), none outstanding",
+                           res_data, res_data[46:40], res_data[47]));
+        else begin
+            head = expected_queue.pop_front();
+            if (head.droppable)
+                droppable_delivered = droppable_delivered + 1;
+            if (head.word != res_data)
+                fail($sformatf("result of pass %0d pixel %0d: expected %016h, got %016h",
+                               head.pass_number, head.word[46:40], head.word, res_data));
+        end
+        count_results = count_results + 1;
+        count_rejected_subframes = count_rejected_subframes + 8 - $countones(res_data[37:30]);
+        count_reject_pixels = count_reject_pixels + res_data[39];
+        count_partial_pixels = count_partial_pixels + res_data[38];
+        delivered_results = delivered_results + 1;
+        result_edges.push_back(edge_number);
+    endtask
+
+    // clear the core state on a core reset
+    task automatic core_reset_flush();
+        write_synced = 1'b0;
+        write_position = 0;
+        next_frequency = 1'b0;
+        code_queue.delete();
+        frame_code = '0;
+        frame_stale = 1'b0;
+        events_model = '0;
+        count_results = 0;
+        count_rejected_subframes = 0;
+        count_reject_pixels = 0;
+        count_partial_pixels = 0;
+        expected_queue.delete();
+        bist_phase = BIST_IDLE;
+        bist_reads_pending.delete();
+        control_edge = -1;
+        events_clear_edge = -1;
+        accepted_pass_beats = 0;
+        delivered_results = 0;
+    endtask
+
+    // is dma_ready owed in this cycle
+    function automatic bit ready_owed(input longint edge_number);
+        if (core_reset_hold || bist_phase != BIST_IDLE || edge_number - 1 < bist_ack_fall_edge + 1)
+            return 1'b0;
+        return !write_synced || write_position >= 4;
+    endfunction
+
+    // check the core-domain outputs of the cycle before edge k
+    task automatic check_core_outputs(input longint k);
+        if (core_reset_hold) begin
+            if (dma_ready || res_valid || bist_ack || res_data != '0)
+                fail($sformatf("core in reset: dma_ready %0b res_valid %0b bist_ack %0b res_data %016h, expected all 0",
+                               dma_ready, res_valid, bist_ack, res_data));
+        end else begin
+            if (previous_res_valid && !previous_res_ready && (!res_valid || res_data != previous_res_data))
+                fail($sformatf("result not held under backpressure: res_valid %0b res_data %016h, expected 1 %016h",
+                               res_valid, res_data, previous_res_data));
+            if (!res_valid && res_data != previous_res_data)
+                fail($sformatf("res_data moved while res_valid low: %016h, expected %016h", res_data, previous_res_data));
+            if (!dma_ready && ready_owed(k))
+                fail($sformatf("dma_ready low with room in the write bank (synchronized %0b, beat %0d)",
+                               write_synced, write_position));
+            if (res_data[63:50] != '0)
+                fail($sformatf("res_data bits 63:50 not zero: %016h", res_data));
+        end
+
+        // registered outputs hold through the cycle
+        if (dma_ready != early_dma_ready || res_valid != early_res_valid || res_data != early_res_data
+            || bist_ack != early_bist_ack || bist_dout != early_bist_dout)
+            fail("a registered core output changed between clock edges");
+
+        // follow bist_ack
+        if (bist_ack && !previous_bist_ack) begin
+            if (bist_phase != BIST_ENTERING)
+                fail("bist_ack rose without a BIST request");
+            else if (k - 1 - bist_entry_edge < 2)
+                fail($sformatf("bist_ack rose %0d cycles after bist_en was seen, before the enables could settle",
+                               k - 1 - bist_entry_edge));
+            else if (k - 1 - last_beat_edge < 3)
+                fail($sformatf("bist_ack rose %0d cycles after the last DMA beat was taken, before its write and a quiet cycle",
+                               k - 1 - last_beat_edge));
+            bist_phase = BIST_ACTIVE;
+            bist_ack_rise_edge = k - 1;
+            if (!previous_bist_en) begin
+                bist_phase = BIST_EXITING;
+                bist_exit_edge = k - 1;
+            end
+        end
+        if (!bist_ack && previous_bist_ack && !core_reset_hold) begin
+            if (bist_phase != BIST_EXITING)
+                fail("bist_ack fell while bist_en was high");
+            else if (k - 1 - bist_exit_edge < 2)
+                fail($sformatf("bist_ack fell %0d cycles after bist_en fell", k - 1 - bist_exit_edge));
+            bist_phase = BIST_IDLE;
+            bist_ack_fall_edge = k - 1;
+            write_synced = 1'b0;
+            write_position = 0;
+            next_frequency = 1'b0;
+        end
+        if (!core_reset_hold && dma_ready && bist_phase != BIST_IDLE && (bist_phase != BIST_ENTERING || k - 1 > bist_entry_edge))
+            fail($sformatf("dma_ready high during BIST (bist_en seen %0d cycles ago, bist_ack %0b)", k - 1 - bist_entry_edge,
+                           bist_ack));
+        if (bist_phase == BIST_ENTERING && k - bist_entry_edge > 60)
+            fail("bist_ack did not rise within 60 cycles of bist_en");
+        if (bist_phase == BIST_EXITING && k - bist_exit_edge > 16)
+            fail("bist_ack did not fall within 16 cycles of bist_en falling");
+
+        // BIST read data, two edges after the command
+        while (bist_reads_pending.size() > 0 && bist_reads_pending[0].due_edge == k - 1) begin
+            bist_read_t read;
+            read = bist_reads_pending.pop_front();
+            if (read.known && bist_dout != read.value)
+                fail($sformatf("bist_dout of SRAM %0d address %0d: expected %08h, got %08h",
+                               read.select, read.address, read.value, bist_dout));
+            read.value = bist_dout;
+            bist_reads_done.push_back(read);
+        end
+    endtask
+
+    // take a BIST command presented to edge k
+    task automatic take_bist_command(input longint k);
+        bist_read_t read;
+        if (bist_phase != BIST_ACTIVE || !bist_ack || !bist_en || k - 1 <= bist_ack_rise_edge || !bist_men)
+            return;
+        if (bist_wen) begin
+            if (bist_bm == '1) begin
+                bist_memory[bist_sel][bist_addr] = bist_din;
+                bist_known[bist_sel][bist_addr] = 1'b1;
+            end else
+                bist_memory[bist_sel][bist_addr] = (bist_memory[bist_sel][bist_addr] & ~bist_bm) | (bist_din & bist_bm);
+        end else if (bist_ren) begin
+            read.due_edge = k + 2;
+            read.select = bist_sel;
+            read.address = bist_addr;
+            read.value = bist_memory[bist_sel][bist_addr];
+            read.known = bist_known[bist_sel][bist_addr];
+            bist_reads_pending.push_back(read);
+        end
+    endtask
+
+    // record the core registers after edge k
+    task automatic record_history(input longint k);
+        int slot;
+        slot = int'(k % HISTORY);
+        history_results[slot] = count_results;
+        history_rejected[slot] = count_rejected_subframes;
+        history_reject_pixels[slot] = count_reject_pixels;
+        history_partial[slot] = count_partial_pixels;
+        history_events[slot] = {28'b0, events_model};
+        history_status[slot] = {19'b0, 5'd0, 4'b0, 2'(code_queue.size()), write_synced, bist_ack};
+        history_status_mask[slot] = (idle_cycles >= 80) ? 32'h0000_1F0F : 32'h0000_000E;
+        history_in_reset[slot] = !core_stage2;
+    endtask
+
+    task automatic core_step();
+        longint k;
+        bit live;
+        bit dma_handshake;
+        bit sof_taken;
+        k = cycle + 1;
+        live = core_stage2;
+
+        check_core_outputs(k);
+
+        // handshakes on edge k
+        dma_handshake = dma_valid && dma_ready;
+        dma_taken = dma_handshake;
+        if (!live && (dma_handshake || (res_valid && res_ready)))
+            fail("a core port took a transfer while the core was in reset");
+        if (live) begin
+            if (control_edge == k) begin
+                if (control_clear) begin
+                    count_results = 0;
+                    count_rejected_subframes = 0;
+                    count_reject_pixels = 0;
+                    count_partial_pixels = 0;
+                end
+                if (control_flush)
+                    code_queue.delete();
+            end
+            if (events_clear_edge == k)
+                events_model = events_model & ~events_clear_bits;
+
+            // frame code queue
+            sof_taken = dma_handshake && dma_sof;
+            if (sof_taken) begin
+                if (code_queue.size() > 0) begin
+                    frame_code = code_queue.pop_front();
+                    frame_stale = 1'b0;
+                    if (code_valid)
+                        push_code(code_phase);
+                end else if (code_valid) begin
+                    frame_code = code_phase;
+                    frame_stale = 1'b0;
+                end else begin
+                    frame_stale = 1'b1;
+                    events_model = events_model | EVENT_CODE_MISSING;
+                end
+            end else if (code_valid)
+                push_code(code_phase);
+
+            if (dma_handshake)
+                accept_beat(k);
+            if (res_valid && res_ready)
+                take_result(k);
+
+            // BIST request and commands
+            if (bist_phase == BIST_IDLE && bist_en) begin
+                bist_phase = BIST_ENTERING;
+                bist_entry_edge = k;
+                foreach (expected_queue[i])
+                    expected_queue[i].droppable = 1'b1;
+            end else if (bist_phase == BIST_ACTIVE && !bist_en) begin
+                bist_phase = BIST_EXITING;
+                bist_exit_edge = k;
+            end
+            take_bist_command(k);
+        end
+
+        // measurements
+        if (dma_valid && !dma_ready && !core_reset_hold)
+            dma_stalls_seen = dma_stalls_seen + 1;
+        if (sustained_check && passes_completed >= sustained_from_pass && dma_valid && !dma_ready)
+            fail("dma_ready fell in a sustained stream");
+        if (capacity_check && accepted_pass_beats - 2 * delivered_results > 640)
+            fail($sformatf("DMA took %0d beats beyond the results delivered: the banks cannot hold them",
+                           accepted_pass_beats - 2 * delivered_results));
+        if (expected_queue.size() == 0 && !res_valid)
+            idle_cycles = idle_cycles + 1;
+        else
+            idle_cycles = 0;
+
+        // output history
+        previous_res_valid = res_valid;
+        previous_res_ready = res_ready;
+        previous_res_data = res_data;
+        previous_bist_ack = bist_ack;
+        previous_bist_en = bist_en;
+
+        // synchronizer and reset
+        core_stage2 = core_stage1;
+        core_stage1 = rst_core_n;
+        if (!core_stage2) begin
+            if (live)
+                core_assert_edge = k;
+            core_reset_flush();
+        end
+        if (core_stage2 && !live)
+            core_release_edge = k;
+        core_reset_hold = !(live && core_stage2);
+        record_history(k);
+    endtask
+
+    // ------------------------------------------------------------------
+    // control-domain model, one call per clk_ctrl edge
+
+    // did the core stay in (out of) reset over edges from..to
+    function automatic int core_reset_span(input longint from_edge, input longint to_edge);
+        int in_reset;
+        int out_of_reset;
+        in_reset = 0;
+        out_of_reset = 0;
+        for (longint j = from_edge; j <= to_edge; j++)
+            if (history_in_reset[int'(j % HISTORY)])
+                in_reset = in_reset + 1;
+            else
+                out_of_reset = out_of_reset + 1;
+        if (out_of_reset == 0)
+            return 1;
+        if (in_reset == 0)
+            return 0;
+        return 2;
+    endfunction
+
+    function automatic bit is_core_register(input logic [7:0] address);
+        return address >= ADDRESS_CONTROL && address <= ADDRESS_PARTIAL;
+    endfunction
+
+    // check a core register read against the recorded history
+    task automatic check_core_read(input logic [7:0] address, input longint handshake_edge, input logic [31:0] data,
+                                   input logic [1:0] response);
+        int span;
+        bit found;
+        int slot;
+        logic [31:0] value;
+        logic [31:0] mask;
+        span = core_reset_span(handshake_edge - 4, handshake_edge);
+        if (response != OKAY && response != SLVERR)
+            fail($sformatf("read of %02h answered %0b", address, response));
+        if (span == 1 && response != SLVERR)
+            fail($sformatf("read of core register %02h during core reset answered OKAY, expected SLVERR", address));
+        if (span == 0 && response != OKAY)
+            fail($sformatf("read of core register %02h answered SLVERR outside core reset", address));
+        if (response == SLVERR) begin
+            if (data != '0)
+                fail($sformatf("SLVERR read of %02h returned %08h, expected 0", address, data));
+            return;
+        end
+        found = 1'b0;
+        for (longint j = handshake_edge - 4; j <= handshake_edge + 1; j++) begin
+            slot = int'(j % HISTORY);
+            mask = '1;
+            case (address)
+                ADDRESS_CONTROL:       value = '0;
+                ADDRESS_STATUS: begin
+                    value = history_status[slot];
+                    mask = history_status_mask[slot] | 32'hFFFF_E0F0;
+                end
+                ADDRESS_EVENTS:        value = history_events[slot];
+                ADDRESS_RESULTS:       value = history_results[slot];
+                ADDRESS_REJECTED:      value = history_rejected[slot];
+                ADDRESS_REJECT_PIXELS: value = history_reject_pixels[slot];
+                default:               value = history_partial[slot];
+            endcase
+            if ((data & mask) == (value & mask))
+                found = 1'b1;
+        end
+        if (!found)
+            fail($sformatf("read of %02h returned %08h, expected %08h (value at the read, allowing a few cycles)",
+                           address, data, value));
+    endtask
+
+    // clamp a multiple to 1.0
+    function automatic logic [7:0] clamp_multiple(input logic [7:0] value);
+        return (value < 8'h10) ? 8'h10 : value;
+    endfunction
+
+    task automatic ctrl_step();
+        longint e;
+        bit live;
+        bit write_handshake;
+        bit read_handshake;
+        logic [7:0] address;
+        logic [38:0] outputs;
+        int span;
+        e = cycle + 1;
+        live = ctrl_stage2;
+        outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp};
+
+        write_withdrawn = previous_write_request && !(axi_awvalid && axi_wvalid);
+        read_withdrawn = previous_read_request && !axi_arvalid;
+
+        // outputs move only on clk_ctrl edges
+        if (axi_first_half_valid && outputs != axi_first_half)
+            fail("an AXI output changed between clk_ctrl edges");
+
+        // protocol of the cycle before edge e
+        if (ctrl_reset_hold) begin
+            if (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid)
+                fail("an AXI ready or valid is high during control reset");
+        end else begin
+            if (axi_awready != axi_wready)
+                fail("awready and wready differ");
+            if (axi_awready && !(axi_awvalid && axi_wvalid) && !write_withdrawn)
+                fail("awready raised without both awvalid and wvalid");
+            if (axi_awready && axi_bvalid)
+                fail("new write taken while bvalid is high");
+            if (axi_arready && !axi_arvalid && !read_withdrawn)
+                fail("arready raised without arvalid");
+            if (axi_arready && axi_rvalid)
+                fail("new read taken while rvalid is high");
+            if (write_state == RESPONSE_NONE && axi_bvalid)
+                fail("bvalid with no write outstanding");
+            if (write_state != RESPONSE_NONE && !axi_bvalid)
+                fail("bvalid missing in the cycle after the write or before bready");
+            if (write_state == RESPONSE_DUE && axi_bvalid && !write_response_either && axi_bresp != write_expected_response)
+                fail($sformatf("bresp %0b, expected %0b", axi_bresp, write_expected_response));
+            if (write_state == RESPONSE_DUE && axi_bvalid && write_response_either && axi_bresp != OKAY && axi_bresp != SLVERR)
+                fail($sformatf("bresp %0b", axi_bresp));
+            if (write_state == RESPONSE_HELD && axi_bvalid && axi_bresp != held_bresp)
+                fail("bresp changed before bready");
+            if (read_state == RESPONSE_NONE && axi_rvalid)
+                fail("rvalid with no read outstanding");
+            if (read_state != RESPONSE_NONE && !axi_rvalid)
+                fail("rvalid missing in the cycle after the read or before rready");
+            if (read_state == RESPONSE_DUE && axi_rvalid) begin
+                if (is_core_register(read_address))
+                    check_core_read(read_address, read_edge, axi_rdata, axi_rresp);
+                else if (axi_rresp != OKAY || axi_rdata != read_value_ctrl)
+                    fail($sformatf("read of %02h returned %08h resp %0b, expected %08h OKAY",
+                                   read_address, axi_rdata, axi_rresp, read_value_ctrl));
+            end
+            if (read_state == RESPONSE_HELD && axi_rvalid && (axi_rdata != held_rdata || axi_rresp != held_rresp))
+                fail("rdata or rresp changed before rready");
+
+            // liveness
+            write_wait = (axi_awvalid && axi_wvalid && !axi_awready && !axi_bvalid) ? write_wait + 1 : 0;
+            read_wait = (axi_arvalid && !axi_arready && !axi_rvalid) ? read_wait + 1 : 0;
+            if (write_wait > 8)
+                fail("write not taken within 8 clk_ctrl cycles");
+            if (read_wait > 8)
+                fail("read not taken within 8 clk_ctrl cycles");
+        end
+
+        write_handshake = axi_awvalid && axi_awready && axi_wvalid && axi_wready;
+        read_handshake = axi_arvalid && axi_arready;
+        if (!live && (write_handshake || read_handshake))
+            fail("AXI transfer taken during control reset");
+
+        if (live) begin
+            // responses
+            if (axi_bvalid && axi_bready) begin
+                b_handshakes = b_handshakes + 1;
+                last_bresp = axi_bresp;
+                write_state = RESPONSE_NONE;
+            end else if (write_state == RESPONSE_DUE)
+                write_state = RESPONSE_HELD;
+            held_bresp = axi_bresp;
+            if (axi_rvalid && axi_rready) begin
+                r_handshakes = r_handshakes + 1;
+                last_rresp = axi_rresp;
+                last_rdata = axi_rdata;
+                read_state = RESPONSE_NONE;
+            end else if (read_state == RESPONSE_DUE)
+                read_state = RESPONSE_HELD;
+            held_rdata = axi_rdata;
+            held_rresp = axi_rresp;
+
+            // read, before any write on this edge
+            if (read_handshake) begin
+                read_address = {axi_araddr[7:2], 2'b00};
+                read_edge = e;
+                read_state = RESPONSE_DUE;
+                last_ar_edge = e;
+                ar_handshakes = ar_handshakes + 1;
+                case (read_address)
+                    ADDRESS_ID:     read_value_ctrl = ID_VALUE;
+                    ADDRESS_THRESH: read_value_ctrl = {16'b0, thresh_model};
+                    default:        read_value_ctrl = '0;
+                endcase
+            end
+
+            // write
+            if (write_handshake) begin
+                address = {axi_awaddr[7:2], 2'b00};
+                write_state = RESPONSE_DUE;
+                write_expected_response = OKAY;
+                write_response_either = 1'b0;
+                last_aw_edge = e;
+                aw_handshakes = aw_handshakes + 1;
+                if (read_handshake && read_address == address)
+                    same_edge_pairs = same_edge_pairs + 1;
+                span = core_reset_span(e - 4, e);
+                if (is_core_register(address)) begin
+                    if (span == 1)
+                        write_expected_response = SLVERR;
+                    else if (span == 2 || address == ADDRESS_STATUS || address >= ADDRESS_RESULTS)
+                        write_response_either = 1'b1;
+                end
+                case (address)
+                    ADDRESS_THRESH: begin
+                        if (axi_wstrb[0])
+                            thresh_model[7:0] = clamp_multiple(axi_wdata[7:0]);
+                        if (axi_wstrb[1])
+                            thresh_model[15:8] = clamp_multiple(axi_wdata[15:8]);
+                    end
+                    ADDRESS_CONTROL:
+                        if (span != 1 && axi_wstrb[0] && axi_wdata[1:0] != 2'b00) begin
+                            control_edge = e + 1;
+                            control_clear = axi_wdata[0];
+                            control_flush = axi_wdata[1];
+                        end
+                    ADDRESS_EVENTS:
+                        if (span != 1 && axi_wstrb[0]) begin
+                            events_clear_edge = e + 1;
+                            events_clear_bits = axi_wdata[3:0];
+                        end
+                    default: ;
+                endcase
+            end
+        end
+
+        // remember requests, which the master withdraws only at a control reset
+        previous_write_request = axi_awvalid && axi_wvalid && !write_handshake;
+        previous_read_request = axi_arvalid && !read_handshake;
+
+        // synchronizer and reset
+        ctrl_stage2 = ctrl_stage1;
+        ctrl_stage1 = rst_ctrl_n;
+        if (!ctrl_stage2) begin
+            thresh_model = THRESH_RESET;
+            write_state = RESPONSE_NONE;
+            read_state = RESPONSE_NONE;
+            write_wait = 0;
+            read_wait = 0;
+        end
+        if (ctrl_stage2 && !live)
+            ctrl_release_edge = e;
+        ctrl_reset_hold = !(live && ctrl_stage2);
+        axi_first_half_valid = 1'b0;
+    endtask
+
+    always @(posedge strobe) begin
+        if (!judging) begin
+            core_stage2 = core_stage1;
+            core_stage1 = rst_core_n;
+            if (clk_ctrl == 1'b0) begin
+                ctrl_stage2 = ctrl_stage1;
+                ctrl_stage1 = rst_ctrl_n;
+            end
+        end else if (clk_ctrl == 1'b1) begin
+            axi_first_half = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp};
+            axi_first_half_valid = 1'b1;
+            core_step();
+        end else begin
+            core_step();
+            ctrl_step();
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // AXI master
+
+    task automatic ctrl_drive_point();
+        @(posedge clk_ctrl);
+        @(negedge clk_core);
+    endtask
+
+    // write one register; lost is set when a control reset cut the access
+    task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe_bits,
+                             output logic [1:0] response, output bit lost, input int bready_delay = 0);
+        int start;
+        int generation;
+        generation = axi_abort_generation;
+        lost = 1'b0;
+        response = OKAY;
+        ctrl_drive_point();
+        axi_awaddr = address;
+        axi_awvalid = 1'b1;
+        axi_wdata = data;
+        axi_wstrb = strobe_bits;
+        axi_wvalid = 1'b1;
+        start = aw_handshakes;
+        while (aw_handshakes == start && generation == axi_abort_generation)
+            ctrl_drive_point();
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_awaddr = 8'(random_word());
+        axi_wdata = random_word();
+        if (generation != axi_abort_generation) begin
+            lost = 1'b1;
+            return;
+        end
+        start = b_handshakes;
+        repeat (bready_delay)
+            ctrl_drive_point();
+        axi_bready = 1'b1;
+        while (b_handshakes == start && generation == axi_abort_generation && write_state != RESPONSE_NONE)
+            ctrl_drive_point();
+        if (b_handshakes == start && generation == axi_abort_generation)
+            ctrl_drive_point();
+        axi_bready = 1'b0;
+        if (b_handshakes == start) begin
+            lost = 1'b1;
+            return;
+        end
+        response = last_bresp;
+    endtask
+
+    // read one register
+    task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                            output bit lost, input int rready_delay = 0);
+        int start;
+        int generation;
+        generation = axi_abort_generation;
+        lost = 1'b0;
+        data = '0;
+        response = OKAY;
+        ctrl_drive_point();
+        axi_araddr = address;
+        axi_arvalid = 1'b1;
+        start = ar_handshakes;
+        while (ar_handshakes == start && generation == axi_abort_generation)
+            ctrl_drive_point();
+        axi_arvalid = 1'b0;
+        axi_araddr = 8'(random_word());
+        if (generation != axi_abort_generation) begin
+            lost = 1'b1;
+            return;
+        end
+        start = r_handshakes;
+        repeat (rready_delay)
+            ctrl_drive_point();
+        axi_rready = 1'b1;
+        while (r_handshakes == start && generation == axi_abort_generation && read_state != RESPONSE_NONE)
+            ctrl_drive_point();
+        if (r_handshakes == start && generation == axi_abort_generation)
+            ctrl_drive_point();
+        axi_rready = 1'b0;
+        if (r_handshakes == start) begin
+            lost = 1'b1;
+            return;
+        end
+        data = last_rdata;
+        response = last_rresp;
+    endtask
+
+    // short forms for scenarios
+    task automatic write_register(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe_bits = 4'hF);
+        logic [1:0] response;
+        bit lost;
+        axi_write(address, data, strobe_bits, response, lost);
+    endtask
+
+    task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+        logic [1:0] response;
+        bit lost;
+        axi_read(address, data, response, lost);
+    endtask
+
+    // ------------------------------------------------------------------
+    // scenario helpers
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge clk_core);
+    endtask
+
+    task automatic wait_drive();
+        @(negedge clk_core);
+    endtask
+
+    // queue one pass of a strip
+    task automatic queue_pass(input int strip, input bit sof, input int length = 256, input int code_beat = -1,
+                              input logic [63:0] code_word = '0, input bit code_on_accept = 1'b0);
+        pass_plan_t plan;
+        plan.strip = strip;
+        plan.sof = sof;
+        plan.length = length;
+        plan.garbage = 1'b0;
+        plan.code_beat = code_beat;
+        plan.code_word = code_word;
+        plan.code_on_accept = code_on_accept;
+        if (plan_to_replacement)
+            replacement_plan.push_back(plan);
+        else
+            plan_queue.push_back(plan);
+    endtask
+
+    // queue beats that belong to no pass
+    task automatic queue_garbage(input int length);
+        pass_plan_t plan;
+        plan.strip = -1;
+        plan.sof = 1'b0;
+        plan.length = length;
+        plan.garbage = 1'b1;
+        plan.code_beat = -1;
+        plan.code_word = '0;
+        plan.code_on_accept = 1'b0;
+        plan_queue.push_back(plan);
+    endtask
+
+    // queue a frame of strips, both frequencies each
+    task automatic queue_frame(input int strips, input int code_beat = -1, input logic [63:0] code_word = '0,
+                               input bit code_on_accept = 1'b0);
+        int strip;
+        for (int i = 0; i < 2 * strips; i++)
+            if (i % 2 == 0) begin
+                strip = random_below(strip_count);
+                queue_pass(strip, i == 0, 256, i == 0 ? code_beat : -1, code_word, code_on_accept);
+            end else
+                queue_pass(strip, 1'b0);
+    endtask
+
+    function automatic logic [63:0] pool_code();
+        return {code_pool[random_below(code_count)], code_pool[random_below(code_count)]};
+    endfunction
+
+    // pool pair with the widest partial band
+    function automatic logic [15:0] wide_thresholds();
+        int best;
+        best = 0;
+        for (int t = 1; t < threshold_count; t++)
+            if (int'(threshold_pool[t][15:8]) - int'(threshold_pool[t][7:0])
+                > int'(threshold_pool[best][15:8]) - int'(threshold_pool[best][7:0]))
+                best = t;
+        return threshold_pool[best];
+    endfunction
+
+    function automatic logic [15:0] pool_thresholds();
+        return threshold_pool[random_below(threshold_count)];
+    endfunction
+
+    task automatic send_code(input logic [63:0] word);
+        code_requests.push_back(word);
+    endtask
+
+    task automatic wait_stream_sent(input int limit = 40000);
+        int waited;
+        waited = 0;
+        while ((plan_queue.size() > 0 || dma_valid) && waited < limit) begin
+            wait_cycles(1);
+            waited = waited + 1;
+        end
+        if (waited >= limit)
+            fail("DMA stream did not drain");
+    endtask
+
+    task automatic wait_results(input int limit = 20000);
+        int waited;
+        bit outstanding;
+        waited = 0;
+        outstanding = 1'b1;
+        while (outstanding && waited < limit) begin
+            outstanding = 1'b0;
+            foreach (expected_queue[i])
+                if (!expected_queue[i].droppable)
+                    outstanding = 1'b1;
+            if (outstanding) begin
+                wait_cycles(1);
+                waited = waited + 1;
+            end
+        end
+        if (outstanding)
+            fail($sformatf("%0d results never delivered (first: pass %0d pixel %0d)", expected_queue.size(),
+                           expected_queue[0].pass_number, expected_queue[0].word[46:40]));
+    endtask
+
+    task automatic wait_idle();
+        wait_stream_sent();
+        wait_results();
+        wait_cycles(100);
+        if (expected_queue.size() > 0)
+            expected_queue.delete();
+        if (res_valid)
+            fail("result still valid with nothing outstanding");
+    endtask
+
+    // hold a reset pin low for some clk_core cycles from the next falling edge
+    task automatic pulse_reset(input bit core, input bit ctrl, input int core_cycles, input int ctrl_cycles,
+                               input bit restart_stream = 1'b0);
+        int count;
+        wait_drive();
+        if (core)
+            rst_core_n = 1'b0;
+        if (ctrl) begin
+            rst_ctrl_n = 1'b0;
+            axi_abort_generation = axi_abort_generation + 1;
+        end
+        count = 0;
+        while ((core && rst_core_n == 1'b0) || (ctrl && rst_ctrl_n == 1'b0)) begin
+            wait_drive();
+            count = count + 1;
+            if (restart_stream && count == 2) begin
+                plan_to_replacement = 1'b1;
+                if (random_below(2) == 1)
+                    queue_frame(1, 0, pool_code(), 1'b0);
+                else
+                    queue_frame(1);
+                plan_to_replacement = 1'b0;
+                dma_abort_request = 1'b1;
+            end
+            if (core && count == core_cycles)
+                rst_core_n = 1'b1;
+            if (ctrl && count == ctrl_cycles)
+                rst_ctrl_n = 1'b1;
+        end
+    endtask
+
+    task automatic wait_core_live();
+        while (core_reset_hold)
+            wait_cycles(1);
+    endtask
+
+    task automatic wait_ctrl_live();
+        while (ctrl_reset_hold)
+            wait_cycles(1);
+    endtask
+
+    // power-on reset of both domains
+    task automatic start_up();
+        wait_cycles(3);
+        wait_drive();
+        rst_core_n = 1'b0;
+        rst_ctrl_n = 1'b0;
+        wait_cycles(6);
+        judging = 1'b1;
+        wait_cycles(6);
+        wait_drive();
+        rst_core_n = 1'b1;
+        rst_ctrl_n = 1'b1;
+        wait_core_live();
+        wait_ctrl_live();
+        wait_cycles(4);
+    endtask
+
+    task automatic expect_model(input bit condition, input string text);
+        if (!condition)
+            fail($sformatf("scenario did not reach its case: %s", text));
+    endtask
+
+    // ------------------------------------------------------------------
+    // run 1: sustained workload and throughput
+
+    task automatic run_workload();
+        int frames;
+        int strips;
+        int strip;
+        int results;
+        longint span;
+        logic [31:0] value;
+        frames = 4;
+        strips = 4;
+        write_register(ADDRESS_THRESH, {16'b0, wide_thresholds()});
+        send_code(pool_code());
+        wait_cycles(4);
+        sustained_check = 1'b1;
+        sustained_from_pass = 1;
+        for (int f = 0; f < frames; f++)
+            for (int s = 0; s < strips; s++) begin
+                strip = random_below(strip_count);
+                queue_pass(strip, s == 0);
+                queue_pass(strip, 1'b0, 256, (f < frames - 1 && s == 1) ? 100 : -1, pool_code());
+            end
+        note($sformatf("%0d frames of %0d strips queued, dma_valid and res_ready held high", frames, strips));
+        while (plan_queue.size() > 0) begin
+            wait_cycles(1024);
+            note($sformatf("%0d passes written, %0d results delivered", passes_completed, delivered_results));
+        end
+        wait_stream_sent();
+        sustained_check = 1'b0;
+        wait_results();
+        results = result_edges.size();
+        expect_model(results == frames * strips * 2 * 128, "every pass delivered");
+        for (int i = 0; i + 4 < results; i++)
+            if (result_edges[i+4] - result_edges[i] != 8) begin
+                fail($sformatf("results %0d and %0d are %0d cycles apart, expected 8 (four results every eight cycles)",
+                               i, i + 4, result_edges[i+4] - result_edges[i]));
+                break;
+            end
+        span = result_edges[results-1] - result_edges[0];
+        $display("FIGURE results_per_kcycle %0d", (1000 * longint'(results)) / span);
+        note($sformatf("%0d results in %0d cycles, %0d passes taken from the vector pool", results, span, passes_from_pool));
+        read_register(ADDRESS_RESULTS, value);
+        read_register(ADDRESS_STATUS, value);
+    endtask
+
+    // ------------------------------------------------------------------
+    // run 2: backpressure on both links
+
+    task automatic run_backpressure();
+        logic [31:0] value;
+        int frames;
+        frames = 3;
+        capacity_check = 1'b1;
+        dma_gap_percent = 10 + random_below(30);
+        dma_long_gap_permille = 3;
+        res_mode = 1;
+        res_low_percent = 20 + random_below(40);
+        res_long_low_permille = 2;
+        send_code(pool_code());
+        for (int f = 0; f < frames; f++) begin
+            queue_frame(2, 300, pool_code());
+        end
+        note($sformatf("%0d frames with %0d%% DMA gaps and %0d%% res_ready low", frames, dma_gap_percent, res_low_percent));
+
+        // hold res_ready low until the DMA link stalls
+        wait_cycles(700);
+        res_hold_low = 1'b1;
+        note("res_ready held low");
+        wait_cycles(1500);
+        expect_model(dma_stalls_seen > 0, "dma_ready fell under backpressure");
+        read_register(ADDRESS_STATUS, value);
+        note($sformatf("FIFO occupancy %0d with res_ready low", value[12:8]));
+        if (value[12:8] < 5'd20)
+            fail($sformatf("FIFO holds only %0d results with res_ready low for 1500 cycles, expected at least 20",
+                           value[12:8]));
+        res_hold_low = 1'b0;
+        while (plan_queue.size() > 0) begin
+            wait_cycles(1000);
+            note($sformatf("%0d passes written, %0d results delivered, %0d stalled DMA cycles",
+                           passes_completed, delivered_results, dma_stalls_seen));
+        end
+        wait_idle();
+        capacity_check = 1'b0;
+        read_register(ADDRESS_RESULTS, value);
+        read_register(ADDRESS_STATUS, value);
+    endtask
+
+    // ------------------------------------------------------------------
+    // run 3: frame codes
+
+    task automatic run_codes();
+        logic [63:0] first;
+        logic [63:0] second;
+        logic [63:0] third;
+        logic [31:0] value;
+        write_register(ADDRESS_THRESH, {16'b0, wide_thresholds()});
+
+        // code with dma_sof in the same cycle
+        note("code in the dma_sof cycle");
+        first = pool_code();
+        queue_frame(1, 0, first, 1'b1);
+        wait_idle();
+        expect_model(frame_code == first && !frame_stale, "code taken in the dma_sof cycle");
+
+        // code in mid-frame for the next frame
+        note("code in mid-frame");
+        second = pool_code();
+        send_code(pool_code());
+        queue_pass(random_below(strip_count), 1'b1);
+        queue_pass(0, 1'b0, 256, 128, second);
+        queue_frame(1);
+        wait_idle();
+        expect_model(frame_code == second && !frame_stale, "mid-frame code used by the next frame");
+
+        // code twice: the frames after take them in order
+        note("code sent twice in a frame");
+        first = pool_code();
+        second = pool_code();
+        send_code(pool_code());
+        queue_pass(random_below(strip_count), 1'b1, 256, 40, first);
+        queue_pass(1, 1'b0, 256, 60, second);
+        wait_stream_sent();
+        read_register(ADDRESS_STATUS, value);
+        expect_model(code_queue.size() == 2, "two codes pending");
+        queue_frame(1);
+        queue_frame(1);
+        wait_idle();
+        expect_model(frame_code == second && !frame_stale, "both codes used in order");
+
+        // no code: stale and the previous code reused
+        note("no code for a frame");
+        queue_frame(1);
+        wait_idle();
+        expect_model(frame_stale && frame_code == second, "stale frame");
+        read_register(ADDRESS_EVENTS, value);
+        write_register(ADDRESS_EVENTS, 32'h0000_0001, 4'b0010);
+        read_register(ADDRESS_EVENTS, value);
+        write_register(ADDRESS_EVENTS, 32'h0000_0001);
+        read_register(ADDRESS_EVENTS, value);
+        expect_model(events_model == 4'b0000, "code_missing cleared");
+
+        // three codes ahead: the third overflows
+        note("three codes ahead");
+        first = pool_code();
+        second = pool_code();
+        third = pool_code();
+        send_code(first);
+        send_code(second);
+        send_code(third);
+        wait_cycles(8);
+        read_register(ADDRESS_STATUS, value);
+        read_register(ADDRESS_EVENTS, value);
+        expect_model(events_model[1] && code_queue.size() == 2, "queue overflow");
+        queue_frame(1);
+        queue_frame(1);
+        queue_frame(1);
+        wait_idle();
+        expect_model(frame_stale && frame_code == second, "overflowed code dropped");
+
+        // clear one event of two
+        read_register(ADDRESS_EVENTS, value);
+        expect_model(events_model == (EVENT_CODE_MISSING | EVENT_CODE_OVERFLOW), "two events pending");
+        write_register(ADDRESS_EVENTS, {28'b0, EVENT_CODE_OVERFLOW});
+        read_register(ADDRESS_EVENTS, value);
+        write_register(ADDRESS_EVENTS, 32'h0000_00F1);
+        read_register(ADDRESS_EVENTS, value);
+
+        // code in the dma_sof cycle behind a pending code
+        note("code in the dma_sof cycle with one pending");
+        first = pool_code();
+        second = pool_code();
+        send_code(first);
+        wait_cycles(4);
+        queue_frame(1, 0, second, 1'b1);
+        wait_idle();
+        expect_model(frame_code == first && code_queue.size() == 1, "pending code used, new one queued");
+        queue_frame(1);
+        wait_idle();
+        expect_model(frame_code == second && !frame_stale, "queued code used next");
+
+        // back to back: frame N+1's code before frame N's dma_sof
+        note("back-to-back frames, both codes ahead");
+        first = pool_code();
+        second = pool_code();
+        send_code(first);
+        wait_cycles(3);
+        send_code(second);
+        wait_cycles(3);
+        queue_frame(1);
+        queue_frame(1, 200, pool_code());
+        wait_idle();
+        expect_model(frame_code == second, "each frame used its own code");
+
+        // flush empties the queue
+        note("queue flush");
+        write_register(ADDRESS_CONTROL, 32'h0000_0002);
+        send_code(pool_code());
+        wait_cycles(6);
+        read_register(ADDRESS_STATUS, value);
+        write_register(ADDRESS_CONTROL, 32'h0000_0002);
+        wait_cycles(4);
+        read_register(ADDRESS_STATUS, value);
+        expect_model(code_queue.size() == 0, "queue flushed");
+        queue_frame(1);
+        wait_idle();
+        expect_model(frame_stale, "frame after flush is stale");
+        read_register(ADDRESS_EVENTS, value);
+    endtask
+
+    // ------------------------------------------------------------------
+    // run 4: threshold writes under sustained traffic
+
+    task automatic run_thresholds();
+        int passes;
+        int target;
+        int writes;
+        logic [15:0] value;
+        logic [31:0] data;
+        int differing;
+        logic [15:0] previous;
+        passes = 28;
+        writes = 0;
+        differing = 0;
+        send_code(pool_code());
+        queue_pass(random_below(strip_count), 1'b1);
+        for (int i = 1; i < passes; i++)
+            queue_pass(random_below(strip_count), (i % 8) == 0, 256, (i % 8) == 4 ? 10 : -1, pool_code());
+        note($sformatf("%0d passes, THRESH written around every pass boundary", passes));
+        for (int i = 0; i < passes - 2; i++) begin
+            // aim at an offset around beat 0 of the next pass, sweeping across it
+            target = (i < 16) ? 248 + i : random_below(256);
+            while (write_position != target % 256 && plan_queue.size() > 0)
+                wait_cycles(1);
+            if (i % 5 == 3)
+                value = {4'(random_word()), 4'(random_word()), 4'(random_word()), 4'(random_word())} & 16'h0F0F;
+            else
+                value = pool_thresholds();
+            if (i % 7 == 6)
+                write_register(ADDRESS_THRESH, {16'hFFFF, value}, 4'b0001);
+            else
+                write_register(ADDRESS_THRESH, {16'hABCD, value});
+            writes = writes + 1;
+            read_register(ADDRESS_THRESH, data);
+        end
+        wait_idle();
+        note($sformatf("%0d threshold writes, %0d passes checked bit for bit, %0d of the last eight pixels changed with a new THRESH",
+                       writes, passes_completed, threshold_sensitive_pixels));
+        expect_model(threshold_sensitive_pixels >= 40, "threshold writes that change the last pixels of a pass");
+
+        // write below 1.0 reads back as 1.0
+        write_register(ADDRESS_THRESH, 32'h0000_0F00);
+        read_register(ADDRESS_THRESH, data);
+        expect_model(thresh_model == 16'h1010, "clamped thresholds");
+        write_register(ADDRESS_THRESH, 32'h0000_2201, 4'b0010);
+        read_register(ADDRESS_THRESH, data);
+        queue_frame(1);
+        wait_idle();
+    endtask
+
+    // ------------------------------------------------------------------
+    // run 5: BIST in mid-traffic
+
+    task automatic bist_command(input int select, input bit write, input int address, input logic [31:0] data,
+                                input logic [31:0] mask);
+        wait_drive();
+        bist_sel = 3'(select);
+        bist_men = 1'b1;
+        bist_wen = write;
+        bist_ren = !write;
+        bist_addr = 8'(address);
+        bist_din = data;
+        bist_bm = mask;
+        wait_drive();
+        bist_men = 1'b0;
+        bist_wen = 1'b0;
+        bist_ren = 1'b0;
+        bist_din = random_word();
+    endtask
+
+    task automatic enter_bist();
+        int waited;
+        wait_drive();
+        bist_en = 1'b1;
+        waited = 0;
+        while (bist_phase != BIST_ACTIVE && waited < 100) begin
+            wait_cycles(1);
+            waited = waited + 1;
+        end
+        wait_cycles(2);
+        note($sformatf("bist_ack high %0d cycles after bist_en", bist_ack_rise_edge - bist_entry_edge));
+    endtask
+
+    task automatic leave_bist(input bit try_commands);
+        int waited;
+        wait_drive();
+        bist_en = 1'b0;
+        wait_drive();
+        wait_drive();
+        waited = 0;
+        while (bist_ack && waited < 40) begin
+            if (try_commands) begin
+                bist_sel = 3'd3;
+                bist_men = 1'b1;
+                bist_wen = 1'b1;
+                bist_ren = 1'b0;
+                bist_addr = 8'd9;
+                bist_din = 32'hDEAD_BEEF;
+                bist_bm = '1;
+            end
+            wait_drive();
+            waited = waited + 1;
+        end
+        bist_men = 1'b0;
+        bist_wen = 1'b0;
+        wait_cycles(3);
+        note("BIST left");
+    endtask
+
+    task automatic run_bist();
+        logic [31:0] value;
+        logic [31:0] pattern;
+        int occupancy;
+        int entry_latency;
+        bit found;
+        int checked;
+        int addresses [4] = '{0, 37, 130, 255};
+
+        dma_gap_percent = 5;
+        res_mode = 1;
+        res_low_percent = 10;
+        send_code(pool_code());
+        queue_frame(3, 100, pool_code());
+        write_register(ADDRESS_EVENTS, 32'h0000_000F);
+
+        // enter in mid-pass, with results waiting in the FIFO
+        while (passes_completed < 2 || write_position < 77)
+            wait_cycles(1);
+        res_hold_low = 1'b1;
+        wait_cycles(60);
+        note($sformatf("BIST requested at beat %0d of pass %0d", write_position, passes_completed));
+        enter_bist();
+        read_register(ADDRESS_STATUS, value);
+        occupancy = value[12:8];
+        droppable_delivered = 0;
+        res_hold_low = 1'b0;
+
+        // the write banks hold the last beats taken
+        checked = 0;
+        for (int t = 0; t < 4; t++)
+            foreach (addresses[a]) begin
+                bist_reads_done.delete();
+                bist_command(2 * t, 1'b0, addresses[a], '0, '0);
+                bist_command(2 * t + 1, 1'b0, addresses[a], '0, '0);
+                wait_cycles(4);
+                if (last_written_valid[addresses[a]] && bist_reads_done.size() == 2) begin
+                    found = 1'b0;
+                    for (int r = 0; r < 2; r++)
+                        if (bist_reads_done[r].value == {6'b0, last_written[addresses[a]][32*t +: 26]})
+                            found = 1'b1;
+                    if (!found)
+                        fail($sformatf("tile %0d address %0d: SRAMs hold %08h and %08h, last beat written there had %08h",
+                                       t, addresses[a], bist_reads_done[0].value, bist_reads_done[1].value,
+                                       {6'b0, last_written[addresses[a]][32*t +: 26]}));
+                    checked = checked + 1;
+                end
+            end
+        note($sformatf("%0d SRAM words compared with the beats written", checked));
+
+        // write and read back every SRAM
+        for (int s = 0; s < 8; s++) begin
+            bist_command(s, 1'b1, 9, 32'h1000_0000 * s + 32'h0123_4567, '1);
+            bist_command(s, 1'b1, 200 + s, ~(32'h0101_0101 * s), '1);
+        end
+        for (int s = 0; s < 8; s++) begin
+            bist_command(s, 1'b0, 9, '0, '0);
+            bist_command(s, 1'b0, 200 + s, '0, '0);
+        end
+        bist_command(5, 1'b1, 9, 32'hFFFF_FFFF, 32'h00FF_0F0F);
+        bist_command(5, 1'b0, 9, '0, '0);
+        bist_command(3, 1'b0, 9, '0, '0);
+        wait_cycles(6);
+        pattern = bist_memory[3][9];
+        note("BIST writes and reads checked on eight SRAMs");
+        wait_cycles(200);
+        if (droppable_delivered < occupancy)
+            fail($sformatf("%0d results were in the FIFO at BIST entry, only %0d came out", occupancy, droppable_delivered));
+        note($sformatf("%0d results of pixels read before BIST delivered", droppable_delivered));
+
+        // leave with commands that must be ignored on the way out
+        entry_latency = int'(bist_ack_rise_edge - bist_entry_edge);
+        leave_bist(1'b1);
+        read_register(ADDRESS_STATUS, value);
+
+        // enter again with no traffic and commands before bist_ack, then read back the words
+        note("BIST entered with no traffic");
+        wait_drive();
+        bist_en = 1'b1;
+        bist_sel = 3'd3;
+        bist_men = 1'b1;
+        bist_wen = 1'b1;
+        bist_addr = 8'd9;
+        bist_din = 32'h5555_AAAA;
+        bist_bm = '1;
+        for (int i = 0; i < entry_latency - 2; i++)
+            wait_drive();
+        bist_men = 1'b0;
+        bist_wen = 1'b0;
+        while (bist_phase != BIST_ACTIVE)
+            wait_cycles(1);
+        wait_cycles(2);
+        for (int r = 0; r < 8; r++) begin
+            bist_command(r, 1'b0, 9, '0, '0);
+            bist_command(r, 1'b0, 200 + r, '0, '0);
+        end
+        wait_cycles(4);
+        expect_model(bist_memory[3][9] == pattern && bist_known[3][9], "word written before exit still known");
+        write_register(ADDRESS_EVENTS, 32'h0000_000F);
+        leave_bist(1'b0);
+
+        // beats without dma_sof are dropped, then a frame is exact
+        queue_garbage(12);
+        wait_stream_sent();
+        wait_cycles(20);
+        read_register(ADDRESS_EVENTS, value);
+        read_register(ADDRESS_STATUS, value);
+        expect_model(events_model[3] && !write_synced, "beats dropped after BIST");
+        queue_frame(1, 0, pool_code(), 1'b1);
+        wait_idle();
+
+        // a one-cycle request still completes
+        note("one-cycle BIST request");
+        wait_drive();
+        bist_en = 1'b1;
+        wait_drive();
+        bist_en = 1'b0;
+        wait_cycles(80);
+        expect_model(bist_phase == BIST_IDLE && bist_ack_rise_edge > bist_entry_edge, "short request completed");
+        send_code(pool_code());
+        queue_frame(1);
+        wait_idle();
+    endtask
+
+    // ------------------------------------------------------------------
+    // runs 6 to 8: resets
+
+    // random traffic of every kind
+    task automatic random_traffic(input int cycles);
+        logic [31:0] value;
+        int stop;
+        dma_gap_percent = random_below(30);
+        res_mode = random_below(2);
+        res_low_percent = random_below(50);
+        stop = int'(cycle) + cycles;
+        while (int'(cycle) < stop) begin
+            case (random_below(8))
+                0: send_code(pool_code());
+                1: if (plan_queue.size() < 3) queue_frame(1, random_below(2) ? random_below(256) : -1, pool_code());
+                2: if (plan_queue.size() < 3) queue_pass(random_below(strip_count), random_below(2), 40 + random_below(216));
+                3: write_register(ADDRESS_THRESH, {16'b0, pool_thresholds()});
+                4: read_register(8'(4 * random_below(10)), value);
+                5: if (plan_queue.size() < 3) queue_garbage(1 + random_below(8));
+                default: wait_cycles(random_below(40));
+            endcase
+        end
+    endtask
+
+    // one reset in mid-traffic at an offset from an AXI transfer
+    task automatic reset_case(input bit core, input bit ctrl, input bit counter_read, input int offset,
+                              input int core_cycles, input int ctrl_cycles);
+        longint start;
+        longint fall;
+        logic [31:0] value;
+        logic [1:0] response;
+        bit lost;
+        logic [15:0] thresholds;
+        logic [15:0] previous_thresholds;
+
+        // keep a stream running across the reset
+        dma_gap_percent = 0;
+        res_mode = 0;
+        if (plan_queue.size() < 2) begin
+            send_code(pool_code());
+            queue_frame(1, 300, pool_code());
+        end
+        wait_cycles(300 + random_below(100));
+        thresholds = pool_thresholds();
+        previous_thresholds = thresh_model;
+
+        // start the transfer and the reset at a fixed distance
+        while (clk_ctrl != 1'b1)
+            wait_drive();
+        start = cycle;
+        fall = start + 6 + offset;
+        fork
+            begin
+                if (counter_read)
+                    axi_read(ADDRESS_RESULTS, value, response, lost);
+                else
+                    axi_write(ADDRESS_THRESH, {16'b0, thresholds}, 4'hF, response, lost);
+            end
+            begin
+                while (cycle < fall)
+                    wait_drive();
+                pulse_reset(core, ctrl, core_cycles, ctrl_cycles, core);
+            end
+        join
+
+        // access both links as soon as the reset ends
+        wait_drive();
+        wait_drive();
+        send_code(pool_code());
+        fork
+            begin
+                for (int i = 0; i < 4; i++)
+                    read_register(i == 1 ? ADDRESS_THRESH : i == 2 ? ADDRESS_STATUS : ADDRESS_RESULTS, value);
+            end
+            begin
+                if (ctrl && offset % 2 == 0)
+                    write_register(ADDRESS_THRESH, {16'b0, pool_thresholds()});
+            end
+        join
+        wait_idle();
+
+        // stated outcome
+        read_register(ADDRESS_THRESH, value);
+        read_register(ADDRESS_EVENTS, value);
+        read_register(ADDRESS_STATUS, value);
+        read_register(ADDRESS_RESULTS, value);
+        read_register(ADDRESS_REJECTED, value);
+        if (!ctrl)
+            expect_model(thresh_model == previous_thresholds || thresh_model == thresholds, "core reset kept THRESH");
+        if (core)
+            expect_model(core_assert_edge > start, "core reset took effect");
+    endtask
+
+    task automatic run_resets(input bit core, input bit ctrl);
+        int cases;
+        int core_cycles;
+        int ctrl_cycles;
+        cases = 0;
+        note("random start state");
+        random_traffic(1500 + random_below(1000));
+        for (int transfer = 0; transfer < 2; transfer++)
+            for (int offset = -6; offset <= 8; offset++) begin
+                core_cycles = (offset % 3 == 0) ? 4 + random_below(20) : 4;
+                ctrl_cycles = (offset % 3 == 0) ? 8 + 2 * random_below(10) : 8;
+                reset_case(core, ctrl, transfer == 1, offset, core_cycles, ctrl_cycles);
+                cases = cases + 1;
+                if (offset % 5 == 0)
+                    note($sformatf("%0d reset cases done (%s, offset %0d)", cases, transfer ? "counter read" : "threshold write",
+                                   offset));
+            end
+        random_traffic(800);
+        wait_idle();
+        note($sformatf("%0d reset cases, %0d passes checked", cases, passes_completed));
+    endtask
+
+    // ------------------------------------------------------------------
+    // run 9: registers, counters and stream errors
+
+    task automatic run_registers();
+        logic [31:0] value;
+        logic [1:0] response;
+        bit lost;
+        logic [15:0] thresholds;
+        int base;
+
+        // identity and unmapped addresses
+        read_register(ADDRESS_ID, value);
+        read_register(8'h02, value);
+        for (int i = 0; i < 6; i++) begin
+            logic [7:0] address;
+            address = (i == 0) ? 8'h24 : (i == 1) ? 8'h44 : (i == 2) ? 8'h84 : (i == 3) ? 8'hC8 : (i == 4) ? 8'hFC : 8'h54;
+            axi_write(address, 32'h0000_1111, 4'hF, response, lost);
+            if (response != OKAY)
+                fail($sformatf("write to unmapped %02h answered %0b", address, response));
+            read_register(address, value);
+        end
+        read_register(ADDRESS_THRESH, value);
+        read_register(ADDRESS_CONTROL, value);
+
+        // byte strobes and the low address bits
+        write_register(ADDRESS_THRESH, 32'h1234_5678, 4'b0000);
+        write_register(ADDRESS_THRESH, 32'h0000_4455, 4'b0001);
+        read_register(ADDRESS_THRESH, value);
+        write_register(8'h05, 32'h0000_7700, 4'b0010);
+        read_register(8'h07, value);
+        expect_model(thresh_model == 16'h7755, "byte strobes");
+
+        // write channel halves arriving apart
+        fork
+            begin
+                ctrl_drive_point();
+                axi_awaddr = ADDRESS_THRESH;
+                axi_awvalid = 1'b1;
+                repeat (3) ctrl_drive_point();
+                axi_wdata = 32'h0000_2020;
+                axi_wstrb = 4'hF;
+                axi_wvalid = 1'b1;
+                while (!(axi_awready && axi_wready))
+                    ctrl_drive_point();
+                ctrl_drive_point();
+                axi_awvalid = 1'b0;
+                axi_wvalid = 1'b0;
+                axi_bready = 1'b1;
+                while (!axi_bvalid)
+                    ctrl_drive_point();
+                ctrl_drive_point();
+                axi_bready = 1'b0;
+            end
+        join
+        read_register(ADDRESS_THRESH, value);
+
+        // read and write of one register on one edge, at a few relative delays
+        for (int delay = 0; delay < 3; delay++)
+            for (int order = 0; order < 2; order++) begin
+                thresholds = pool_thresholds();
+                fork
+                    begin
+                        if (order == 1)
+                            repeat (delay) ctrl_drive_point();
+                        axi_write(ADDRESS_THRESH, {16'b0, thresholds}, 4'hF, response, lost, delay);
+                    end
+                    begin
+                        if (order == 0)
+                            repeat (delay) ctrl_drive_point();
+                        axi_read(ADDRESS_THRESH, value, response, lost, 2 - delay);
+                    end
+                join
+            end
+        note($sformatf("%0d read and write pairs met on one clk_ctrl edge", same_edge_pairs));
+        expect_model(same_edge_pairs > 0, "read and write of THRESH on one edge");
+
+        // beats before the first dma_sof are dropped
+        queue_garbage(20);
+        wait_stream_sent();
+        wait_cycles(10);
+        read_register(ADDRESS_EVENTS, value);
+        read_register(ADDRESS_STATUS, value);
+        expect_model(events_model[3] && !write_synced, "beats dropped before dma_sof");
+        write_register(ADDRESS_EVENTS, 32'h0000_0008);
+        read_register(ADDRESS_EVENTS, value);
+
+        // dma_sof in mid-pass restarts the pass
+        send_code(pool_code());
+        queue_pass(random_below(strip_count), 1'b1, 256);
+        queue_pass(random_below(strip_count), 1'b0, 150);
+        queue_pass(random_below(strip_count), 1'b1, 256, 0, pool_code(), 1'b1);
+        queue_pass(random_below(strip_count), 1'b0, 256);
+        wait_idle();
+        read_register(ADDRESS_EVENTS, value);
+        expect_model(events_model[2], "sof_restart");
+
+        // counters against the delivered results
+        write_register(ADDRESS_THRESH, {16'b0, wide_thresholds()});
+        write_register(ADDRESS_CONTROL, 32'h0000_0001);
+        wait_cycles(4);
+        read_register(ADDRESS_RESULTS, value);
+        res_mode = 1;
+        res_low_percent = 30;
+        for (int i = 0; i < 3; i++)
+            queue_frame(1, 100, pool_code());
+        wait_idle();
+        read_register(ADDRESS_RESULTS, value);
+        read_register(ADDRESS_REJECTED, value);
+        read_register(ADDRESS_REJECT_PIXELS, value);
+        read_register(ADDRESS_PARTIAL, value);
+        note($sformatf("counters: %0d results, %0d rejected subframes, %0d rejected pixels, %0d partial pixels",
+                       count_results, count_rejected_subframes, count_reject_pixels, count_partial_pixels));
+        expect_model(count_rejected_subframes > 0 && count_reject_pixels > 0 && count_partial_pixels > 0,
+                     "counters all moved");
+
+        // clears in mid-traffic, swept across the result bursts
+        res_mode = 0;
+        for (int i = 0; i < 10; i++) begin
+            base = passes_completed;
+            queue_pass(random_below(strip_count), 1'b1, 256, 0, pool_code(), 1'b1);
+            queue_pass(random_below(strip_count), 1'b0);
+            while (passes_completed == base || result_edges.size() == 0 || result_edges[result_edges.size()-1] < cycle - 2)
+                wait_cycles(1);
+            wait_cycles(i % 8);
+            write_register(ADDRESS_CONTROL, 32'h0000_0001, (i == 9) ? 4'b0010 : 4'b0001);
+            wait_idle();
+            read_register(ADDRESS_RESULTS, value);
+            read_register(ADDRESS_REJECTED, value);
+            read_register(ADDRESS_REJECT_PIXELS, value);
+            read_register(ADDRESS_PARTIAL, value);
+        end
+        note("counter clears swept across result handshakes");
+
+        // read-only registers ignore writes
+        write_register(ADDRESS_STATUS, 32'hFFFF_FFFF);
+        write_register(ADDRESS_RESULTS, 32'hFFFF_FFFF);
+        read_register(ADDRESS_RESULTS, value);
+        write_register(ADDRESS_ID, 32'h0);
+        read_register(ADDRESS_ID, value);
+    endtask
+
+    // ------------------------------------------------------------------
+    // main
+
+    initial begin : main
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("max_errors=%d", error_limit));
+        random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9E37_79B9);
+        if (random_state == 0)
+            random_state = 1;
+        foreach (last_written_valid[i])
+            last_written_valid[i] = 1'b0;
+        foreach (bist_known[s, a])
+            bist_known[s][a] = 1'b0;
+        note($sformatf("seed %0d, clk_core period %0.2f ns", seed, period_ns));
+        load_vectors();
+        start_up();
+        case (test_name)
+            "workload":     run_workload();
+            "backpressure": run_backpressure();
+            "codes":        run_codes();
+            "thresholds":   run_thresholds();
+            "bist":         run_bist();
+            "reset_core":   run_resets(1'b1, 1'b0);
+            "reset_ctrl":   run_resets(1'b0, 1'b1);
+            "reset_both":   run_resets(1'b1, 1'b1);
+            "registers":    run_registers();
+            default:        fail($sformatf("unknown test %s", test_name));
+        endcase
+        wait_idle();
+        note($sformatf("%0d passes written, %0d results delivered and checked, %0d cycles", passes_completed,
+                       result_edges.size(), cycle));
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL (%0d checks failed)", errors);
+        $finish;
+    end
+
+endmodule
