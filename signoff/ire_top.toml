@@ -1,5 +1,76 @@
+# Sign-off of the interference rejection engine top
 include = "signoff/ire_top.limits.toml"
 design = "designs/ire_top.json"
+patience = 4
 
+[files]
+synth = "build/ire_top/results/ihp-sg13g2/ire_top/base/1_2_yosys.v"
+odb = "build/ire_top/results/ihp-sg13g2/ire_top/base/6_final.odb"
+gds = "build/ire_top/results/ihp-sg13g2/ire_top/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ire_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ire_top_shift.sdc"]
+
+# Hardened tile, placed four times
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name = "ire_tile"
+lef = "build/ire_tile/results/ihp-sg13g2/ire_tile/base/ire_tile.lef"
+gds = "build/ire_tile/results/ihp-sg13g2/ire_tile/base/6_final.gds"
+lib = { slow = "build/ire_tile/results/ihp-sg13g2/ire_tile/base/ire_tile_slow.lib", typical = "build/ire_tile/results/ihp-sg13g2/ire_tile/base/ire_tile_typ.lib", fast = "build/ire_tile/results/ihp-sg13g2/ire_tile/base/ire_tile_fast.lib" }
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["func"]
+reason = "each reset pin is asserted and released through a two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both synchronizers, and the tester holds the reset pins steady while the chains shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched during placement, so the RTL's scan inputs are unread and its scan outputs tied low"
+
+# Inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = [
+    "dma_data[26]", "dma_data[27]", "dma_data[28]", "dma_data[29]", "dma_data[30]", "dma_data[31]",
+    "dma_data[58]", "dma_data[59]", "dma_data[60]", "dma_data[61]", "dma_data[62]", "dma_data[63]",
+    "dma_data[90]", "dma_data[91]", "dma_data[92]", "dma_data[93]", "dma_data[94]", "dma_data[95]",
+    "dma_data[122]", "dma_data[123]", "dma_data[124]", "dma_data[125]", "dma_data[126]", "dma_data[127]"
+]
+reason = "bits 31:26 of each DMA lane are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"
+]
+reason = "AXI4-Lite addresses are word addresses, so bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+    "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+    "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"
+]
+reason = "no writable register field lies above bit 15, so the upper data half and its byte strobes are ignored"
+
+# Power from the sustained workload
+[power]
+workload = "test=workload"
