@@ -17,10 +17,7 @@ module ire_cordic (
     output wire [13:0] amplitude
 );
 
-    // stage_valid[s] marks the pixel in stage s, stage 0 being the refit rows.
-    // Rotation 0 is folded into stage 1 and rotation 15 into the amplitude stage.
-
-    // Carry-save adder
+    // Add three rows in carry-save form
     function [35:0] sum3;
         input [35:0] a;
         input [35:0] b;
@@ -39,7 +36,7 @@ module ire_cordic (
         end
     endfunction
 
-    // Arctangent table
+    // Look up the arctangent
     function [15:0] arctangent;
         input integer step;
         begin
@@ -63,6 +60,9 @@ module ire_cordic (
         end
     endfunction
 
+    // Gate the stage clocks
+    // Gate s loads the stage that the pixel enters after stage_valid[s]. Rotation 0
+    // is folded into stage 1 and rotation 15 into the amplitude stage.
     wire [15:0] clk_stage;
 
     genvar s;
@@ -399,7 +399,7 @@ module ire_cordic (
     end
 
     // Add the rows into the amplitude
-    // The output register takes this sum; the carry out of the 22 fraction bits is a compare.
+    // The tile's output register takes this sum. The carry out of the 22 fraction bits is a compare.
     wire round_carry;
 
     assign round_carry = product_sum[21:0] > ~product_carry[21:0];

@@ -19,7 +19,7 @@ module ire_derotate (
     output wire [13:0] z_q
 );
 
-    // Carry-save adder
+    // Add three rows in carry-save form
     function [23:0] sum3;
         input [23:0] a;
         input [23:0] b;

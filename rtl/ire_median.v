@@ -8,9 +8,7 @@ module ire_median (
     output wire [27:0]  median
 );
 
-    // stage_valid[0] marks the first residual group stored, [1] the second.
-    // Ties are ordered by subframe index, so exactly one residual has three
-    // others ahead it, and its value is the lower median.
+    // Gate the stage clocks
     wire clk_early;
     wire clk_select;
 
@@ -29,6 +27,9 @@ module ire_median (
     );
 
     // Compare every pair, index k below index l
+    // Ties are ordered by subframe index, so exactly one residual has three others
+    // ahead of it, and its value is the lower median. The first group's pairs are
+    // compared as soon as it is stored, the rest when the second group arrives.
     wire [27:0] value [0:7];
     wire        ahead [0:7][0:7];
     reg  [5:0]  early_order;
@@ -68,9 +69,9 @@ module ire_median (
         early_order[5] <= value[2] <= value[3];
     end
 
-    // Count the residuals ahead each one
-    reg [7:0] chosen_a;
-    reg [7:0] chosen_b;
+    // Count the residuals ahead of each one
+    reg [7:0] chosen_low;
+    reg [7:0] chosen_high;
     wire [7:0] third;
 
     generate
@@ -84,12 +85,12 @@ module ire_median (
     // Hold the one-hot choice in two copies for fanout
     (* keep *)
     always @(posedge clk_select) begin
-        chosen_a <= third;
+        chosen_low <= third;
     end
 
     (* keep *)
     always @(posedge clk_select) begin
-        chosen_b <= third;
+        chosen_high <= third;
     end
 
     // Select the median
@@ -97,8 +98,8 @@ module ire_median (
 
     generate
         for (k = 0; k < 8; k = k + 1) begin : g_select
-            assign masked[k][13:0] = {14{chosen_a[k]}} & value[k][13:0];
-            assign masked[k][27:14] = {14{chosen_b[k]}} & value[k][27:14];
+            assign masked[k][13:0] = {14{chosen_low[k]}} & value[k][13:0];
+            assign masked[k][27:14] = {14{chosen_high[k]}} & value[k][27:14];
         end
     endgenerate
 

@@ -23,7 +23,7 @@ module ire_refit (
     output wire [1:0]   flags
 );
 
-    // Carry-save adder
+    // Add three rows in carry-save form
     function [18:0] sum3;
         input [18:0] a;
         input [18:0] b;
@@ -42,7 +42,7 @@ module ire_refit (
         end
     endfunction
 
-    // stage_valid marks the registered weights.
+    // Gate the row registers
     wire clk_refit;
 
     ire_clock_gate u_gate_refit (

@@ -11,8 +11,9 @@ module ire_residual (
     output wire [223:0] residual
 );
 
-    // Four lanes take subframes 0-3 in the first cycle and 4-7 in the next.
-    // stage_valid[0] to [3] mark the pixel after edges 4 to 7.
+    // Gate the stage clocks
+    // Four lanes take subframes 0 to 3 in the first cycle and 4 to 7 in the next,
+    // so every stage loads twice a pixel.
     wire difference_load;
     wire square_load;
     wire clk_difference;
@@ -23,7 +24,6 @@ module ire_residual (
     assign difference_load = stage_valid[0] | stage_valid[1];
     assign square_load = stage_valid[1] | stage_valid[2];
 
-    // Gate stage clocks
     ire_clock_gate u_gate_difference (
         .clk       (clk),
         .enable    (difference_load),
@@ -52,7 +52,7 @@ module ire_residual (
         .clk_gated (clk_high)
     );
 
-    // Carry-save adder
+    // Add three rows in carry-save form
     function [27:0] sum3;
         input [27:0] a;
         input [27:0] b;

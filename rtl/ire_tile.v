@@ -139,7 +139,7 @@ module ire_tile (
         .z_q          (z_q)
     );
 
-    // Mean and sample buffer
+    // Average the samples
     wire [13:0]  mean_i;
     wire [13:0]  mean_q;
     wire [111:0] pixel_i;
@@ -158,7 +158,7 @@ module ire_tile (
         .sample_q (pixel_q)
     );
 
-    // Residuals
+    // Square the residuals
     wire [223:0] residual;
 
     ire_residual u_residual (
@@ -172,7 +172,7 @@ module ire_tile (
         .residual    (residual)
     );
 
-    // Median
+    // Find the median
     wire [27:0] median;
 
     ire_median u_median (
@@ -211,7 +211,7 @@ module ire_tile (
         end
     endgenerate
 
-    // Weights
+    // Weigh the subframes
     wire [7:0] weight_two_i;
     wire [7:0] weight_one_i;
     wire [7:0] weight_two_q;
@@ -231,7 +231,7 @@ module ire_tile (
         .weight_one_q   (weight_one_q)
     );
 
-    // Refit
+    // Refit the phasor
     wire [18:0] sum_i;
     wire [18:0] carry_i;
     wire [18:0] sum_q;
@@ -267,7 +267,7 @@ module ire_tile (
         .flags        (flags)
     );
 
-    // Phase and amplitude
+    // Find phase and amplitude
     wire [15:0] phase;
     wire [13:0] amplitude;
 

@@ -14,7 +14,7 @@ module ire_weight (
     output wire [7:0]   weight_one_q
 );
 
-    // Carry-save adder
+    // Add three rows in carry-save form
     function [36:0] sum3;
         input [36:0] a;
         input [36:0] b;
@@ -33,8 +33,7 @@ module ire_weight (
         end
     endfunction
 
-    // stage_valid[0] marks the median choice, [1] the limit rows.
-    // Each multiple comes in four copies, one for each seven bits of the median.
+    // Gate the stage clocks
     wire clk_limit;
     wire clk_weight;
 
@@ -53,7 +52,8 @@ module ire_weight (
     );
 
     // Scale the median by both multiples, kept as two rows each
-    // The rows are 37 bits wide so that a limit minus 16 r keeps its sign.
+    // The rows are 37 bits wide so that a limit minus 16 r keeps its sign. Each
+    // multiple comes in four copies, one for each seven bits of the median.
     reg [36:0] limit_sum [0:1];
     reg [36:0] limit_carry [0:1];
 
