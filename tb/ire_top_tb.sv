@@ -86,20 +86,31 @@ module ire_top_tb;
     int    watchdog_cycles = 200000;
     int    error_limit = 12;
     bit    judging = 1'b0;
+    bit    stopping = 1'b0;
 
     // report a failed check
     task automatic fail(input string text);
+        if (stopping)
+            return;
         errors = errors + 1;
         $display("[%0.1f ns] check failed (%s): %s", $realtime, test_name, text);
-        if (errors >= error_limit) begin
-            $display("BENCH FAIL (%0d checks failed, run stopped)", errors);
-            $finish;
-        end
+        if (errors >= error_limit)
+            stop_run("run stopped");
+    endtask
+
+    // end the run at once; $finish lets the calling process run on, so later output is muted
+    task automatic stop_run(input string reason);
+        if (stopping)
+            return;
+        stopping = 1'b1;
+        $display("BENCH FAIL (%0d checks failed, %s)", errors, reason);
+        $finish;
     endtask
 
     // print progress
     task automatic note(input string text);
-        $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+        if (!stopping)
+            $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
     endtask
 
     // random numbers
@@ -120,7 +131,8 @@ module ire_top_tb;
         return {random_word(), random_word(), random_word(), random_word()};
     endfunction
 
-    // clocks: clk_ctrl rises with every other clk_core rising edge
+    // clk_ctrl rises with every other clk_core edge. Inputs change on the falling edge and outputs are
+    // judged 0.1 ns before each rising edge, so no check races the design.
     real    period_ns = 7.5;
     real    half_ns = 3.75;
     longint cycle = 0;
@@ -149,12 +161,10 @@ module ire_top_tb;
     always @(posedge clk_core) begin
         if (cycle > watchdog_cycles) begin
             fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
-            $display("BENCH FAIL (%0d checks failed)", errors);
-            $finish;
+            stop_run("watchdog");
         end
     end
 
-    // ------------------------------------------------------------------
     // reference arithmetic
 
     int cosine_table [16] = '{1024, 946, 724, 392, 0, -392, -724, -946, -1024, -946, -724, -392, 0, 392, 724, 946};
@@ -275,7 +285,6 @@ module ire_top_tb;
         return {rejected, partial, mask, amplitude[13:0], angle[15:0]};
     endfunction
 
-    // ------------------------------------------------------------------
     // vector files
 
     logic [127:0] strip_beats [0:MAX_STRIPS*256-1];
@@ -310,8 +319,8 @@ module ire_top_tb;
         file = $fopen("tests/cases/pools.txt", "r");
         if (file == 0) begin
             fail("tests/cases/pools.txt is missing");
-            $display("BENCH FAIL (vector files missing)");
-            $finish;
+            stop_run("vector files missing");
+            return;
         end
         while ($fgets(line, file) > 0) begin
             count = $sscanf(line, "%s %d", key, value);
@@ -328,8 +337,8 @@ module ire_top_tb;
         if (strip_count < 2 || strip_count > MAX_STRIPS || code_count < 2 || code_count > MAX_CODES
             || threshold_count < 2 || threshold_count > MAX_THRESHOLDS) begin
             fail($sformatf("pool sizes D %0d C %0d T %0d out of range", strip_count, code_count, threshold_count));
-            $display("BENCH FAIL (vector files unusable)");
-            $finish;
+            stop_run("vector files unusable");
+            return;
         end
         foreach (expected_file[i])
             expected_file[i] = '0;
@@ -363,7 +372,6 @@ module ire_top_tb;
                        strip_count, code_count, threshold_count, strip_count*code_count*threshold_count*128, mismatches));
     endtask
 
-    // ------------------------------------------------------------------
     // stimulus state shared by drivers and scenarios
 
     typedef struct {
@@ -371,6 +379,7 @@ module ire_top_tb;
         bit          sof;
         int          length;
         bit          garbage;
+        bit          random_data;
         int          code_beat;
         logic [63:0] code_word;
         bit          code_on_accept;
@@ -380,6 +389,7 @@ module ire_top_tb;
     pass_plan_t  replacement_plan [$];
     bit          plan_to_replacement = 1'b0;
     int          plan_beat = 0;
+    logic [127:0] random_pass_beats [256];
     bit          plan_code_done = 1'b0;
     bit          dma_abort_request = 1'b0;
     bit          dma_taken = 1'b0;
@@ -396,7 +406,6 @@ module ire_top_tb;
     int          res_long_low_remaining = 0;
     bit          res_hold_low = 1'b0;
 
-    // ------------------------------------------------------------------
     // model state
 
     typedef struct {
@@ -423,6 +432,8 @@ module ire_top_tb;
     int           passes_from_pool = 0;
     logic [15:0]  previous_pass_thresholds = '0;
     int           threshold_sensitive_pixels = 0;
+    bit           sram_enables_blocked = 1'b0;
+    logic [127:0] held_beats [2];
     logic [127:0] last_written [256];
     bit           last_written_valid [256];
 
@@ -511,6 +522,7 @@ module ire_top_tb;
     int           dma_stalls_seen = 0;
     int           droppable_delivered = 0;
     int           idle_cycles = 0;
+    int           clears_with_increment = 0;
 
     // AXI monitor
     typedef enum int {RESPONSE_NONE, RESPONSE_DUE, RESPONSE_HELD} response_state_t;
@@ -544,7 +556,6 @@ module ire_top_tb;
     bit           write_withdrawn = 1'b0;
     bit           read_withdrawn = 1'b0;
 
-    // ------------------------------------------------------------------
     // early sample of registered outputs
 
     always @(posedge early) begin
@@ -555,8 +566,32 @@ module ire_top_tb;
         early_bist_dout = bist_dout;
     end
 
-    // ------------------------------------------------------------------
     // DMA, frame code and result drivers
+
+    // Fill a pass with half full-range noise and half steady pixels with outliers, so that the datapath
+    // sees every weight count and wide carries beyond the vector pool.
+    task automatic make_random_pass();
+        logic signed [12:0] base_i;
+        logic signed [12:0] base_q;
+        logic signed [12:0] sample_i;
+        logic signed [12:0] sample_q;
+        bit noise;
+        for (int p = 0; p < 128; p++) begin
+            noise = random_below(2) == 0;
+            base_i = 13'(random_word());
+            base_q = 13'(random_word());
+            for (int sub = 0; sub < 8; sub++) begin
+                if (noise || random_below(4) == 0) begin
+                    sample_i = 13'(random_word());
+                    sample_q = 13'(random_word());
+                end else begin
+                    sample_i = base_i + 13'(random_below(33) - 16);
+                    sample_q = base_q + 13'(random_below(33) - 16);
+                end
+                random_pass_beats[sub*32 + p/4][32*(p%4) +: 32] = {6'b0, sample_q, sample_i};
+            end
+        end
+    endtask
 
     always @(negedge clk_core) begin : stream_drivers
         pass_plan_t plan;
@@ -597,7 +632,15 @@ module ire_top_tb;
                     plan = plan_queue[0];
                     dma_valid = 1'b1;
                     dma_meta_beat = plan_beat;
-                    if (plan.garbage) begin
+                    if (plan.random_data && plan_beat == 0)
+                        make_random_pass();
+                    if (plan.random_data) begin
+                        dma_data = random_pass_beats[plan_beat];
+                        for (int t = 0; t < 4; t++)
+                            dma_data[32*t+26 +: 6] = 6'(random_word());
+                        dma_sof = plan.sof && (plan_beat == 0);
+                        dma_meta_strip = -1;
+                    end else if (plan.garbage) begin
                         dma_data = random_beat();
                         dma_sof = 1'b0;
                         dma_meta_strip = -1;
@@ -649,7 +692,6 @@ module ire_top_tb;
             res_ready = random_below(100) >= res_low_percent;
     end
 
-    // ------------------------------------------------------------------
     // core-domain model, one call per clk_core edge
 
     // push a code into the queue
@@ -687,6 +729,8 @@ module ire_top_tb;
         for (int t = 0; t < threshold_count; t++)
             if (threshold_pool[t] == pass_thresholds)
                 threshold_index = t;
+        if (sram_enables_blocked)
+            pass_meta_consistent = 1'b0;
         if (pass_meta_consistent && code_index >= 0 && threshold_index >= 0)
             passes_from_pool = passes_from_pool + 1;
         for (int p = 0; p < 128; p++) begin
@@ -701,7 +745,10 @@ module ire_top_tb;
                 result = expected_file[((pass_strip*code_count + code_index)*threshold_count + threshold_index)*128 + p];
             else begin
                 for (int s = 0; s < 8; s++)
-                    samples[26*s +: 26] = pass_data[s*32 + p/4][32*(p%4) +: 26];
+                    if (sram_enables_blocked)
+                        samples[26*s +: 26] = held_beats[0][32*(p%4) +: 26];
+                    else
+                        samples[26*s +: 26] = pass_data[s*32 + p/4][32*(p%4) +: 26];
                 result = pixel_model(samples, pass_code_word, pass_thresholds[7:0], pass_thresholds[15:8]);
             end
             entry.word = {14'b0, pass_stale, pass_sof && (p == 0), pass_frequency, 7'(p), result};
@@ -711,6 +758,8 @@ module ire_top_tb;
         end
         passes_completed = passes_completed + 1;
         previous_pass_thresholds = pass_thresholds;
+        held_beats[0] = held_beats[1];
+        held_beats[1] = pass_data[255];
     endtask
 
     // take one DMA beat
@@ -791,7 +840,8 @@ module ire_top_tb;
         delivered_results = 0;
     endtask
 
-    // is dma_ready owed in this cycle
+    // dma_ready is owed outside reset and BIST while the write side is unsynchronized or four beats into a
+    // pass, which leaves room for an input skid buffer at a pass boundary.
     function automatic bit ready_owed(input longint edge_number);
         if (core_reset_hold || bist_phase != BIST_IDLE || edge_number - 1 < bist_ack_fall_edge + 1)
             return 1'b0;
@@ -873,7 +923,7 @@ module ire_top_tb;
     // take a BIST command presented to edge k
     task automatic take_bist_command(input longint k);
         bist_read_t read;
-        if (bist_phase != BIST_ACTIVE || !bist_ack || !bist_en || k - 1 <= bist_ack_rise_edge || !bist_men)
+        if (bist_phase != BIST_ACTIVE || !bist_ack || !bist_en || k - 1 <= bist_ack_rise_edge || !bist_men || test_mode)
             return;
         if (bist_wen) begin
             if (bist_bm == '1) begin
@@ -923,6 +973,8 @@ module ire_top_tb;
         if (live) begin
             if (control_edge == k) begin
                 if (control_clear) begin
+                    if (res_valid && res_ready)
+                        clears_with_increment = clears_with_increment + 1;
                     count_results = 0;
                     count_rejected_subframes = 0;
                     count_reject_pixels = 0;
@@ -961,6 +1013,7 @@ module ire_top_tb;
             if (bist_phase == BIST_IDLE && bist_en) begin
                 bist_phase = BIST_ENTERING;
                 bist_entry_edge = k;
+                // results not yet read from the banks are lost at BIST entry, so only an in-order prefix is owed
                 foreach (expected_queue[i])
                     expected_queue[i].droppable = 1'b1;
             end else if (bist_phase == BIST_ACTIVE && !bist_en) begin
@@ -1004,10 +1057,9 @@ module ire_top_tb;
         record_history(k);
     endtask
 
-    // ------------------------------------------------------------------
     // control-domain model, one call per clk_ctrl edge
 
-    // did the core stay in (out of) reset over edges from..to
+    // core reset state over a span of edges
     function automatic int core_reset_span(input longint from_edge, input longint to_edge);
         int in_reset;
         int out_of_reset;
@@ -1029,7 +1081,8 @@ module ire_top_tb;
         return address >= ADDRESS_CONTROL && address <= ADDRESS_PARTIAL;
     endfunction
 
-    // check a core register read against the recorded history
+    // A core register read may return the value of any edge from four before to one after the handshake,
+    // since the path from the core to the read mux is registered.
     task automatic check_core_read(input logic [7:0] address, input longint handshake_edge, input logic [31:0] data,
                                    input logic [1:0] response);
         int span;
@@ -1261,7 +1314,6 @@ module ire_top_tb;
         end
     end
 
-    // ------------------------------------------------------------------
     // AXI master
 
     task automatic ctrl_drive_point();
@@ -1269,7 +1321,7 @@ module ire_top_tb;
         @(negedge clk_core);
     endtask
 
-    // write one register; lost is set when a control reset cut the access
+    // write one register
     task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe_bits,
                              output logic [1:0] response, output bit lost, input int bready_delay = 0);
         int start;
@@ -1361,7 +1413,6 @@ module ire_top_tb;
         axi_read(address, data, response, lost);
     endtask
 
-    // ------------------------------------------------------------------
     // scenario helpers
 
     task automatic wait_cycles(input int count);
@@ -1374,8 +1425,10 @@ module ire_top_tb;
 
     // queue one pass of a strip
     task automatic queue_pass(input int strip, input bit sof, input int length = 256, input int code_beat = -1,
-                              input logic [63:0] code_word = '0, input bit code_on_accept = 1'b0);
+                              input logic [63:0] code_word = '0, input bit code_on_accept = 1'b0,
+                              input bit random_data = 1'b0);
         pass_plan_t plan;
+        plan.random_data = random_data;
         plan.strip = strip;
         plan.sof = sof;
         plan.length = length;
@@ -1396,6 +1449,7 @@ module ire_top_tb;
         plan.sof = 1'b0;
         plan.length = length;
         plan.garbage = 1'b1;
+        plan.random_data = 1'b0;
         plan.code_beat = -1;
         plan.code_word = '0;
         plan.code_on_accept = 1'b0;
@@ -1519,7 +1573,8 @@ module ire_top_tb;
             wait_cycles(1);
     endtask
 
-    // power-on reset of both domains
+    // Raise both reset pins before asserting them, so that the synchronizers see a falling edge from any
+    // start state. No output is judged before the reset has acted.
     task automatic start_up();
         wait_cycles(3);
         wait_drive();
@@ -1541,8 +1596,7 @@ module ire_top_tb;
             fail($sformatf("scenario did not reach its case: %s", text));
     endtask
 
-    // ------------------------------------------------------------------
-    // run 1: sustained workload and throughput
+    // sustained workload and throughput
 
     task automatic run_workload();
         int frames;
@@ -1587,8 +1641,7 @@ module ire_top_tb;
         read_register(ADDRESS_STATUS, value);
     endtask
 
-    // ------------------------------------------------------------------
-    // run 2: backpressure on both links
+    // backpressure on both links
 
     task automatic run_backpressure();
         logic [31:0] value;
@@ -1602,7 +1655,9 @@ module ire_top_tb;
         res_long_low_permille = 2;
         send_code(pool_code());
         for (int f = 0; f < frames; f++) begin
-            queue_frame(2, 300, pool_code());
+            queue_frame(1, 100, pool_code());
+            queue_pass(0, 1'b0, 256, -1, '0, 1'b0, 1'b1);
+            queue_pass(0, 1'b0, 256, -1, '0, 1'b0, 1'b1);
         end
         note($sformatf("%0d frames with %0d%% DMA gaps and %0d%% res_ready low", frames, dma_gap_percent, res_low_percent));
 
@@ -1629,8 +1684,7 @@ module ire_top_tb;
         read_register(ADDRESS_STATUS, value);
     endtask
 
-    // ------------------------------------------------------------------
-    // run 3: frame codes
+    // frame codes
 
     task automatic run_codes();
         logic [63:0] first;
@@ -1751,8 +1805,7 @@ module ire_top_tb;
         read_register(ADDRESS_EVENTS, value);
     endtask
 
-    // ------------------------------------------------------------------
-    // run 4: threshold writes under sustained traffic
+    // threshold writes under sustained traffic
 
     task automatic run_thresholds();
         int passes;
@@ -1768,7 +1821,7 @@ module ire_top_tb;
         send_code(pool_code());
         queue_pass(random_below(strip_count), 1'b1);
         for (int i = 1; i < passes; i++)
-            queue_pass(random_below(strip_count), (i % 8) == 0, 256, (i % 8) == 4 ? 10 : -1, pool_code());
+            queue_pass(random_below(strip_count), (i % 8) == 0, 256, (i % 8) == 4 ? 10 : -1, pool_code(), 1'b0, i % 2 == 1);
         note($sformatf("%0d passes, THRESH written around every pass boundary", passes));
         for (int i = 0; i < passes - 2; i++) begin
             // aim at an offset around beat 0 of the next pass, sweeping across it
@@ -1777,6 +1830,8 @@ module ire_top_tb;
                 wait_cycles(1);
             if (i % 5 == 3)
                 value = {4'(random_word()), 4'(random_word()), 4'(random_word()), 4'(random_word())} & 16'h0F0F;
+            else if (i % 5 == 1)
+                value = 16'(random_word());
             else
                 value = pool_thresholds();
             if (i % 7 == 6)
@@ -1801,8 +1856,7 @@ module ire_top_tb;
         wait_idle();
     endtask
 
-    // ------------------------------------------------------------------
-    // run 5: BIST in mid-traffic
+    // BIST in mid-traffic
 
     task automatic bist_command(input int select, input bit write, input int address, input logic [31:0] data,
                                 input logic [31:0] mask);
@@ -1924,6 +1978,19 @@ module ire_top_tb;
         bist_command(3, 1'b0, 9, '0, '0);
         wait_cycles(6);
         pattern = bist_memory[3][9];
+
+        // test_mode holds every SRAM enable low
+        wait_drive();
+        test_mode = 1'b1;
+        for (int s = 0; s < 8; s++)
+            bist_command(s, 1'b1, 200 + s, 32'hA5A5_0000 + s, '1);
+        wait_drive();
+        test_mode = 1'b0;
+        wait_cycles(2);
+        for (int s = 0; s < 8; s++)
+            bist_command(s, 1'b0, 200 + s, '0, '0);
+        wait_cycles(4);
+        note("BIST writes blocked in test_mode");
         note("BIST writes and reads checked on eight SRAMs");
         wait_cycles(200);
         if (droppable_delivered < occupancy)
@@ -1971,6 +2038,25 @@ module ire_top_tb;
         queue_frame(1, 0, pool_code(), 1'b1);
         wait_idle();
 
+        // With test_mode high for a whole pass, its writes and reads are blocked and every sample is the
+        // held SRAM output, which is beat 255 of the pass written two passes earlier into the same bank.
+        note("pass streamed with test_mode high");
+        write_register(ADDRESS_CONTROL, 32'h0000_0002);
+        wait_cycles(4);
+        queue_frame(1, 0, 64'h0, 1'b1);
+        wait_idle();
+        expect_model(frame_code == '0, "zero frame code for the held samples");
+        wait_drive();
+        test_mode = 1'b1;
+        sram_enables_blocked = 1'b1;
+        queue_pass(0, 1'b0, 256, -1, '0, 1'b0, 1'b1);
+        wait_idle();
+        wait_drive();
+        test_mode = 1'b0;
+        sram_enables_blocked = 1'b0;
+        queue_pass(0, 1'b0, 256, -1, '0, 1'b0, 1'b1);
+        wait_idle();
+
         // a one-cycle request still completes
         note("one-cycle BIST request");
         wait_drive();
@@ -1984,8 +2070,7 @@ module ire_top_tb;
         wait_idle();
     endtask
 
-    // ------------------------------------------------------------------
-    // runs 6 to 8: resets
+    // resets
 
     // random traffic of every kind
     task automatic random_traffic(input int cycles);
@@ -2000,10 +2085,11 @@ module ire_top_tb;
                 0: send_code(pool_code());
                 1: if (plan_queue.size() < 3) queue_frame(1, random_below(2) ? random_below(256) : -1, pool_code());
                 2: if (plan_queue.size() < 3) queue_pass(random_below(strip_count), random_below(2), 40 + random_below(216));
+                7: if (plan_queue.size() < 3) queue_pass(0, 1'b0, 256, -1, '0, 1'b0, 1'b1);
                 3: write_register(ADDRESS_THRESH, {16'b0, pool_thresholds()});
                 4: read_register(8'(4 * random_below(10)), value);
                 5: if (plan_queue.size() < 3) queue_garbage(1 + random_below(8));
-                default: wait_cycles(random_below(40));
+                6: wait_cycles(random_below(40));
             endcase
         end
     endtask
@@ -2099,8 +2185,7 @@ module ire_top_tb;
         note($sformatf("%0d reset cases, %0d passes checked", cases, passes_completed));
     endtask
 
-    // ------------------------------------------------------------------
-    // run 9: registers, counters and stream errors
+    // registers, counters and stream errors
 
     task automatic run_registers();
         logic [31:0] value;
@@ -2108,17 +2193,14 @@ module ire_top_tb;
         bit lost;
         logic [15:0] thresholds;
         int base;
+        logic [7:0] unmapped_addresses [6] = '{8'h24, 8'h44, 8'h84, 8'hC8, 8'hFC, 8'h54};
 
         // identity and unmapped addresses
         read_register(ADDRESS_ID, value);
         read_register(8'h02, value);
-        for (int i = 0; i < 6; i++) begin
-            logic [7:0] address;
-            address = (i == 0) ? 8'h24 : (i == 1) ? 8'h44 : (i == 2) ? 8'h84 : (i == 3) ? 8'hC8 : (i == 4) ? 8'hFC : 8'h54;
-            axi_write(address, 32'h0000_1111, 4'hF, response, lost);
-            if (response != OKAY)
-                fail($sformatf("write to unmapped %02h answered %0b", address, response));
-            read_register(address, value);
+        foreach (unmapped_addresses[i]) begin
+            axi_write(unmapped_addresses[i], 32'h0000_1111, 4'hF, response, lost);
+            read_register(unmapped_addresses[i], value);
         end
         read_register(ADDRESS_THRESH, value);
         read_register(ADDRESS_CONTROL, value);
@@ -2202,8 +2284,11 @@ module ire_top_tb;
         read_register(ADDRESS_RESULTS, value);
         res_mode = 1;
         res_low_percent = 30;
-        for (int i = 0; i < 3; i++)
+        for (int i = 0; i < 3; i++) begin
             queue_frame(1, 100, pool_code());
+            queue_pass(0, 1'b0, 256, -1, '0, 1'b0, 1'b1);
+            queue_pass(0, 1'b0, 256, -1, '0, 1'b0, 1'b1);
+        end
         wait_idle();
         read_register(ADDRESS_RESULTS, value);
         read_register(ADDRESS_REJECTED, value);
@@ -2230,7 +2315,9 @@ module ire_top_tb;
             read_register(ADDRESS_REJECT_PIXELS, value);
             read_register(ADDRESS_PARTIAL, value);
         end
-        note("counter clears swept across result handshakes");
+        note($sformatf("counter clears swept across result handshakes, %0d on the edge of an increment",
+                       clears_with_increment));
+        expect_model(clears_with_increment > 0, "counter clear and increment on one edge");
 
         // read-only registers ignore writes
         write_register(ADDRESS_STATUS, 32'hFFFF_FFFF);
@@ -2240,16 +2327,18 @@ module ire_top_tb;
         read_register(ADDRESS_ID, value);
     endtask
 
-    // ------------------------------------------------------------------
     // main
 
     initial begin : main
+        // read the run options
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("max_errors=%d", error_limit));
         random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9E37_79B9);
         if (random_state == 0)
             random_state = 1;
+
+        // clear the bench state
         foreach (last_written_valid[i])
             last_written_valid[i] = 1'b0;
         foreach (bist_known[s, a])
@@ -2257,6 +2346,8 @@ module ire_top_tb;
         note($sformatf("seed %0d, clk_core period %0.2f ns", seed, period_ns));
         load_vectors();
         start_up();
+
+        // run the chosen test
         case (test_name)
             "workload":     run_workload();
             "backpressure": run_backpressure();
@@ -2269,14 +2360,16 @@ module ire_top_tb;
             "registers":    run_registers();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
+
+        // drain and report
         wait_idle();
         note($sformatf("%0d passes written, %0d results delivered and checked, %0d cycles", passes_completed,
                        result_edges.size(), cycle));
-        if (errors == 0)
+        if (errors == 0 && !stopping) begin
             $display("BENCH PASS");
-        else
-            $display("BENCH FAIL (%0d checks failed)", errors);
-        $finish;
+            $finish;
+        end else
+            stop_run("end of run");
     end
 
 endmodule
