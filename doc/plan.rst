@@ -327,7 +327,7 @@ the tiles are empty, the counters and ``EVENTS`` are 0 and BIST is idle.
 ``dma_ready``, ``res_valid`` and ``bist_ack`` are low. ``THRESH`` keeps its
 value, the AXI port stays up and the core registers answer SLVERR.
 
-A control reset alone sets ``THRESH`` back to 0x3060 and the AXI port to idle.
+A control reset alone sets ``THRESH`` back to 0x6030 and the AXI port to idle.
 Responses in progress are lost. The core keeps running, and passes that
 start after the reset take the reset thresholds.
 
