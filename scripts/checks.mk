@@ -1,0 +1,92 @@
+# Project checks beside signoff
+
+BUILD ?= build
+CHECKS_OUT ?= $(BUILD)/checks
+CHECK_TILE_BASE ?= $(BUILD)/ire_tile/results/ihp-sg13g2/ire_tile/base
+CHECK_TOP_BASE ?= $(BUILD)/ire_top/results/ihp-sg13g2/ire_top/base
+
+# Judge the final databases unless given others
+TILE_CHECK_DB ?= $(CHECK_TILE_BASE)/6_final.odb
+TOP_CHECK_DB ?= $(CHECK_TOP_BASE)/6_final.odb
+TILE_CHECK_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/ire_tile/parasitics/slow.spef) $(CHECK_TILE_BASE)/6_final.spef)
+TOP_CHECK_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/ire_top/parasitics/slow.spef) $(CHECK_TOP_BASE)/6_final.spef)
+
+# Read the top's macros from these views
+SRAM_SLOW_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+TILE_SLOW_LIB ?= $(CHECK_TILE_BASE)/ire_tile_slow.lib
+TOP_VIEWS = -lib $(SRAM_SLOW_LIB) -lib $(TILE_SLOW_LIB)
+
+.PHONY: checks checks-tile checks-top check-faults
+.PHONY: check-fanout-tile check-xcheck-tile check-xcheck-tile-synth check-scan-tile check-latency-tile
+.PHONY: check-fanout-top check-xcheck-top check-xcheck-top-synth check-scan-top check-latency-top check-flat-timing
+
+checks: checks-tile checks-top check-flat-timing
+checks-tile: check-fanout-tile check-xcheck-tile check-scan-tile check-latency-tile
+checks-top: check-fanout-top check-xcheck-top check-scan-top check-latency-top
+
+# Check the tile
+check-fanout-tile:
+	scripts/fanout.tcl $(TILE_CHECK_DB)
+
+check-xcheck-tile:
+	scripts/xcheck.tcl -out $(CHECKS_OUT)/xcheck_tile $(TILE_CHECK_DB)
+
+check-xcheck-tile-synth:
+	scripts/xcheck.tcl -out $(CHECKS_OUT)/xcheck_tile_synth $(CHECK_TILE_BASE)/1_synth.odb
+
+check-scan-tile:
+	scripts/scan_shift.tcl -out $(CHECKS_OUT)/scan_tile $(TILE_CHECK_DB)
+
+check-latency-tile:
+	scripts/clock_latency.tcl -out $(CHECKS_OUT)/latency_tile $(if $(TILE_CHECK_SPEF),-spef $(TILE_CHECK_SPEF)) $(TILE_CHECK_DB)
+
+# Check the top with the tile's results from the runs above
+check-fanout-top:
+	scripts/fanout.tcl $(TOP_VIEWS) $(TOP_CHECK_DB)
+
+check-xcheck-top: check-xcheck-tile
+	scripts/xcheck.tcl -out $(CHECKS_OUT)/xcheck_top $(TOP_VIEWS) \
+	  -block $(CHECKS_OUT)/xcheck_tile/ire_tile.v $(TOP_CHECK_DB)
+
+check-xcheck-top-synth: check-xcheck-tile-synth
+	scripts/xcheck.tcl -out $(CHECKS_OUT)/xcheck_top_synth $(TOP_VIEWS) \
+	  -block $(CHECKS_OUT)/xcheck_tile_synth/ire_tile.v $(CHECK_TOP_BASE)/1_synth.odb
+
+check-scan-top: check-scan-tile
+	scripts/scan_shift.tcl -out $(CHECKS_OUT)/scan_top $(TOP_VIEWS) \
+	  -block $(CHECKS_OUT)/scan_tile/ire_tile.chains $(TOP_CHECK_DB)
+
+check-latency-top: check-latency-tile
+	scripts/clock_latency.tcl -out $(CHECKS_OUT)/latency_top $(TOP_VIEWS) $(if $(TOP_CHECK_SPEF),-spef $(TOP_CHECK_SPEF)) \
+	  -block $(CHECKS_OUT)/latency_tile/ire_tile.latency $(TOP_CHECK_DB)
+
+# Time both levels flat from signoff's netlists and parasitics
+check-flat-timing:
+	scripts/flat_timing.tcl -corner slow -mode func
+	scripts/flat_timing.tcl -corner fast -mode func
+	scripts/flat_timing.tcl -corner slow -mode shift
+	scripts/flat_timing.tcl -corner fast -mode shift
+
+# Show each check failing on a broken input
+# A demonstration passes only when its check fails with the expected message.
+expect_failure = @echo "[faults] $(1)"; \
+	if $(2) > $(CHECKS_OUT)/faults/$(1).log 2>&1; then \
+	  echo "[faults] $(1) passed a broken input"; exit 1; \
+	fi; \
+	grep -E '$(3)' $(CHECKS_OUT)/faults/$(1).log | head -n 3; \
+	tail -n 1 $(CHECKS_OUT)/faults/$(1).log; \
+	grep -qE '$(3)' $(CHECKS_OUT)/faults/$(1).log
+
+FAULT_DB ?= $(CHECK_TILE_BASE)/4_cts.odb
+
+check-faults:
+	@mkdir -p $(CHECKS_OUT)/faults
+	$(call expect_failure,fanout_buffered,scripts/fanout.tcl -top fanout_buffered tests/faults/fanout_buffered.v,drive more than)
+	$(call expect_failure,unreset_res_valid,scripts/xcheck.tcl -out $(CHECKS_OUT)/faults/xcheck \
+	  -fault tests/faults/unreset_res_valid.tcl $(FAULT_DB),unknown samples)
+	$(call expect_failure,scan_skip_flop,scripts/scan_shift.tcl -out $(CHECKS_OUT)/faults/scan_skip \
+	  -fault tests/faults/scan_skip_flop.tcl $(FAULT_DB),forks at)
+	$(call expect_failure,scan_enable_low,scripts/scan_shift.tcl -out $(CHECKS_OUT)/faults/scan_enable \
+	  -fault tests/faults/scan_enable_low.tcl $(FAULT_DB),BROKEN)
+	$(call expect_failure,clock_delay_chain,scripts/clock_latency.tcl -out $(CHECKS_OUT)/faults/latency \
+	  -fault tests/faults/clock_delay_chain.tcl $(FAULT_DB),exceeds the limit)

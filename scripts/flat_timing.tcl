@@ -1,0 +1,115 @@
+#!/bin/sh
+# Flat timing across the top and its tiles
+
+# Run in OpenSTA with the arguments in the environment \
+exec env CHECK_ARGS="$*" sta -no_init -no_splash -exit -threads 2 "$0"
+
+# Parse the options
+array set option {
+    corner slow
+    mode func
+    top_netlist build/signoff/ire_top/layout/final.v
+    tile_netlist build/signoff/ire_tile/layout/final.v
+    top_spef ""
+    tile_spef ""
+    parasitics 1
+}
+set words [expr {[info exists env(CHECK_ARGS)] ? $env(CHECK_ARGS) : ""}]
+while {[llength $words] > 1} {
+    set words [lassign $words flag value]
+    set option([string trimleft $flag -]) $value
+}
+if {[llength $words] != 0} {
+    puts "Error: options come in pairs"
+    puts "FLAT TIMING FAIL"
+    exit 1
+}
+
+if {[catch {
+    set corner $option(corner)
+    set mode $option(mode)
+    set platform $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+    set sram $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+    switch $corner {
+        slow {
+            set libraries [list $platform/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib]
+            set check max
+        }
+        fast {
+            set libraries [list $platform/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib]
+            set check min
+        }
+        default {
+            error "unknown corner $corner"
+        }
+    }
+    set top_spef [expr {$option(top_spef) eq "" ? "build/signoff/ire_top/parasitics/$corner.spef" : $option(top_spef)}]
+    set tile_spef [expr {$option(tile_spef) eq "" ? "build/signoff/ire_tile/parasitics/$corner.spef" : $option(tile_spef)}]
+    set sdc constraints/ire_top_$mode.sdc
+    foreach path [concat $libraries [list $option(top_netlist) $option(tile_netlist) $sdc]] {
+        if {![file readable $path]} {
+            error "cannot read $path"
+        }
+    }
+
+    # Link the top with the tile's netlist in place of its model
+    puts "Reading the $corner corner's libraries"
+    foreach library $libraries {
+        read_liberty $library
+    }
+    puts "Reading $option(tile_netlist) and $option(top_netlist)"
+    read_verilog $option(tile_netlist)
+    read_verilog $option(top_netlist)
+    link_design ire_top
+    set tiles [get_cells -filter "ref_name == ire_tile" *]
+    puts "Linked ire_top flat with [llength $tiles] tiles"
+    if {[llength $tiles] == 0} {
+        error "the top holds no ire_tile"
+    }
+
+    # Apply the mode's constraints with the clock tree built
+    set ::clock_tree_built 1
+    puts "Reading $sdc"
+    read_sdc $sdc
+
+    # Annotate each level's extracted parasitics
+    if {$option(parasitics)} {
+        foreach path [list $top_spef $tile_spef] {
+            if {![file readable $path]} {
+                error "cannot read $path"
+            }
+        }
+        puts "Reading $top_spef"
+        read_spef $top_spef
+        foreach tile $tiles {
+            puts "Reading $tile_spef for [get_full_name $tile]"
+            read_spef -path [get_full_name $tile] $tile_spef
+        }
+        report_parasitic_annotation
+    } else {
+        puts "note: no parasitics read, so these figures are estimates without wires"
+    }
+
+    # Report the worst path and the slack totals
+    report_checks -path_delay $check -format full_clock_expanded -digits 3
+    set worst [sta::worst_slack_cmd $check]
+    set total [sta::total_negative_slack_cmd $check]
+    set kind [expr {$check eq "max" ? "setup" : "hold"}]
+    puts [format "Flat %s in %s at the %s corner: WNS %.3f ns, TNS %.3f ns" $kind $mode $corner \
+        [expr {min($worst * 1e9, 0.0)}] [expr {$total * 1e9}]]
+    puts [format "Worst %s slack %.3f ns" $kind [expr {$worst * 1e9}]]
+    if {!$option(parasitics)} {
+        puts "FLAT TIMING FAIL (no parasitics)"
+        exit 1
+    }
+    if {$worst < 0} {
+        puts "FLAT TIMING FAIL"
+        exit 1
+    }
+    puts "FLAT TIMING PASS"
+} message]} {
+    puts "Error: $message"
+    puts "FLAT TIMING FAIL"
+    exit 1
+}
+exit 0
