@@ -129,11 +129,12 @@ module ire_cordic (
     // x - (y >>> s) for negative y equals x + (~y >> s) + 1, so x takes one adder
     // whose addend has no sign extension.
     // Stage s holds the vector before rotation s. Each stage keeps four copies of the
-    // sign of y, for x, y and each half of the angle, to limit their fanout.
+    // sign of y, for x, y and each half of the angle, to limit their fanout, and the
+    // first three keep a fifth for the upper half of y.
     wire [15*20-1:0] x_stage;
     wire [14*21-1:0] y_stage;
     wire [15*16-1:0] angle_stage;
-    wire [14*4-1:0]  down_stage;
+    wire [14*5-1:0]  down_stage;
     wire [19:0]      magnitude_copy;
     wire [1:0]       final_down;
 
@@ -152,7 +153,7 @@ module ire_cordic (
                 assign next_angle = first_angle;
 
                 reg [20:0] y;
-                reg [3:0]  down;
+                reg [4:0]  down;
 
                 always @(posedge clk_stage[s - 1]) begin
                     y <= next_y;
@@ -178,13 +179,18 @@ module ire_cordic (
                     down[3] <= next_y[20];
                 end
 
+                (* keep *)
+                always @(posedge clk_stage[s - 1]) begin
+                    down[4] <= next_y[20];
+                end
+
                 assign y_stage[(s - 1) * 21 +: 21] = y;
-                assign down_stage[(s - 1) * 4 +: 4] = down;
+                assign down_stage[(s - 1) * 5 +: 5] = down;
             end else begin : g_rotate
                 wire [19:0] last_x;
                 wire [20:0] last_y;
                 wire [15:0] last_angle;
-                wire [3:0]  last_down;
+                wire [4:0]  last_down;
                 wire [19:0] flipped_y;
                 wire [20:0] shifted_x;
                 wire [15:0] angle_down;
@@ -193,7 +199,7 @@ module ire_cordic (
                 assign last_x = x_stage[(s - 2) * 20 +: 20];
                 assign last_y = y_stage[(s - 2) * 21 +: 21];
                 assign last_angle = angle_stage[(s - 2) * 16 +: 16];
-                assign last_down = down_stage[(s - 2) * 4 +: 4];
+                assign last_down = down_stage[(s - 2) * 5 +: 5];
                 assign flipped_y = last_y[19:0] ^ {20{last_down[0]}};
                 assign shifted_x = {1'b0, last_x} >> (s - 1);
                 assign next_x = last_x + (flipped_y >> (s - 1)) + {19'd0, last_down[0]};
@@ -205,10 +211,22 @@ module ire_cordic (
                 if (s < 15) begin : g_update_y
                     wire [20:0] next_y;
 
-                    assign next_y = last_down[1] ? last_y + shifted_x : last_y - shifted_x;
+                    // Add or subtract x
+                    // While x is shifted by two bits or fewer, the sum takes x through
+                    // an exclusive-or, each half of it steered by its own copy of the sign.
+                    if (s < 5) begin : g_split_y
+                        wire [20:0] flipped_x;
+
+                        assign flipped_x[9:0] = shifted_x[9:0] ^ {10{~last_down[1]}};
+                        assign flipped_x[20:10] = shifted_x[20:10] ^ {11{~last_down[4]}};
+                        assign next_y = last_y + flipped_x + {20'd0, ~last_down[1]};
+                    end else begin : g_whole_y
+                        assign next_y = last_down[1] ? last_y + shifted_x : last_y - shifted_x;
+                    end
 
                     reg [20:0] y;
                     reg [3:0]  down;
+                    wire       down_upper;
 
                     always @(posedge clk_stage[s - 1]) begin
                         y <= next_y;
@@ -234,8 +252,22 @@ module ire_cordic (
                         down[3] <= next_y[20];
                     end
 
+                    // Copy the sign for the upper half of the next y
+                    if (s < 4) begin : g_upper
+                        reg copy;
+
+                        (* keep *)
+                        always @(posedge clk_stage[s - 1]) begin
+                            copy <= next_y[20];
+                        end
+
+                        assign down_upper = copy;
+                    end else begin : g_shared_upper
+                        assign down_upper = down[1];
+                    end
+
                     assign y_stage[(s - 1) * 21 +: 21] = y;
-                    assign down_stage[(s - 1) * 4 +: 4] = down;
+                    assign down_stage[(s - 1) * 5 +: 5] = {down_upper, down};
                 end else begin : g_sign_y
                     // Keep only the sign of y for rotation 15, which two compares give
                     wire       sign_y;

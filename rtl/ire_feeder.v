@@ -82,23 +82,26 @@ module ire_feeder (
         stage_bank <= read_bank;
     end
 
+    // copy the subframe once for each bit of the code select, to limit fanout
+    wire [3:0]  code;
+    reg  [11:0] code_select;
+
+    genvar bit_index;
+
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_code_bit
+            (* keep *)
+            always @(posedge clk_stage) begin
+                code_select[3 * bit_index +: 3] <= read_addr[7:5];
+            end
+
+            assign code[bit_index] = read_code[4 * code_select[3 * bit_index +: 3] + bit_index];
+        end
+    endgenerate
+
     // look up the coefficients of this subframe
-    reg  [3:0]  code;
     reg  [11:0] cos_value;
     reg  [11:0] sin_value;
-
-    always @(*) begin
-        case (stage_subframe)
-            3'd0: code = read_code[3:0];
-            3'd1: code = read_code[7:4];
-            3'd2: code = read_code[11:8];
-            3'd3: code = read_code[15:12];
-            3'd4: code = read_code[19:16];
-            3'd5: code = read_code[23:20];
-            3'd6: code = read_code[27:24];
-            default: code = read_code[31:28];
-        endcase
-    end
 
     always @(*) begin
         case (code)

@@ -4,10 +4,10 @@ module ire_refit (
     input  wire         clk,
     input  wire         scan_en,
     input  wire         stage_valid,
-    input  wire [7:0]   weight_two_i,
-    input  wire [7:0]   weight_one_i,
-    input  wire [7:0]   weight_two_q,
-    input  wire [7:0]   weight_one_q,
+    input  wire [15:0]  weight_two_i,
+    input  wire [15:0]  weight_one_i,
+    input  wire [15:0]  weight_two_q,
+    input  wire [15:0]  weight_one_q,
     input  wire [111:0] sample_i,
     input  wire [111:0] sample_q,
     output wire [18:0]  sum_i,
@@ -53,6 +53,7 @@ module ire_refit (
     );
 
     // Weight each sample by 0, 1 or 2
+    // Each half of a term takes its own copy of the weight.
     wire [8*19-1:0] term_i;
     wire [8*19-1:0] term_q;
 
@@ -63,8 +64,10 @@ module ire_refit (
             wire [18:0] wide_q;
             assign wide_i = {{5{sample_i[k * 14 + 13]}}, sample_i[k * 14 +: 14]};
             assign wide_q = {{5{sample_q[k * 14 + 13]}}, sample_q[k * 14 +: 14]};
-            assign term_i[k * 19 +: 19] = weight_two_i[k] ? (wide_i << 1) : (weight_one_i[k] ? wide_i : 19'd0);
-            assign term_q[k * 19 +: 19] = weight_two_q[k] ? (wide_q << 1) : (weight_one_q[k] ? wide_q : 19'd0);
+            assign term_i[k * 19 +: 8] = weight_two_i[k] ? {wide_i[6:0], 1'b0} : (weight_one_i[k] ? wide_i[7:0] : 8'd0);
+            assign term_i[k * 19 + 8 +: 11] = weight_two_i[8 + k] ? wide_i[17:7] : (weight_one_i[8 + k] ? wide_i[18:8] : 11'd0);
+            assign term_q[k * 19 +: 8] = weight_two_q[k] ? {wide_q[6:0], 1'b0} : (weight_one_q[k] ? wide_q[7:0] : 8'd0);
+            assign term_q[k * 19 + 8 +: 11] = weight_two_q[8 + k] ? wide_q[17:7] : (weight_one_q[8 + k] ? wide_q[18:8] : 11'd0);
         end
     endgenerate
 
@@ -137,7 +140,7 @@ module ire_refit (
     reg  [4:0] total;
     integer    index;
 
-    assign survivor = weight_two_i | weight_one_i;
+    assign survivor = weight_two_i[7:0] | weight_one_i[7:0];
 
     always @(*) begin
         total = 5'd0;
@@ -170,7 +173,7 @@ module ire_refit (
         stored_carry_minus <= minus_final_carry;
         total_weight <= total;
         survivor_mask <= survivor;
-        pixel_flags <= {~&survivor, |weight_one_i};
+        pixel_flags <= {~&survivor, |weight_one_i[7:0]};
     end
 
     assign sum_i = stored_sum_i;

@@ -8,7 +8,8 @@ module ire_residual (
     input  wire [13:0]  mean_q,
     input  wire [111:0] sample_i,
     input  wire [111:0] sample_q,
-    output wire [223:0] residual
+    output wire [223:0] residual,
+    output wire [223:0] residual_copy
 );
 
     // Gate the stage clocks
@@ -86,6 +87,8 @@ module ire_residual (
 
     reg  [27:0] residual_low [0:3];
     reg  [27:0] residual_high [0:3];
+    reg  [27:0] copy_low [0:3];
+    reg  [27:0] copy_high [0:3];
 
     genvar lane;
     genvar row;
@@ -237,17 +240,31 @@ module ire_residual (
             assign square_sum[13:0] = partial_sum[13:0] + partial_carry[13:0];
             assign square_sum[27:14] = partial_sum[27:14] + partial_carry[27:14] + {13'd0, low_carry};
 
-            // Store by group
+            // Store by group, once for the median sort and once for the weights
+            (* keep *)
             always @(posedge clk_low) begin
                 residual_low[lane] <= square_sum;
             end
 
+            (* keep *)
+            always @(posedge clk_low) begin
+                copy_low[lane] <= square_sum;
+            end
+
+            (* keep *)
             always @(posedge clk_high) begin
                 residual_high[lane] <= square_sum;
             end
 
+            (* keep *)
+            always @(posedge clk_high) begin
+                copy_high[lane] <= square_sum;
+            end
+
             assign residual[lane * 28 +: 28] = residual_low[lane];
             assign residual[(lane + 4) * 28 +: 28] = residual_high[lane];
+            assign residual_copy[lane * 28 +: 28] = copy_low[lane];
+            assign residual_copy[(lane + 4) * 28 +: 28] = copy_high[lane];
         end
     endgenerate
 

@@ -160,16 +160,18 @@ module ire_tile (
 
     // Square the residuals
     wire [223:0] residual;
+    wire [223:0] residual_copy;
 
     ire_residual u_residual (
-        .clk         (clk_core),
-        .scan_en     (scan_en),
-        .stage_valid (stage[7:4]),
-        .mean_i      (mean_i),
-        .mean_q      (mean_q),
-        .sample_i    (pixel_i),
-        .sample_q    (pixel_q),
-        .residual    (residual)
+        .clk           (clk_core),
+        .scan_en       (scan_en),
+        .stage_valid   (stage[7:4]),
+        .mean_i        (mean_i),
+        .mean_q        (mean_q),
+        .sample_i      (pixel_i),
+        .sample_q      (pixel_q),
+        .residual      (residual),
+        .residual_copy (residual_copy)
     );
 
     // Find the median
@@ -212,17 +214,17 @@ module ire_tile (
     endgenerate
 
     // Weigh the subframes
-    wire [7:0] weight_two_i;
-    wire [7:0] weight_one_i;
-    wire [7:0] weight_two_q;
-    wire [7:0] weight_one_q;
+    wire [15:0] weight_two_i;
+    wire [15:0] weight_one_i;
+    wire [15:0] weight_two_q;
+    wire [15:0] weight_one_q;
 
     ire_weight u_weight (
         .clk            (clk_core),
         .scan_en        (scan_en),
         .stage_valid    (stage[10:9]),
         .median         (median),
-        .residual       (residual),
+        .residual       (residual_copy),
         .full_copies    (full_copies),
         .part_copies    (part_copies),
         .weight_two_i   (weight_two_i),

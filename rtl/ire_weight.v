@@ -8,10 +8,10 @@ module ire_weight (
     input  wire [223:0] residual,
     input  wire [31:0]  full_copies,
     input  wire [31:0]  part_copies,
-    output wire [7:0]   weight_two_i,
-    output wire [7:0]   weight_one_i,
-    output wire [7:0]   weight_two_q,
-    output wire [7:0]   weight_one_q
+    output wire [15:0]  weight_two_i,
+    output wire [15:0]  weight_one_i,
+    output wire [15:0]  weight_two_q,
+    output wire [15:0]  weight_one_q
 );
 
     // Add three rows in carry-save form
@@ -133,27 +133,47 @@ module ire_weight (
         end
     endgenerate
 
-    // Register the weights, one copy per component for fanout
-    reg [7:0] two_i;
-    reg [7:0] one_i;
-    reg [7:0] two_q;
-    reg [7:0] one_q;
+    // Register the weights, one copy per half of each component's terms
+    // Bits [7:0] of each output steer term bits 7 to 0, bits [15:8] the rest.
+    wire [7:0] one_next;
+    reg  [7:0] two_i_low;
+    reg  [7:0] one_i_low;
+    reg  [7:0] two_i_high;
+    reg  [7:0] one_i_high;
+    reg  [7:0] two_q_low;
+    reg  [7:0] one_q_low;
+    reg  [7:0] two_q_high;
+    reg  [7:0] one_q_high;
+
+    assign one_next = ~below_full & below_part;
 
     (* keep *)
     always @(posedge clk_weight) begin
-        two_i <= below_full;
-        one_i <= ~below_full & below_part;
+        two_i_low <= below_full;
+        one_i_low <= one_next;
     end
 
     (* keep *)
     always @(posedge clk_weight) begin
-        two_q <= below_full;
-        one_q <= ~below_full & below_part;
+        two_i_high <= below_full;
+        one_i_high <= one_next;
     end
 
-    assign weight_two_i = two_i;
-    assign weight_one_i = one_i;
-    assign weight_two_q = two_q;
-    assign weight_one_q = one_q;
+    (* keep *)
+    always @(posedge clk_weight) begin
+        two_q_low <= below_full;
+        one_q_low <= one_next;
+    end
+
+    (* keep *)
+    always @(posedge clk_weight) begin
+        two_q_high <= below_full;
+        one_q_high <= one_next;
+    end
+
+    assign weight_two_i = {two_i_high, two_i_low};
+    assign weight_one_i = {one_i_high, one_i_low};
+    assign weight_two_q = {two_q_high, two_q_low};
+    assign weight_one_q = {one_q_high, one_q_low};
 
 endmodule
