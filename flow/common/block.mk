@@ -1,0 +1,164 @@
+# Block flow stages
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= /usr/bin/python3
+
+.SECONDARY:
+.PHONY: FORCE
+FORCE:
+
+# Read a field of designs/NAME.json
+design_field = $(if $(1),$(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  [d := d[k] for k in sys.argv[2].split(".")]; print(" ".join(d) if isinstance(d, list) else d)' \
+  designs/$(1).json $(2)))
+
+# Inputs of a block, with overrides for experiments
+block_rtl = $(or $($(1)_RTL),$(call design_field,$(1),files))
+block_sdc = $(or $($(1)_SDC),$(firstword $(call design_field,$(1),flow.sdc)))
+block_config = flow/$(1)/config.mk
+block_results = $(BUILD)/$(1)/results/$(call design_field,$(1),platform)/$(1)/base
+block_reports = $(BUILD)/$(1)/reports/$(call design_field,$(1),platform)/$(1)/base
+block_logs = $(BUILD)/$(1)/logs/$(call design_field,$(1),platform)/$(1)/base
+
+COMMON_MAKE = flow/common/platform.mk
+COMMON_TCL = $(wildcard flow/common/*.tcl)
+
+# Hook scripts by stage, found by file name in flow/NAME
+stage_hooks_synth =
+stage_hooks_floorplan = floorplan.tcl pins.tcl grid.tcl scan.tcl
+stage_hooks_place = place.tcl scan_chains.tcl
+stage_hooks_cts = clock.tcl
+stage_hooks_route = route.tcl
+stage_hooks_finish = finish.tcl
+block_hooks = $(wildcard $(addprefix flow/$(1)/,$(stage_hooks_$(2))))
+
+# Inputs of each stage: the previous stage's stamp, settings and scripts
+stage_inputs_synth = $(call block_rtl,$(1)) $(call block_sdc,$(1)) $(call block_config,$(1)) $(COMMON_MAKE)
+stage_inputs = $(BUILD)/$(1)/stamp/$(3) $(call block_sdc,$(1)) $(call block_config,$(1)) \
+  $(COMMON_MAKE) $(COMMON_TCL) $(call block_hooks,$(1),$(2))
+
+# OpenROAD-flow-scripts for one block
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(call block_config,$(1)) \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+  FLOW_COMMON=$(CURDIR)/flow/common \
+  NUM_CORES=$(NUM_CORES) \
+  $(if $($(1)_RTL),VERILOG_FILES="$(abspath $($(1)_RTL))") \
+  $(if $($(1)_SDC),SDC_FILE=$(abspath $($(1)_SDC))) \
+  $($(1)_ORFS_ARGS)
+
+# Settings that change results without being in a file
+stage_settings = $($(1)_ORFS_ARGS) $(call block_rtl,$(1)) $(call block_sdc,$(1))
+
+# Write the hash of a stage's inputs, touching the file only when the hash
+# changes. The stage runs again when an input's content changes, never for a
+# date alone.
+define write_hash
+	@mkdir -p $(@D)
+	@{ echo '$(call stage_settings,$*)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "[$*] inputs changed: $(notdir $(basename $@))"; fi
+endef
+
+# Copy the hash into the stamp once a stage has finished
+define finish_stage
+	@cp $< $@
+	@echo "[$*] $(1) done in $$(( $$(date +%s) - $$(stat -c %Y $<.start) )) s"
+	@rm -f $<.start
+endef
+
+start_stage = @touch $<.start; echo "[$*] $(1) started"
+
+$(BUILD)/%/stamp/synth.sha: FORCE
+	$(call write_hash,$(call stage_inputs_synth,$*))
+
+$(BUILD)/%/stamp/floorplan.sha: $(BUILD)/%/stamp/synth FORCE
+	$(call write_hash,$(call stage_inputs,$*,floorplan,synth))
+
+$(BUILD)/%/stamp/place.sha: $(BUILD)/%/stamp/floorplan FORCE
+	$(call write_hash,$(call stage_inputs,$*,place,floorplan))
+
+$(BUILD)/%/stamp/cts.sha: $(BUILD)/%/stamp/place FORCE
+	$(call write_hash,$(call stage_inputs,$*,cts,place))
+
+$(BUILD)/%/stamp/route.sha: $(BUILD)/%/stamp/cts FORCE
+	$(call write_hash,$(call stage_inputs,$*,route,cts))
+
+$(BUILD)/%/stamp/finish.sha: $(BUILD)/%/stamp/route FORCE
+	$(call write_hash,$(call stage_inputs,$*,finish,route))
+
+# The clock period file follows the constraints by date in the stock flow,
+# so it is removed to follow them by content.
+$(BUILD)/%/stamp/synth: $(BUILD)/%/stamp/synth.sha
+	$(call start_stage,synthesis)
+	@rm -f $(call block_results,$*)/clock_period.txt
+	$(call orfs,$*) do-yosys-canonicalize do-yosys do-1_synth
+	$(call finish_stage,synthesis)
+
+$(BUILD)/%/stamp/floorplan: $(BUILD)/%/stamp/floorplan.sha
+	$(call start_stage,floorplan)
+	$(call orfs,$*) do-floorplan
+	$(call finish_stage,floorplan)
+
+$(BUILD)/%/stamp/place: $(BUILD)/%/stamp/place.sha
+	$(call start_stage,placement)
+	$(call orfs,$*) do-place
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=3_report \
+	  REPORT_STAGE=3_place
+	$(call block_picture,$*,3_place)
+	$(call finish_stage,placement)
+
+$(BUILD)/%/stamp/cts: $(BUILD)/%/stamp/cts.sha
+	$(call start_stage,clock tree)
+	$(call orfs,$*) do-cts
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=4_report \
+	  REPORT_STAGE=4_cts
+	$(call finish_stage,clock tree)
+
+$(BUILD)/%/stamp/route: $(BUILD)/%/stamp/route.sha
+	$(call start_stage,routing)
+	$(call orfs,$*) do-route
+	$(call block_picture,$*,5_route)
+	$(call finish_stage,routing)
+
+$(BUILD)/%/stamp/finish: $(BUILD)/%/stamp/finish.sha
+	$(call start_stage,finishing)
+	$(call orfs,$*) do-finish
+	$(call orfs,$*) do-gds
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=6_timing \
+	  REPORT_STAGE=6_final
+	$(call finish_stage,finishing)
+
+# Write the timing views one corner at a time, since a session with several
+# corners gives every view the slow corner's clock-to-output.
+$(BUILD)/%/stamp/abstract: $(BUILD)/%/stamp/finish
+	@echo "[$*] abstract started"
+	for corner in fast typ slow; do \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=7_abstract_$$corner CORNERS=$$corner || exit 1; \
+	done
+	@cp $< $@
+
+# Draw a stage's layout into its reports, with the GUI off screen
+block_picture = RESULTS_DIR=$(CURDIR)/$(call block_results,$(1)) REPORTS_DIR=$(CURDIR)/$(call block_reports,$(1)) \
+  PICTURE_STAGE=$(2) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+  openroad -gui -no_init -threads $(NUM_CORES) flow/common/picture.tcl > $(call block_logs,$(1))/$(2)_picture.log 2>&1
+
+# Print the cell counts of every stage that exists
+block_cells = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/cells.tcl RUN_LOG_NAME_STEM=cells
+
+# Short names: make PREFIX-synth, PREFIX-floorplan and so on
+define block_targets
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-finish $(2)-abstract $(2)-cells $(2)-times
+$(2)-synth: $(BUILD)/$(1)/stamp/synth
+$(2)-floorplan: $(BUILD)/$(1)/stamp/floorplan
+$(2)-place: $(BUILD)/$(1)/stamp/place
+$(2)-cts: $(BUILD)/$(1)/stamp/cts
+$(2)-route: $(BUILD)/$(1)/stamp/route
+$(2)-finish: $(BUILD)/$(1)/stamp/finish
+$(2)-abstract: $(BUILD)/$(1)/stamp/abstract
+$(2)-cells:
+	@$$(call block_cells,$(1))
+$(2)-times:
+	@$$(call orfs,$(1)) elapsed
+endef

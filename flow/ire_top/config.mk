@@ -1,0 +1,46 @@
+# ire_top flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
+
+export DESIGN_NAME = ire_top
+export DESIGN_NICKNAME = ire_top
+TOP_FLOW = $(PROJECT_ROOT)/flow/ire_top
+
+# Sources
+# The tiles are hardened, so their RTL gives way to the tile's views. Only the
+# clock gate wrapper is shared between the levels.
+TILE_RTL = $(filter-out %/ire_clock_gate.v,$(call design_paths,ire_tile,files))
+export VERILOG_FILES = $(filter-out $(TILE_RTL),$(call design_paths,ire_top,files))
+export SDC_FILE = $(firstword $(call design_paths,ire_top,flow.sdc))
+
+# Tile and SRAM views
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/ire_tile/results/ihp-sg13g2/ire_tile/base
+SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef $(TILE_VIEWS)/ire_tile.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/ire_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/ire_tile_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS)/ire_tile_typ.lib
+
+# Synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# Floorplan, macros, pins and grid
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/macros.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export PDN_TCL = $(TOP_FLOW)/grid.tcl
+
+# Placement
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/readback.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+
+# Repair buffers on nets that cross a tile land over it, where there are no
+# rows. The nearest row can be most of a tile height away, so legalization
+# may move a cell up to 1,000 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement 1000

@@ -1,0 +1,76 @@
+# Top floorplan
+
+source $::env(FLOW_COMMON)/geometry.tcl
+
+# Remove the synthesis buffers before sizing
+remove_buffers
+
+# Insert scan flops
+source [file join [file dirname [info script]] scan.tcl]
+
+# Sum the cell area of the units that each strip holds
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set west_units {u_dma_in u_read_seq u_feeder u_bist u_core_reset}
+set east_units {u_collector u_regs u_ctrl_reset}
+set west_area 0.0
+set east_area 0.0
+set other_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set unit [lindex [split [$inst getName] "/."] 0]
+  if { [lsearch -exact $west_units $unit] >= 0 } {
+    set west_area [expr {$west_area + $area}]
+  } elseif { [lsearch -exact $east_units $unit] >= 0 } {
+    set east_area [expr {$east_area + $area}]
+  } else {
+    set other_area [expr {$other_area + $area}]
+  }
+}
+
+# Read the tile outline from its abstract
+set tile_master [[ord::get_db] findMaster ire_tile]
+set ::tile_w [expr {[$tile_master getWidth] / double($dbu)}]
+set ::tile_h [expr {[$tile_master getHeight] / double($dbu)}]
+set ::sram_h [expr {[$::sram_master getHeight] / double($::sram_dbu)}]
+
+# Stack the rows: south tiles, pin channel, two SRAM rows, pin channel,
+# north tiles. Each pin channel is a whole number of rows, about 70 um.
+set ::row_h 3.78
+set ::site_w 0.48
+set ::margin_x 4.8
+set ::margin_y 3.78
+set ::pin_channel [expr {18 * $::row_h}]
+set band_rows [expr {int(ceil(2 * $::sram_h / $::row_h))}]
+set core_h [expr {2 * $::tile_h + 2 * $::pin_channel + $band_rows * $::row_h}]
+
+# Size each strip from its cells at 45% of the rows it spans, leaving room
+# for the clock tree, repair buffers and the pin fan-in
+set strip_utilization 0.45
+set ::west_w [expr {$::site_w * ceil($west_area / $strip_utilization / $core_h / $::site_w)}]
+set ::east_w [expr {$::site_w * ceil($east_area / $strip_utilization / $core_h / $::site_w)}]
+
+# Widen a strip where its north pins need more room, at one pin every
+# 0.48 um (Metal2 and Metal4 in turn) and 10 um to spare
+set bist_pins [llength [get_ports bist_*]]
+set axi_pins [llength [get_ports axi_*]]
+set ::west_w [expr {max($::west_w, $::site_w * ceil(($bist_pins * $::site_w + 10) / $::site_w))}]
+set ::east_w [expr {max($::east_w, $::site_w * ceil(($axi_pins * $::site_w + 10) / $::site_w))}]
+
+# Keep the channel between the tile columns narrow: clock trunk and power only
+set ::column_gap 28.8
+set core_w [expr {$::west_w + 2 * $::tile_w + $::column_gap + $::east_w}]
+
+set die_w [expr {$core_w + 2 * $::margin_x}]
+set die_h [expr {$core_h + 2 * $::margin_y}]
+set ::env(DIE_AREA) [list 0 0 $die_w $die_h]
+set ::env(CORE_AREA) [list $::margin_x $::margin_y [expr {$die_w - $::margin_x}] [expr {$die_h - $::margin_y}]]
+
+puts [format "Top outline %.2f x %.2f um, aspect %.2f" $die_w $die_h [expr {$die_w / $die_h}]]
+puts [format "West strip %.2f um for %.0f um2, east strip %.2f um for %.0f um2, %.0f um2 elsewhere" \
+  $::west_w $west_area $::east_w $east_area $other_area]
+puts [format "Tile %.2f x %.2f um, pin channels %.2f um" $::tile_w $::tile_h $::pin_channel]

@@ -1,0 +1,93 @@
+# Tile and SRAM placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+# Find the tiles and the SRAMs by master
+set tiles {}
+set srams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    ire_tile { lappend tiles $inst }
+    RM_IHPSG13_1P_256x32_c2_bm_bist { lappend srams $inst }
+  }
+}
+if { [llength $tiles] != 4 || [llength $srams] != 8 } {
+  utl::error FLW 10 "Expected 4 tiles and 8 SRAMs, found [llength $tiles] and [llength $srams]."
+}
+set tiles [lmap name [lsort -dictionary [lmap tile $tiles { $tile getName }]] { $block findInst $name }]
+
+# Pair each SRAM with the tile input that its read data drives
+array set sram_of {}
+foreach sram $srams {
+  foreach iterm [[[$sram findITerm {A_DOUT[0]}] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if { [[$sink getMaster] getName] == "ire_tile" } {
+      set port [string range [[$iterm getMTerm] getName] 0 4]
+      set sram_of([$sink getName],$port) $sram
+    }
+  }
+}
+
+# Put the tiles in two rows, lane order west to east, north row first.
+# The south row is mirrored so that its pin edge faces the SRAM band.
+set column_x [list [expr {$core_lx + $::west_w}] \
+  [expr {$core_lx + $::west_w + $::tile_w + $::column_gap}]]
+set north_y [expr {$core_uy - $::tile_h}]
+set south_y $core_ly
+
+# Stack the SRAM rows in the band: the lower row upright with its pins
+# facing down, the upper row flipped with its pins facing up
+set lower_sram_y [expr {$south_y + $::tile_h + $::pin_channel}]
+set upper_sram_y [expr {$lower_sram_y + $::sram_h}]
+
+foreach tile $tiles index {0 1 2 3} {
+  set x [lindex $column_x [expr {$index % 2}]]
+  if { $index < 2 } {
+    set tile_y $north_y
+    set tile_orient R0
+    set sram_y $upper_sram_y
+    set sram_orient MX
+  } else {
+    set tile_y $south_y
+    set tile_orient MX
+    set sram_y $lower_sram_y
+    set sram_orient R0
+  }
+  place_macro -macro_name [$tile getName] -location [list $x $tile_y] \
+    -orientation $tile_orient -exact
+
+  # Put each SRAM under the tile pins that take its read data
+  foreach port {smp_a smp_b} offset [list $::sram_a_x $::sram_b_x] {
+    set key [$tile getName],$port
+    if { ![info exists sram_of($key)] } {
+      utl::error FLW 11 "No SRAM drives $key."
+    }
+    place_macro -macro_name [$sram_of($key) getName] -location [list [expr {$x + $offset}] $sram_y] \
+      -orientation $sram_orient -exact
+  }
+  puts [format "Tile %s at (%.2f, %.2f) %s, SRAMs %s and %s" [$tile getName] $x $tile_y \
+    $tile_orient [$sram_of([$tile getName],smp_a) getName] [$sram_of([$tile getName],smp_b) getName]]
+}
+
+# Keep cells off the macro edges
+foreach tile $tiles {
+  set_macro_halo -macro_name [$tile getName] -halo {4.8 3.78 4.8 3.78}
+}
+foreach sram $srams {
+  set_macro_halo -macro_name [$sram getName] -halo {4.8 3.78 4.8 3.78}
+}
+
+# Keep cells out of the channel between the tile columns, which carries
+# only the clock trunk and power
+set gap_lx [expr {[lindex $column_x 0] + $::tile_w}]
+set gap_ux [lindex $column_x 1]
+create_blockage -region [list $gap_lx $south_y $gap_ux [expr {$south_y + $::tile_h}]]
+create_blockage -region [list $gap_lx $north_y $gap_ux $core_uy]
+
+
