@@ -36,6 +36,53 @@ module ire_cordic (
         end
     endfunction
 
+    // Add three rows in carry-save form, 21 bits wide
+    function [20:0] row_sum;
+        input [20:0] a;
+        input [20:0] b;
+        input [20:0] c;
+        begin
+            row_sum = a ^ b ^ c;
+        end
+    endfunction
+
+    function [20:0] row_carry;
+        input [20:0] a;
+        input [20:0] b;
+        input [20:0] c;
+        begin
+            row_carry = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+    endfunction
+
+    // Shift right by 2s - 1, 2s or 4s - 1 for the one-hot pass s
+    function [20:0] shift_pass;
+        input [20:0] value;
+        input [6:0]  select;
+        input integer scale;
+        input integer offset;
+        integer      s;
+        begin
+            shift_pass = 21'd0;
+            for (s = 1; s < 8; s = s + 1) begin
+                shift_pass = shift_pass | ({21{select[s - 1]}} & (value >> (scale * s - offset)));
+            end
+        end
+    endfunction
+
+    // Pick the carry into bit 2s
+    function pick_carry;
+        input [20:0] carry;
+        input [6:0]  select;
+        integer      s;
+        begin
+            pick_carry = 1'b0;
+            for (s = 1; s < 8; s = s + 1) begin
+                pick_carry = pick_carry | (select[s - 1] & carry[2 * s]);
+            end
+        end
+    endfunction
+
     // Look up the arctangent
     function [15:0] arctangent;
         input integer step;
@@ -61,42 +108,274 @@ module ire_cordic (
     endfunction
 
     // Gate the stage clocks
-    // Gate s loads the stage that the pixel enters after stage_valid[s]. Rotation 0
-    // is folded into stage 1 and rotation 15 into the amplitude stage.
-    wire [15:0] clk_stage;
+    // The loop registers load at the first rotation and at each of the seven passes,
+    // and the reciprocal before the next pixel's refit replaces the weight sum. The
+    // product starts as the vector leaves the loop and takes six more cycles.
+    wire clk_loop;
+    wire clk_reciprocal;
+    wire clk_result;
+    wire clk_product;
+    wire clk_amplitude;
 
-    genvar s;
+    ire_clock_gate u_gate_loop (
+        .clk       (clk),
+        .enable    (|stage_valid[7:0]),
+        .scan_en   (scan_en),
+        .clk_gated (clk_loop)
+    );
+
+    ire_clock_gate u_gate_reciprocal (
+        .clk       (clk),
+        .enable    (stage_valid[7]),
+        .scan_en   (scan_en),
+        .clk_gated (clk_reciprocal)
+    );
+
+    ire_clock_gate u_gate_result (
+        .clk       (clk),
+        .enable    (stage_valid[8]),
+        .scan_en   (scan_en),
+        .clk_gated (clk_result)
+    );
+
+    ire_clock_gate u_gate_product (
+        .clk       (clk),
+        .enable    (|stage_valid[14:8]),
+        .scan_en   (scan_en),
+        .clk_gated (clk_product)
+    );
+
+    ire_clock_gate u_gate_amplitude (
+        .clk       (clk),
+        .enable    (stage_valid[15]),
+        .scan_en   (scan_en),
+        .clk_gated (clk_amplitude)
+    );
+
+    // Track the loop pass
+    // The pass register is copied once for each group of shifters that it steers,
+    // to limit fanout. The copies steer in order the low halves of t and x >> i,
+    // the high half of x >> i, the low half of y >> 2s, its sign, x >> 2s, the low
+    // halves of y and x >> (4s - 1), both carry picks, the angle, and the high
+    // halves of t, y >> 2s, both quarter shifts and x >> 2s.
+    reg [16*7-1:0] pass;
+    reg [6:0]      rotating;
+
+    genvar copy;
     generate
-        for (s = 0; s < 16; s = s + 1) begin : g_gate
-            ire_clock_gate u_gate (
-                .clk       (clk),
-                .enable    (stage_valid[s]),
-                .scan_en   (scan_en),
-                .clk_gated (clk_stage[s])
-            );
+        for (copy = 0; copy < 16; copy = copy + 1) begin : g_pass
+            (* keep *)
+            always @(posedge clk) begin
+                pass[copy * 7 +: 7] <= stage_valid[6:0];
+            end
+        end
+
+        for (copy = 0; copy < 7; copy = copy + 1) begin : g_rotating
+            (* keep *)
+            always @(posedge clk) begin
+                rotating[copy] <= |stage_valid[6:0];
+            end
+        end
+    endgenerate
+
+    // Hold the vector between passes
+    // The shifters read their own copies of x and y. Twelve copies of the sign of y
+    // steer the halves of t and x >> i, the quarters of x >> (4s - 1), the fixed
+    // carries, both angles and the result capture.
+    reg  [19:0] x;
+    reg  [19:0] x_near;
+    reg  [19:0] x_far;
+    reg  [20:0] y;
+    reg  [20:0] y_far;
+    reg         y_fill;
+    reg  [15:0] angle;
+    reg  [15:0] turn;
+    reg  [11:0] down;
+    wire [19:0] next_x;
+    wire [20:0] next_y;
+    wire [15:0] next_angle;
+    wire [15:0] next_turn;
+
+    always @(posedge clk_loop) begin
+        x <= next_x;
+        y <= next_y;
+        angle <= next_angle;
+        turn <= next_turn;
+    end
+
+    (* keep *)
+    always @(posedge clk_loop) begin
+        x_near <= next_x;
+    end
+
+    (* keep *)
+    always @(posedge clk_loop) begin
+        x_far <= next_x;
+    end
+
+    (* keep *)
+    always @(posedge clk_loop) begin
+        y_far <= next_y;
+    end
+
+    (* keep *)
+    always @(posedge clk_loop) begin
+        y_fill <= next_y[20];
+    end
+
+    generate
+        for (copy = 0; copy < 12; copy = copy + 1) begin : g_down
+            (* keep *)
+            always @(posedge clk_loop) begin
+                down[copy] <= next_y[20];
+            end
+        end
+    endgenerate
+
+    // Shift the vector for both rotations of the pass
+    // Pass s takes rotations i = 2s - 1 and j = 2s. x - (y >>> i) for negative y
+    // equals x + (~y >> i) + 1, so t = (y ^ sign) >> i needs no sign extension.
+    wire [19:0] flipped_y;
+    wire [20:0] shift_t_low;
+    wire [20:0] shift_t_high;
+    wire [20:0] shift_t;
+    wire [20:0] shift_u_low;
+    wire [20:0] shift_u_high;
+    wire [20:0] shift_u;
+    wire [20:0] shift_x_far_low;
+    wire [20:0] shift_x_far_high;
+    wire [20:0] shift_x_far;
+    wire [20:0] shift_y_far_low;
+    wire [20:0] shift_y_far_high;
+    wire [20:0] shift_y_far;
+    wire [20:0] fill_mask;
+    wire [20:0] shift_y_quarter_low;
+    wire [20:0] shift_y_quarter_high;
+    wire [20:0] shift_y_quarter;
+    wire [20:0] shift_x_quarter_low;
+    wire [20:0] shift_x_quarter_high;
+    wire [20:0] shift_x_quarter;
+
+    assign flipped_y = y[19:0] ^ {{10{down[1]}}, {10{down[0]}}};
+    assign shift_t_low = shift_pass({1'b0, flipped_y}, pass[0 +: 7], 2, 1);
+    assign shift_t_high = shift_pass({1'b0, flipped_y}, pass[77 +: 7], 2, 1);
+    assign shift_t = {shift_t_high[20:10], shift_t_low[9:0]};
+    assign shift_u_low = shift_pass({1'b0, x_near}, pass[7 +: 7], 2, 1);
+    assign shift_u_high = shift_pass({1'b0, x_near}, pass[14 +: 7], 2, 1);
+    assign shift_u[9:0] = shift_u_low[9:0] ^ {10{~down[2]}};
+    assign shift_u[20:10] = shift_u_high[20:10] ^ {11{~down[3]}};
+    assign fill_mask = ~shift_pass(21'h1fffff, pass[28 +: 7], 2, 0);
+    assign shift_y_far_low = shift_pass(y_far, pass[21 +: 7], 2, 0);
+    assign shift_y_far_high = shift_pass(y_far, pass[84 +: 7], 2, 0);
+    assign shift_y_far = {shift_y_far_high[20:10], shift_y_far_low[9:0]} | (fill_mask & {21{y_fill}});
+    assign shift_x_far_low = shift_pass({1'b0, x_far}, pass[35 +: 7], 2, 0);
+    assign shift_x_far_high = shift_pass({1'b0, x_far}, pass[105 +: 7], 2, 0);
+    assign shift_x_far = {shift_x_far_high[20:10], shift_x_far_low[9:0]};
+    assign shift_y_quarter_low = shift_pass({1'b0, flipped_y}, pass[42 +: 7], 4, 1);
+    assign shift_y_quarter_high = shift_pass({1'b0, flipped_y}, pass[91 +: 7], 4, 1);
+    assign shift_y_quarter = {shift_y_quarter_high[20:10], shift_y_quarter_low[9:0]};
+    assign shift_x_quarter_low = shift_pass({1'b0, x_near}, pass[49 +: 7], 4, 1);
+    assign shift_x_quarter_high = shift_pass({1'b0, x_near}, pass[98 +: 7], 4, 1);
+    assign shift_x_quarter[4:0] = shift_x_quarter_low[4:0] ^ {5{~down[4]}};
+    assign shift_x_quarter[9:5] = shift_x_quarter_low[9:5] ^ {5{~down[9]}};
+    assign shift_x_quarter[14:10] = shift_x_quarter_high[14:10] ^ {5{~down[5]}};
+    assign shift_x_quarter[20:15] = shift_x_quarter_high[20:15] ^ {6{~down[10]}};
+
+    // Add with a parallel prefix carry
+    // Every level of the Kogge-Stone tree is kept, because synthesis maps area
+    // first and otherwise folds the tree back into a ripple chain. Adders 0 and 1
+    // serve the first rotation of a pass, 2 to 5 the second and 6 to 11 the refit
+    // rows. Adders 2 to 5 take their carry in after the tree, where a late carry
+    // costs a single gate, and the others take it at bit 0.
+    wire [12*21-1:0] add_a;
+    wire [12*21-1:0] add_b;
+    wire [11:0]      add_carry_in;
+    wire [12*21-1:0] add_carry;
+    wire [12*21-1:0] add_sum;
+
+    genvar adder;
+    genvar level;
+    generate
+        for (adder = 0; adder < 12; adder = adder + 1) begin : g_adder
+            wire [20:0] a;
+            wire [20:0] b;
+            wire [20:0] propagate;
+            wire [20:0] carry;
+
+            (* keep *)
+            wire [6*21-1:0] group_generate;
+
+            (* keep *)
+            wire [6*21-1:0] group_propagate;
+
+            assign a = add_a[adder * 21 +: 21];
+            assign b = add_b[adder * 21 +: 21];
+            assign propagate = a ^ b;
+            assign group_generate[20:1] = a[20:1] & b[20:1];
+            assign group_propagate[20:0] = propagate;
+
+            // Fold an early carry in at bit 0
+            if (adder < 2 || adder > 5) begin : g_early
+                assign group_generate[0] = (a[0] & b[0]) | (propagate[0] & add_carry_in[adder]);
+                assign carry[20:1] = group_generate[5 * 21 +: 20];
+            end else begin : g_late
+                assign group_generate[0] = a[0] & b[0];
+                assign carry[20:1] = group_generate[5 * 21 +: 20] | (group_propagate[5 * 21 +: 20] & {20{add_carry_in[adder]}});
+            end
+
+            for (level = 1; level < 6; level = level + 1) begin : g_level
+                localparam DISTANCE = 1 << (level - 1);
+
+                assign group_generate[level * 21 +: DISTANCE] = group_generate[(level - 1) * 21 +: DISTANCE];
+                assign group_generate[level * 21 + DISTANCE +: 21 - DISTANCE] = group_generate[(level - 1) * 21 + DISTANCE +: 21 - DISTANCE] | (group_propagate[(level - 1) * 21 + DISTANCE +: 21 - DISTANCE] & group_generate[(level - 1) * 21 +: 21 - DISTANCE]);
+                assign group_propagate[level * 21 +: DISTANCE] = group_propagate[(level - 1) * 21 +: DISTANCE];
+                assign group_propagate[level * 21 + DISTANCE +: 21 - DISTANCE] = group_propagate[(level - 1) * 21 + DISTANCE +: 21 - DISTANCE] & group_propagate[(level - 1) * 21 +: 21 - DISTANCE];
+            end
+
+            assign carry[0] = add_carry_in[adder];
+            assign add_carry[adder * 21 +: 21] = carry;
+            assign add_sum[adder * 21 +: 21] = propagate ^ carry;
         end
     endgenerate
 
     // Add the refit rows
     // Both signs of I + Q and I - Q are formed, so the quadrant only steers a mux.
+    // The negated sums add the inverted rows and two.
     wire [18:0] plus;
     wire [18:0] plus_negated;
     wire [18:0] minus;
     wire [18:0] minus_negated;
+    wire        negative_i;
+    wire        negative_q;
+    wire        zero_q;
 
-    assign plus = sum_plus + carry_plus;
-    assign plus_negated = ~sum_plus + ~carry_plus + 19'd2;
-    assign minus = sum_minus + carry_minus;
-    assign minus_negated = ~sum_minus + ~carry_minus + 19'd2;
+    assign add_a[126 +: 21] = {2'b00, sum_plus};
+    assign add_b[126 +: 21] = {2'b00, carry_plus};
+    assign plus = add_sum[126 +: 19];
+
+    assign add_a[147 +: 21] = {2'b00, sum_minus};
+    assign add_b[147 +: 21] = {2'b00, carry_minus};
+    assign minus = add_sum[147 +: 19];
+
+    assign add_a[168 +: 21] = row_sum({2'b00, ~sum_plus}, {2'b00, ~carry_plus}, 21'd2);
+    assign add_b[168 +: 21] = row_carry({2'b00, ~sum_plus}, {2'b00, ~carry_plus}, 21'd2);
+    assign plus_negated = add_sum[168 +: 19];
+
+    assign add_a[189 +: 21] = row_sum({2'b00, ~sum_minus}, {2'b00, ~carry_minus}, 21'd2);
+    assign add_b[189 +: 21] = row_carry({2'b00, ~sum_minus}, {2'b00, ~carry_minus}, 21'd2);
+    assign minus_negated = add_sum[189 +: 19];
 
     // Find the signs of I and Q
-    wire negative_i;
-    wire negative_q;
-    wire zero_q;
+    assign add_a[210 +: 21] = {2'b00, sum_i};
+    assign add_b[210 +: 21] = {2'b00, carry_i};
+    assign negative_i = add_sum[228];
 
-    assign negative_i = sum_i[18] ^ carry_i[18] ^ (sum_i[17:0] > ~carry_i[17:0]);
-    assign negative_q = sum_q[18] ^ carry_q[18] ^ (sum_q[17:0] > ~carry_q[17:0]);
+    assign add_a[231 +: 21] = {2'b00, sum_q};
+    assign add_b[231 +: 21] = {2'b00, carry_q};
+    assign negative_q = add_sum[249];
+
     assign zero_q = (sum_q ^ carry_q) == {sum_q[17:0] | carry_q[17:0], 1'b0};
+    assign add_carry_in[11:6] = 6'd0;
 
     // Take the first rotation
     // The vector stays below 2^20 in length through every rotation, so x is kept
@@ -125,199 +404,119 @@ module ire_cordic (
         end
     end
 
-    // Rotate once a stage
-    // x - (y >>> s) for negative y equals x + (~y >> s) + 1, so x takes one adder
-    // whose addend has no sign extension.
-    // Stage s holds the vector before rotation s. Each stage keeps four copies of the
-    // sign of y, for x, y and each half of the angle, to limit their fanout, and the
-    // first three keep a fifth for the upper half of y.
-    wire [15*20-1:0] x_stage;
-    wire [14*21-1:0] y_stage;
-    wire [15*16-1:0] angle_stage;
-    wire [14*5-1:0]  down_stage;
-    wire [19:0]      magnitude_copy;
-    wire [1:0]       final_down;
+    // Take the first rotation of the pass
+    // Only its carries and the sign of y are needed.
+    wire middle_down;
+    wire carry_x;
+    wire carry_y;
 
+    assign add_a[0 +: 21] = {1'b0, x};
+    assign add_b[0 +: 21] = shift_t;
+    assign add_carry_in[0] = down[0];
+
+    assign add_a[21 +: 21] = y;
+    assign add_b[21 +: 21] = shift_u;
+    assign add_carry_in[1] = ~down[2];
+
+    assign middle_down = add_sum[41];
+    assign carry_x = pick_carry(add_carry[0 +: 21], pass[56 +: 7]);
+    assign carry_y = pick_carry(add_carry[21 +: 21], pass[63 +: 7]);
+
+    // Take the second rotation both ways
+    // The middle vector is never formed. With the middle x = x + t + sign, its
+    // shift by j is (x >> j) + (t >> j) plus the carry into bit j of that sum, and
+    // t >> j = (y ^ sign) >> (4s - 1). The middle y splits the same way, so each
+    // candidate adds four rows, and the late carry enters after the prefix tree.
+    // Candidates 0 and 1 are x for a middle y that is not negative and negative,
+    // 2 and 3 are y for the same two cases.
+    wire [4*21-1:0] row_first;
+    wire [4*21-1:0] row_second;
+    wire [4*21-1:0] row_third;
+    wire [4*21-1:0] row_fourth;
+    wire [3:0]      early_first;
+    wire [3:0]      early_second;
+    wire [3:0]      late_carry;
+
+    assign row_first = {y, y, {1'b0, x}, {1'b0, x}};
+    assign row_second = {shift_u, shift_u, shift_t, shift_t};
+    assign row_third = {shift_x_far, ~shift_x_far, ~shift_y_far, shift_y_far};
+    assign row_fourth = {shift_y_quarter, ~shift_y_quarter, ~shift_x_quarter, shift_x_quarter};
+    assign early_first = {~down[6], ~down[6], down[6], down[6]};
+    assign early_second = 4'b0110;
+    assign late_carry = {carry_x, ~carry_x, ~carry_y, carry_y};
+
+    genvar candidate;
     generate
-        for (s = 1; s < 16; s = s + 1) begin : g_stage
-            wire [19:0] next_x;
-            wire [15:0] next_angle;
-            reg  [19:0] x;
-            reg  [15:0] angle;
+        for (candidate = 0; candidate < 4; candidate = candidate + 1) begin : g_candidate
+            wire [20:0] first;
+            wire [20:0] second;
+            wire [20:0] third;
+            wire [20:0] fourth;
 
-            if (s == 1) begin : g_first
-                wire [20:0] next_y;
+            (* keep *)
+            wire [20:0] partial_sum;
 
-                assign next_x = first_x;
-                assign next_y = first_y;
-                assign next_angle = first_angle;
+            (* keep *)
+            wire [20:0] partial_carry;
 
-                reg [20:0] y;
-                reg [4:0]  down;
-
-                always @(posedge clk_stage[s - 1]) begin
-                    y <= next_y;
-                end
-
-                (* keep *)
-                always @(posedge clk_stage[s - 1]) begin
-                    down[0] <= next_y[20];
-                end
-
-                (* keep *)
-                always @(posedge clk_stage[s - 1]) begin
-                    down[1] <= next_y[20];
-                end
-
-                (* keep *)
-                always @(posedge clk_stage[s - 1]) begin
-                    down[2] <= next_y[20];
-                end
-
-                (* keep *)
-                always @(posedge clk_stage[s - 1]) begin
-                    down[3] <= next_y[20];
-                end
-
-                (* keep *)
-                always @(posedge clk_stage[s - 1]) begin
-                    down[4] <= next_y[20];
-                end
-
-                assign y_stage[(s - 1) * 21 +: 21] = y;
-                assign down_stage[(s - 1) * 5 +: 5] = down;
-            end else begin : g_rotate
-                wire [19:0] last_x;
-                wire [20:0] last_y;
-                wire [15:0] last_angle;
-                wire [4:0]  last_down;
-                wire [19:0] flipped_y;
-                wire [20:0] shifted_x;
-                wire [15:0] angle_down;
-                wire [15:0] angle_up;
-
-                assign last_x = x_stage[(s - 2) * 20 +: 20];
-                assign last_y = y_stage[(s - 2) * 21 +: 21];
-                assign last_angle = angle_stage[(s - 2) * 16 +: 16];
-                assign last_down = down_stage[(s - 2) * 5 +: 5];
-                assign flipped_y = last_y[19:0] ^ {20{last_down[0]}};
-                assign shifted_x = {1'b0, last_x} >> (s - 1);
-                assign next_x = last_x + (flipped_y >> (s - 1)) + {19'd0, last_down[0]};
-                assign angle_down = last_angle - arctangent(s - 1);
-                assign angle_up = last_angle + arctangent(s - 1);
-                assign next_angle[7:0] = last_down[2] ? angle_down[7:0] : angle_up[7:0];
-                assign next_angle[15:8] = last_down[3] ? angle_down[15:8] : angle_up[15:8];
-
-                if (s < 15) begin : g_update_y
-                    wire [20:0] next_y;
-
-                    // Add or subtract x
-                    // While x is shifted by two bits or fewer, the sum takes x through
-                    // an exclusive-or, each half of it steered by its own copy of the sign.
-                    if (s < 5) begin : g_split_y
-                        wire [20:0] flipped_x;
-
-                        assign flipped_x[9:0] = shifted_x[9:0] ^ {10{~last_down[1]}};
-                        assign flipped_x[20:10] = shifted_x[20:10] ^ {11{~last_down[4]}};
-                        assign next_y = last_y + flipped_x + {20'd0, ~last_down[1]};
-                    end else begin : g_whole_y
-                        assign next_y = last_down[1] ? last_y + shifted_x : last_y - shifted_x;
-                    end
-
-                    reg [20:0] y;
-                    reg [3:0]  down;
-                    wire       down_upper;
-
-                    always @(posedge clk_stage[s - 1]) begin
-                        y <= next_y;
-                    end
-
-                    (* keep *)
-                    always @(posedge clk_stage[s - 1]) begin
-                        down[0] <= next_y[20];
-                    end
-
-                    (* keep *)
-                    always @(posedge clk_stage[s - 1]) begin
-                        down[1] <= next_y[20];
-                    end
-
-                    (* keep *)
-                    always @(posedge clk_stage[s - 1]) begin
-                        down[2] <= next_y[20];
-                    end
-
-                    (* keep *)
-                    always @(posedge clk_stage[s - 1]) begin
-                        down[3] <= next_y[20];
-                    end
-
-                    // Copy the sign for the upper half of the next y
-                    if (s < 4) begin : g_upper
-                        reg copy;
-
-                        (* keep *)
-                        always @(posedge clk_stage[s - 1]) begin
-                            copy <= next_y[20];
-                        end
-
-                        assign down_upper = copy;
-                    end else begin : g_shared_upper
-                        assign down_upper = down[1];
-                    end
-
-                    assign y_stage[(s - 1) * 21 +: 21] = y;
-                    assign down_stage[(s - 1) * 5 +: 5] = {down_upper, down};
-                end else begin : g_sign_y
-                    // Keep only the sign of y for rotation 15, which two compares give
-                    wire       sign_y;
-                    reg  [1:0] down;
-
-                    assign sign_y = last_down[1] ? (shifted_x <= ~last_y) : (last_y < shifted_x);
-
-                    (* keep *)
-                    always @(posedge clk_stage[s - 1]) begin
-                        down[0] <= sign_y;
-                    end
-
-                    (* keep *)
-                    always @(posedge clk_stage[s - 1]) begin
-                        down[1] <= sign_y;
-                    end
-
-                    assign final_down = down;
-                end
-            end
-
-            always @(posedge clk_stage[s - 1]) begin
-                angle <= next_angle;
-            end
-
-            // Copy the last x, which fills every amplitude product row
-            if (s < 15) begin : g_single_x
-                always @(posedge clk_stage[s - 1]) begin
-                    x <= next_x;
-                end
-            end else begin : g_double_x
-                reg [19:0] x_copy;
-
-                (* keep *)
-                always @(posedge clk_stage[s - 1]) begin
-                    x <= next_x;
-                end
-
-                (* keep *)
-                always @(posedge clk_stage[s - 1]) begin
-                    x_copy <= next_x;
-                end
-
-                assign magnitude_copy = x_copy;
-            end
-
-            assign x_stage[(s - 1) * 20 +: 20] = x;
-            assign angle_stage[(s - 1) * 16 +: 16] = angle;
+            assign first = row_first[candidate * 21 +: 21];
+            assign second = row_second[candidate * 21 +: 21];
+            assign third = row_third[candidate * 21 +: 21];
+            assign fourth = row_fourth[candidate * 21 +: 21];
+            assign partial_sum = row_sum(first, second, third);
+            assign partial_carry = row_carry(first, second, third) | {20'd0, early_first[candidate]};
+            assign add_a[(candidate + 2) * 21 +: 21] = row_sum(partial_sum, partial_carry, fourth);
+            assign add_b[(candidate + 2) * 21 +: 21] = row_carry(partial_sum, partial_carry, fourth) | {20'd0, early_second[candidate]};
+            assign add_carry_in[candidate + 2] = late_carry[candidate];
         end
     endgenerate
+
+    // Record the turn of the pass
+    // The angle takes each turn one cycle later, so its adder stays out of the
+    // loop. The last turn is added as the phase leaves the loop.
+    // Pass s turns by rotations 2s - 1 and 2s, each up when y is not negative.
+    wire [7*16-1:0] turn_up_pass;
+    wire [7*16-1:0] turn_down_pass;
+    reg  [15:0]     turn_up;
+    reg  [15:0]     turn_down;
+    integer         pass_index;
+
+    genvar step;
+    generate
+        for (step = 1; step < 8; step = step + 1) begin : g_turn
+            localparam [15:0] FIRST = arctangent(2 * step - 1);
+            localparam [15:0] SECOND = arctangent(2 * step);
+
+            assign turn_up_pass[(step - 1) * 16 +: 16] = {16{pass[70 + step - 1]}} & (down[7] ? SECOND - FIRST : FIRST + SECOND);
+            assign turn_down_pass[(step - 1) * 16 +: 16] = {16{pass[70 + step - 1]}} & (down[11] ? 16'd0 - FIRST - SECOND : FIRST - SECOND);
+        end
+    endgenerate
+
+    always @(*) begin
+        turn_up = 16'd0;
+        turn_down = 16'd0;
+        for (pass_index = 0; pass_index < 7; pass_index = pass_index + 1) begin
+            turn_up = turn_up | turn_up_pass[pass_index * 16 +: 16];
+            turn_down = turn_down | turn_down_pass[pass_index * 16 +: 16];
+        end
+    end
+
+    assign next_turn = middle_down ? turn_down : turn_up;
+
+    // Select the first rotation or the pass
+    wire [20:0] second_x;
+    wire [20:0] second_y;
+
+    assign second_x = middle_down ? add_sum[63 +: 21] : add_sum[42 +: 21];
+    assign second_y = middle_down ? add_sum[105 +: 21] : add_sum[84 +: 21];
+
+    assign next_x[6:0] = rotating[0] ? second_x[6:0] : first_x[6:0];
+    assign next_x[13:7] = rotating[1] ? second_x[13:7] : first_x[13:7];
+    assign next_x[19:14] = rotating[2] ? second_x[19:14] : first_x[19:14];
+    assign next_y[6:0] = rotating[3] ? second_y[6:0] : first_y[6:0];
+    assign next_y[13:7] = rotating[4] ? second_y[13:7] : first_y[13:7];
+    assign next_y[20:14] = rotating[5] ? second_y[20:14] : first_y[20:14];
+    assign next_angle = rotating[6] ? angle + turn : first_angle;
 
     // Pick the gain correction for the weight sum
     reg [16:0] reciprocal_value;
@@ -336,106 +535,106 @@ module ire_cordic (
         endcase
     end
 
-    // Take the weight sum halfway, before the next pixel's refit replaces it
-    // Four copies each steer five bits of x in every product row.
-    reg [4*17-1:0] reciprocal;
+    // Take the weight sum before the next pixel's refit replaces it
+    reg [16:0] reciprocal;
 
-    genvar copy;
+    always @(posedge clk_reciprocal) begin
+        reciprocal <= reciprocal_value;
+    end
+
+    // Track the product chunk
+    // Nine copies of the start flag each steer a third of one product register.
+    reg [5:0] chunk;
+    reg [8:0] starting;
+
+    always @(posedge clk) begin
+        chunk <= stage_valid[13:8];
+    end
+
     generate
-        for (copy = 0; copy < 4; copy = copy + 1) begin : g_reciprocal
+        for (copy = 0; copy < 9; copy = copy + 1) begin : g_starting
             (* keep *)
-            always @(posedge clk_stage[7]) begin
-                reciprocal[copy * 17 +: 17] <= reciprocal_value;
+            always @(posedge clk) begin
+                starting[copy] <= stage_valid[7];
             end
         end
     endgenerate
 
-    // Form the amplitude product rows
+    // Take the vector out of the loop
     // Rotation 15 adds one to x when y is negative, because |y| is far below 2^15
-    // there, and that one enters the product as an extra row of the reciprocal.
-    // Rows 0 to 8 take the first copy of x and rows 9 to 16 the second.
-    wire [19:0]      magnitude;
-    wire [19*36-1:0] level_0;
-
-    assign magnitude = x_stage[14 * 20 +: 20];
-
-    genvar j;
-    generate
-        for (j = 0; j < 17; j = j + 1) begin : g_row
-            wire [19:0] source;
-            wire [19:0] selected;
-            assign source = (j < 9) ? magnitude : magnitude_copy;
-            assign selected[4:0] = source[4:0] & {5{reciprocal[j]}};
-            assign selected[9:5] = source[9:5] & {5{reciprocal[17 + j]}};
-            assign selected[14:10] = source[14:10] & {5{reciprocal[34 + j]}};
-            assign selected[19:15] = source[19:15] & {5{reciprocal[51 + j]}};
-            assign level_0[j * 36 +: 36] = {16'd0, selected} << j;
-        end
-    endgenerate
-
-    assign level_0[17 * 36 +: 9] = reciprocal[8:0] & {9{final_down[0]}};
-    assign level_0[17 * 36 + 9 +: 8] = reciprocal[33:26] & {8{final_down[1]}};
-    assign level_0[17 * 36 + 17 +: 19] = 19'd0;
-    assign level_0[18 * 36 +: 36] = 36'd2097152;
-
-    // Reduce the rows to two
-    wire [13*36-1:0] level_1;
-    wire [9*36-1:0]  level_2;
-    wire [6*36-1:0]  level_3;
-    wire [4*36-1:0]  level_4;
-    wire [3*36-1:0]  level_5;
-    wire [2*36-1:0]  level_6;
-
-    genvar g;
-    generate
-        for (g = 0; g < 6; g = g + 1) begin : g_level_1
-            assign level_1[2 * g * 36 +: 36] = sum3(level_0[3 * g * 36 +: 36], level_0[(3 * g + 1) * 36 +: 36], level_0[(3 * g + 2) * 36 +: 36]);
-            assign level_1[(2 * g + 1) * 36 +: 36] = carry3(level_0[3 * g * 36 +: 36], level_0[(3 * g + 1) * 36 +: 36], level_0[(3 * g + 2) * 36 +: 36]);
-        end
-
-        for (g = 0; g < 4; g = g + 1) begin : g_level_2
-            assign level_2[2 * g * 36 +: 36] = sum3(level_1[3 * g * 36 +: 36], level_1[(3 * g + 1) * 36 +: 36], level_1[(3 * g + 2) * 36 +: 36]);
-            assign level_2[(2 * g + 1) * 36 +: 36] = carry3(level_1[3 * g * 36 +: 36], level_1[(3 * g + 1) * 36 +: 36], level_1[(3 * g + 2) * 36 +: 36]);
-        end
-
-        for (g = 0; g < 3; g = g + 1) begin : g_level_3
-            assign level_3[2 * g * 36 +: 36] = sum3(level_2[3 * g * 36 +: 36], level_2[(3 * g + 1) * 36 +: 36], level_2[(3 * g + 2) * 36 +: 36]);
-            assign level_3[(2 * g + 1) * 36 +: 36] = carry3(level_2[3 * g * 36 +: 36], level_2[(3 * g + 1) * 36 +: 36], level_2[(3 * g + 2) * 36 +: 36]);
-        end
-
-        for (g = 0; g < 2; g = g + 1) begin : g_level_4
-            assign level_4[2 * g * 36 +: 36] = sum3(level_3[3 * g * 36 +: 36], level_3[(3 * g + 1) * 36 +: 36], level_3[(3 * g + 2) * 36 +: 36]);
-            assign level_4[(2 * g + 1) * 36 +: 36] = carry3(level_3[3 * g * 36 +: 36], level_3[(3 * g + 1) * 36 +: 36], level_3[(3 * g + 2) * 36 +: 36]);
-        end
-    endgenerate
-
-    assign level_1[12 * 36 +: 36] = level_0[18 * 36 +: 36];
-    assign level_2[8 * 36 +: 36] = level_1[12 * 36 +: 36];
-
-    assign level_5[0 +: 36] = sum3(level_4[0 +: 36], level_4[36 +: 36], level_4[72 +: 36]);
-    assign level_5[36 +: 36] = carry3(level_4[0 +: 36], level_4[36 +: 36], level_4[72 +: 36]);
-    assign level_5[72 +: 36] = level_4[108 +: 36];
-
-    assign level_6[0 +: 36] = sum3(level_5[0 +: 36], level_5[36 +: 36], level_5[72 +: 36]);
-    assign level_6[36 +: 36] = carry3(level_5[0 +: 36], level_5[36 +: 36], level_5[72 +: 36]);
-
-    // Register the product rows and the phase
+    // there, so the product starts from that many reciprocals and the rounding half.
+    reg [35:0] multiplicand;
     reg [35:0] product_sum;
     reg [35:0] product_carry;
     reg [15:0] phase_value;
+    wire [35:0] next_multiplicand;
+    wire [35:0] next_sum;
+    wire [35:0] next_carry;
 
-    always @(posedge clk_stage[15]) begin
-        product_sum <= level_6[0 +: 36];
-        product_carry <= level_6[36 +: 36];
-        phase_value <= angle_stage[14 * 16 +: 16];
+    always @(posedge clk_result) begin
+        phase_value <= angle + turn;
     end
 
+    always @(posedge clk_product) begin
+        multiplicand <= next_multiplicand;
+        product_sum <= next_sum;
+        product_carry <= next_carry;
+    end
+
+    // Multiply three reciprocal bits a cycle
+    // The product stays in carry-save form until the last cycle.
+    wire [2:0]  multiplier;
+    wire [35:0] row_zero;
+    wire [35:0] row_one;
+    wire [35:0] row_two;
+    wire [35:0] level_sum_1;
+    wire [35:0] level_carry_1;
+    wire [35:0] level_sum_2;
+    wire [35:0] level_carry_2;
+
+    assign multiplier[0] = |(chunk & {reciprocal[15], reciprocal[12], reciprocal[9], reciprocal[6], reciprocal[3], reciprocal[0]});
+    assign multiplier[1] = |(chunk & {reciprocal[16], reciprocal[13], reciprocal[10], reciprocal[7], reciprocal[4], reciprocal[1]});
+    assign multiplier[2] = |(chunk[4:0] & {reciprocal[14], reciprocal[11], reciprocal[8], reciprocal[5], reciprocal[2]});
+    assign row_zero = multiplicand & {36{multiplier[0]}};
+    assign row_one = (multiplicand << 1) & {36{multiplier[1]}};
+    assign row_two = (multiplicand << 2) & {36{multiplier[2]}};
+    assign level_sum_1 = sum3(product_sum, product_carry, row_zero);
+    assign level_carry_1 = carry3(product_sum, product_carry, row_zero);
+    assign level_sum_2 = sum3(level_sum_1, level_carry_1, row_one);
+    assign level_carry_2 = carry3(level_sum_1, level_carry_1, row_one);
+
+    wire [35:0] shifted_multiplicand;
+    wire [35:0] start_multiplicand;
+    wire [35:0] start_sum;
+    wire [35:0] chunk_sum;
+    wire [35:0] chunk_carry;
+
+    assign shifted_multiplicand = multiplicand << 3;
+    assign start_multiplicand = {16'd0, x};
+    assign start_sum = {14'd0, 1'b1, 4'd0, reciprocal & {17{down[8]}}};
+    assign chunk_sum = sum3(level_sum_2, level_carry_2, row_two);
+    assign chunk_carry = carry3(level_sum_2, level_carry_2, row_two);
+
+    generate
+        for (copy = 0; copy < 3; copy = copy + 1) begin : g_start
+            assign next_multiplicand[copy * 12 +: 12] = starting[copy] ? start_multiplicand[copy * 12 +: 12] : shifted_multiplicand[copy * 12 +: 12];
+            assign next_sum[copy * 12 +: 12] = starting[3 + copy] ? start_sum[copy * 12 +: 12] : chunk_sum[copy * 12 +: 12];
+            assign next_carry[copy * 12 +: 12] = chunk_carry[copy * 12 +: 12] & {12{~starting[6 + copy]}};
+        end
+    endgenerate
+
     // Add the rows into the amplitude
-    // The tile's output register takes this sum. The carry out of the 22 fraction bits is a compare.
-    wire round_carry;
+    // The carry out of the 22 fraction bits is a compare.
+    wire       round_carry;
+    reg [13:0] amplitude_value;
 
     assign round_carry = product_sum[21:0] > ~product_carry[21:0];
-    assign amplitude = product_sum[35:22] + product_carry[35:22] + {13'd0, round_carry};
+
+    always @(posedge clk_amplitude) begin
+        amplitude_value <= product_sum[35:22] + product_carry[35:22] + {13'd0, round_carry};
+    end
+
+    assign amplitude = amplitude_value;
     assign phase = phase_value;
 
 endmodule
