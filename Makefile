@@ -14,9 +14,15 @@ include flow/common/block.mk
 help:
 	@echo "make vectors                     write the test vectors into tests/cases"
 	@echo "make tile-synth ... tile-finish  build ire_tile up to a stage"
-	@echo "make tile-abstract               write the tile's LEF and Liberty views"
+	@echo "make tile-abstract               write the tile's LEF and Liberty views (from ire_tile_VIEW_STAGE)"
 	@echo "make tile-cells                  print the tile's cell counts by stage"
 	@echo "make tile-times                  print the tile's run time by step"
+	@echo "make top-synth ... top-finish    build ire_top up to a stage, on the tile's views"
+	@echo "make top-regions                 print the top's region utilization after placement"
+	@echo "make top-picture                 draw the placed top"
+	@echo "make ci                          run the continuous integration steps"
+	@echo "make checks                      run the project's own checks on the final layouts"
+	@echo "make check-faults                show each own check failing on a broken input"
 
 # Test vectors
 .PHONY: vectors
@@ -24,10 +30,17 @@ vectors:
 	/usr/bin/python3 model/gen_vectors.py
 
 # Tile
+# The top reads views of the tile after its clock tree until the tile is
+# routed.
+ire_tile_VIEW_STAGE ?= cts
 $(eval $(call block_targets,ire_tile,tile))
 
-# Top
--include flow/ire_top/top.mk
+# Top, whose synthesis embeds the tile's LEF and timing views
+TILE_VIEWS = $(call block_results,ire_tile)
+ire_top_VIEWS = $(addprefix $(TILE_VIEWS)/,ire_tile.lef ire_tile_slow.lib ire_tile_fast.lib ire_tile_typ.lib)
+include flow/ire_top/top.mk
 
-# Continuous integration and sign-off
--include ci.mk signoff.mk
+# Continuous integration, own checks and sign-off
+include ci.mk
+include scripts/checks.mk
+-include signoff.mk

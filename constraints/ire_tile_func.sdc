@@ -16,7 +16,12 @@ set_timing_derate -late -net_delay 1.05
 
 # Scan enable held off
 # The flow sets IRE_SCAN_FREE and leaves the scan enable free, so that its repair also sees the hold of the shift paths.
-if {![info exists ::env(IRE_SCAN_FREE)]} {
+if {[info exists ::env(IRE_SCAN_FREE)]} {
+    # Give paths from scan_en five core periods for setup, with hold at the launch edge. scan_en changes only around
+    # shift, which runs at 40 ns, and the shift mode's own constraints time it there.
+    set_multicycle_path -setup 5 -from [get_ports scan_en]
+    set_multicycle_path -hold 4 -from [get_ports scan_en]
+} else {
     # Function mode: every scan flop takes its functional input and every clock gate follows its enable.
     set_case_analysis 0 [get_ports scan_en]
 }

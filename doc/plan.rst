@@ -247,31 +247,40 @@ Tile pipeline and latency
 Edge 0 is the SRAM read of a pixel's subframe 7, which is the edge before that
 subframe is on the tile port. The result's ``res_valid`` is the output of a
 register clocked by edge *L*. *L* is fixed and equal for every pixel, and must
-not exceed 31. The plan places the units as below, with *L* = 28 and three
-spare edges.
+not exceed 31. The RTL has *L* = 29, which leaves two spare edges, and the
+tile testbench measures it (``FIGURE latency_cycles 29``).
 
 ==================== ============== ===================================================
-Unit                 Edges (plan)   Work
+Unit                 Edges          Work
 ==================== ============== ===================================================
 input registers      1              SRAM data of both banks, coefficients, controls
-``ire_derotate``     2 to 3         bank select, four 13 x 12 products, two sums
-``ire_mean``         4              accumulate, divide by 8
-``ire_residual``     5 to 10        two subframes a cycle over 4 cycles, 3 stages deep
-``ire_median``       11 to 12       sort each group of four, select the fourth of eight
-``ire_weight``       13 to 15       two products of the median, 16 compares, mask
-``ire_refit``        16 to 17       weighted sums and W
-``ire_cordic``       18 to 27       two iterations a cycle over 8 cycles, amplitude
-output register      28             ``res_*`` at the tile port
+``ire_derotate``     2 to 3         bank select, four 13 x 12 products reduced to two
+                                    rows, then the final adds
+``ire_mean``         4              accumulate, divide by 8, hand z to the pixel buffer
+``ire_residual``     5 to 8         magnitudes of z - m, squares, four lanes of two
+                                    subframes
+``ire_median``       8 to 9         compares of each group, one-hot choice of the
+                                    fourth of eight
+``ire_weight``       10 to 11       two products of the median as two rows, 16 compares
+``ire_refit``        12             weighted sums, W, mask and flags
+``ire_cordic``       13 to 28       quadrant fold and rotation 0, seven passes of two
+                                    rotations (edges 14 to 20), phase at 21, amplitude
+                                    multiply three reciprocal bits a cycle (22 to 27),
+                                    final add at 28
+output register      29             ``res_*`` at the tile port
 ==================== ============== ===================================================
 
-A pixel enters every 8 cycles, so a unit that works once a pixel may stay
-busy for up to 8 cycles. A stage added to one unit must come out of another.
+The tag and the two multiples are taken with subframe 0 (six edges before
+edge 0) and travel with the pixel. A pixel enters every 8 cycles, so a unit
+that works once a pixel may stay busy for up to 8 cycles, which is what lets
+one CORDIC serve every pixel at two rotations a cycle. A stage added to one
+unit must come out of another.
 
 Storage is the exception. A pixel's z values are written from edge -4 and
-read by the refit at edge 16, while the next two pixels arrive. The sample
-buffer therefore holds three pixels (24 x 28 bits), or two pixels of
-differences when the refit uses the sum of w d plus W m. The multiples and the
-tag travel with each pixel in the same way.
+read by the refit at edge 12. The pixel buffer holds two pixels of z, which is
+enough because the refit reads a pixel's z in the cycle before the next
+pixel's hand-over. The tile testbench's sustained run of back-to-back pixels
+that all differ covers it (finding R4).
 
 Clocks
 ======

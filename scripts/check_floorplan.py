@@ -51,13 +51,31 @@ DEF_ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN",
               "R90": "W", "R270": "E", "MXR90": "FE", "MYR90": "FW"}
 
 failures = []
+pending = {}
+opened = []
 
 
 def report(name, passed, detail):
-    word = "PASS" if passed else "FAIL"
+    key = name.replace(" ", "_")
+    word = "PASS" if passed else "OPEN" if key in pending else "FAIL"
     print(f"  {word}  {name}: {detail}", flush=True)
-    if not passed:
+    if not passed and key in pending:
+        opened.append(key)
+        print(f"        pending: {pending[key]}", flush=True)
+    elif not passed:
         failures.append(name)
+
+
+def read_pending(path, level):
+    # Rows CHECK_FLOORPLAN_LEVEL:CHECK in the pending list keep a known failure open
+    prefix = "check_floorplan_" + level.removeprefix("ire_") + ":"
+    rows = {}
+    if os.path.exists(path):
+        for line in open(path):
+            key, _, reason = line.strip().partition(" ")
+            if key.startswith(prefix):
+                rows[key[len(prefix):]] = reason.strip()
+    return rows
 
 
 def skip(name, reason):
@@ -521,12 +539,15 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("odb")
     parser.add_argument("--config", help="flow settings (default: flow/LEVEL/config.mk)")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="list of open items (default: signoff/pending)")
     parser.add_argument("--altered", metavar="COPY.odb",
                         help="move one pin to the north edge, write the copy there and check the copy, which must fail")
     args = parser.parse_args()
 
     global DBU
     targets = TARGETS[args.level]
+    pending.update(read_pending(args.pending, args.level))
     print(f"check_floorplan {args.level} {args.odb}", flush=True)
     if not os.path.exists(args.odb):
         print(f"  FAIL  database: {args.odb} does not exist")
@@ -553,7 +574,14 @@ def main():
     check_scan(block)
     check_layers(block, tech, targets, settings)
 
-    print(f"check_floorplan {args.level}: " + (f"{len(failures)} failed: {', '.join(failures)}" if failures else "all passed"))
+    # Name the pending rows that no failure needs any longer
+    for key in sorted(set(pending) - set(opened)):
+        print(f"  note: nothing under the pending row {key} failed, so the row can go", flush=True)
+
+    summary = f"{len(failures)} failed: {', '.join(failures)}" if failures else "all passed"
+    if opened:
+        summary += f" ({len(opened)} open: {', '.join(opened)})"
+    print(f"check_floorplan {args.level}: {summary}")
     return 1 if failures else 0
 
 

@@ -22,19 +22,22 @@ block_reports = $(BUILD)/$(1)/reports/$(call design_field,$(1),platform)/$(1)/ba
 block_logs = $(BUILD)/$(1)/logs/$(call design_field,$(1),platform)/$(1)/base
 
 COMMON_MAKE = flow/common/platform.mk
-COMMON_TCL = $(wildcard flow/common/*.tcl)
+# Scripts that only report or write views change no stage's result
+COMMON_TCL = $(filter-out %/abstract.tcl %/cells.tcl %/check_constraints.tcl %/picture.tcl %/report.tcl,$(wildcard flow/common/*.tcl))
 
 # Hook scripts by stage, found by file name in flow/NAME
 stage_hooks_synth =
-stage_hooks_floorplan = floorplan.tcl pins.tcl grid.tcl scan.tcl
-stage_hooks_place = place.tcl scan_chains.tcl
+stage_hooks_floorplan = floorplan.tcl pins.tcl grid.tcl scan.tcl macros.tcl
+stage_hooks_place = place.tcl scan_chains.tcl readback.tcl fastroute.tcl
 stage_hooks_cts = clock.tcl
-stage_hooks_route = route.tcl
+stage_hooks_route = route.tcl fastroute.tcl
 stage_hooks_finish = finish.tcl
 block_hooks = $(wildcard $(addprefix flow/$(1)/,$(stage_hooks_$(2))))
 
-# Inputs of each stage: the previous stage's stamp, settings and scripts
-stage_inputs_synth = $(call block_rtl,$(1)) $(call block_sdc,$(1)) $(call block_config,$(1)) $(COMMON_MAKE)
+# Inputs of each stage: the previous stage's stamp, settings and scripts.
+# NAME_VIEWS lists the views of hardened blocks that synthesis reads.
+stage_inputs_synth = $(call block_rtl,$(1)) $(call block_sdc,$(1)) $(call block_config,$(1)) $(COMMON_MAKE) \
+  $($(1)_VIEWS)
 stage_inputs = $(BUILD)/$(1)/stamp/$(3) $(call block_sdc,$(1)) $(call block_config,$(1)) \
   $(COMMON_MAKE) $(COMMON_TCL) $(call block_hooks,$(1),$(2))
 
@@ -129,19 +132,34 @@ $(BUILD)/%/stamp/finish: $(BUILD)/%/stamp/finish.sha
 	  REPORT_STAGE=6_final
 	$(call finish_stage,finishing)
 
+# Views come from the database of the stage that NAME_VIEW_STAGE names,
+# the finished layout unless set
+view_stage = $(or $($(1)_VIEW_STAGE),finish)
+view_database = $(view_database_$(call view_stage,$(1)))
+view_database_place = 3_place
+view_database_cts = 4_cts
+view_database_route = 5_route
+view_database_finish = 6_final
+
+.SECONDEXPANSION:
+$(BUILD)/%/stamp/abstract.sha: $(BUILD)/%/stamp/$$(call view_stage,$$*) FORCE
+	$(call write_hash,$< flow/common/abstract.tcl $(call block_sdc,$*) $(call block_config,$*))
+
 # Write the timing views one corner at a time, since a session with several
 # corners gives every view the slow corner's clock-to-output.
-$(BUILD)/%/stamp/abstract: $(BUILD)/%/stamp/finish
-	@echo "[$*] abstract started"
+$(BUILD)/%/stamp/abstract: $(BUILD)/%/stamp/abstract.sha
+	$(call start_stage,views from $(call view_database,$*))
 	for corner in fast typ slow; do \
 	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-	    RUN_LOG_NAME_STEM=7_abstract_$$corner CORNERS=$$corner || exit 1; \
+	    RUN_LOG_NAME_STEM=7_abstract_$$corner CORNERS=$$corner ABSTRACT_STAGE=$(call view_database,$*) || exit 1; \
 	done
-	@cp $< $@
+	$(call finish_stage,views from $(call view_database,$*))
 
-# Draw a stage's layout into its reports, with the GUI off screen
-block_picture = RESULTS_DIR=$(CURDIR)/$(call block_results,$(1)) REPORTS_DIR=$(CURDIR)/$(call block_reports,$(1)) \
-  PICTURE_STAGE=$(2) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+# Draw a stage's layout into its reports. The GUI draws off screen, so no
+# display server is needed.
+block_picture = mkdir -p -m 700 $(CURDIR)/$(BUILD)/$(1)/gui && \
+  RESULTS_DIR=$(CURDIR)/$(call block_results,$(1)) REPORTS_DIR=$(CURDIR)/$(call block_reports,$(1)) \
+  PICTURE_STAGE=$(2) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/$(1)/gui \
   openroad -gui -no_init -threads $(NUM_CORES) flow/common/picture.tcl > $(call block_logs,$(1))/$(2)_picture.log 2>&1
 
 # Print the cell counts of every stage that exists

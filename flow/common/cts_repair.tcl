@@ -13,6 +13,11 @@ repair_timing_helper
 # Legalize what the repair moved or added
 detailed_placement
 check_placement -verbose
+
+# Connect the supply pins of the new buffers
+global_connect
+
+# Report the repaired slack
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

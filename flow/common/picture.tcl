@@ -13,13 +13,14 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Save the die with a small border, about 600 pixels wide
+# Save the die with a small border, 600 pixels wide, so that the picture's
+# aspect follows the die's
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
-set border [expr {0.02 * $width}]
+set border [expr {0.02 * max($width, $height)}]
 set picture $::env(REPORTS_DIR)/$::env(PICTURE_STAGE).png
 save_image -area [list [expr {-$border}] [expr {-$border}] [expr {$width + $border}] \
-  [expr {$height + $border}]] -resolution [expr {$width / 600.0}] $picture
+  [expr {$height + $border}]] -width 600 $picture
 puts "Wrote $picture"
 exit

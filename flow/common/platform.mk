@@ -22,6 +22,12 @@ export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_COMMON)/fastroute.tcl
 
+# Placement
+# Repair and legalization add buffers whose supply pins are on no net until
+# global_connect runs again. A block that has its own hook sources
+# connect.tcl at its end.
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect.tcl
+
 # Clock tree
 # The constraints are read again after the tree is built, by a name that the
 # stock flow does not clear.
@@ -31,5 +37,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
 # Routing
+# Connect the antenna diodes that both routers add. The final report
+# connects the fill cells.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/connect.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/connect.tcl
 # Decap cells break rule M1.b when placed after routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

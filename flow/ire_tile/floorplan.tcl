@@ -59,7 +59,9 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
-# Size the core for the utilization at the fixed width, in whole rows
+# Size the tile for the top's aspect, then the core for the utilization,
+# in whole rows
+set ::tile_width [tile_width_for [expr {$cell_area / $::tile_utilization}]]
 set core_width [expr {$::tile_width - 2 * $::tile_margin_x}]
 set rows [expr {int(ceil($cell_area / $::tile_utilization / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]

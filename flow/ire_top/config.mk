@@ -26,18 +26,23 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE_
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 # Floorplan, macros, pins and grid
+# The floorplan script shares the tie cells itself.
+export SKIP_REPAIR_TIE_FANOUT = 1
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/macros.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export PDN_TCL = $(TOP_FLOW)/grid.tcl
 
-# Placement
+# Routing layers, which placement reads as well
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/readback.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 
 # Repair buffers on nets that cross a tile land over it, where there are no

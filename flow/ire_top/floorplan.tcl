@@ -8,8 +8,40 @@ remove_buffers
 # Insert scan flops
 source [file join [file dirname [info script]] scan.tcl]
 
-# Sum the cell area of the units that each strip holds
+# Share each tie cell among at most eight pins, taken in name order so that
+# the bits of one register share one. The stock flow would give each reset
+# pin of a flop without reset a tie of its own, over 2,000 cells here.
 set block [ord::get_db_block]
+set added 0
+foreach {cell port} [concat $::env(TIEHI_CELL_AND_PORT) $::env(TIELO_CELL_AND_PORT)] {
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != $cell } {
+      continue
+    }
+    set output [$inst findITerm $port]
+    set net [$output getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set loads [lsort -command { apply {{a b} {
+      string compare [[$a getInst] getName] [[$b getInst] getName] }} } \
+      [lsearch -all -inline -not -exact [$net getITerms] $output]]
+    set first [expr {8 - [llength [$net getBTerms]]}]
+    for {set start $first} {$start < [llength $loads]} {incr start 8} {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$start"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_$start"]
+      [$copy findITerm $port] connect $copy_net
+      foreach load [lrange $loads $start [expr {$start + 7}]] {
+        $load disconnect
+        $load connect $copy_net
+      }
+      incr added
+    }
+  }
+}
+puts "Shared tie cells: $added added"
+
+# Sum the cell area of the units that each strip holds
 set dbu [$block getDbUnitsPerMicron]
 set west_units {u_dma_in u_read_seq u_feeder u_bist u_core_reset}
 set east_units {u_collector u_regs u_ctrl_reset}

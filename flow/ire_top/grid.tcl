@@ -24,10 +24,14 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 60.0 -o
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 
 # Cross the SRAMs' upright Metal4 supply pins with Metal5 stripes, which
-# the TopMetal1 straps then reach
+# the TopMetal1 straps then reach. Metal5 is the only horizontal layer over
+# the SRAMs, so three stripe pairs an SRAM are used, at 10, 50 and 90 um from
+# its lower edge. In either orientation one pair then crosses the VDD! pins
+# and two cross VDDARRAY!, none at the end of a pin, and the SRAM's current
+# runs at most 30 um along Metal5 to a strap.
 set sram RM_IHPSG13_1P_256x32_c2_bm_bist
 define_pdn_grid -name sram -macro -cells $sram -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 12.0 -offset 8.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

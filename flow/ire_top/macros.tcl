@@ -90,4 +90,70 @@ set gap_ux [lindex $column_x 1]
 create_blockage -region [list $gap_lx $south_y $gap_ux [expr {$south_y + $::tile_h}]]
 create_blockage -region [list $gap_lx $north_y $gap_ux $core_uy]
 
+# Fence the collector into the east strip, below the AXI4-Lite pins and
+# clear of the result pins' buffers on the east edge. Left free, the placer
+# spreads its FIFO over the pin channels and the SRAM band, and the FIFO's
+# wires then cross the SRAMs on Metal5 and TopMetal1, the only layers free
+# there. The top 250 um of the strip is left to the registers.
+set fence_lx [expr {$core_lx + $::site_w * ceil(([lindex $column_x 1] + $::tile_w + 4.8 - $core_lx) / $::site_w)}]
+set fence_ux [expr {$core_lx + $::site_w * floor(($core_ux - 14.4 - $core_lx) / $::site_w)}]
+set fence_uy [expr {$core_ly + $::row_h * floor(($core_uy - 250.0 - $core_ly) / $::row_h)}]
+set region [odb::dbRegion_create $block collector]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($fence_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
+  [expr {round($fence_ux * $dbu)}] [expr {round($fence_uy * $dbu)}]
+set group [odb::dbGroup_create $region collector]
+set fenced 0
+foreach inst [$block getInsts] {
+  if { [string match u_collector/* [$inst getName]] } {
+    $group addInst $inst
+    incr fenced
+  }
+}
+puts [format "Fenced %d collector cells into (%.2f, %.2f) (%.2f, %.2f)" $fenced $fence_lx $core_ly $fence_ux $fence_uy]
 
+# Fence the DMA input, the read sequencer and the BIST port into the west
+# strip, clear of the port buffers along its edges. They drive both pin
+# channels, and placed in a channel their nets cross the SRAM band over the
+# SRAMs. The BIST read-back registers and their OR gates stay free, since
+# they are moved into the band after placement.
+set readback {}
+foreach inst [$block getInsts] {
+  if { ![string match u_bist/bist_dout* [$inst getName]] } {
+    continue
+  }
+  set cone [list $inst]
+  while { $cone != {} } {
+    set cone [lassign $cone cell]
+    lappend readback $cell
+    foreach iterm [$cell getITerms] {
+      if { [$iterm getIoType] != "INPUT" || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if { $driver != "NULL" && [string match u_bist/* [[$driver getInst] getName]] &&
+           ![[[$driver getInst] getMaster] isSequential] && [lsearch -exact $readback [$driver getInst]] < 0 } {
+        lappend cone [$driver getInst]
+      }
+    }
+  }
+}
+set fence_lx [expr {$core_lx + 20 * $::site_w}]
+set fence_ux [expr {$core_lx + $::site_w * floor(($::west_w - 4.8) / $::site_w)}]
+set fence_ly [expr {$core_ly + 4 * $::row_h}]
+set fence_uy [expr {$core_ly + $::row_h * floor(($core_uy - 15.0 - $core_ly) / $::row_h)}]
+set region [odb::dbRegion_create $block west]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($fence_lx * $dbu)}] [expr {round($fence_ly * $dbu)}] \
+  [expr {round($fence_ux * $dbu)}] [expr {round($fence_uy * $dbu)}]
+set group [odb::dbGroup_create $region west]
+set fenced 0
+foreach inst [$block getInsts] {
+  set unit [lindex [split [$inst getName] /] 0]
+  if { $unit in {u_dma_in u_read_seq u_bist} && [lsearch -exact $readback $inst] < 0 } {
+    $group addInst $inst
+    incr fenced
+  }
+}
+puts [format "Fenced %d cells into the west strip, (%.2f, %.2f) (%.2f, %.2f), and left %d read-back cells free" \
+  $fenced $fence_lx $fence_ly $fence_ux $fence_uy [llength $readback]]

@@ -1,5 +1,8 @@
 # Placement timing repair
 
+# Move the BIST read-back logic into the SRAM band
+source [file join [file dirname [info script]] readback.tcl]
+
 # Buffer long wires, which cross most of the die here, then repair setup at
 # the slow corner on placement parasitics and legalize again. Hold waits for
 # the clock tree: with ideal clocks the tiles' internal insertion delay reads
@@ -14,3 +17,6 @@ check_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+
+# Connect the supplies of the cells added here
+source $::env(FLOW_COMMON)/connect.tcl

@@ -44,9 +44,16 @@ proc overlap { a b } {
   return [expr {double($dx) * $dy}]
 }
 
-# Count the free row area of each region, less placement blockages
+# Count the free row area of each region, less full placement blockages
 set rows [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
-set blockages [lmap blockage [$block getBlockages] { set box [$blockage getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+set blockages {}
+foreach blockage [$block getBlockages] {
+  if { [$blockage getMaxDensity] > 0 || [$blockage isSoft] } {
+    continue
+  }
+  set box [$blockage getBBox]
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 array set free {}
 array set used {}
 array set count {}

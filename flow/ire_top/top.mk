@@ -15,3 +15,9 @@ top-regions: $(BUILD)/ire_top/stamp/place
 top-picture: $(BUILD)/ire_top/stamp/place
 	RESULTS_DIR=$(CURDIR)/$(call block_results,ire_top) REPORTS_DIR=$(CURDIR)/$(call block_reports,ire_top) \
 	  PICTURE_STAGE=3_place xvfb-run -a openroad -gui -no_splash flow/common/picture.tcl
+
+# Supply feed points for sign-off's IR drop, written from the placed grid
+.PHONY: top-sources
+top-sources: $(BUILD)/ire_top/stamp/place
+	$(call orfs,ire_top) run RUN_SCRIPT=$(CURDIR)/flow/ire_top/sources.tcl RUN_LOG_NAME_STEM=3_sources \
+	  SOURCES_STAGE=3_place SOURCES_FILE=$(CURDIR)/flow/ire_top/power_sources.toml
