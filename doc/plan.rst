@@ -421,23 +421,27 @@ channels and leaves at the east.
 Tile outline
 ------------
 
-The tile width is fixed at 960 um by the two SRAMs beneath it. They take
-2 x 416.64 um, with 20.16 um between them and 53.28 um at either end, on the
-0.48 um site grid. The core lies 4.8 um inside the west and east edges and
-one row (3.78 um) inside the north and south edges, so it is 950.4 um wide.
-Its height is the cell area after scan replacement divided by 0.58 and by
-that width, rounded up to whole rows. The estimate of 18,000 cells averages
-about 16.7 um\ :sup:`2` a cell, with its scan flops (68.9 um\ :sup:`2` each)
-and multipliers, so:
+The tile's two SRAMs lie side by side under it, 20.16 um apart and centred, on
+the 0.48 um site grid, so the tile must be at least 2 x 416.64 + 20.16 um
+wide. Its width is set instead by the top's aspect. The top's height is two
+tiles, two pin channels of 68 um and the SRAM band of two SRAM rows, and its
+width is two tiles, the 28.8 um channel between the tile columns and the two
+strips. For a 1.6:1 top the tile's width W and height H must satisfy
 
-  cell area = 18,000 x 16.7 = 300,600 um\ :sup:`2`
+  2 W + 28.8 + strips = 1.6 (2 H + 2 x 68 + 237.6)
 
-  core height = 300,600 / (0.58 x 950.4) = 545.3 um, or 145 rows = 548.1 um
+with W x H fixed by the cell area at 58% utilization. The floorplan script
+solves this from the synthesized area on every run, rounds the width up to the
+site grid and the height to whole rows, and places the core 4.8 um inside the
+west and east edges and one row (3.78 um) inside the north and south edges.
 
-  tile = 960 x 555.7 um
+For the RTL of tile run t7 the cell area after scan replacement is
+468,531 um\ :sup:`2`, which gives:
 
-The floorplan script repeats this calculation from the synthesized area on
-every run, so only the height moves with the cell count.
+  tile = 1239.36 x 665.28 um, core 1229.76 x 657.72 um (174 rows), 57.9%
+
+The planned 960 um width, with the same area, gave a tile 937 um tall and a
+top of 0.95:1 (top run r2).
 
 Top outline
 -----------
@@ -445,42 +449,43 @@ Top outline
 ==================================== ============ ==================================
 Width, west to east                  um           Height, south to north
 ==================================== ============ ==================================
-west strip                           130          edge margin 20
-tile 0 and tile 2                    960          tile 2: 555.7
-channel between tile columns         30           pin channel 70
-tile 1 and tile 3                    960          SRAM row (R0) 118.8
-east strip                           310          gap between SRAM rows 22.4
-                                                  SRAM row (FS) 118.8
-                                                  pin channel 70
-                                                  tile 0: 555.7
-                                                  edge margin 20
-total                                2,390        total 1,551
+west strip                           76.8         tile 2: 665.3
+tile 0 and tile 2                    1239.4       pin channel 68.0
+channel between tile columns         28.8         SRAM row (R0) 118.8
+tile 1 and tile 3                    1239.4       SRAM row (FS) 118.8
+east strip                           157.4        pin channel 68.0
+                                                  tile 0: 665.3
+edge margins                         9.6          edge margins 7.6
+total                                2751.4       total 1712.3
 ==================================== ============ ==================================
 
-With the estimate the top is 2,390 x 1,551 um, an aspect ratio of 1.54:1. A
-tile cell area 10% below the estimate gives 1.66:1, and 10% above gives
-1.44:1, so the first synthesis count decides whether the strips must be
-widened to stay near the specification's 1.6:1. The 22.4 um between the back
-edges of the two SRAM rows holds their halos. The channel between the tile
-columns is 30 um, the most the specification allows for a plain channel, and
-carries only the clock trunk and power.
+The top is 2751.36 x 1712.34 um, an aspect ratio of 1.61:1 (top run r5). The
+channel between the tile columns is 28.8 um, under the specification's 30 um
+for a plain channel, and carries only the clock trunk and power.
 
 Strips
 ------
 
-The strips run the full core height of about 1,510 um and are sized from
-their contents, kept near 40% utilization because the clock tree, the repeaters of
-the long east-west buses and the timing repair still have to fit.
+The strips run the full core height and are sized from their contents at
+45% utilization, because the clock tree, the repeaters of the long east-west
+buses and the timing repair still have to fit. Fences hold the collector in
+the east strip and the DMA input, read sequencer and BIST in the west strip.
+Without them the placer spread the FIFO over the SRAM band and the band's
+routing overflowed (top runs r2 and r4). The BIST read-back registers stay
+free and are placed at the middle of the band.
 
-=========== ================================================ ============ ============ ===========
-Strip       Contents                                         Cells        Area         Utilization
-=========== ================================================ ============ ============ ===========
-west        input skid buffer, write and read sequencers,    64,000       196,400      33%
-            feeder, BIST registers
-east        collector, 24 x 50-bit FIFO, counters, registers 180,000      468,400      38%
-=========== ================================================ ============ ============ ===========
+=========== ============================================== ============ ============ ===========
+Strip       Contents                                       Width        Cell area    Utilization
+=========== ============================================== ============ ============ ===========
+west        input buffer, write and read sequencers,       76.8 um      58,672       36.6%
+            BIST registers
+east        collector, 24 x 50-bit FIFO, counters,         157.4 um     120,571      48.2%
+            registers
+=========== ============================================== ============ ============ ===========
 
-Areas are in um\ :sup:`2`.
+Cell areas are in um\ :sup:`2` at synthesis; the utilization is after
+placement (top run r5). The feeder's per-tile register sets stay in the pin
+channels at their tiles' pins.
 
 Pin channels
 ------------
@@ -617,17 +622,23 @@ subframe and pixels 0 and 1 of the next, so tiles 0 and 1 need two writes in
 one cycle. Six tiles fail the same way at beat 21. The tiles would also hold
 unequal pixel counts and fall out of lockstep.
 
-============ ========= =====================
-Level        Count     Cells (estimate)
-============ ========= =====================
-tile         4         18,000 each
-top          1         11,000 of its own
-total                  83,000
-============ ========= =====================
+============ ========= ============ ============== ==============
+Level        Count     Estimate     Synthesis      Placement
+============ ========= ============ ============== ==============
+tile         4         18,000       38,511         36,618
+top          1         11,000       6,647          12,720
+total                  83,000       160,691        159,192
+============ ========= ============ ============== ==============
 
-The estimate is replaced by the first synthesis count. If 5 or 6 tiles would
-come nearer 83,000 placed cells, the planned size is corrected here with that
-count and the reason above. The design is neither padded nor cut.
+The counts come from tile run t7 and top run r5 and include buffers (the tile
+has 35,731 cells without them at synthesis). At five or six tiles the total
+would move further from the 83,000 of the estimate (``runs/cell_count.rst``),
+so the design stays at four tiles, and the planned size is this count. The
+tile exceeds its estimate because every subframe is derotated and squared at
+full rate (four 13 x 12 products and four residual lanes), the threshold
+products and the CORDIC's carry trees are split for 7.5 ns at the slow corner,
+and register copies hold every data flop at 20 loads or fewer. The design is
+neither padded nor cut.
 
 Verification
 ============
@@ -636,9 +647,8 @@ The reference model is written from this specification and is bit-exact. A
 committed generator writes its vectors into ``tests/cases/``: 8 strips,
 4 code words and 4 threshold pairs, with the expected result of every pixel.
 
-The top testbench, ``ire_top_tb``, is written from the specification by
-someone other than the RTL's author. Each of its seven runs finishes
-within 40 s.
+The top testbench, ``ire_top_tb``, is written from the specification, not from the
+RTL. Its twelve runs finish within 40 s together.
 
 ============= ==================================================================
 Run           Checks

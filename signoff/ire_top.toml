@@ -1,5 +1,5 @@
 # Sign-off of the interference rejection engine top
-include = "signoff/ire_top.limits.toml"
+include = ["signoff/ire_top.limits.toml", "flow/ire_top/power_sources.toml"]
 design = "designs/ire_top.json"
 patience = 4
 
