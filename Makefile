@@ -30,9 +30,6 @@ vectors:
 	/usr/bin/python3 model/gen_vectors.py
 
 # Tile
-# The top reads views of the tile after its clock tree until the tile is
-# routed.
-ire_tile_VIEW_STAGE ?= cts
 $(eval $(call block_targets,ire_tile,tile))
 
 # Top, whose synthesis embeds the tile's LEF and timing views

@@ -51,13 +51,13 @@ ci-steps: $(addprefix ci-,$(CI_STEPS))
 ci-model:
 	$(call ci_step,model,$(PYTHON) model/test_model.py)
 
-# Benches and mutants at each level
+# Benches, coverage and mutants at each level
 ci-tile-function:
-	$(call ci_step,tile-function,signoff run signoff/ire_tile.toml --only lock$(comma)design$(comma)bench$(comma)mutants \
+	$(call ci_step,tile-function,signoff run signoff/ire_tile.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
 	  --out $(CI_OUT)/tile_function)
 
 ci-top-function: | ci-tile-function
-	$(call ci_step,top-function,signoff run signoff/ire_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants \
+	$(call ci_step,top-function,signoff run signoff/ire_top.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
 	  --out $(CI_OUT)/top_function)
 
 # Tile flow through placement

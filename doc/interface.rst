@@ -270,7 +270,8 @@ Other bits read 0.
 EVENTS
 ------
 
-Each bit is set by its event and cleared by writing 1 to it.
+Each bit is set by its event and cleared by writing 1 to it. A bit is set one
+``clk_core`` cycle after the beat that raised it.
 
 ====== ================= ===================================================
 Bit    Name              Set when

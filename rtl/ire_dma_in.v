@@ -37,7 +37,7 @@ module ire_dma_in (
     output reg          beat_held,
     output reg          synchronized,
     output reg  [1:0]   codes_pending,
-    output wire [3:0]   event_set
+    output reg  [3:0]   event_set
 );
 
     // beat held for the write stage
@@ -123,10 +123,15 @@ module ire_dma_in (
     assign begin_freq = ~dma_sof & ~pass_freq;
 
     // report events
-    assign event_set[0] = pop_missing;
-    assign event_set[1] = overflow;
-    assign event_set[2] = restart;
-    assign event_set[3] = accept & ~dma_sof & ~synchronized;
+    // The events leave through a register, since the frame code port's
+    // 4.1 ns input delay leaves no time to cross the die to EVENTS.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_set <= 4'd0;
+        end else begin
+            event_set <= {accept & ~dma_sof & ~synchronized, restart, overflow, pop_missing};
+        end
+    end
 
     // gate the register groups
     wire clk_held;

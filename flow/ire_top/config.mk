@@ -21,6 +21,7 @@ export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef $(TILE_VIEWS)/ire_tile.le
 export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/ire_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/ire_tile_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS)/ire_tile_typ.lib
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds $(TILE_VIEWS)/6_final.gds
 
 # Synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 7500
@@ -49,3 +50,21 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 # rows. The nearest row can be most of a tile height away, so legalization
 # may move a cell up to 1,000 um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement 1000
+
+# Clock tree
+# trunk.tcl builds the trunk from the south pin to the SRAM band and its
+# branches to the tiles and SRAMs, and hands the tree builder only the
+# register tree, the clk_ctrl tree and the nets behind clock gates.
+# clock.tcl then delays the branches to meet the registers and repairs
+# timing.
+export PRE_CTS_TCL = $(TOP_FLOW)/trunk.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -balance_levels \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.15
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl

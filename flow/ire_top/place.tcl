@@ -3,6 +3,47 @@
 # Move the BIST read-back logic into the SRAM band
 source [file join [file dirname [info script]] readback.tcl]
 
+# Move the core reset synchronizer to the middle of the SRAM band, below the
+# clock trunk's roots. Its output reaches every register of the top, and
+# placed in the south-west corner beside its pin its recovery paths to the
+# collector took 6.2 ns (top run r6). The wire from the port to its first
+# stage is bounded at one period and takes about 2 ns from here. A fence
+# this small stops global placement (GPL-0304), so the cells are moved
+# after it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set south_top 0
+set north_bottom [[$block getDieArea] yMax]
+set gap_lx 0
+set gap_ux [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "ire_tile" } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$box yMin] < [[$block getDieArea] yMax] / 2 } {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+  if { [$box xMax] < [[$block getDieArea] xMax] / 2 } {
+    set gap_lx [expr {max($gap_lx, [$box xMax])}]
+  } else {
+    set gap_ux [expr {min($gap_ux, [$box xMin])}]
+  }
+}
+set reset_x [expr {($gap_lx + $gap_ux) / 2}]
+set reset_y [expr {($south_top + $north_bottom) / 2 - round(60.0 * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if { [string match u_core_reset/* [$inst getName]] } {
+    $inst setLocation [expr {$reset_x + ($moved % 4 - 2) * round(6.0 * $dbu)}] \
+      [expr {$reset_y + ($moved / 4) * round(3.78 * $dbu)}]
+    incr moved
+  }
+}
+puts "Moved $moved core reset cells to ([expr {$reset_x / $dbu}], [expr {$reset_y / $dbu}])"
+
 # Buffer long wires, which cross most of the die here, then repair setup at
 # the slow corner on placement parasitics and legalize again. Hold waits for
 # the clock tree: with ideal clocks the tiles' internal insertion delay reads

@@ -1,0 +1,51 @@
+# Top routing
+
+# Antenna diodes on the nets across the tiles' edges
+# The tile's abstract has no antenna figures, so the top's router neither
+# sees the gates inside a tile that its wires charge nor counts the tile's
+# drivers as protection. Each net that ends at a tile input gets a diode
+# beside the tile's pin, and each gate that a tile output drives gets one
+# beside it, ahead of global routing.
+proc ire_edge_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach tile [$block getInsts] {
+    if { [[$tile getMaster] getName] != "ire_tile" } {
+      continue
+    }
+    foreach pin [$tile getITerms] {
+      set net [$pin getNet]
+      if { $net == "NULL" || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
+        continue
+      }
+      if { [$pin isInputSignal] } {
+        set places [list [lrange [$pin getAvgXY] 1 2]]
+      } elseif { [$pin isOutputSignal] } {
+        set places {}
+        foreach load [$net getITerms] {
+          if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] } {
+            lappend places [[$load getInst] getLocation]
+          }
+        }
+      } else {
+        continue
+      }
+      foreach place $places {
+        set diode [odb::dbInst_create $block $master "ire_edge_diode_$count"]
+        $diode setLocation {*}$place
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr count
+      }
+    }
+  }
+  puts "ire_edge_diodes: $count diodes on nets across the tiles' edges"
+}
+ire_edge_diodes
+detailed_placement -max_displacement 1000
+check_placement
+global_connect
+
+# Routing layers and their reserves, as placement read them
+source [file join [file dirname [info script]] fastroute.tcl]

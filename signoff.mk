@@ -1,0 +1,38 @@
+# Sign-off of every level
+#
+# make signoff rebuilds the tile and the top to GDS where their inputs have
+# changed, runs the sign-off command on each level in both modes and then the
+# project's own checks. Each verdict is written to build/signoff/NAME.verdict;
+# the target fails unless every level passes.
+
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_LEVELS = ire_tile ire_top
+
+.PHONY: signoff signoff-tile signoff-top signoff-verdicts
+
+signoff: signoff-tile signoff-top
+	-$(MAKE) --no-print-directory -k checks
+	@$(MAKE) --no-print-directory signoff-verdicts
+
+# Run one level's sign-off and keep its last line
+define signoff_level
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "[signoff] $(1) started $$(date -u '+%H:%M:%S')"
+	-signoff run signoff/$(1).toml > $(SIGNOFF_OUT)/$(1).log 2>&1
+	@tail -n 1 $(SIGNOFF_OUT)/$(1).log | tee $(SIGNOFF_OUT)/$(1).verdict
+endef
+
+signoff-tile: $(BUILD)/ire_tile/stamp/finish $(BUILD)/ire_tile/stamp/abstract
+	$(call signoff_level,ire_tile)
+
+signoff-top: $(BUILD)/ire_top/stamp/finish | signoff-tile
+	$(call signoff_level,ire_top)
+
+signoff-verdicts:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  verdict=$$(cat $(SIGNOFF_OUT)/$$level.verdict 2>/dev/null || echo "no verdict"); \
+	  echo "[signoff] $$level: $$verdict"; \
+	  case "$$verdict" in *"SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
