@@ -157,4 +157,3 @@ foreach inst [$block getInsts] {
 }
 puts [format "Fenced %d cells into the west strip, (%.2f, %.2f) (%.2f, %.2f), and left %d read-back cells free" \
   $fenced $fence_lx $fence_ly $fence_ux $fence_uy [llength $readback]]
-
