@@ -110,6 +110,79 @@ def corner_pixels(quarter_word):
     return exact_samples_by_name, plain
 
 
+# Deviations that give each weight sum under the reset thresholds, in opposite pairs so that the mean is exact
+# Sums 8 and 16 hold under every threshold pair: four exact subframes leave a median of 0, and equal lengths tie.
+WEIGHT_SHAPES = {
+    8: [(0, 0), (100, 0), (0, 0), (-100, 0), (0, 0), (0, 100), (0, 0), (0, -100)],
+    10: [(3, 4), (-3, -4), (10, 0), (-10, 0), (21, 3), (-21, -3), (30, 10), (-30, -10)],
+    12: [(3, 4), (-3, -4), (10, 0), (-10, 0), (10, 10), (-10, -10), (30, 10), (-30, -10)],
+    14: [(3, 4), (-3, -4), (10, 0), (-10, 0), (10, 10), (-10, -10), (21, 3), (-21, -3)],
+    16: [(3, 4), (-3, -4), (4, -3), (-4, 3), (5, 0), (-5, 0), (0, 5), (0, -5)],
+}
+STEP_WINDOW = 64
+
+# Residuals of 2^14 - 3 in subframes 0 to 3, against medians that put them at 1.0, 2.8 and 11.7
+PROBE = [(91, 90), (-91, -90), (90, -91), (-90, 91)]
+PROBE_MEDIANS = {
+    "carry probes at the median": [(3, 4), (-3, -4), (91, 90), (-91, -90)],
+    "carry probes at 2.8 medians": [(3, 4), (-3, -4), (60, 48), (-60, -48)],
+    "carry probes at 11.7 medians": [(3, 4), (-3, -4), (36, 10), (-36, -10)],
+}
+
+
+def last_rotation_down(p_i, p_q):
+    # Repeat the model's rotations up to the last one
+    x, y = (-4 * p_i, -4 * p_q) if p_i < 0 else (4 * p_i, 4 * p_q)
+    for i in range(model.ITERATIONS - 1):
+        x, y = (x + (y >> i), y - (x >> i)) if y >= 0 else (x - (y >> i), y + (x >> i))
+    return y < 0
+
+
+def step_pixels(rng, quarter_word):
+    # Put the amplitude product just above or below a rounding step
+    # With P = W * center, only x decides the step, so the centers are drawn on the circle of a chosen x.
+    # The last rotation adds one to x when y is negative there, so both signs are taken.
+    pixels = []
+    thr_full, thr_part = model.split_thresholds(0x6030)
+    for total, shape in sorted(WEIGHT_SHAPES.items()):
+        recip = model.RECIP[total - 8]
+        for above in (True, False):
+            targets = []
+            for x in range(int(4 * model.K * total * 600), int(4 * model.K * total * 3000)):
+                fraction = (x * recip + (1 << 21)) % (1 << 22)
+                if (fraction < STEP_WINDOW) if above else (fraction >= (1 << 22) - STEP_WINDOW):
+                    targets.append(x)
+            for down in (False, True):
+                for lane in range(4):
+                    while True:
+                        x = rng.choice(targets)
+                        radius = x / (4 * model.K * total)
+                        angle = rng.uniform(0.0, 2.0 * math.pi)
+                        center = (nearest(radius * math.cos(angle)), nearest(radius * math.sin(angle)))
+                        p_i, p_q = total * center[0], total * center[1]
+                        if model.cordic(p_i, p_q)[1] == x and last_rotation_down(p_i, p_q) == down:
+                            break
+                    samples = exact_samples(offset(center, shape), quarter_word)
+                    detail = model.pixel_detail(samples, quarter_word, thr_full, thr_part)
+                    assert detail["total"] == total and detail["x"] == x
+                    name = "W = %d, %s a step, last y %s" % (total, "above" if above else "below",
+                                                             "negative" if down else "not negative")
+                    pixels.append((lane, name, samples))
+    return pixels
+
+
+def probe_pixels(rng, quarter_word):
+    pixels = []
+    for name, lower in PROBE_MEDIANS.items():
+        for lane in range(4):
+            center = (rng.randrange(-3000, 3000), rng.randrange(-3000, 3000))
+            samples = exact_samples(offset(center, PROBE + lower), quarter_word)
+            detail = model.pixel_detail(samples, quarter_word, *model.split_thresholds(0x6030))
+            assert detail["r"][:4] == [(1 << 14) - 3] * 4
+            pixels.append((lane, name, samples))
+    return pixels
+
+
 def place_corners(strips, quarter_word):
     exact, plain = corner_pixels(quarter_word)
     placed = []
@@ -123,6 +196,17 @@ def place_corners(strips, quarter_word):
     plain_slots = [(1, 1), (2, 2), (3, 127), (5, 64), (6, 31), (7, 0), (1, 126)]
     for (strip, pixel), name in zip(plain_slots, plain):
         strips[strip][pixel] = plain[name]
+        placed.append((strip, pixel, name))
+
+    # Fill free slots of the quarter-turn strips, each pixel in its lane
+    rng = random.Random(SEED + 1)
+    used = set((strip, pixel) for strip, pixel, _ in placed)
+    for index, (lane, name, samples) in enumerate(step_pixels(rng, quarter_word) + probe_pixels(rng, quarter_word)):
+        order = (0, 4) if (index // 4) % 2 == 0 else (4, 0)
+        strip, pixel = next((strip, pixel) for strip in order for pixel in range(lane, 128, 4)
+                            if (strip, pixel) not in used)
+        strips[strip][pixel] = samples
+        used.add((strip, pixel))
         placed.append((strip, pixel, name))
 
     # Repeat the full-scale corners at other lanes

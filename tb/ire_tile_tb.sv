@@ -705,8 +705,9 @@ module ire_tile_tb;
         int partial = 0;
         int rejected = 0;
         int pool_corners = 0;
+        int quarter;
         scramble = 1'b1;
-        edge_limit = 30000;
+        edge_limit = 30000 + THRESHOLDS * STRIPS * PIXELS * 8;
 
         // Check the rules against every vector
         for (int strip = 0; strip < STRIPS; strip++)
@@ -745,6 +746,23 @@ module ire_tile_tb;
                 end
             end
         $display("corners: %0d full-scale or flat pool pixels sent under every code and threshold pair", pool_corners);
+
+        // Send every pool pixel under the quarter-turn code word
+        // That code derotates without rounding, so the pool's exact corners (rounding steps, carry
+        // probes) hold only under it.
+        quarter = -1;
+        for (int code = CODES - 1; code >= 0; code--)
+            if ((codes[code] & 32'h3333_3333) == '0)
+                quarter = code;
+        if (quarter < 0) begin
+            fail("the code pool has no quarter-turn word");
+        end else begin
+            for (int threshold = 0; threshold < THRESHOLDS; threshold++)
+                for (int strip = 0; strip < STRIPS; strip++)
+                    for (int pixel = 0; pixel < PIXELS; pixel++)
+                        send_pixel(pool_pixel(strip, quarter, threshold, pixel, 1'($urandom)));
+            $display("corners: every pool pixel sent under code %0d and every threshold pair", quarter);
+        end
 
         // Send synthetic corners
         for (int i = 0; i < 420; i++) begin

@@ -1815,6 +1815,9 @@ module ire_top_tb;
         logic [31:0] data;
         int differing;
         logic [15:0] previous;
+        int quarter;
+        int first_pool_pass;
+        bit last_frame;
         passes = 28;
         writes = 0;
         differing = 0;
@@ -1845,6 +1848,40 @@ module ire_top_tb;
         note($sformatf("%0d threshold writes, %0d passes checked bit for bit, %0d of the last eight pixels changed with a new THRESH",
                        writes, passes_completed, threshold_sensitive_pixels));
         expect_model(threshold_sensitive_pixels >= 40, "threshold writes that change the last pixels of a pass");
+
+        // every strip under the quarter-turn code and each pool pair
+        // That code derotates without rounding, so the pool's arithmetic corners reach every tile only under it.
+        quarter = -1;
+        for (int c = 0; c < code_count; c++) begin
+            bit axes;
+            axes = 1'b1;
+            for (int s = 0; s < 8; s++)
+                axes = axes && (code_pool[c][4*s +: 2] == 2'b00);
+            if (axes && quarter < 0)
+                quarter = c;
+        end
+        expect_model(quarter >= 0, "a quarter-turn code word in the pool");
+        if (quarter >= 0) begin
+            first_pool_pass = passes_from_pool;
+            write_register(ADDRESS_CONTROL, 32'h0000_0002);
+            send_code({code_pool[quarter], code_pool[quarter]});
+            for (int t = 0; t < threshold_count; t++) begin
+                write_register(ADDRESS_THRESH, {16'b0, threshold_pool[t]});
+                for (int s = 0; s < strip_count; s++) begin
+                    last_frame = (t == threshold_count - 1) && (s == strip_count - 1);
+                    queue_pass(s, 1'b1, 256, last_frame ? -1 : 100, {code_pool[quarter], code_pool[quarter]});
+                    queue_pass(s, 1'b0);
+                end
+                wait_stream_sent();
+            end
+            wait_idle();
+            note($sformatf("%0d strips sent under code %0d and each of %0d threshold pairs", strip_count, quarter,
+                           threshold_count));
+            expect_model(passes_from_pool - first_pool_pass == 2 * strip_count * threshold_count,
+                         "every quarter-turn pass checked against the vector pool");
+            expect_model(frame_code == {code_pool[quarter], code_pool[quarter]} && !frame_stale && code_queue.size() == 0,
+                         "each quarter-turn frame took its own code");
+        end
 
         // write below 1.0 reads back as 1.0
         write_register(ADDRESS_THRESH, 32'h0000_0F00);
