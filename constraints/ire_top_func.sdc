@@ -29,8 +29,11 @@ set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(IRE_SCAN_FREE)]} {
     # Give paths from scan_en five core periods for setup, with hold at the launch edge. scan_en changes only around
     # shift, which runs at 40 ns, and the shift mode's own constraints time it there.
-    set_multicycle_path -setup 5 -from [get_ports scan_en]
-    set_multicycle_path -hold 4 -from [get_ports scan_en]
+    # clk_ctrl registers get three of their own periods, with hold at the launch edge as well.
+    set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks clk_core]
+    set_multicycle_path -hold 4 -from [get_ports scan_en] -to [get_clocks clk_core]
+    set_multicycle_path -setup 3 -from [get_ports scan_en] -to [get_clocks clk_ctrl]
+    set_multicycle_path -hold -end 2 -from [get_ports scan_en] -to [get_clocks clk_ctrl]
 } else {
     # Function mode: every scan flop takes its functional input and every clock gate follows its enable.
     set_case_analysis 0 [get_ports scan_en]

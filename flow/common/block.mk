@@ -31,6 +31,7 @@ stage_hooks_floorplan = floorplan.tcl pins.tcl grid.tcl scan.tcl macros.tcl
 stage_hooks_place = place.tcl scan_chains.tcl readback.tcl fastroute.tcl
 stage_hooks_cts = trunk.tcl clock.tcl
 stage_hooks_route = route.tcl fastroute.tcl
+stage_hooks_eco = eco.tcl
 stage_hooks_finish = finish.tcl
 block_hooks = $(wildcard $(addprefix flow/$(1)/,$(stage_hooks_$(2))))
 
@@ -57,10 +58,12 @@ stage_settings = $($(1)_ORFS_ARGS) $(call block_rtl,$(1)) $(call block_sdc,$(1))
 # Write the hash of a stage's inputs, touching the file only when the hash
 # changes. The stage runs again when an input's content changes, never for a
 # date alone.
+# Each make writes its own temporary file, since two makes that share a
+# level (the top and a sign-off run) compute the same hashes at once.
 define write_hash
 	@mkdir -p $(@D)
-	@{ echo '$(call stage_settings,$*)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "[$*] inputs changed: $(notdir $(basename $@))"; fi
+	@{ echo '$(call stage_settings,$*)'; sha256sum $(1); } | sha256sum > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "[$*] inputs changed: $(notdir $(basename $@))"; fi
 endef
 
 # Copy the hash into the stamp once a stage has finished
@@ -87,8 +90,11 @@ $(BUILD)/%/stamp/cts.sha: $(BUILD)/%/stamp/place FORCE
 $(BUILD)/%/stamp/route.sha: $(BUILD)/%/stamp/cts FORCE
 	$(call write_hash,$(call stage_inputs,$*,route,cts))
 
-$(BUILD)/%/stamp/finish.sha: $(BUILD)/%/stamp/route FORCE
-	$(call write_hash,$(call stage_inputs,$*,finish,route))
+$(BUILD)/%/stamp/eco.sha: $(BUILD)/%/stamp/route FORCE
+	$(call write_hash,$(call stage_inputs,$*,eco,route))
+
+$(BUILD)/%/stamp/finish.sha: $(BUILD)/%/stamp/eco FORCE
+	$(call write_hash,$(call stage_inputs,$*,finish,eco))
 
 # The clock period file follows the constraints by date in the stock flow,
 # so it is removed to follow them by content.
@@ -123,6 +129,13 @@ $(BUILD)/%/stamp/route: $(BUILD)/%/stamp/route.sha
 	$(call orfs,$*) do-route
 	$(call block_picture,$*,5_route)
 	$(call finish_stage,routing)
+
+# A block with an ECO script repairs its routed database in place of the
+# router's copy, starting each time from the router's own result
+$(BUILD)/%/stamp/eco: $(BUILD)/%/stamp/eco.sha
+	$(call start_stage,ECO)
+	$(if $(wildcard flow/$*/eco.tcl),$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/$*/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call finish_stage,ECO)
 
 $(BUILD)/%/stamp/finish: $(BUILD)/%/stamp/finish.sha
 	$(call start_stage,finishing)
@@ -167,12 +180,13 @@ block_cells = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/cells.tcl R
 
 # Short names: make PREFIX-synth, PREFIX-floorplan and so on
 define block_targets
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-finish $(2)-abstract $(2)-cells $(2)-times
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-finish $(2)-abstract $(2)-cells $(2)-times
 $(2)-synth: $(BUILD)/$(1)/stamp/synth
 $(2)-floorplan: $(BUILD)/$(1)/stamp/floorplan
 $(2)-place: $(BUILD)/$(1)/stamp/place
 $(2)-cts: $(BUILD)/$(1)/stamp/cts
 $(2)-route: $(BUILD)/$(1)/stamp/route
+$(2)-eco: $(BUILD)/$(1)/stamp/eco
 $(2)-finish: $(BUILD)/$(1)/stamp/finish
 $(2)-abstract: $(BUILD)/$(1)/stamp/abstract
 $(2)-cells:

@@ -314,13 +314,26 @@ foreach name [lsort [array names count]] {
 detailed_placement
 check_placement
 
-# Give the tree's nets double spacing, against crosstalk from the datapath
+# Give the trunk and the tree's upper nets double spacing, against
+# crosstalk from the datapath. Leaf nets and the delay chains keep the
+# default rule: on all 1,003 clock nets the rule cost the global router 42
+# restarts (top run r9).
 create_ndr -name clock_double_spacing \
   -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42} \
   -width {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
 set clock_nets 0
 foreach net [$block getNets] {
-  if { [$net getSigType] == "CLOCK" && [llength [$net getITerms]] > 1 } {
+  if { [$net getSigType] != "CLOCK" || [string match *_delay_* [$net getName]] } {
+    continue
+  }
+  set upper 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+      set upper 1
+      break
+    }
+  }
+  if { $upper } {
     assign_ndr -ndr clock_double_spacing -net [$net getName]
     incr clock_nets
   }

@@ -13,6 +13,11 @@ TILE_RTL = $(filter-out %/ire_clock_gate.v,$(call design_paths,ire_tile,files))
 export VERILOG_FILES = $(filter-out $(TILE_RTL),$(call design_paths,ire_top,files))
 export SDC_FILE = $(firstword $(call design_paths,ire_top,flow.sdc))
 
+# Leave the scan enable free in the constraints, so that it gets a port
+# buffer and a fanout tree, and repair sees the hold of the shift paths too.
+# Held at 0, it reached 2,594 scan pins unbuffered (top run r9).
+export IRE_SCAN_FREE = 1
+
 # Tile and SRAM views
 TILE_VIEWS ?= $(PROJECT_ROOT)/build/ire_tile/results/ihp-sg13g2/ire_tile/base
 SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -58,13 +63,16 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement 1000
 # clock.tcl then delays the branches to meet the registers and repairs
 # timing.
 export PRE_CTS_TCL = $(TOP_FLOW)/trunk.tcl
+# Buffers 250 um apart, of 8 and 16 drive, took the registers' mean arrival
+# from 4.4 to 3.5 ns at the slow corner against 100 um with drives of 4 and 8
+# (top runs r11 and r12), since the top's trees cross up to 2 mm.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -balance_levels \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16
+  -sink_clustering_max_diameter 60 -distance_between_buffers 250 -balance_levels \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.08
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
