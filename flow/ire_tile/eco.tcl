@@ -42,10 +42,12 @@ foreach bterm [$block getBTerms] {
   if { [llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]] } {
     continue
   }
+  # The port's net keeps the port's name, or the netlist loses the buffer
   set label [regsub -all {[^A-Za-z0-9_]} $name _]
   set buffer [odb::dbInst_create $block $buffer_master ${label}_buffer]
-  set port_net [odb::dbNet_create $block ${label}_port]
   $bterm disconnect
+  $net rename ${label}_core
+  set port_net [odb::dbNet_create $block $name]
   $bterm connect $port_net
   if { [$bterm getIoType] == "INPUT" } {
     [$buffer findITerm A] connect $port_net
@@ -63,8 +65,8 @@ foreach bterm [$block getBTerms] {
 puts "Buffered $buffered scan ports"
 
 # Repair slew, then setup and hold
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp
+repair_design -slew_margin 30
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement
@@ -84,16 +86,19 @@ set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.15
 set_routing_layers -signal Metal2-Metal4 -clock Metal3-Metal4
 global_route -congestion_iterations 30 -verbose
-repair_antennas
+# Repair antennas with a margin, since sign-off found a ratio of 214 on a net
+# that the router's own check passed (tile run t12)
+repair_antennas -ratio_margin 10
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
-  repair_antennas
+for { set round 1 } { $round <= 4 && [check_antennas] } { incr round } {
+  repair_antennas -ratio_margin 10
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Report the result on fresh parasitics
-ire_extract 5_eco_after
+# Write the database, then report on fresh parasitics
+# Extraction drops the router's patch wires, so it comes after the write.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+ire_extract 5_eco_after
