@@ -36,3 +36,12 @@ signoff-verdicts:
 	  case "$$verdict" in *"SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
+
+# Record the main figures of a passing level in runs/signoff.csv, which the
+# record check compares every later run against
+.PHONY: signoff-record-tile signoff-record-top
+signoff-record-tile: $(BUILD)/ire_tile/stamp/finish $(BUILD)/ire_tile/stamp/abstract
+	signoff run signoff/ire_tile.toml --record
+
+signoff-record-top: $(BUILD)/ire_top/stamp/finish
+	signoff run signoff/ire_top.toml --record

@@ -575,6 +575,33 @@ left for the placed tree and OCV                 0.8
 The SRAM ``A_CLK`` pins are tapped from the trunk so that they arrive within
 0.3 ns of the tile input flops that capture ``A_DOUT``.
 
+As built, a root buffer at the channel's mouth drives one trunk net across
+the band. The trunk feeds a buffer for each tile column's two clock pins, a
+buffer for each column's SRAMs, and three roots in the middle of the band for
+the top's registers, the BIST read-back registers and the clock gates. The
+tree builder grows the trees below those roots and below each gate, with
+buffers of drive 8 and 16 about 250 um apart. Chains of buffers ahead of each
+gate and branch then set the arrivals at the slow corner:
+
+========================================= =====================================
+Branch                                    Target
+========================================= =====================================
+each gate's subtree, the register tree    mean arrival of the latest subtree
+tile clock pins                           register mean less the tile's own
+                                          insertion delay from its slow view
+SRAM ``A_CLK`` and ``A_BIST_CLK``         0.25 ns before the register mean
+BIST read-back registers                  0.35 ns after the register mean
+``clk_ctrl`` registers                    mean of the register file's
+                                          ``clk_core`` registers
+========================================= =====================================
+
+The SRAMs lead by 0.25 ns to give the read path to the tile input flops
+that much more time, inside the 0.3 ns window. The read-back registers take
+the OR of all eight SRAMs' read data across the band and drive only the
+``bist_dout`` pins, so they are clocked later instead. In top run r12 the
+registers' mean arrival was 3.49 ns and the tile pins' 1.83 ns, which with the
+tile's own 1.69 to 2.07 ns stays under the 4.6 ns limit.
+
 SRAM read path
 --------------
 
@@ -686,3 +713,12 @@ flat timing across the hierarchy, insertion delay and skew, the fanout
 script on the signed-off netlists, the latency, and ``scripts/check_floorplan``
 for utilization, keep-outs, pin sides, macro orientation, chains and routing
 layers.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit d62ec72, the last commit that changed ``rtl/``.
+Its benches pass at both levels, with coverage of 100% of lines and branches
+at the tile and 99.8% of lines and 99.6% of branches at the top, and coverage
+runs in CI. From here on a change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, and its commit message gives it.

@@ -9,4 +9,6 @@ setup and the fast corner for hold, from the flow's own reports.
    :file: runs.csv
    :header-rows: 1
 
-Pictures of the placed tile (run t7) and top (run r5) are in ``images/``.
+Pictures of the placed tile (run t7), the routed tile (run t9) and the
+placed top (run r5) are in ``images/``. ``signoff.csv`` holds the main figures
+of the last recorded sign-off run of each level.

@@ -8,3 +8,20 @@ r2,before 2252998 (top RTL of the collector change),ire_top,placement,-0.150,-1.
 r3,same as r2 with a 1280 um tile stub,ire_top,placement,-0.115,-0.55,,,,,2819.20 x 1795.50 um (1.57:1),top_r2_first_placement.rst
 r4,393f69a scripts on views of the 1310.40 um tile,ire_top,placement and global route,-0.088,-0.923,-0.380 (ideal clocks),3139,,"13,089 placed",2882.40 x 1795.50 um (1.61:1),top_r5_placement.rst
 r5,393f69a,ire_top,placement,-0.133,-1.399,-0.409 (ideal clocks),,,"12,720 placed; 6,647 at synthesis",2751.36 x 1712.34 um (1.61:1),top_r5_placement.rst
+t8,1adb0d3 route script on the t7 clock-tree database,ire_tile,global route (stopped),+0.300 (clock tree),0,+0.150,"1 track in ~100 cells, not converging after 45 min",,,1239.36 x 665.28 um,tile_t9_route.rst
+t9,d62ec72,ire_tile,final (GDS),+0.126 (flow extraction); -0.343 at sign-off,0 (flow); -2.511 at sign-off,+0.135,0,0,"37,872 final (35,022 without buffers)",1239.36 x 665.28 um at 62%,tile_t9_route.rst
+r6,d62ec72 scripts before the trunk,ire_top,clock tree (stock tree),,,,,,,2751.36 x 1712.34 um,top_r6_clock.rst
+r7,during d62ec72,ire_top,clock tree (trunk without balance),-0.682,-16.7,+0.148,,,,2751.36 x 1712.34 um,top_r6_clock.rst
+r8,d62ec72,ire_top,clock tree (balanced trunk),-0.289,-0.95,+0.150,,,,2751.36 x 1712.34 um,top_r6_clock.rst
+r9,d62ec72 (global route of r8),ire_top,global route (measured),,,,3675 (10 iterations),,,2751.36 x 1712.34 um,top_r9_congestion.rst
+r11,37ee2e0 with 100 um clock buffering,ire_top,clock tree,-0.351,-0.81,+0.079,,,,2751.84 x 1712.34 um,top_r6_clock.rst
+r12,37ee2e0,ire_top,clock tree and global route (measured),+0.084,,+0.079,"3,507 at the flow's reserves; 157 at 0.08 / 0.00",,,2751.84 x 1712.34 um,top_r9_congestion.rst
+r13,experiment on 37ee2e0 (BIST moved beside the band),ire_top,clock tree and global route (measured),+0.071,,+0.076,273 at 0.15 / 0.00,,,2751.84 x 1712.34 um,top_r9_congestion.rst
+r14,experiment on 37ee2e0 (BIST pins at the north-east),ire_top,clock tree and global route (measured),-0.008,,+0.073,404 at 0.15 / 0.00,,,2751.84 x 1712.34 um,top_r9_congestion.rst
+r15,2c0f6be on the views of tile run t12,ire_top,global route (stopped),+0.049 (clock tree),,+0.080,"171 in 128 cells after 40 iterations, north-west pin channel",,,2751.84 x 1712.34 um,top_r9_congestion.rst
+t10,37ee2e0 before its DRT-1010 fix,ire_tile,ECO (stopped by DRT-1010),-0.343 at sign-off RC,-2.512,+0.139,,,,1239.36 x 665.28 um,tile_t10_eco.rst
+t11,37ee2e0 before its full reroute,ire_tile,ECO (stopped: 334579 violations not coming down),-0.343 at sign-off RC,-2.512,+0.139,,,,1239.36 x 665.28 um,tile_t10_eco.rst
+t12,37ee2e0,ire_tile,final (GDS) and sign-off FAIL,-0.028 at sign-off,-0.075,,0,"0 (sign-off: 9,865 minimum-area from dropped patches)","about 37,900 final",1239.36 x 665.28 um,tile_t10_eco.rst
+t13,5fff692,ire_tile,final (GDS) and sign-off OPEN (record only),+0.064 at sign-off,0,+0.125 at sign-off,0,0,"37,911 final (35,022 without buffers)",1239.36 x 665.28 um at 62%,tile_t10_eco.rst
+r16,5fff692 on the views of tile run t13,ire_top,clock tree and global route (measured),+0.065,0,+0.078,166 at 0.05 / 0.00 after 40 iterations,,,2751.84 x 1712.34 um,top_r9_congestion.rst
+r17,experiment on 5fff692 (BIST pins over the north column gap),ire_top,clock tree and global route (measured),+0.000,,+0.068,"10,611 (Metal3 7,968) at 0.05 / 0.00",,,2751.84 x 1712.34 um,top_r9_congestion.rst

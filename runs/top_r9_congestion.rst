@@ -1,7 +1,7 @@
-Top runs r9 to r14: global-route congestion
-============================================
+Top runs r9 to r17: global-route congestion
+=============================================
 
-These runs global-routed the clock-tree databases of runs r8 and r12 to r14
+These runs global-routed the clock-tree databases of runs r8 and r12 to r17
 with the flow's tools in a session of their own (``global_route
 -allow_congestion``), to measure overflow before any detailed routing.
 
@@ -45,24 +45,35 @@ What was tried
 ======  ==================================================  ===============
 Run     Change                                              Overflow
 ======  ==================================================  ===============
-r12     reserves 0.15 / 0.00 (baseline for the two below)   254
+r12     reserves 0.15 / 0.00 (baseline for r13 and r14)     254
 r13     BIST registers moved beside the band in the west    273
         strip after placement (a fence that small stopped
         global placement with GPL-0305)
 r14     BIST pins moved to the east end beside AXI4-Lite,   404, now along
         BIST port free                                      the north-east
                                                             channel
+r15     the committed scripts, reserves 0.05 / 0.00, 50     171 in 128
+        iterations in the flow's own route stage, on the    cells after 40
+        views of tile run t12                               iterations
+r16     as r15, on the views of tile run t13, measured      166
+        outside the flow
+r17     BIST pins over the north column gap, which was      10,611
+        opened to cells for the BIST port                   (Metal3 7,968)
 ======  ==================================================  ===============
 
-Neither move helped. With the BIST pins in the north-east the overflow
+None of the moves helped. In run r15 the router, after 50 iterations, began
+taking the double-spacing rule off clock nets one by one and starting again,
+and the run was stopped. With the BIST pins in the north-east the overflow
 followed them, onto the tile results that already cross the north-east
 channel to the collector, so the pins stay where the plan puts them. The
 clock rule costs restarts rather than tracks. Each time the router cannot
 clear the overflow it takes the rule off one net and starts its iterations
 again, 42 times in run r9. Only the tree's upper nets keep it now.
 
-The route script now keeps 5% of Metal2 and Metal3 and nothing above, and
-the router gets 50 iterations.
+The route script keeps 5% of Metal2 and Metal3 and nothing above, and the
+router gets 50 iterations. Run r17 packed the BIST port and its port buffers
+into the 19 um of rows between the north tiles, and Metal3 there overflowed
+nearly 8,000 times.
 
 Open: the north pin channel is the top's tightest resource. If the overflow
 does not clear, the next step is to take the DMA lanes of the east banks and

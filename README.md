@@ -9,51 +9,72 @@ lower median of their residuals, refits the phasor and returns its phase,
 amplitude and survivor mask. The block is built on IHP SG13G2 at 133 MHz as
 four hardened tiles (`ire_tile`) under a hardened top (`ire_top`).
 
-![placed top, run r5](runs/images/ire_top_r5_place.png)
+![routed tile, run t9](runs/images/ire_tile_t9_route.png)
 
-The picture shows the top placed in run r5: two rows of tiles around the SRAM
-band, the west strip (DMA input, sequencers, BIST) and the east strip
-(collector, FIFO, registers).
+The picture shows the tile routed in run t9, with the Metal5 grid straps
+across it. Run t13 repaired and routed it again in place.
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size on their
-designed floorplans, and the tile has been taken through its clock tree. The
-figures below come from commit 393f69a (tile run t7, top run r5, benches run
-on that commit) unless a row names another run.
+The design is not signed off. The tile is routed to GDS, and its complete
+sign-off run is open only on its first recorded row. The top has its designed
+clock trunk and is repaired after its clock tree, but its global route still
+overflows along the north pin channel, so it has no detailed routing, GDS or
+complete sign-off run yet. The RTL is frozen at commit d62ec72. The figures
+below come from commit 5fff692 (tile run t13, top runs r12, r15 and r16)
+unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 7.5 ns | tile +0.300 ns after the clock tree; top -0.133 ns at placement (BIST read-back) | t7, r5 |
-| Hold at fast | met | tile +0.150 ns; top not repaired (ideal clocks) | t7, r5 |
+| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top +0.065 ns after its clock tree (placement parasitics) | t13, r16 |
+| Hold at fast | met | tile +0.125 ns at sign-off; top +0.078 ns after its clock tree | t13, r16 |
 | Latency, SRAM read to result | at most 31 cycles | 29 cycles, equal for every pixel | `ire_tile_tb` |
 | Throughput | 500 results per 1000 cycles | 500 | `ire_top_tb` workload |
-| Insertion delay | at most 4.6 ns | tile 1.79 to 2.11 ns; top trunk not built | t7 |
-| Data-flop fanout | at most 20 loads | 18 at synthesis, both levels | `scripts/fanout.tcl` |
-| Tile utilization | 58% | 57.9% at placement | t7 |
-| Channel between tiles | at most 30 um | 28.8 um | r5 |
-| Top aspect | about 1.6:1 | 2751.36 x 1712.34 um, 1.61:1 | r5 |
-| Tile size | 36,000 cells planned | 35,731 at synthesis without buffers, 36,618 placed | t7 |
-| Static IR drop | 1.5% each level | tile 0.84% (default activity, earlier 960 um outline); top not measured | t5 |
-| Scan chains | at most 400 flops, one domain | tile 8 chains of at most 343; top 8 own chains of at most 355 | t7, r5 |
-| Global-route overflow | none | tile 0; top 3,139 | c1, r4 |
+| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns (`scripts/clock_latency.tcl`); top registers' mean 3.49 ns and tile pins 1.83 ns at placement | t13, r12 |
+| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 18 at synthesis | t13 |
+| Tile utilization | 58% | 57.9% at placement, 62% final | t7, t13 |
+| Channel between tiles | at most 30 um | 28.8 um | r16 |
+| Top aspect | about 1.6:1 | 2751.84 x 1712.34 um, 1.61:1 | r16 |
+| Tile size | 36,000 cells planned | 35,022 final without buffers, 37,911 with them | t13 |
+| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at the workload's 24.2 mW; top not routed | t13 |
+| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340, flushed on the final netlist; top 8 own chains of at most 355 | t13, r5 |
+| Global-route overflow | none | tile 0; top 171 tracks in 128 cells, all in the north-west pin channel | t13, r15 |
+| DRC and LVS | clean | tile 0 and 0 at sign-off; top not run | t13 |
 
-Closed: the specification, the bit-exact model and its vectors, the full RTL,
-both testbenches (all runs pass; mutants caught 29 of 30 and 18 of 20 in
-control logic at the tile, 28 of 30 and 19 of 20 at the top, in CI on
-393f69a; coverage 100% of lines and branches at the tile and 99.8% of lines
-and 99.6% of branches at the top), the constraints by mode, the tile through its clock tree, the top
-through placement, and CI.
+Closed:
 
-Open, each listed with its figure in `signoff/pending`, or here: the
-surviving mutants, which need better tests (tile: the reciprocal's bit 7 in
-the CORDIC's rotation-15 correction and two terms of the arrival enable in
-`ire_mean`; top: a carry bit each in the residual and the amplitude rounding,
-and a CORDIC clock-gate enable stuck at 1); the top's BIST
-read-back paths at placement, the top's congestion, the top's clock tree,
-hold repair and routing, routing of the tile on the current RTL, GDS, the
-project's scan and flat-timing checks on routed netlists, IR drop at the
-workload, and a complete `signoff run` at both levels.
+- The specification, the bit-exact model and its vectors, the full RTL and
+  both testbenches. All runs pass. Mutants are caught 30 of 30 and 18 of 20 in
+  control logic at the tile, and 30 of 30 and 19 of 20 at the top. Coverage is
+  100% of lines and branches at the tile, and 99.8% of lines and 99.6% of
+  branches at the top. Coverage and mutants run in CI.
+- The tile, from RTL to GDS with a timing ECO at sign-off's parasitics. Its
+  sign-off run passed 28 checks, with `record` open until its first recorded
+  row is committed.
+- The tile's own checks on its final netlist: four-state, scan shift through
+  all eight chains, and clock latency. The fanout check fails, below.
+- The top's clock trunk, balance and timing repair after the clock tree.
+- CI, which passed on a clean clone with an empty HOME (10 steps, 8 minutes).
+
+Open, each with its figure in `signoff/pending` or here:
+
+- The top's global route leaves 171 tracks of overflow in the north pin
+  channel beside the west SRAMs (`runs/top_r9_congestion.rst`). The top has
+  no detailed routing, GDS, IR drop or complete sign-off run, so flat timing
+  across the hierarchy and the top's own checks on a routed netlist were not
+  run either.
+- The fanout check finds `u_cordic/starting[0]` and `starting[1]` at 21
+  loads through buffers on the final tile.
+- Three mutants survive because no input that the interface allows can
+  observe them: two on the tile's `ire_mean` arrival enable, and a CORDIC
+  clock gate's enable stuck at 1 at the top, whose proof the tool could not
+  finish on the whole top.
+- The top's floorplan check still counts pin-channel cells inside the 40 um
+  SRAM halos.
+- The tile's own insertion delay, 1.70 to 2.08 ns, is over the plan's 1.5 ns.
+  The top's trunk absorbs it.
+- The flow's multicycle paths from `scan_en` (flow constraints only, not
+  sign-off's modes) have no proof or bench assertion of their own.
 
 ## Tools
 
@@ -68,19 +89,21 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,mutants`
-at both levels, the tile flow through placement with its constraint and
-floorplan checks, the fanout check, and `signoff run --early` on the placed
-tile and the synthesized top. It takes about six minutes.
+It runs the model's self-test, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the tile flow through
+placement with its constraint and floorplan checks, the fanout check, and
+`signoff run --early` on the placed tile and the synthesized top. It takes
+about eight minutes.
 
 | Command | Result |
 |---|---|
 | `make vectors` | writes `tests/cases/` from `model/gen_vectors.py` |
-| `make tile-place`, `tile-cts`, `tile-route`, `tile-finish` | builds the tile up to that stage under `build/ire_tile` |
+| `make tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-finish` | builds the tile up to that stage under `build/ire_tile` |
 | `make tile-abstract` | writes the tile's LEF and Liberty views at slow, typical and fast |
-| `make top-place` | builds the top on the tile's views under `build/ire_top` |
+| `make top-place`, `top-cts`, `top-route` | builds the top on the tile's views under `build/ire_top` |
 | `make checks`, `make check-faults` | runs the project's own checks, and shows each failing on a broken input |
-| `signoff run signoff/ire_tile.toml` | judges the tile (then `signoff/ire_top.toml`) |
+| `make signoff` | rebuilds both levels where their inputs changed, runs `signoff run` on each and the project's own checks |
+| `make signoff-record-tile` | records the tile's main figures in `runs/signoff.csv` |
 
 ## Contents
 
