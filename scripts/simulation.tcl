@@ -13,6 +13,24 @@ proc write_cell_models {folder} {
         error "found no register output in $models/sg13g2_stdcell.v"
     }
     puts "Gave $count register outputs of the kit's models a delay of 100 ps"
+
+    # Drop the default edge paths, which Icarus refuses once the cell is used
+    # (sg13g2_xor2_1). The timing checks stay, since they make the delayed
+    # clock and data that the flops' primitives read.
+    set kept {}
+    set dropped 0
+    set lines [split $text "\n"]
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        if {[regexp {^\s*ifnone\s*$} $line] && [regexp {(posedge|negedge)} [lindex $lines [expr {$index + 1}]]]} {
+            incr index
+            incr dropped
+            continue
+        }
+        lappend kept $line
+    }
+    set text [join $kept "\n"]
+    puts "Dropped $dropped default edge paths"
     set path $folder/sg13g2_stdcell_delayed.v
     set file [open $path w]
     puts -nonewline $file $text

@@ -90,7 +90,7 @@ proc ire_set_delay { iterm count } {
     $iterm disconnect
     set stage [odb::dbInst_create $block $master ${name}_delay_$index]
     [$stage findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_delay_$index]
+    set net [odb::dbNet_create $block ${name}_delayed_$index]
     $net setSigType CLOCK
     [$stage findITerm X] connect $net
     $iterm connect $net
@@ -323,7 +323,7 @@ create_ndr -name clock_double_spacing \
   -width {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
 set clock_nets 0
 foreach net [$block getNets] {
-  if { [$net getSigType] != "CLOCK" || [string match *_delay_* [$net getName]] } {
+  if { [$net getSigType] != "CLOCK" || [string match *_delayed_* [$net getName]] } {
     continue
   }
   set upper 0

@@ -30,14 +30,14 @@ unless a row names another run.
 | Hold at fast | met | tile +0.125 ns at sign-off; top +0.078 ns after its clock tree | t13, r16 |
 | Latency, SRAM read to result | at most 31 cycles | 29 cycles, equal for every pixel | `ire_tile_tb` |
 | Throughput | 500 results per 1000 cycles | 500 | `ire_top_tb` workload |
-| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns (`scripts/clock_latency.tcl`); top registers' mean 3.49 ns and tile pins 1.83 ns at placement | t13, r12 |
+| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 3.692 ns with the tiles' own trees, skew 0.708 ns, on placement parasitics (`scripts/clock_latency.tcl`) | t13, r16 |
 | Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 18 at synthesis | t13 |
 | Tile utilization | 58% | 57.9% at placement, 62% final | t7, t13 |
 | Channel between tiles | at most 30 um | 28.8 um | r16 |
 | Top aspect | about 1.6:1 | 2751.84 x 1712.34 um, 1.61:1 | r16 |
 | Tile size | 36,000 cells planned | 35,022 final without buffers, 37,911 with them | t13 |
 | Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at the workload's 24.2 mW; top not routed | t13 |
-| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340, flushed on the final netlist; top 8 own chains of at most 355 | t13, r5 |
+| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340, flushed on the final netlist; top 8 own chains of 62 to 356, flushed with the tiles' 32 on the clock-tree netlist with all 16 SRAM enables low | t13, r16 |
 | Global-route overflow | none | tile 0; top 171 tracks in 128 cells, all in the north-west pin channel | t13, r15 |
 | DRC and LVS | clean | tile 0 and 0 at sign-off; top not run | t13 |
 
@@ -52,7 +52,10 @@ Closed:
   sign-off run passed 28 checks, with `record` open until its first recorded
   row is committed.
 - The tile's own checks on its final netlist: four-state, scan shift through
-  all eight chains, and clock latency. The fanout check fails, below.
+  all eight chains, and clock latency. The fanout check fails, below. Each
+  own check fails on its broken input (`make check-faults`).
+- The scan shift and clock latency checks of the top on its clock-tree
+  netlist (run r16).
 - The top's clock trunk, balance and timing repair after the clock tree.
 - CI, which passed on a clean clone with an empty HOME (10 steps, 8 minutes).
 
