@@ -31,7 +31,7 @@ unless a row names another run.
 | Latency, SRAM read to result | at most 31 cycles | 29 cycles, equal for every pixel | `ire_tile_tb` |
 | Throughput | 500 results per 1000 cycles | 500 | `ire_top_tb` workload |
 | Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 3.692 ns with the tiles' own trees, skew 0.708 ns, on placement parasitics (`scripts/clock_latency.tcl`) | t13, r16 |
-| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 18 at synthesis | t13 |
+| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its clock-tree netlist | t13, r16 |
 | Tile utilization | 58% | 57.9% at placement, 62% final | t7, t13 |
 | Channel between tiles | at most 30 um | 28.8 um | r16 |
 | Top aspect | about 1.6:1 | 2751.84 x 1712.34 um, 1.61:1 | r16 |
@@ -54,8 +54,8 @@ Closed:
 - The tile's own checks on its final netlist: four-state, scan shift through
   all eight chains, and clock latency. The fanout check fails, below. Each
   own check fails on its broken input (`make check-faults`).
-- The scan shift and clock latency checks of the top on its clock-tree
-  netlist (run r16).
+- The top's own checks on its clock-tree netlist (run r16): fanout,
+  four-state, scan shift and clock latency.
 - The top's clock trunk, balance and timing repair after the clock tree.
 - CI, which passed on a clean clone with an empty HOME (10 steps, 8 minutes).
 
