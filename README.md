@@ -16,13 +16,15 @@ across it. Run t13 repaired and routed it again in place.
 
 ## Status
 
-The design is not signed off. The tile is routed to GDS, and its complete
-sign-off run is open only on its first recorded row. The top has its designed
+The design is not signed off. The tile is routed to GDS and reaches SIGNOFF
+PASS in both modes at every corner, with its figures in `runs/signoff.csv`.
+The top has its designed
 clock trunk and is repaired after its clock tree, but its global route still
 overflows along the north pin channel, so it has no detailed routing, GDS or
 complete sign-off run yet. The RTL is frozen at commit d62ec72. The figures
-below come from commit 5fff692 (tile run t13, top runs r12, r15 and r16)
-unless a row names another run.
+below come from commit 5fff692 for the tile (run t13) and the top's global
+route (run r16; run r15 on 2c0f6be), and from commit 11dd131 for the top's clock tree
+and own checks (the rebuilt run r16), unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,9 +50,8 @@ Closed:
   control logic at the tile, and 30 of 30 and 19 of 20 at the top. Coverage is
   100% of lines and branches at the tile, and 99.8% of lines and 99.6% of
   branches at the top. Coverage and mutants run in CI.
-- The tile, from RTL to GDS with a timing ECO at sign-off's parasitics. Its
-  sign-off run passed 28 checks, with `record` open until its first recorded
-  row is committed.
+- The tile, from RTL to GDS with a timing ECO at sign-off's parasitics, and
+  its sign-off: SIGNOFF PASS, 29 checks passed (run t13).
 - The tile's own checks on its final netlist: four-state, scan shift through
   all eight chains, and clock latency. The fanout check fails, below. Each
   own check fails on its broken input (`make check-faults`).
