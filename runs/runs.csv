@@ -22,6 +22,6 @@ r15,2c0f6be on the views of tile run t12,ire_top,global route (stopped),+0.049 (
 t10,37ee2e0 before its DRT-1010 fix,ire_tile,ECO (stopped by DRT-1010),-0.343 at sign-off RC,-2.512,+0.139,,,,1239.36 x 665.28 um,tile_t10_eco.rst
 t11,37ee2e0 before its full reroute,ire_tile,ECO (stopped: 334579 violations not coming down),-0.343 at sign-off RC,-2.512,+0.139,,,,1239.36 x 665.28 um,tile_t10_eco.rst
 t12,37ee2e0,ire_tile,final (GDS) and sign-off FAIL,-0.028 at sign-off,-0.075,,0,"0 (sign-off: 9,865 minimum-area from dropped patches)","about 37,900 final",1239.36 x 665.28 um,tile_t10_eco.rst
-t13,5fff692,ire_tile,final (GDS) and sign-off OPEN (record only),+0.064 at sign-off,0,+0.125 at sign-off,0,0,"37,911 final (35,022 without buffers)",1239.36 x 665.28 um at 62%,tile_t10_eco.rst
+t13,5fff692,ire_tile,final (GDS) and sign-off PASS (OPEN on record until runs/signoff.csv was recorded),+0.064 at sign-off,0,+0.125 at sign-off,0,0,"37,911 final (35,022 without buffers)",1239.36 x 665.28 um at 62%,tile_t10_eco.rst
 r16,5fff692 on the views of tile run t13,ire_top,clock tree and global route (measured),+0.065,0,+0.078,166 at 0.05 / 0.00 after 40 iterations,,,2751.84 x 1712.34 um,top_r9_congestion.rst
 r17,experiment on 5fff692 (BIST pins over the north column gap),ire_top,clock tree and global route (measured),+0.000,,+0.068,"10,611 (Metal3 7,968) at 0.05 / 0.00",,,2751.84 x 1712.34 um,top_r9_congestion.rst

@@ -66,12 +66,19 @@ Slew over the limit            3 pins              0
 Unbuffered ports               13                  0
 Cells, final                   37,872              37,911
 Router violations              0                   0
-Sign-off verdict               FAIL                OPEN (record only)
+Sign-off verdict               FAIL                PASS
 =============================  ==================  ==================
 
 The ECO takes about 40 minutes on 8 threads, most of it in detailed routing
 and two antenna rounds. The tile's design file now states its reset as
 asynchronous at the registers.
+
+The first sign-off run of t13 passed every check but ``record``, since
+``runs/signoff.csv`` had no row yet. A run with ``--record`` wrote it, and
+the run after that ended::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS ire_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
 
 Not done: the project's fanout check on the final tile finds
 ``u_cordic/starting[0]`` and ``starting[1]`` at 21 loads through buffers,
