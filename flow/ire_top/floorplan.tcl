@@ -71,14 +71,21 @@ set ::tile_h [expr {[$tile_master getHeight] / double($dbu)}]
 set ::sram_h [expr {[$::sram_master getHeight] / double($::sram_dbu)}]
 
 # Stack the rows: south tiles, pin channel, two SRAM rows, pin channel,
-# north tiles. Each pin channel is a whole number of rows, about 70 um.
+# north tiles. Each pin channel is a whole number of rows.
 set ::row_h 3.78
 set ::site_w 0.48
 set ::margin_x 4.8
 set ::margin_y 3.78
 set ::pin_channel [expr {18 * $::row_h}]
 set band_rows [expr {int(ceil(2 * $::sram_h / $::row_h))}]
-set core_h [expr {2 * $::tile_h + 2 * $::pin_channel + $band_rows * $::row_h}]
+
+# Make the north channel 8 rows taller than the south one. Besides the lanes
+# that both channels carry, it takes the BIST port's bus to the upper SRAMs
+# and the read-back to the BIST pins, and at 18 rows its west half
+# overflowed by 166 tracks at global route, where the south one had none
+# (top run r16).
+set ::north_channel [expr {26 * $::row_h}]
+set core_h [expr {2 * $::tile_h + $::pin_channel + $::north_channel + $band_rows * $::row_h}]
 
 # Size each strip from its cells at 45% of the rows it spans, leaving room
 # for the clock tree, repair buffers and the pin fan-in
@@ -105,4 +112,5 @@ set ::env(CORE_AREA) [list $::margin_x $::margin_y [expr {$die_w - $::margin_x}]
 puts [format "Top outline %.2f x %.2f um, aspect %.2f" $die_w $die_h [expr {$die_w / $die_h}]]
 puts [format "West strip %.2f um for %.0f um2, east strip %.2f um for %.0f um2, %.0f um2 elsewhere" \
   $::west_w $west_area $::east_w $east_area $other_area]
-puts [format "Tile %.2f x %.2f um, pin channels %.2f um" $::tile_w $::tile_h $::pin_channel]
+puts [format "Tile %.2f x %.2f um, pin channels %.2f um south and %.2f um north" $::tile_w $::tile_h \
+  $::pin_channel $::north_channel]

@@ -75,13 +75,14 @@ foreach tile $tiles index {0 1 2 3} {
     $tile_orient [$sram_of([$tile getName],smp_a) getName] [$sram_of([$tile getName],smp_b) getName]]
 }
 
-# Keep cells off the macro edges
-foreach tile $tiles {
-  set_macro_halo -macro_name [$tile getName] -halo {4.8 3.78 4.8 3.78}
-}
-foreach sram $srams {
-  set_macro_halo -macro_name [$sram getName] -halo {4.8 3.78 4.8 3.78}
-}
+# Keep cells off the macro edges, 4.8 um at the sides and one row at the
+# pin edges, so that the SRAM and tile pins keep their Metal2 access. The
+# placers read no halo from set_macro_halo, so the rows are cut around each
+# macro instead. Blockages there would count against the collector's fence
+# in global placement (GPL-0301). The floorplan check reads the same margins
+# from MACRO_PLACE_HALO.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Keep cells out of the channel between the tile columns, which carries
 # only the clock trunk and power
