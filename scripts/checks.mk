@@ -90,3 +90,7 @@ check-faults:
 	  -fault tests/faults/scan_enable_low.tcl $(FAULT_DB),BROKEN)
 	$(call expect_failure,clock_delay_chain,scripts/clock_latency.tcl -out $(CHECKS_OUT)/faults/latency \
 	  -fault tests/faults/clock_delay_chain.tcl $(FAULT_DB),exceeds the limit)
+	$(call expect_failure,scan_enable_late,scripts/scan_shift.tcl -out $(CHECKS_OUT)/faults/scan_late \
+	  -capture_lead 1 $(FAULT_DB),PROTOCOL VIOLATION.*before the rising clock edge)
+	$(call expect_failure,flat_slow_cell,scripts/flat_timing.tcl -level ire_tile -corner slow -mode func \
+	  -fault tests/faults/flat_slow_cell.tcl,Worst setup slack -[0-9])

@@ -8,11 +8,13 @@ exec env CHECK_ARGS="$*" sta -no_init -no_splash -exit -threads 2 "$0"
 array set option {
     corner slow
     mode func
+    level ire_top
     top_netlist build/signoff/ire_top/layout/final.v
     tile_netlist build/signoff/ire_tile/layout/final.v
     top_spef ""
     tile_spef ""
     parasitics 1
+    fault ""
 }
 set words [expr {[info exists env(CHECK_ARGS)] ? $env(CHECK_ARGS) : ""}]
 while {[llength $words] > 1} {
@@ -23,6 +25,13 @@ if {[llength $words] != 0} {
     puts "Error: options come in pairs"
     puts "FLAT TIMING FAIL"
     exit 1
+}
+
+# Find a level's extracted parasitics, named by corner with or without its condition
+proc default_spef {level corner} {
+    set folder build/signoff/$level/parasitics
+    set found [glob -nocomplain $folder/$corner.spef $folder/${corner}_*.spef]
+    return [expr {[llength $found] > 0 ? [lindex $found 0] : "$folder/$corner.spef"}]
 }
 
 if {[catch {
@@ -43,10 +52,16 @@ if {[catch {
             error "unknown corner $corner"
         }
     }
-    set top_spef [expr {$option(top_spef) eq "" ? "build/signoff/ire_top/parasitics/$corner.spef" : $option(top_spef)}]
-    set tile_spef [expr {$option(tile_spef) eq "" ? "build/signoff/ire_tile/parasitics/$corner.spef" : $option(tile_spef)}]
-    set sdc constraints/ire_top_$mode.sdc
-    foreach path [concat $libraries [list $option(top_netlist) $option(tile_netlist) $sdc]] {
+    set top_spef [expr {$option(top_spef) eq "" ? [default_spef ire_top $corner] : $option(top_spef)}]
+    set tile_spef [expr {$option(tile_spef) eq "" ? [default_spef ire_tile $corner] : $option(tile_spef)}]
+    set level $option(level)
+    switch $level {
+        ire_top {set netlists [list $option(tile_netlist) $option(top_netlist)]}
+        ire_tile {set netlists [list $option(tile_netlist)]}
+        default {error "unknown level $level"}
+    }
+    set sdc constraints/${level}_$mode.sdc
+    foreach path [concat $libraries $netlists [list $sdc]] {
         if {![file readable $path]} {
             error "cannot read $path"
         }
@@ -57,14 +72,20 @@ if {[catch {
     foreach library $libraries {
         read_liberty $library
     }
-    puts "Reading $option(tile_netlist) and $option(top_netlist)"
-    read_verilog $option(tile_netlist)
-    read_verilog $option(top_netlist)
-    link_design ire_top
-    set tiles [get_cells -filter "ref_name == ire_tile" *]
-    puts "Linked ire_top flat with [llength $tiles] tiles"
-    if {[llength $tiles] == 0} {
-        error "the top holds no ire_tile"
+    puts "Reading [join $netlists { and }]"
+    foreach netlist $netlists {
+        read_verilog $netlist
+    }
+    link_design $level
+    set tiles {}
+    if {$level eq "ire_top"} {
+        set tiles [get_cells -filter "ref_name == ire_tile" *]
+        puts "Linked ire_top flat with [llength $tiles] tiles"
+        if {[llength $tiles] == 0} {
+            error "the top holds no ire_tile"
+        }
+    } else {
+        puts "Linked ire_tile alone"
     }
 
     # Apply the mode's constraints with the clock tree built
@@ -74,13 +95,14 @@ if {[catch {
 
     # Annotate each level's extracted parasitics
     if {$option(parasitics)} {
-        foreach path [list $top_spef $tile_spef] {
+        set level_spef [expr {$level eq "ire_top" ? $top_spef : $tile_spef}]
+        foreach path [list $level_spef $tile_spef] {
             if {![file readable $path]} {
                 error "cannot read $path"
             }
         }
-        puts "Reading $top_spef"
-        read_spef $top_spef
+        puts "Reading $level_spef"
+        read_spef $level_spef
         foreach tile $tiles {
             puts "Reading $tile_spef for [get_full_name $tile]"
             read_spef -path [get_full_name $tile] $tile_spef
@@ -90,12 +112,18 @@ if {[catch {
         puts "note: no parasitics read, so these figures are estimates without wires"
     }
 
+    # Apply a deliberate fault
+    if {$option(fault) ne ""} {
+        puts "Applying fault $option(fault)"
+        source $option(fault)
+    }
+
     # Report the worst path and the slack totals
     report_checks -path_delay $check -format full_clock_expanded -digits 3
     set worst [sta::worst_slack_cmd $check]
     set total [sta::total_negative_slack_cmd $check]
     set kind [expr {$check eq "max" ? "setup" : "hold"}]
-    puts [format "Flat %s in %s at the %s corner: WNS %.3f ns, TNS %.3f ns" $kind $mode $corner \
+    puts [format "Flat %s of %s in %s at the %s corner: WNS %.3f ns, TNS %.3f ns" $kind $level $mode $corner \
         [expr {min($worst * 1e9, 0.0)}] [expr {$total * 1e9}]]
     puts [format "Worst %s slack %.3f ns" $kind [expr {$worst * 1e9}]]
     if {!$option(parasitics)} {

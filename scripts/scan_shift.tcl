@@ -133,7 +133,7 @@ proc verilog_name {name} {
 }
 
 if {[catch {
-    parse_options {top "" corner slow out "" period 40} {block}
+    parse_options {top "" corner slow out "" period 40 core_period 7.5 capture_lead ""} {block}
     set block [read_design $option(corner)]
     set level [$block getName]
     set out [expr {$option(out) eq "" ? "build/checks/scan_shift_$level" : $option(out)}]
@@ -280,14 +280,31 @@ if {[catch {
         }
         switch -glob $name {
             clk_* {lappend connections ".$name (clock)"}
+            scan_en {lappend connections ".scan_en (scan_en)"}
             rst_*_n -
-            scan_en -
             test_mode {lappend connections ".$name ({$width{1'b1}})"}
             scan_in {lappend connections ".scan_in (scan_in)"}
             default {lappend connections ".$name ({$width{1'b0}})"}
         }
     }
+    if {![dict exists $widths scan_en]} {
+        error "$level has no scan_en port"
+    }
     set ports [dict get $widths scan_in]
+
+    # Time scan_en as the tester does
+    # The multicycle paths from scan_en in func mode rest on this protocol: scan_en changes only while the
+    # clocks are quiet, at least one core period after a rising edge and five core periods before the next.
+    set period [expr {double($option(period))}]
+    set core_period [expr {double($option(core_period))}]
+    set lead [expr {5 * $core_period}]
+    set capture_lead [expr {$option(capture_lead) eq "" ? $lead : double($option(capture_lead))}]
+    set start [expr {max($period / 4, $lead - $period / 2)}]
+    set quiet [expr {max($period / 2, $core_period - $period / 2)}]
+    set resume [expr {max(0.0, $lead - $period / 2)}]
+    if {$capture_lead != $lead} {
+        puts "Moving the fall of scan_en to $capture_lead ns before the capture edge"
+    }
 
     # Write the bench
     set longest 0
@@ -303,20 +320,39 @@ if {[catch {
     puts $file ""
     puts $file "module $bench;"
     puts $file ""
-    puts $file "    localparam real PERIOD = $option(period);"
+    puts $file "    localparam real PERIOD = $period;"
+    puts $file "    localparam real CORE_PERIOD = $core_period;"
+    puts $file "    localparam real LEAD = 5 * CORE_PERIOD;"
+    puts $file "    localparam real CAPTURE_LEAD = $capture_lead;"
+    puts $file "    localparam real START = $start;"
+    puts $file "    localparam real QUIET = $quiet;"
+    puts $file "    localparam real RESUME = $resume;"
     puts $file "    localparam integer CYCLES = $cycles;"
     puts $file "    localparam integer MARK = 9;"
     puts $file ""
     puts $file "    reg clock;"
+    puts $file "    reg scan_en;"
     puts $file "    reg \[[expr {$ports - 1}]:0\] scan_in;"
     puts $file "    wire \[[expr {$ports - 1}]:0\] scan_out;"
+    puts $file "    reg \[8*6-1:0\] stage;"
+    puts $file "    reg unloading;"
     puts $file "    integer cycle;"
     puts $file "    integer errors;"
     puts $file "    integer enable_errors;"
+    puts $file "    integer protocol_errors;"
+    puts $file "    integer changes;"
+    puts $file "    integer captures;"
     puts $file "    reg watching;"
+    puts $file "    reg changed;"
+    puts $file "    real last_edge;"
+    puts $file "    real last_change;"
+    puts $file "    real closest_before;"
+    puts $file "    real closest_after;"
     puts $file "    integer run \[0:[expr {$ports - 1}]\];"
     puts $file "    integer arrival \[0:[expr {$ports - 1}]\];"
     puts $file "    integer wrong \[0:[expr {$ports - 1}]\];"
+    puts $file "    integer differ \[0:[expr {$ports - 1}]\];"
+    puts $file "    integer unknown \[0:[expr {$ports - 1}]\];"
     puts $file ""
     puts $file "    $level dut ("
     puts $file "        [join $connections ",\n        "]"
@@ -328,28 +364,94 @@ if {[catch {
     puts $file "    endfunction"
     puts $file ""
     puts $file "    // Check one chain after a rising edge"
+    puts $file "    // The first length bits out of a chain are its state before the shift. They are judged only"
+    puts $file "    // against the flushed pattern after the capture, to count what the capture changed."
     puts $file "    task judge(input integer index, input integer length, input integer inverted);"
     puts $file "        reg expected;"
     puts $file "        begin"
-    puts $file "            if (scan_out\[index\] === (1'b1 ^ inverted\[0\]))"
-    puts $file "                run\[index\] = run\[index\] + 1;"
-    puts $file "            else"
-    puts $file "                run\[index\] = 0;"
-    puts $file "            if (run\[index\] == 5 && arrival\[index\] < 0)"
-    puts $file "                arrival\[index\] = cycle - MARK - 3;"
-    puts $file "            if (cycle >= length) begin"
+    puts $file "            if (cycle < length) begin"
+    puts $file "                if (unloading && scan_out\[index\] !== (pattern(CYCLES - length + cycle + 1) ^ inverted\[0\]))"
+    puts $file "                    differ\[index\] = differ\[index\] + 1;"
+    puts $file "                if (unloading && scan_out\[index\] !== 1'b0 && scan_out\[index\] !== 1'b1)"
+    puts $file "                    unknown\[index\] = unknown\[index\] + 1;"
+    puts $file "            end else begin"
+    puts $file "                if (scan_out\[index\] === (1'b1 ^ inverted\[0\]))"
+    puts $file "                    run\[index\] = run\[index\] + 1;"
+    puts $file "                else"
+    puts $file "                    run\[index\] = 0;"
+    puts $file "                if (run\[index\] == 5 && arrival\[index\] < 0)"
+    puts $file "                    arrival\[index\] = cycle - MARK - 3;"
     puts $file "                expected = pattern(cycle - length + 1) ^ inverted\[0\];"
     puts $file "                if (scan_out\[index\] !== expected) begin"
     puts $file "                    errors = errors + 1;"
     puts $file "                    wrong\[index\] = wrong\[index\] + 1;"
     puts $file "                    if (errors <= 20)"
-    puts $file "                        \$display(\"scan_out\[%0d\] is %b after cycle %0d, expected %b\", index, scan_out\[index\], cycle, expected);"
+    puts $file "                        \$display(\"scan_out\[%0d\] is %b after cycle %0d of the %0s, expected %b\", index, scan_out\[index\], cycle, stage, expected);"
     puts $file "                end"
     puts $file "            end"
     puts $file "        end"
     puts $file "    endtask"
     puts $file ""
+    puts $file "    // Judge every chain"
+    puts $file "    task judge_all;"
+    puts $file "        begin"
+    foreach chain $chains {
+        lassign $chain index length inverted
+        puts $file "            judge($index, $length, $inverted);"
+    }
+    puts $file "        end"
+    puts $file "    endtask"
+    puts $file ""
+    puts $file "    // Start a shift pass"
+    puts $file "    task restart;"
+    puts $file "        begin"
+    foreach chain $chains {
+        lassign $chain index
+        puts $file "            run\[$index\] = 0;"
+        puts $file "            arrival\[$index\] = -1;"
+        puts $file "            wrong\[$index\] = 0;"
+        puts $file "            differ\[$index\] = 0;"
+        puts $file "            unknown\[$index\] = 0;"
+    }
+    puts $file "        end"
+    puts $file "    endtask"
+    puts $file ""
+    puts $file "    // Shift one cycle"
+    puts $file "    task shift_once;"
+    puts $file "        begin"
+    foreach chain $chains {
+        lassign $chain index
+        puts $file "            scan_in\[$index\] = pattern(cycle);"
+    }
+    puts $file "            #(PERIOD / 2);"
+    puts $file "            watch;"
+    puts $file "            clock = 1'b1;"
+    puts $file "            #(PERIOD / 2);"
+    puts $file "            clock = 1'b0;"
+    puts $file "            watch;"
+    puts $file "            judge_all;"
+    puts $file "        end"
+    puts $file "    endtask"
+    puts $file ""
+    puts $file "    // Report every chain after a shift pass"
+    puts $file "    task summarize;"
+    puts $file "        begin"
+    foreach chain $chains {
+        lassign $chain index length
+        puts $file "            if (wrong\[$index\] == 0 && arrival\[$index\] == $length)"
+        puts $file "                \$display(\"chain $index, %0s: marker after %0d cycles, as its $length flops give\", stage, arrival\[$index\]);"
+        puts $file "            else if (arrival\[$index\] < 0)"
+        puts $file "                \$display(\"chain $index, %0s BROKEN: marker never seen for $length flops, %0d bits wrong\", stage, wrong\[$index\]);"
+        puts $file "            else"
+        puts $file "                \$display(\"chain $index, %0s BROKEN: marker after %0d cycles for $length flops, %0d bits wrong\", stage, arrival\[$index\], wrong\[$index\]);"
+        puts $file "            if (unloading)"
+        puts $file "                \$display(\"chain $index, %0s: %0d of $length captured bits differ from the flushed pattern, %0d unknown\", stage, differ\[$index\], unknown\[$index\]);"
+    }
+    puts $file "        end"
+    puts $file "    endtask"
+    puts $file ""
     puts $file "    // Check that every SRAM enable stays low once the held inputs have settled"
+    puts $file "    // test_mode holds them low whatever scan_en does, so the watch covers the capture as well."
     puts $file "    task watch;"
     puts $file "        begin"
     foreach enable $enables {
@@ -366,51 +468,98 @@ if {[catch {
         puts $file "    always @($enable) watch;"
     }
     puts $file ""
-    puts $file "    // Shift for CYCLES cycles"
+    puts $file "    // Check every scan_en change against the rising clock edges around it"
+    puts $file "    // The change at time 0 is set up by the initial block."
+    puts $file "    always @(scan_en) begin"
+    puts $file "        if (\$realtime > 0.0) begin"
+    puts $file "            changes = changes + 1;"
+    puts $file "            if (last_edge >= 0.0) begin"
+    puts $file "                closest_after = (\$realtime - last_edge < closest_after) ? \$realtime - last_edge : closest_after;"
+    puts $file "                if (\$realtime - last_edge < CORE_PERIOD) begin"
+    puts $file "                    protocol_errors = protocol_errors + 1;"
+    puts $file "                    \$display(\"PROTOCOL VIOLATION: scan_en changed to %b at %0.2f ns, %0.2f ns after the rising clock edge at %0.2f ns, not one core period (%0.2f ns)\","
+    puts $file "                        scan_en, \$realtime, \$realtime - last_edge, last_edge, CORE_PERIOD);"
+    puts $file "                end"
+    puts $file "            end"
+    puts $file "            last_change = \$realtime;"
+    puts $file "            changed = 1'b1;"
+    puts $file "        end"
+    puts $file "    end"
+    puts $file ""
+    puts $file "    always @(posedge clock) begin"
+    puts $file "        if (changed) begin"
+    puts $file "            closest_before = (\$realtime - last_change < closest_before) ? \$realtime - last_change : closest_before;"
+    puts $file "            if (\$realtime - last_change < LEAD) begin"
+    puts $file "                protocol_errors = protocol_errors + 1;"
+    puts $file "                \$display(\"PROTOCOL VIOLATION: scan_en changed to %b at %0.2f ns, %0.2f ns before the rising clock edge at %0.2f ns, not five core periods (%0.2f ns)\","
+    puts $file "                    scan_en, last_change, \$realtime - last_change, \$realtime, LEAD);"
+    puts $file "            end"
+    puts $file "        end"
+    puts $file "        if (scan_en === 1'b0)"
+    puts $file "            captures = captures + 1;"
+    puts $file "        changed = 1'b0;"
+    puts $file "        last_edge = \$realtime;"
+    puts $file "    end"
+    puts $file ""
     puts $file "    initial begin"
     puts $file "        errors = 0;"
     puts $file "        enable_errors = 0;"
+    puts $file "        protocol_errors = 0;"
+    puts $file "        changes = 0;"
+    puts $file "        captures = 0;"
+    puts $file "        last_edge = -1.0;"
+    puts $file "        closest_before = 1.0e9;"
+    puts $file "        closest_after = 1.0e9;"
     puts $file "        watching = 1'b0;"
+    puts $file "        unloading = 1'b0;"
+    puts $file "        stage = \"flush\";"
     puts $file "        clock = 1'b0;"
+    puts $file "        scan_en = 1'b1;"
+    puts $file "        last_change = 0.0;"
+    puts $file "        changed = 1'b1;"
     puts $file "        scan_in = 0;"
-    puts $file "        #(PERIOD / 4);"
+    puts $file "        #(START);"
     puts $file "        watching = 1'b1;"
     puts $file "        watch;"
-    foreach chain $chains {
-        lassign $chain index
-        puts $file "        run\[$index\] = 0;"
-        puts $file "        arrival\[$index\] = -1;"
-        puts $file "        wrong\[$index\] = 0;"
-    }
-    puts $file "        for (cycle = 1; cycle <= CYCLES; cycle = cycle + 1) begin"
-    foreach chain $chains {
-        lassign $chain index
-        puts $file "            scan_in\[$index\] = pattern(cycle);"
-    }
-    puts $file "            #(PERIOD / 2);"
-    puts $file "            watch;"
-    puts $file "            clock = 1'b1;"
-    puts $file "            #(PERIOD / 2);"
-    puts $file "            clock = 1'b0;"
-    puts $file "            watch;"
-    foreach chain $chains {
-        lassign $chain index length inverted
-        puts $file "            judge($index, $length, $inverted);"
-    }
-    puts $file "        end"
-    foreach chain $chains {
-        lassign $chain index length
-        puts $file "        if (wrong\[$index\] == 0 && arrival\[$index\] == $length)"
-        puts $file "            \$display(\"chain $index: marker after %0d cycles, as its $length flops give\", arrival\[$index\]);"
-        puts $file "        else if (arrival\[$index\] < 0)"
-        puts $file "            \$display(\"chain $index BROKEN: marker never seen for $length flops, %0d bits wrong\", wrong\[$index\]);"
-        puts $file "        else"
-        puts $file "            \$display(\"chain $index BROKEN: marker after %0d cycles for $length flops, %0d bits wrong\", arrival\[$index\], wrong\[$index\]);"
-    }
-    puts $file "        \$display(\"shifted %0d cycles at %0.1f ns, watched [llength $enables] SRAM enables\", CYCLES, PERIOD);"
+    puts $file ""
+    puts $file "        // Flush every chain with scan_en high"
+    puts $file "        restart;"
+    puts $file "        for (cycle = 1; cycle <= CYCLES; cycle = cycle + 1)"
+    puts $file "            shift_once;"
+    puts $file "        summarize;"
+    puts $file ""
+    puts $file "        // Capture once with scan_en low, changing it only while the clock is quiet"
+    puts $file "        #(QUIET);"
+    puts $file "        scan_en = 1'b0;"
+    puts $file "        #(CAPTURE_LEAD);"
+    puts $file "        watch;"
+    puts $file "        clock = 1'b1;"
+    puts $file "        #(PERIOD / 2);"
+    puts $file "        clock = 1'b0;"
+    puts $file "        watch;"
+    puts $file "        #(QUIET);"
+    puts $file "        scan_en = 1'b1;"
+    puts $file ""
+    puts $file "        // Shift the captured state out while the pattern flushes again"
+    puts $file "        restart;"
+    puts $file "        unloading = 1'b1;"
+    puts $file "        stage = \"unload\";"
+    puts $file "        cycle = 0;"
+    puts $file "        judge_all;"
+    puts $file "        #(RESUME);"
+    puts $file "        for (cycle = 1; cycle <= CYCLES; cycle = cycle + 1)"
+    puts $file "            shift_once;"
+    puts $file "        summarize;"
+    puts $file ""
+    puts $file "        \$display(\"shifted %0d cycles at %0.1f ns before the capture and %0d after it, watched [llength $enables] SRAM enables\", CYCLES, PERIOD, CYCLES);"
+    puts $file "        \$display(\"scan_en changed %0d times, at least %0.2f ns before and %0.2f ns after a rising clock edge\", changes, closest_before, closest_after);"
+    puts $file "        if (captures != 1)"
+    puts $file "            \$display(\"expected one capture edge with scan_en low, saw %0d\", captures);"
+    puts $file "        if (protocol_errors > 0)"
+    puts $file "            \$display(\"scan_en broke the test protocol %0d times\", protocol_errors);"
     puts $file "        if (enable_errors > 0)"
     puts $file "            \$display(\"SRAM enables were not low in %0d samples\", enable_errors);"
-    puts $file "        if (errors == 0 && enable_errors == 0)"
+    puts $file "        if (errors == 0 && enable_errors == 0 && protocol_errors == 0 && captures == 1)"
     puts $file "            \$display(\"RESULT PASS\");"
     puts $file "        else"
     puts $file "            \$display(\"RESULT FAIL\");"
