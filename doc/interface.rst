@@ -434,16 +434,14 @@ Scan test
 
 A scan load is a run of shift cycles with ``scan_en`` high, and a capture is
 one clock pulse with ``scan_en`` low. ``test_mode`` stays high throughout, so
-every SRAM enable is held low during the capture as well. The modes are
-described in the lannion-ire specification, section "Modes, scan and clock
-gating".
+every SRAM enable is held low during the capture as well.
 
 The tester must change ``scan_en`` only while both clocks are quiet, at least
 five core periods (37.5 ns) before the next rising clock edge and at least one
 core period (7.5 ns) after the previous one. The rising edges on either side
 of a change are therefore at least 45 ns apart, and the shift clock must
-pause around each capture. The func-mode constraints time the paths from ``scan_en`` as
-multicycle paths on this rule.
+pause around each capture. The func-mode constraints time the paths from
+``scan_en`` as multicycle paths on this rule.
 
 Tile ports
 ==========

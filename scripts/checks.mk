@@ -8,8 +8,8 @@ CHECK_TOP_BASE ?= $(BUILD)/ire_top/results/ihp-sg13g2/ire_top/base
 # Judge the final databases unless given others
 TILE_CHECK_DB ?= $(CHECK_TILE_BASE)/6_final.odb
 TOP_CHECK_DB ?= $(CHECK_TOP_BASE)/6_final.odb
-TILE_CHECK_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/ire_tile/parasitics/slow.spef) $(CHECK_TILE_BASE)/6_final.spef)
-TOP_CHECK_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/ire_top/parasitics/slow.spef) $(CHECK_TOP_BASE)/6_final.spef)
+TILE_CHECK_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/ire_tile/parasitics/slow_*.spef) $(CHECK_TILE_BASE)/6_final.spef)
+TOP_CHECK_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/ire_top/parasitics/slow_*.spef) $(CHECK_TOP_BASE)/6_final.spef)
 
 # Read the top's macros from these views
 SRAM_SLOW_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
