@@ -26,7 +26,7 @@ define ci_step
 endef
 
 CI_STEPS = model tile-function top-function tile-place tile-constraints tile-early tile-floorplan tile-fanout \
-  top-synth top-early
+  top-synth top-early top-place top-floorplan
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
 
@@ -94,6 +94,14 @@ ci-top-synth: | ci-tile-place
 
 ci-top-early: | ci-top-synth
 	$(call ci_step,top-early,signoff run signoff/ire_top.toml --early $(TOP_BASE)/1_2_yosys.v --out $(CI_OUT)/top_early)
+
+# Top floorplan and placement on the same views, held to the floorplan targets
+ci-top-place: | ci-top-synth
+	$(call ci_step,top-place,$(MAKE) -j1 --no-print-directory -f $(CI_MAKEFILE) top-place ire_tile_VIEW_STAGE=place \
+	  && test -s $(TOP_BASE)/3_place.odb)
+
+ci-top-floorplan: | ci-top-place
+	$(call ci_step,top-floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py ire_top $(TOP_BASE)/3_place.odb)
 
 # Show that the floorplan check fails on a tile database with one pin moved north
 .PHONY: check-floorplan-altered

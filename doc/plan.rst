@@ -449,17 +449,17 @@ Top outline
 ==================================== ============ ==================================
 Width, west to east                  um           Height, south to north
 ==================================== ============ ==================================
-west strip                           76.8         tile 2: 665.3
-tile 0 and tile 2                    1239.4       pin channel 68.0
+west strip                           75.8         tile 2: 665.3
+tile 0 and tile 2                    1239.4       south pin channel 68.0
 channel between tile columns         28.8         SRAM row (R0) 118.8
 tile 1 and tile 3                    1239.4       SRAM row (FS) 118.8
-east strip                           157.4        pin channel 68.0
+east strip                           154.6        north pin channel 98.3
                                                   tile 0: 665.3
 edge margins                         9.6          edge margins 7.6
-total                                2751.4       total 1712.3
+total                                2747.5       total 1742.6
 ==================================== ============ ==================================
 
-The top is 2751.36 x 1712.34 um, an aspect ratio of 1.61:1 (top run r5). The
+The top is 2747.52 x 1742.58 um, an aspect ratio of 1.58:1 (top run r19). The
 channel between the tile columns is 28.8 um, under the specification's 30 um
 for a plain channel, and carries only the clock trunk and power.
 
@@ -490,8 +490,9 @@ channels at their tiles' pins.
 Pin channels
 ------------
 
-Each pin channel is 70 um and is sized by its horizontal routing. Next to the
-west strip, the upper channel carries about 300 east-west signals:
+The pin channels are sized by their horizontal routing. The south channel is
+18 rows (68.0 um) and the north channel 26 rows (98.3 um). Next to the west
+strip, the north channel carries about 300 east-west signals:
 
 ========================================================================== =====
 Signals                                                                    Count
@@ -507,6 +508,19 @@ SRAMs block only Metal1 to Metal4, so Metal5 over the SRAM row adds
 the tile 0 results (51 signals) join the channel as the tile 0 inputs end.
 The channel's cells are the feeder output registers and the bank steering,
 placed at the pins they drive.
+
+At 18 rows the north channel's west half overflowed by 166 tracks at global
+route, and the south channel had none (top run r16). The BIST bus to the
+upper SRAMs and the read-back to the BIST pins are the north channel's extra
+load. With 26 rows, global route ends without overflow (top runs r18 and
+r19).
+
+The rows are cut 10.08 um beside every tile and SRAM and three rows
+(11.34 um) above and below it. The SRAM and tile pins then have room on
+Metal2 and Metal3 to leave their edge, and the 20 um gap between the two
+SRAMs of a pair holds no cell. With one row and 4.8 um, the detailed router
+stalled at about 2,300 shorts, most of them on Metal5 along the upper SRAMs'
+pin edge (top run r19).
 
 Pins
 ----

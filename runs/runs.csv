@@ -25,3 +25,5 @@ t12,37ee2e0,ire_tile,final (GDS) and sign-off FAIL,-0.028 at sign-off,-0.075,,0,
 t13,5fff692,ire_tile,final (GDS) and sign-off PASS (OPEN on record until runs/signoff.csv was recorded),+0.064 at sign-off,0,+0.125 at sign-off,0,0,"37,911 final (35,022 without buffers)",1239.36 x 665.28 um at 62%,tile_t10_eco.rst
 r16,5fff692 on the views of tile run t13,ire_top,clock tree and global route (measured),+0.065,0,+0.078,166 at 0.05 / 0.00 after 40 iterations,,,2751.84 x 1712.34 um,top_r9_congestion.rst
 r17,experiment on 5fff692 (BIST pins over the north column gap),ire_top,clock tree and global route (measured),+0.000,,+0.068,"10,611 (Metal3 7,968) at 0.05 / 0.00",,,2751.84 x 1712.34 um,top_r9_congestion.rst
+r18,experiment on 02cd1e2 (north pin channel 26 rows),ire_top,clock tree and global route (measured),+0.049,,+0.080,0 after 40 iterations,,,2747.52 x 1742.58 um,top_r18_channel.rst
+r19,762af7b,ire_top,clock tree and global route (measured),-0.001,-0.001,+0.081,0 after 40 iterations,,,2747.52 x 1742.58 um,top_r18_channel.rst

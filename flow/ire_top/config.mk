@@ -36,7 +36,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 export SKIP_REPAIR_TIE_FANOUT = 1
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/macros.tcl
-export MACRO_PLACE_HALO = 4.8 3.78
+export MACRO_PLACE_HALO = 10.08 11.34
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export PDN_TCL = $(TOP_FLOW)/grid.tcl
 

@@ -75,12 +75,14 @@ foreach tile $tiles index {0 1 2 3} {
     $tile_orient [$sram_of([$tile getName],smp_a) getName] [$sram_of([$tile getName],smp_b) getName]]
 }
 
-# Keep cells off the macro edges, 4.8 um at the sides and one row at the
-# pin edges, so that the SRAM and tile pins keep their Metal2 access. The
-# placers read no halo from set_macro_halo, so the rows are cut around each
-# macro instead. Blockages there would count against the collector's fence
-# in global placement (GPL-0301). The floorplan check reads the same margins
-# from MACRO_PLACE_HALO.
+# Keep cells off the macro edges, 10.08 um at the sides and three rows at
+# the pin edges. The SRAM and tile pins then keep room on Metal2 and Metal3
+# to leave their edge, and the 20 um gap between the two SRAMs of a pair
+# holds no cell whose wires would squeeze between them. The placers read no
+# halo from set_macro_halo, so the rows are cut around each macro instead.
+# Blockages there would count against the collector's fence in global
+# placement (GPL-0301). The floorplan check reads the same margins from
+# MACRO_PLACE_HALO.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
@@ -96,7 +98,7 @@ create_blockage -region [list $gap_lx $north_y $gap_ux $core_uy]
 # spreads its FIFO over the pin channels and the SRAM band, and the FIFO's
 # wires then cross the SRAMs on Metal5 and TopMetal1, the only layers free
 # there. The top 250 um of the strip is left to the registers.
-set fence_lx [expr {$core_lx + $::site_w * ceil(([lindex $column_x 1] + $::tile_w + 4.8 - $core_lx) / $::site_w)}]
+set fence_lx [expr {$core_lx + $::site_w * ceil(([lindex $column_x 1] + $::tile_w + $halo_x - $core_lx) / $::site_w)}]
 set fence_ux [expr {$core_lx + $::site_w * floor(($core_ux - 14.4 - $core_lx) / $::site_w)}]
 set fence_uy [expr {$core_ly + $::row_h * floor(($core_uy - 250.0 - $core_ly) / $::row_h)}]
 set region [odb::dbRegion_create $block collector]
@@ -140,7 +142,7 @@ foreach inst [$block getInsts] {
   }
 }
 set fence_lx [expr {$core_lx + 20 * $::site_w}]
-set fence_ux [expr {$core_lx + $::site_w * floor(($::west_w - 4.8) / $::site_w)}]
+set fence_ux [expr {$core_lx + $::site_w * floor(($::west_w - $halo_x) / $::site_w)}]
 set fence_ly [expr {$core_ly + 4 * $::row_h}]
 set fence_uy [expr {$core_ly + $::row_h * floor(($core_uy - 15.0 - $core_ly) / $::row_h)}]
 set region [odb::dbRegion_create $block west]

@@ -50,8 +50,10 @@ global_connect
 # Routing layers, with smaller reserves than placement read
 # Metal4 and above carry no cell pin at the top. With 15% of them and 30% of
 # Metal2 and Metal3 reserved, the global router left 3,507 tracks of
-# overflow; with none above Metal3 and 8% below, 157 (top run r12), all along
-# the north pin channel.
+# overflow with 18-row pin channels (top run r12). With the taller north
+# channel, 20% and 10% leave none, and the guides keep room for the
+# detailed router, which with 5% and none stalled at about 2,300 shorts over
+# the SRAMs' pin edges (top run r19).
 source [file join [file dirname [info script]] fastroute.tcl]
-set_global_routing_layer_adjustment Metal2-Metal3 0.05
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.0
+set_global_routing_layer_adjustment Metal2-Metal3 0.20
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.10
