@@ -26,4 +26,8 @@ t13,5fff692,ire_tile,final (GDS) and sign-off PASS (OPEN on record until runs/si
 r16,5fff692 on the views of tile run t13,ire_top,clock tree and global route (measured),+0.065,0,+0.078,166 at 0.05 / 0.00 after 40 iterations,,,2751.84 x 1712.34 um,top_r9_congestion.rst
 r17,experiment on 5fff692 (BIST pins over the north column gap),ire_top,clock tree and global route (measured),+0.000,,+0.068,"10,611 (Metal3 7,968) at 0.05 / 0.00",,,2751.84 x 1712.34 um,top_r9_congestion.rst
 r18,experiment on 02cd1e2 (north pin channel 26 rows),ire_top,clock tree and global route (measured),+0.049,,+0.080,0 after 40 iterations,,,2747.52 x 1742.58 um,top_r18_channel.rst
-r19,762af7b,ire_top,clock tree and global route (measured),-0.001,-0.001,+0.081,0 after 40 iterations,,,2747.52 x 1742.58 um,top_r18_channel.rst
+r19,762af7b,ire_top,detailed route (stopped at iteration 9),-0.001 (clock tree),-0.001,+0.081,0 after 40 iterations,"2,263 after iteration 9",,2747.52 x 1742.58 um,top_r18_channel.rst
+r20,experiment on 39f8266 (keep-outs 10.08 um and three rows),ire_top,detailed route (stopped at iteration 8),+0.006 (global route),,+0.080,0,"1,089 after iteration 7",,2747.52 x 1742.58 um,top_r18_channel.rst
+r21,c695e33,ire_top,detailed route (stopped at iteration 23),+0.032 (global route),,+0.080,0,157 after iteration 23,,2747.52 x 1742.58 um,top_r18_channel.rst
+r22,experiment on c695e33 (Metal4 obstruction over the SRAMs),ire_top,detailed route (stopped at iteration 8),+0.032 (global route),,+0.080,0,615 after iteration 8,,2747.52 x 1742.58 um,top_r18_channel.rst
+r23,"this commit, with ire_top_ORFS_ARGS=DETAILED_ROUTE_END_ITERATION=12",ire_top,final (GDS) with router violations,-0.227 (flow report),-2.746,-0.049,0,"930 (284 before antenna repair)",,2747.52 x 1742.58 um,top_r18_channel.rst

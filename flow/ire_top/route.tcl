@@ -43,6 +43,19 @@ proc ire_edge_diodes {} {
   puts "ire_edge_diodes: $count diodes on nets across the tiles' edges"
 }
 ire_edge_diodes
+
+# Block Metal4 over the SRAMs
+# The SRAM's abstract leaves gaps in its Metal4 obstruction between its
+# upright supply pins. The routers used them, and the detailed router
+# stalled at about 360 shorts against those pins (top run r21).
+set block [ord::get_db_block]
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "RM_IHPSG13_1P_256x32_c2_bm_bist" } {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
 detailed_placement -max_displacement 1000
 check_placement
 global_connect

@@ -18,67 +18,74 @@ across it. Run t13 repaired and routed it again in place.
 
 The design is not signed off. The tile is routed to GDS and reaches SIGNOFF
 PASS in both modes at every corner, with its figures in `runs/signoff.csv`.
-The top has its designed
-clock trunk and is repaired after its clock tree, but its global route still
-overflows along the north pin channel, so it has no detailed routing, GDS or
-complete sign-off run yet. The RTL is frozen at commit d62ec72. The figures
-below come from commit 5fff692 for the tile (run t13) and the top's global
-route (run r16; run r15 on 2c0f6be), and from commit 11dd131 for the top's clock tree
-and own checks (the rebuilt run r16), unless a row names another run.
+The top now routes globally without overflow and reaches GDS (run r23), but
+its detailed routing was capped at 12 iterations and left 930 violations,
+so its DRC and LVS cannot pass yet. Its first whole sign-off run was started
+on that GDS. The RTL is frozen at commit d62ec72. The tile's figures come
+from commit 5fff692 (run t13). The top's come from this commit (run r23,
+made with `ire_top_ORFS_ARGS=DETAILED_ROUTE_END_ITERATION=12`) unless a row
+names another run. The routed top is pictured in
+`runs/images/ire_top_r23_route.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top +0.065 ns after its clock tree (placement parasitics) | t13, r16 |
-| Hold at fast | met | tile +0.125 ns at sign-off; top +0.078 ns after its clock tree | t13, r16 |
+| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.227 ns in the flow's final report (no timing ECO) | t13, r23 |
+| Hold at fast | met | tile +0.125 ns at sign-off; top -0.049 ns in the flow's final report | t13, r23 |
 | Latency, SRAM read to result | at most 31 cycles | 29 cycles, equal for every pixel | `ire_tile_tb` |
 | Throughput | 500 results per 1000 cycles | 500 | `ire_top_tb` workload |
-| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 3.692 ns with the tiles' own trees, skew 0.708 ns, on placement parasitics (`scripts/clock_latency.tcl`) | t13, r16 |
+| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top registers 1.280 to 3.623 ns (flow report on the final top) | t13, r23 |
 | Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its clock-tree netlist | t13, r16 |
 | Tile utilization | 58% | 57.9% at placement, 62% final | t7, t13 |
-| Channel between tiles | at most 30 um | 28.8 um | r16 |
-| Top aspect | about 1.6:1 | 2751.84 x 1712.34 um, 1.61:1 | r16 |
+| Channel between tiles | at most 30 um | 28.8 um | r23 |
+| Top aspect | about 1.6:1 | 2747.52 x 1742.58 um, 1.58:1 | r23 |
 | Tile size | 36,000 cells planned | 35,022 final without buffers, 37,911 with them | t13 |
-| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at the workload's 24.2 mW; top not routed | t13 |
-| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340, flushed on the final netlist; top 8 own chains of 62 to 356, flushed with the tiles' 32 on the clock-tree netlist with all 16 SRAM enables low | t13, r16 |
-| Global-route overflow | none | tile 0; top 171 tracks in 128 cells, all in the north-west pin channel | t13, r15 |
-| DRC and LVS | clean | tile 0 and 0 at sign-off; top not run | t13 |
+| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at the workload's 24.2 mW; top not yet judged | t13 |
+| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340; top 8 own chains of 62 to 356 with the tiles' 32, flushed through a capture on the clock-tree netlist with all 16 SRAM enables low | t13, r16 |
+| Global-route overflow | none | tile 0; top 0 | t13, r23 |
+| DRC and LVS | clean | tile 0 and 0 at sign-off; top 930 router violations, LVS fails on its shorts | t13, r23 |
 
 Closed:
 
 - The specification, the bit-exact model and its vectors, the full RTL and
-  both testbenches. All runs pass. Mutants are caught 30 of 30 and 18 of 20 in
-  control logic at the tile, and 30 of 30 and 19 of 20 at the top. Coverage is
-  100% of lines and branches at the tile, and 99.8% of lines and 99.6% of
+  both testbenches. Mutants are caught 30 of 30 and 18 of 20 in control
+  logic at the tile, and 30 of 30 and 19 of 20 at the top. Coverage is 100%
+  of lines and branches at the tile, and 99.8% of lines and 99.6% of
   branches at the top. Coverage and mutants run in CI.
 - The tile, from RTL to GDS with a timing ECO at sign-off's parasitics, and
   its sign-off: SIGNOFF PASS, 29 checks passed (run t13).
-- The tile's own checks on its final netlist: four-state, scan shift through
-  all eight chains, and clock latency. The fanout check fails, below. Each
-  own check fails on its broken input (`make check-faults`).
-- The top's own checks on its clock-tree netlist (run r16): fanout,
-  four-state, scan shift and clock latency.
-- The top's clock trunk, balance and timing repair after the clock tree.
-- CI, which passed on a clean clone with an empty HOME (10 steps, 8 minutes).
+- The tile's own checks on its final netlist: four-state, scan shift with a
+  capture, and clock latency. Each own check fails on its broken input
+  (`make check-faults`), flat timing and the scan_en protocol included.
+- The top floorplan: a north pin channel of 26 rows, which cleared the
+  global-route overflow, and keep-outs cut into the rows around every macro.
+  The floorplan check passes on the placed top, and CI now runs it.
+- The multicycle paths from `scan_en` rest on the test protocol in
+  `doc/interface.rst`, which the scan shift bench asserts.
+- CI on a clean clone with an empty HOME: 12 steps passed in 8 minutes
+  (commit c695e33).
 
 Open, each with its figure in `signoff/pending` or here:
 
-- The top's global route leaves 171 tracks of overflow in the north pin
-  channel beside the west SRAMs (`runs/top_r9_congestion.rst`). The top has
-  no detailed routing, GDS, IR drop or complete sign-off run, so flat timing
-  across the hierarchy and the top's own checks on a routed netlist were not
-  run either.
+- The top's detailed routing: 930 violations in run r23 (284 before the
+  flow's antenna rounds). Most lie where the BIST nets of the lower SRAMs,
+  whose repair buffers stand in the north channel, cross both SRAM rows on
+  Metal5 and TopMetal1. The next step is to split each BIST net by SRAM row
+  in the west strip before placement repair (`runs/top_r18_channel.rst`).
+- The top has no timing ECO yet: setup -0.227 ns and hold -0.049 ns in the
+  flow's report, `test_mode` without a port buffer, tie cells on tied-low
+  outputs.
+- The top's sign-off run, flat timing and the top's own checks on its routed
+  netlist had not ended at this commit.
 - The fanout check finds `u_cordic/starting[0]` and `starting[1]` at 21
-  loads through buffers on the final tile.
+  loads on the final tile: 20 gate inputs of their 12 selects and a scan
+  input.
 - Three mutants survive because no input that the interface allows can
   observe them: two on the tile's `ire_mean` arrival enable, and a CORDIC
-  clock gate's enable stuck at 1 at the top, whose proof the tool could not
-  finish on the whole top.
-- The top's floorplan check still counts pin-channel cells inside the 40 um
-  SRAM halos.
-- The tile's own insertion delay, 1.70 to 2.08 ns, is over the plan's 1.5 ns.
-  The top's trunk absorbs it.
-- The flow's multicycle paths from `scan_en` (flow constraints only, not
-  sign-off's modes) have no proof or bench assertion of their own.
+  clock gate's enable stuck at 1 at the top.
+- The tile's own insertion delay, 1.70 to 2.08 ns, is over the plan's
+  1.5 ns. The top's trunk absorbs it.
+- In the scan capture, 84 captured bits are unknown in simulation (SRAM
+  read data that test mode never drives); they are reported, not judged.
 
 ## Tools
 
@@ -96,8 +103,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the tile flow through
 placement with its constraint and floorplan checks, the fanout check, and
-`signoff run --early` on the placed tile and the synthesized top. It takes
-about eight minutes.
+`signoff run --early` on the placed tile and the synthesized top, and the
+top's floorplan and placement with their check. It takes about eight
+minutes.
 
 | Command | Result |
 |---|---|
