@@ -139,3 +139,30 @@ The top has a GDS (``6_final.gds``), on which the sign-off run was started.
 The flow's own final timing reads the extraction rules unscaled and is not
 repaired after routing, because the top has no ECO stage yet. The picture is
 ``images/ire_top_r23_route.png``.
+
+Sign-off of run r23
+-------------------
+
+The first whole sign-off run of the top (``signoff run
+signoff/ire_top.toml``) ended::
+
+    SIGNOFF FAIL ire_top (not signed off): 10 passed; failed: gatesim, equiv, rtl,
+    placement, macros, grid, antenna, power, corners, parasitics, levels; open:
+    structure, crossings, routing, ir, drc, lvs, slack, clocks, electrical, record
+    setup_slack_ns=-0.59307 hold_slack_ns=-0.12298 power_mw=142.37
+
+Every check listed as failed failed only on its pending row, which said that
+the top had no final netlist or layout. Those checks pass on run r23, and
+their rows were removed. The open checks and their figures are in the
+pending list. DRC (27 minutes) found the router's remaining violations,
+among them M5.b 11, TM1.b 51, M2.b 6, and LVS 7 shorts. The IR-drop check
+did not run, because the feed points in ``flow/ire_top/power_sources.toml``
+were written from the placement of run r19 and lie on no strap of the final
+top.
+
+The project's own checks pass on the routed netlist: fanout 19 at most,
+four-state, scan shift through all 40 chains with a capture and all 16 SRAM
+enables low, and clock latency up to 3.672 ns with the tiles' own trees.
+Flat timing on sign-off's netlists and SPEF fails: setup -0.605 ns (TNS
+-27.7 ns) at slow, worst on the core reset's recovery into the collector,
+and hold -0.051 ns (TNS -1.69 ns) at fast.

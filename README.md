@@ -19,9 +19,10 @@ across it. Run t13 repaired and routed it again in place.
 The design is not signed off. The tile is routed to GDS and reaches SIGNOFF
 PASS in both modes at every corner, with its figures in `runs/signoff.csv`.
 The top now routes globally without overflow and reaches GDS (run r23), but
-its detailed routing was capped at 12 iterations and left 930 violations,
-so its DRC and LVS cannot pass yet. Its first whole sign-off run was started
-on that GDS. The RTL is frozen at commit d62ec72. The tile's figures come
+its detailed routing was capped at 12 iterations and left 930 violations.
+Its first whole sign-off run ends SIGNOFF FAIL: 21 checks pass or fail only
+on stale pending rows, now removed, and DRC, LVS, routing, timing, clocks,
+electrical, crossings, structure and IR drop stay open. The RTL is frozen at commit d62ec72. The tile's figures come
 from commit 5fff692 (run t13). The top's come from this commit (run r23,
 made with `ire_top_ORFS_ARGS=DETAILED_ROUTE_END_ITERATION=12`) unless a row
 names another run. The routed top is pictured in
@@ -29,20 +30,20 @@ names another run. The routed top is pictured in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.227 ns in the flow's final report (no timing ECO) | t13, r23 |
-| Hold at fast | met | tile +0.125 ns at sign-off; top -0.049 ns in the flow's final report | t13, r23 |
+| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.593 ns at sign-off (no timing ECO); flat -0.605 ns | t13, r23 |
+| Hold at fast | met | tile +0.125 ns at sign-off; top -0.123 ns at sign-off; flat -0.051 ns | t13, r23 |
 | Latency, SRAM read to result | at most 31 cycles | 29 cycles, equal for every pixel | `ire_tile_tb` |
 | Throughput | 500 results per 1000 cycles | 500 | `ire_top_tb` workload |
-| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top registers 1.280 to 3.623 ns (flow report on the final top) | t13, r23 |
-| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its clock-tree netlist | t13, r16 |
+| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 3.672 ns with the tiles' own trees (`scripts/clock_latency.tcl` on the routed top) | t13, r23 |
+| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its routed netlist | t13, r23 |
 | Tile utilization | 58% | 57.9% at placement, 62% final | t7, t13 |
 | Channel between tiles | at most 30 um | 28.8 um | r23 |
 | Top aspect | about 1.6:1 | 2747.52 x 1742.58 um, 1.58:1 | r23 |
 | Tile size | 36,000 cells planned | 35,022 final without buffers, 37,911 with them | t13 |
-| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at the workload's 24.2 mW; top not yet judged | t13 |
-| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340; top 8 own chains of 62 to 356 with the tiles' 32, flushed through a capture on the clock-tree netlist with all 16 SRAM enables low | t13, r16 |
+| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at the workload's 24.2 mW; top not computed, its feed points miss the final straps (142 mW in all) | t13, r23 |
+| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340; top 8 own chains of 62 to 356 with the tiles' 32, flushed through a capture on the routed netlist with all 16 SRAM enables low | t13, r23 |
 | Global-route overflow | none | tile 0; top 0 | t13, r23 |
-| DRC and LVS | clean | tile 0 and 0 at sign-off; top 930 router violations, LVS fails on its shorts | t13, r23 |
+| DRC and LVS | clean | tile 0 and 0 at sign-off; top DRC fails on the router's 930 remaining violations (M5.b 11, TM1.b 51 and others) and LVS on 7 shorts | t13, r23 |
 
 Closed:
 
@@ -74,8 +75,11 @@ Open, each with its figure in `signoff/pending` or here:
 - The top has no timing ECO yet: setup -0.227 ns and hold -0.049 ns in the
   flow's report, `test_mode` without a port buffer, tie cells on tied-low
   outputs.
-- The top's sign-off run, flat timing and the top's own checks on its routed
-  netlist had not ended at this commit.
+- The top's sign-off (run r23): slack, clocks, electrical, crossings (308
+  paths between the two related clocks have no entry), structure (16 tied
+  outputs not listed), IR drop, routing, DRC and LVS. Flat timing fails at
+  -0.605 ns setup and -0.051 ns hold. The top's own checks pass on its
+  routed netlist.
 - The fanout check finds `u_cordic/starting[0]` and `starting[1]` at 21
   loads on the final tile: 20 gate inputs of their 12 selects and a scan
   input.
