@@ -3,6 +3,11 @@ include = ["signoff/ire_top.limits.toml", "flow/ire_top/power_sources.toml"]
 design = "designs/ire_top.json"
 patience = 4
 
+# clk_ctrl is divided by two from clk_core outside the block, rises with
+# every other clk_core edge and is timed together with it, so transfers
+# between the two are timed paths of one clk_core period, not crossings
+related_clocks = [["clk_core", "clk_ctrl"]]
+
 [files]
 synth = "build/ire_top/results/ihp-sg13g2/ire_top/base/1_2_yosys.v"
 odb = "build/ire_top/results/ihp-sg13g2/ire_top/base/6_final.odb"
@@ -70,6 +75,21 @@ names = [
     "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"
 ]
 reason = "no writable register field lies above bit 15, so the upper data half and its byte strobes are ignored"
+
+# Outputs that the specification fixes at zero
+[[allow]]
+what = "constant_output"
+names = [
+    "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]",
+    "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]",
+    "res_data[62]", "res_data[63]"
+]
+reason = "bits 63:50 of a result word are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register file answers only OKAY (00) or SLVERR (10), so bit 0 of each response is zero"
 
 # Power from the sustained workload
 [power]

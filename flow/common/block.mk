@@ -27,11 +27,11 @@ COMMON_TCL = $(filter-out %/abstract.tcl %/cells.tcl %/check_constraints.tcl %/p
 
 # Hook scripts by stage, found by file name in flow/NAME
 stage_hooks_synth =
-stage_hooks_floorplan = floorplan.tcl pins.tcl grid.tcl scan.tcl macros.tcl
-stage_hooks_place = place.tcl scan_chains.tcl readback.tcl fastroute.tcl
-stage_hooks_cts = trunk.tcl clock.tcl
-stage_hooks_route = route.tcl fastroute.tcl
-stage_hooks_eco = eco.tcl
+stage_hooks_floorplan = floorplan.tcl pins.tcl grid.tcl scan.tcl macros.tcl rc.tcl
+stage_hooks_place = place.tcl scan_chains.tcl ports.tcl banks.tcl readback.tcl trees.tcl fastroute.tcl rc.tcl
+stage_hooks_cts = trunk.tcl clock.tcl rc.tcl
+stage_hooks_route = route.tcl fastroute.tcl rc.tcl
+stage_hooks_eco = eco.tcl rc.tcl
 stage_hooks_finish = finish.tcl
 block_hooks = $(wildcard $(addprefix flow/$(1)/,$(stage_hooks_$(2))))
 

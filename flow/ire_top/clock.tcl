@@ -16,13 +16,15 @@
 #     their setup pays it easily.
 # The BIST read-back registers take the OR of all eight SRAMs' read data,
 # whose wires reach across 2 mm of the band, and drive only the bist_dout
-# ports, so their subtree is balanced IRE_READBACK_LAG after the others:
-# 0.6 ns after the SRAMs in all.
+# ports, so their subtree is balanced IRE_READBACK_LAG after the others.
+# They are port registers, which sign-off holds within 0.5 ns of the mean
+# of all port registers: a lag of 0.35 ns set on estimates came to 0.787 ns
+# at sign-off (top run r23).
 # clk_ctrl's root is delayed until its registers meet the clk_core registers
 # of the register file, which is where the two clocks exchange data.
 
 set ::ire_sram_lead 0.25
-set ::ire_readback_lag 0.35
+set ::ire_readback_lag 0.1
 set ::ire_stage_master sg13g2_buf_8
 set ::ire_stage_delay 0.09
 
@@ -140,6 +142,78 @@ proc ire_mean_of { pins } {
   }
   return [expr {$sum / max(1, [llength $pins])}]
 }
+
+# Split the loads of any clock driver over the kit's fanout limit of 8 among
+# new buffers at their groups' centroids. Over a small region the tree
+# builder gave a gate's root buffer 32 leaf buffers (top run r23).
+proc ire_split_fanout { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set groups [list $loads]
+  while { [tcl::mathfunc::max {*}[lmap group $groups { llength $group }]] > 8 } {
+    set next {}
+    foreach group $groups {
+      if { [llength $group] <= 8 } {
+        lappend next $group
+        continue
+      }
+      set xs [lmap load $group { lindex $load 0 }]
+      set ys [lmap load $group { lindex $load 1 }]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set sorted [lsort -integer -index $axis $group]
+      set half [expr {[llength $sorted] / 2}]
+      lappend next [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    set groups $next
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set index 0
+  foreach group $groups {
+    set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_split_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm X] connect $out
+    set sx 0
+    set sy 0
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $out
+      set sx [expr {$sx + [lindex $load 0]}]
+      set sy [expr {$sy + [lindex $load 1]}]
+    }
+    [$buffer findITerm A] connect $net
+    $buffer setLocation [expr {round($sx / [llength $group])}] [expr {round($sy / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  return $index
+}
+set split_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads > 8 } {
+    puts "Clock net [$net getName] drives $loads loads: split into [ire_split_fanout $net] groups"
+    incr split_nets
+  }
+}
+puts "Split $split_nets clock nets over a fanout of 8"
 
 # The subtrees to balance: the register tree and each gate's tree, with the
 # pin ahead of which each one is delayed

@@ -40,15 +40,31 @@ export MACRO_PLACE_HALO = 10.08 11.34
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export PDN_TCL = $(TOP_FLOW)/grid.tcl
 
+# Wire parasitics for estimates at each corner, scaled as sign-off scales
+# the extraction rules (rc.tcl)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/rc.tcl
+
 # Routing layers, which placement reads as well
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# Let repair change a cell's footprint. The platform allows only sizes of
+# the same outline, so repair after the clock tree left an a22oi_1 driving
+# 133 fF with a slew of 1.7 ns into a clock gate's enable, 0.51 ns short at
+# the slow corner (top run r24, first attempt). Each repair step legalizes
+# afterwards.
+export MATCH_CELL_FOOTPRINT = 0
+
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+# Keep none of the timing-driven placer's repairs. Kept at its first pass
+# (overflow 0.62), they added 64% of the cell area in buffers, sized on a
+# spread-out placement (top run r24, first attempt). The resize step repairs
+# the legal placement instead.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 

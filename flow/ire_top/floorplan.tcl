@@ -76,21 +76,30 @@ set ::row_h 3.78
 set ::site_w 0.48
 set ::margin_x 4.8
 set ::margin_y 3.78
-set ::pin_channel [expr {18 * $::row_h}]
 set band_rows [expr {int(ceil(2 * $::sram_h / $::row_h))}]
 
-# Make the north channel 8 rows taller than the south one. Besides the lanes
-# that both channels carry, it takes the BIST port's bus to the upper SRAMs
-# and the read-back to the BIST pins, and at 18 rows its west half
-# overflowed by 166 tracks at global route, where the south one had none
-# (top run r16).
+# Give both pin channels 26 rows. Besides the tiles' lanes, each channel
+# takes the BIST bus to its row of SRAMs and the banks' logic for them. At
+# 18 rows the north channel's west half overflowed by 166 tracks at global
+# route (top run r16), and so did the south channel, by 254 tracks over 219
+# cells, once the BIST bus was split by row and the banks kept to their
+# channels (top run r24, fifth attempt).
+set ::pin_channel [expr {26 * $::row_h}]
 set ::north_channel [expr {26 * $::row_h}]
 set core_h [expr {2 * $::tile_h + $::pin_channel + $::north_channel + $band_rows * $::row_h}]
 
 # Size each strip from its cells at 45% of the rows it spans, leaving room
 # for the clock tree, repair buffers and the pin fan-in
+# The west strip is sized at 22% instead: it also carries the BIST bus from
+# its registers by the north pins down to both SRAM rows, the read-back up
+# to the pins and the DMA input's nets to both channels. At 45% its vertical
+# tracks overflowed by up to a quarter over 600 um of its height, spilling
+# the routes over the north-west tile (top run r24, fourth attempt); at 30%,
+# 40 to 70 global-route cells still overflowed where the strip meets the
+# north channel, and global routing did not converge in 300 rounds (top run
+# r24, sixth attempt).
 set strip_utilization 0.45
-set ::west_w [expr {$::site_w * ceil($west_area / $strip_utilization / $core_h / $::site_w)}]
+set ::west_w [expr {$::site_w * ceil($west_area / 0.22 / $core_h / $::site_w)}]
 set ::east_w [expr {$::site_w * ceil($east_area / $strip_utilization / $core_h / $::site_w)}]
 
 # Widen a strip where its north pins need more room, at one pin every

@@ -44,6 +44,42 @@ foreach inst [$block getInsts] {
 }
 puts "Moved $moved core reset cells to ([expr {$reset_x / $dbu}], [expr {$reset_y / $dbu}])"
 
+# Rebuild the trees of the core reset and the test mode, which reach across
+# the die, and split the BIST bus by SRAM row (trees.tcl). The test mode
+# input is held by case analysis, so the flow gives it no port buffer; with
+# none, 20 loads across the die saw a slew of 3.7 ns (top run r23).
+source [file join [file dirname [info script]] trees.tcl]
+ire_tree [$block findNet core_rst_n] core_rst_n
+ire_tree [$block findNet ctrl_rst_n] ctrl_rst_n
+ire_tree [ire_port_buffer test_mode] test_mode
+ire_split_rows
+
+# Put each clock gate beside the cell that drives its enable. The enable
+# path has the period less the gate's setup and the 1.1 ns by which the
+# gate's clock leads its registers; the DMA input's first gate stood 670 um
+# from its enable logic and missed by 1.2 ns after the clock tree (top run
+# r24, first attempt). The tree builder buffers the gated clock to the
+# registers instead.
+set gates_moved 0
+set gates {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm GATE] getNet]
+  if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+    continue
+  }
+  lappend gates $inst
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  lassign [$inst getLocation] gx gy
+  if { abs($gx - $x) + abs($gy - $y) > round(50 * $dbu) } {
+    $inst setLocation $x [expr {$y + round(3.78 * $dbu)}]
+    incr gates_moved
+  }
+}
+puts "Moved $gates_moved clock gates beside their enable drivers"
+
 # Buffer long wires, which cross most of the die here, then repair setup at
 # the slow corner on placement parasitics and legalize again. Hold waits for
 # the clock tree: with ideal clocks the tiles' internal insertion delay reads
@@ -53,6 +89,13 @@ repair_design -max_wire_length 300 -slew_margin 20
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement 1000
 check_placement
+
+# Hold the clock gates where they now stand. Legalization after the clock
+# tree's repair moved the DMA input's first gate 670 um from its enable
+# driver again (top run r24, second attempt).
+foreach inst $gates {
+  $inst setPlacementStatus FIRM
+}
 
 # Report the result
 estimate_parasitics -placement

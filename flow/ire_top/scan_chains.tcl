@@ -1,5 +1,10 @@
 # Top scan chains
 
+# Move the port buffers to their pins and the banks' cells into their
+# channels first, so that the chains follow
+source [file join [file dirname [info script]] ports.tcl]
+source [file join [file dirname [info script]] banks.tcl]
+
 # The top's own flops go on scan_in[39:32] and scan_out[39:32]. The tiles'
 # chains hold bits 31:0, and execute_dft_plan numbers its chains from 0, so
 # these chains are stitched here in odb, in global placement order.
