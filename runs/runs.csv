@@ -31,3 +31,4 @@ r20,experiment on 39f8266 (keep-outs 10.08 um and three rows),ire_top,detailed r
 r21,c695e33,ire_top,detailed route (stopped at iteration 23),+0.032 (global route),,+0.080,0,157 after iteration 23,,2747.52 x 1742.58 um,top_r18_channel.rst
 r22,experiment on c695e33 (Metal4 obstruction over the SRAMs),ire_top,detailed route (stopped at iteration 8),+0.032 (global route),,+0.080,0,615 after iteration 8,,2747.52 x 1742.58 um,top_r18_channel.rst
 r23,"this commit, with ire_top_ORFS_ARGS=DETAILED_ROUTE_END_ITERATION=12",ire_top,final (GDS) with router violations,-0.227 (flow report),-2.746,-0.049,0,"930 (284 before antenna repair)",,2747.52 x 1742.58 um,top_r18_channel.rst
+r24,78a8c17,ire_top,final (GDS) and sign-off FAIL,-0.118 (flow report); -0.368 at sign-off,-0.227 (flow); -2.199 at sign-off,-0.043 (flow); -0.013 at sign-off,0 after 5 extra rounds,0,,2821.44 x 1772.82 um (1.59:1),top_r24_split.rst

@@ -18,32 +18,30 @@ across it. Run t13 repaired and routed it again in place.
 
 The design is not signed off. The tile is routed to GDS and reaches SIGNOFF
 PASS in both modes at every corner, with its figures in `runs/signoff.csv`.
-The top now routes globally without overflow and reaches GDS (run r23), but
-its detailed routing was capped at 12 iterations and left 930 violations.
-Its first whole sign-off run ends SIGNOFF FAIL: 21 checks pass or fail only
-on stale pending rows, now removed, and DRC, LVS, routing, timing, clocks,
-electrical, crossings, structure and IR drop stay open. The RTL is frozen at commit d62ec72. The tile's figures come
-from commit 5fff692 (run t13). The top's come from this commit (run r23,
-made with `ire_top_ORFS_ARGS=DETAILED_ROUTE_END_ITERATION=12`) unless a row
-names another run. The routed top is pictured in
-`runs/images/ire_top_r23_route.png`.
+The top is routed to GDS with no router violation (run r24), and its
+sign-off run ends SIGNOFF FAIL with 23 checks passed; routing, IR drop, DRC
+and LVS failed only on stale pending rows, now removed, and slack, clocks
+and electrical stay open (`runs/top_r24_split.rst`). The RTL is frozen at
+commit d62ec72. The tile's figures come from commit 5fff692 (run t13). The
+top's come from commit 78a8c17 (run r24) unless a row names another run.
+The routed top is pictured in `runs/images/ire_top_r24_route.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.593 ns at sign-off (no timing ECO); flat -0.605 ns | t13, r23 |
-| Hold at fast | met | tile +0.125 ns at sign-off; top -0.123 ns at sign-off; flat -0.051 ns | t13, r23 |
+| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.368 ns at sign-off (no timing ECO after routing); flat -0.460 ns | t13, r24 |
+| Hold at fast | met | tile +0.125 ns at sign-off; top -0.069 ns at fast, -0.013 ns at slow at sign-off; flat -0.069 ns at fast | t13, r24 |
 | Latency, SRAM read to result | at most 31 cycles | 29 cycles, equal for every pixel | `ire_tile_tb` |
 | Throughput | 500 results per 1000 cycles | 500 | `ire_top_tb` workload |
-| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 3.672 ns with the tiles' own trees (`scripts/clock_latency.tcl` on the routed top) | t13, r23 |
-| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its routed netlist | t13, r23 |
+| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 4.384 ns with the tiles' own trees (`scripts/clock_latency.tcl` on the routed top) | t13, r24 |
+| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its routed netlist | t13, r24 |
 | Tile utilization | 58% | 57.9% at placement, 62% final | t7, t13 |
-| Channel between tiles | at most 30 um | 28.8 um | r23 |
-| Top aspect | about 1.6:1 | 2747.52 x 1742.58 um, 1.58:1 | r23 |
+| Channel between tiles | at most 30 um | 28.8 um | r24 |
+| Top aspect | about 1.6:1 | 2821.44 x 1772.82 um, 1.59:1 | r24 |
 | Tile size | 36,000 cells planned | 35,022 final without buffers, 37,911 with them | t13 |
-| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at the workload's 24.2 mW; top not computed, its feed points miss the final straps (142 mW in all) | t13, r23 |
-| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340; top 8 own chains of 62 to 356 with the tiles' 32, flushed through a capture on the routed netlist with all 16 SRAM enables low | t13, r23 |
-| Global-route overflow | none | tile 0; top 0 | t13, r23 |
-| DRC and LVS | clean | tile 0 and 0 at sign-off; top DRC fails on the router's 930 remaining violations (M5.b 11, TM1.b 51 and others) and LVS on 7 shorts | t13, r23 |
+| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at 24.2 mW; top 0.099% on VDD and 0.137% on VSS at 146.9 mW in all | t13, r24 |
+| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340; top 8 own chains with the tiles' 32, flushed through a capture on the routed netlist with all 16 SRAM enables low | t13, r24 |
+| Global-route overflow | none | tile 0; top 0 | t13, r24 |
+| DRC and LVS | clean | tile 0 and 0; top 0 and 0 at sign-off | t13, r24 |
 
 Closed:
 
@@ -57,29 +55,35 @@ Closed:
 - The tile's own checks on its final netlist: four-state, scan shift with a
   capture, and clock latency. Each own check fails on its broken input
   (`make check-faults`), flat timing and the scan_en protocol included.
-- The top floorplan: a north pin channel of 26 rows, which cleared the
-  global-route overflow, and keep-outs cut into the rows around every macro.
+- The top floorplan: pin channels of 26 rows on both sides of the SRAM
+  band, a west strip sized for its vertical routing, and keep-outs cut into
+  the rows around every macro.
   The floorplan check passes on the placed top, and CI now runs it.
 - The multicycle paths from `scan_en` rest on the test protocol in
   `doc/interface.rst`, which the scan shift bench asserts.
 - CI on a clean clone with an empty HOME: 12 steps passed in 8 minutes
   (commit c695e33).
+- The top's routing: nets that crossed the SRAM band over the SRAMs are
+  split by row, the resets and `test_mode` have their own trees, the banks
+  keep to their channels, the west strip and the south channel are wider,
+  and estimates scale wire capacitance as sign-off does. Global routing
+  ends without overflow and detailed routing without violations; sign-off
+  finds DRC and LVS clean and the IR drop within its limit (run r24).
+- The top's crossings and structure: the two clocks are declared related,
+  as the specification times them together, and the 16 outputs that it
+  fixes at zero are listed.
 
 Open, each with its figure in `signoff/pending` or here:
 
-- The top's detailed routing: 930 violations in run r23 (284 before the
-  flow's antenna rounds). Most lie where the BIST nets of the lower SRAMs,
-  whose repair buffers stand in the north channel, cross both SRAM rows on
-  Metal5 and TopMetal1. The next step is to split each BIST net by SRAM row
-  in the west strip before placement repair (`runs/top_r18_channel.rst`).
-- The top has no timing ECO yet: setup -0.227 ns and hold -0.049 ns in the
-  flow's report, `test_mode` without a port buffer, tie cells on tied-low
-  outputs.
-- The top's sign-off (run r23): slack, clocks, electrical, crossings (308
-  paths between the two related clocks have no entry), structure (16 tied
-  outputs not listed), IR drop, routing, DRC and LVS. Flat timing fails at
-  -0.605 ns setup and -0.051 ns hold. The top's own checks pass on its
-  routed netlist.
+- The top's timing after routing (run r24): setup -0.368 ns at slow on 22
+  endpoints (a feeder path and the BIST read-back), hold -0.069 ns at fast
+  on 13 endpoints (SRAM write data), port register skew 0.688 ns at the
+  read-back registers, clock slew 172.7 ps at typ on 6 pins, and one SRAM
+  pin each over its slew and capacitance limits. The flow has no timing
+  ECO for the top yet: a draft that extracts as sign-off does (it matched
+  sign-off's slack on run r23 exactly), repairs and routes again was not
+  run, since a new detailed route takes about 90 minutes. Flat timing
+  fails at -0.460 ns setup and -0.069 ns hold.
 - The fanout check finds `u_cordic/starting[0]` and `starting[1]` at 21
   loads on the final tile: 20 gate inputs of their 12 selects and a scan
   input.
