@@ -61,8 +61,8 @@ Closed:
   The floorplan check passes on the placed top, and CI now runs it.
 - The multicycle paths from `scan_en` rest on the test protocol in
   `doc/interface.rst`, which the scan shift bench asserts.
-- CI on a clean clone with an empty HOME: 12 steps passed in 8 minutes
-  (commit c695e33).
+- CI on a clean clone with an empty HOME: 12 steps passed in 10 minutes,
+  the top's placement and floorplan check among them (commit 5543e86).
 - The top's routing: nets that crossed the SRAM band over the SRAMs are
   split by row, the resets and `test_mode` have their own trees, the banks
   keep to their channels, the west strip and the south channel are wider,
