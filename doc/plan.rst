@@ -604,7 +604,7 @@ each gate's subtree, the register tree    mean arrival of the latest subtree
 tile clock pins                           register mean less the tile's own
                                           insertion delay from its slow view
 SRAM ``A_CLK`` and ``A_BIST_CLK``         0.25 ns before the register mean
-BIST read-back registers                  0.35 ns after the register mean
+BIST read-back registers                  0.1 ns after the latest subtree
 ``clk_ctrl`` registers                    mean of the register file's
                                           ``clk_core`` registers
 ========================================= =====================================
@@ -615,6 +615,24 @@ the OR of all eight SRAMs' read data across the band and drive only the
 ``bist_dout`` pins, so they are clocked later instead. In top run r12 the
 registers' mean arrival was 3.49 ns and the tile pins' 1.83 ns, which with the
 tile's own 1.69 to 2.07 ns stays under the 4.6 ns limit.
+
+The chains are set on estimated wires. Once the top is routed, the timing
+ECO (``flow/ire_top/eco.tcl``) extracts it as sign-off does and corrects them
+on the extracted figures:
+
+- each SRAM branch is set back to 0.25 ns before the register mean (routed,
+  the east branch came 0.4 ns late in top run r24, which took that time
+  from the read-back path and left the east SRAMs' write data short of
+  hold);
+- the read-back registers are moved to within 0.42 ns of the mean of the
+  port registers, inside sign-off's 0.5 ns;
+- a gated subtree whose registers miss setup is delayed by whole stages,
+  as far as its registers' own paths keep 0.25 ns of setup;
+- the core reset synchronizer's last stage is clocked from the first net of
+  its tree that is at least 0.45 ns earlier, as its output crosses the die
+  to every reset pin and its only input comes from the first stage;
+- a leaf net whose wire makes the register pins' slew gets a buffer at its
+  registers.
 
 SRAM read path
 --------------
@@ -736,3 +754,7 @@ Its benches pass at both levels, with coverage of 100% of lines and branches
 at the tile and 99.8% of lines and 99.6% of branches at the top, and coverage
 runs in CI. From here on a change to ``rtl/`` needs a reason from a report, a
 review finding or a failing test, and its commit message gives it.
+
+One change has been made since: commit 1296810 splits the CORDIC start flag
+into twelve copies, because the fanout check on the final tile of run t13
+found two copies at 21 loads.
