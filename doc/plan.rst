@@ -754,7 +754,3 @@ Its benches pass at both levels, with coverage of 100% of lines and branches
 at the tile and 99.8% of lines and 99.6% of branches at the top, and coverage
 runs in CI. From here on a change to ``rtl/`` needs a reason from a report, a
 review finding or a failing test, and its commit message gives it.
-
-One change has been made since: commit 1296810 splits the CORDIC start flag
-into twelve copies, because the fanout check on the final tile of run t13
-found two copies at 21 loads.

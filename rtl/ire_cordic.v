@@ -543,18 +543,16 @@ module ire_cordic (
     end
 
     // Track the product chunk
-    // Twelve copies of the start flag: six each steer a sixth of the
-    // multiplicand, three a third of the sum and three a third of the carry,
-    // so that no copy drives more than 20 gate inputs.
+    // Nine copies of the start flag each steer a third of one product register.
     reg [5:0] chunk;
-    reg [11:0] starting;
+    reg [8:0] starting;
 
     always @(posedge clk) begin
         chunk <= stage_valid[13:8];
     end
 
     generate
-        for (copy = 0; copy < 12; copy = copy + 1) begin : g_starting
+        for (copy = 0; copy < 9; copy = copy + 1) begin : g_starting
             (* keep *)
             always @(posedge clk) begin
                 starting[copy] <= stage_valid[7];
@@ -618,12 +616,10 @@ module ire_cordic (
     assign chunk_carry = carry3(level_sum_2, level_carry_2, row_two);
 
     generate
-        for (copy = 0; copy < 6; copy = copy + 1) begin : g_start_multiplicand
-            assign next_multiplicand[copy * 6 +: 6] = starting[copy] ? start_multiplicand[copy * 6 +: 6] : shifted_multiplicand[copy * 6 +: 6];
-        end
         for (copy = 0; copy < 3; copy = copy + 1) begin : g_start
-            assign next_sum[copy * 12 +: 12] = starting[6 + copy] ? start_sum[copy * 12 +: 12] : chunk_sum[copy * 12 +: 12];
-            assign next_carry[copy * 12 +: 12] = chunk_carry[copy * 12 +: 12] & {12{~starting[9 + copy]}};
+            assign next_multiplicand[copy * 12 +: 12] = starting[copy] ? start_multiplicand[copy * 12 +: 12] : shifted_multiplicand[copy * 12 +: 12];
+            assign next_sum[copy * 12 +: 12] = starting[3 + copy] ? start_sum[copy * 12 +: 12] : chunk_sum[copy * 12 +: 12];
+            assign next_carry[copy * 12 +: 12] = chunk_carry[copy * 12 +: 12] & {12{~starting[6 + copy]}};
         end
     endgenerate
 
