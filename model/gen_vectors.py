@@ -2,6 +2,7 @@
 # IRE test vector generator
 
 import argparse
+import heapq
 import math
 import os
 import random
@@ -121,6 +122,11 @@ WEIGHT_SHAPES = {
 }
 STEP_WINDOW = 64
 
+# Centers up to this length keep every shaped sample within 13 bits
+CLOSEST_RADIUS = 4000
+CLOSEST_CANDIDATES = 8
+CLOSEST_ATTEMPTS = 4000
+
 # Residuals of 2^14 - 3 in subframes 0 to 3, against medians that put them at 1.0, 2.8 and 11.7
 PROBE = [(91, 90), (-91, -90), (90, -91), (-90, 91)]
 PROBE_MEDIANS = {
@@ -136,6 +142,13 @@ def last_rotation_down(p_i, p_q):
     for i in range(model.ITERATIONS - 1):
         x, y = (x + (y >> i), y - (x >> i)) if y >= 0 else (x - (y >> i), y + (x >> i))
     return y < 0
+
+
+def circle_center(rng, x, total):
+    # Draw a center on the circle of x
+    radius = x / (4 * model.K * total)
+    angle = rng.uniform(0.0, 2.0 * math.pi)
+    return nearest(radius * math.cos(angle)), nearest(radius * math.sin(angle))
 
 
 def step_pixels(rng, quarter_word):
@@ -156,9 +169,7 @@ def step_pixels(rng, quarter_word):
                 for lane in range(4):
                     while True:
                         x = rng.choice(targets)
-                        radius = x / (4 * model.K * total)
-                        angle = rng.uniform(0.0, 2.0 * math.pi)
-                        center = (nearest(radius * math.cos(angle)), nearest(radius * math.sin(angle)))
+                        center = circle_center(rng, x, total)
                         p_i, p_q = total * center[0], total * center[1]
                         if model.cordic(p_i, p_q)[1] == x and last_rotation_down(p_i, p_q) == down:
                             break
@@ -168,6 +179,48 @@ def step_pixels(rng, quarter_word):
                     name = "W = %d, %s a step, last y %s" % (total, "above" if above else "below",
                                                              "negative" if down else "not negative")
                     pixels.append((lane, name, samples))
+    return pixels
+
+
+def closest_step_pixels(rng, quarter_word, log=print):
+    # Put the product as close to a rounding step as any x allows
+    # A random target in the step window keeps a margin of tens of units. The nearest x over the whole range
+    # leaves only a few, so an error in the low bits of a single partial product already moves the rounding.
+    pixels = []
+    thr_full, thr_part = model.split_thresholds(0x6030)
+    for total, shape in sorted(WEIGHT_SHAPES.items()):
+        recip = model.RECIP[total - 8]
+        span = range(int(4 * model.K * total * 600), int(4 * model.K * total * CLOSEST_RADIUS))
+        chosen = []
+        for above in (True, False):
+            def margin(x):
+                fraction = (x * recip + (1 << 21)) % (1 << 22)
+                return fraction if above else (1 << 22) - fraction
+            for down in (False, True):
+
+                # Take the nearest x that some center reaches with this last rotation
+                found = None
+                for x in heapq.nsmallest(CLOSEST_CANDIDATES, span, key=margin):
+                    for _ in range(CLOSEST_ATTEMPTS):
+                        center = circle_center(rng, x, total)
+                        p_i, p_q = total * center[0], total * center[1]
+                        if model.cordic(p_i, p_q)[1] == x and last_rotation_down(p_i, p_q) == down:
+                            found = center
+                            break
+                    if found:
+                        break
+                assert found, "no center for W = %d" % total
+
+                samples = exact_samples(offset(found, shape), quarter_word)
+                detail = model.pixel_detail(samples, quarter_word, thr_full, thr_part)
+                assert detail["total"] == total and detail["x"] == x
+                name = "W = %d, closest %s a step, last y %s" % (total, "above" if above else "below",
+                                                                "negative" if down else "not negative")
+                pixels.append((len(pixels) % 4, name, samples))
+                step = "x %d at %d %s a step" % (x, margin(x), "above" if above else "below")
+                if step not in chosen:
+                    chosen.append(step)
+        log("closest    : W = %d, %s" % (total, ", ".join(chosen)))
     return pixels
 
 
@@ -183,7 +236,7 @@ def probe_pixels(rng, quarter_word):
     return pixels
 
 
-def place_corners(strips, quarter_word):
+def place_corners(strips, quarter_word, log=print):
     exact, plain = corner_pixels(quarter_word)
     placed = []
 
@@ -201,7 +254,9 @@ def place_corners(strips, quarter_word):
     # Fill free slots of the quarter-turn strips, each pixel in its lane
     rng = random.Random(SEED + 1)
     used = set((strip, pixel) for strip, pixel, _ in placed)
-    for index, (lane, name, samples) in enumerate(step_pixels(rng, quarter_word) + probe_pixels(rng, quarter_word)):
+    designed = step_pixels(rng, quarter_word) + probe_pixels(rng, quarter_word)
+    designed += closest_step_pixels(rng, quarter_word, log)
+    for index, (lane, name, samples) in enumerate(designed):
         order = (0, 4) if (index // 4) % 2 == 0 else (4, 0)
         strip, pixel = next((strip, pixel) for strip in order for pixel in range(lane, 128, 4)
                             if (strip, pixel) not in used)
@@ -235,7 +290,7 @@ def build(log=print):
             metas.append(meta)
         strips.append(pixels)
         truth.append(metas)
-    placed = place_corners(strips, codes[0])
+    placed = place_corners(strips, codes[0], log)
     for strip, pixel, name in placed:
         truth[strip][pixel] = None
     log("strips     : %d x 128 pixels, strip d drawn for code word d mod %d, %d corner pixels"
