@@ -86,7 +86,10 @@ Open, each with its figure in `signoff/pending` or here:
   fails at -0.460 ns setup and -0.069 ns hold.
 - The fanout check finds `u_cordic/starting[0]` and `starting[1]` at 21
   loads on the final tile: 20 gate inputs of their 12 selects and a scan
-  input.
+  input. Twelve copies of the flag (commit 1296810, reverted) moved the
+  worst fanout to `u_cordic/down[0]` at 22 and grew the tile's
+  area-derived outline, at which the top's power grid failed, so a fix
+  needs a floorplan that holds the outline as well.
 - Three mutants survive because no input that the interface allows can
   observe them: two on the tile's `ire_mean` arrival enable, and a CORDIC
   clock gate's enable stuck at 1 at the top.
