@@ -79,11 +79,17 @@ Open, each with its figure in `signoff/pending` or here:
   endpoints (a feeder path and the BIST read-back), hold -0.069 ns at fast
   on 13 endpoints (SRAM write data), port register skew 0.688 ns at the
   read-back registers, clock slew 172.7 ps at typ on 6 pins, and one SRAM
-  pin each over its slew and capacitance limits. The flow has no timing
-  ECO for the top yet: a draft that extracts as sign-off does (it matched
-  sign-off's slack on run r23 exactly), repairs and routes again was not
-  run, since a new detailed route takes about 90 minutes. Flat timing
-  fails at -0.460 ns setup and -0.069 ns hold.
+  pin each over its slew and capacitance limits. Flat timing fails at
+  -0.460 ns setup and -0.069 ns hold.
+- The top's timing ECO (`flow/ire_top/eco.tcl`, run by `make top-eco`)
+  extracts the routed top as sign-off does, corrects its clock branches,
+  repairs and routes it again. Its edits on run r24's database give setup
+  +0.063 ns and hold +0.060 ns on the old wires, with no slew or
+  capacitance miss (run r25), but its routing run stopped early in
+  detailed routing and the top has not been routed with it yet
+  (`runs/top_r25_eco.rst`). A build from an empty folder on this machine
+  took 3.5 hours for the tile alone (run t14), its routing and ECO twice
+  as long as on the earlier one, so the top was not routed again here.
 - The fanout check finds `u_cordic/starting[0]` and `starting[1]` at 21
   loads on the final tile: 20 gate inputs of their 12 selects and a scan
   input. Twelve copies of the flag (commit 1296810, reverted) moved the
