@@ -33,3 +33,5 @@ r22,experiment on c695e33 (Metal4 obstruction over the SRAMs),ire_top,detailed r
 r23,"this commit, with ire_top_ORFS_ARGS=DETAILED_ROUTE_END_ITERATION=12",ire_top,final (GDS) with router violations,-0.227 (flow report),-2.746,-0.049,0,"930 (284 before antenna repair)",,2747.52 x 1742.58 um,top_r18_channel.rst
 r24,78a8c17,ire_top,final (GDS) and sign-off FAIL,-0.118 (flow report); -0.368 at sign-off,-0.227 (flow); -2.199 at sign-off,-0.043 (flow); -0.013 at sign-off,0 after 5 extra rounds,0,,2821.44 x 1772.82 um (1.59:1),top_r24_split.rst
 r25,f2c8d36 on the routed database of run r24,ire_top,ECO edits and global route (stopped in detailed routing when the machine was replaced),+0.063 (edits timed on r24 extraction),0,+0.060 (same),0 after 6 extra rounds,"13,800 early in iteration 1",,2821.44 x 1772.82 um (1.59:1),top_r25_eco.rst
+t14,"179d4cc (frozen RTL, from an empty build folder)",ire_tile,final (GDS) and sign-off PASS,+0.064 at sign-off,0,+0.125 at sign-off,0,0,"37,911 final, as t13",1239.36 x 665.28 um at 62%,tile_t14_rebuild.rst
+r26,179d4cc on the views of tile run t14,ire_top,clock tree (routing stopped in global route for lack of time),-0.439 (clock tree),-6.526,+0.079,,,,2821.44 x 1772.82 um (1.59:1),tile_t14_rebuild.rst

@@ -19,6 +19,22 @@ and the final report::
     6_final function mode: setup WNS 0.377 ns TNS 0.000 ns (slow), hold WNS 0.139 ns (fast)
     6_final clock arrival at 2719 registers (slow): 1.704 to 2.075 ns
 
+Sign-off of run t14 ends as that of run t13 did::
+
+    PASS  record       15 of 15 items passed, 0 s
+    figures: ... setup_slack_ns=0.063665 hold_slack_ns=0.12491 timed_endpoints=11226 ...
+    SIGNOFF PASS ire_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+The top was then rebuilt on run t14's views through its clock tree (run
+r26, 8 threads), in 10 minutes::
+
+    4_cts function mode: setup WNS -0.439 ns TNS -6.526 ns (slow), hold WNS 0.079 ns (fast)
+    4_cts clock arrival at 2560 registers (slow): 2.694 to 4.663 ns
+
+Its routing was stopped in global routing after 5 minutes, for lack of
+time, with no figure. The flow's report after the clock tree was not kept
+for run r24, so the two are not compared here.
+
 The build took about 3.5 hours. Routing and the ECO took about twice the
 57 and 40 minutes of runs t9 and t13 on the earlier machine:
 

@@ -22,7 +22,9 @@ The top is routed to GDS with no router violation (run r24), and its
 sign-off run ends SIGNOFF FAIL with 23 checks passed; routing, IR drop, DRC
 and LVS failed only on stale pending rows, now removed, and slack, clocks
 and electrical stay open (`runs/top_r24_split.rst`). The RTL is frozen at
-commit d62ec72. The tile's figures come from commit 5fff692 (run t13). The
+commit d62ec72. The tile's figures come from commit 5fff692 (run t13), and
+a rebuild of commit 179d4cc from an empty build folder gave the same sign-off
+figures and SIGNOFF PASS (run t14, `runs/tile_t14_rebuild.rst`). The
 top's come from commit 78a8c17 (run r24) unless a row names another run.
 The routed top is pictured in `runs/images/ire_top_r24_route.png`.
 
@@ -61,8 +63,9 @@ Closed:
   The floorplan check passes on the placed top, and CI now runs it.
 - The multicycle paths from `scan_en` rest on the test protocol in
   `doc/interface.rst`, which the scan shift bench asserts.
-- CI on a clean clone with an empty HOME: 12 steps passed in 10 minutes,
-  the top's placement and floorplan check among them (commit 5543e86).
+- CI on a clean clone with an empty HOME: 12 steps passed in 23 minutes
+  on 8 cores, while a sign-off run shared the machine, the top's placement
+  and floorplan check among them (commit f82fa97).
 - The top's routing: nets that crossed the SRAM band over the SRAMs are
   split by row, the resets and `test_mode` have their own trees, the banks
   keep to their channels, the west strip and the south channel are wider,
@@ -121,8 +124,9 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the tile flow through
 placement with its constraint and floorplan checks, the fanout check, and
 `signoff run --early` on the placed tile and the synthesized top, and the
-top's floorplan and placement with their check. It takes about eight
-minutes.
+top's floorplan and placement with their check. It took 10 minutes on an
+earlier machine, and 21 to 23 minutes on this one with other runs beside
+it.
 
 | Command | Result |
 |---|---|
