@@ -94,3 +94,10 @@ export HOLD_SLACK_MARGIN = 0.08
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+# The route stage's detailed routing is a draft for the timing ECO, which
+# extracts it, repairs and routes the whole top again (eco.tcl). One pass of
+# the detailed router puts every wire in place for extraction; its remaining
+# shorts and the antenna rounds would only be thrown away with the wires.
+# A full pass on run r24 took 22 iterations and four antenna rounds.
+export DETAILED_ROUTE_END_ITERATION = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -202,8 +202,17 @@ proc ire_buffer_loads { net loads master name x y } {
 ire_extract 5_eco_before
 
 # Leave a routed top that already meets sign-off's slack and electrical
-# limits as it is: the repair below costs a whole new routing
-set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 &&
+# limits as it is, if the router left it clean: the repair below costs a
+# whole new routing. The route stage's own detailed routing may be a draft
+# (DETAILED_ROUTE_END_ITERATION in config.mk), whose report then lists the
+# shorts that it left; a draft is always routed again.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { ![file exists $drc_report] } {
+  utl::error FLW 42 "$drc_report is missing: the route stage's result is unknown."
+}
+set routed_clean [expr {[file size $drc_report] == 0}]
+puts "ECO: the route stage's detailed routing [expr {$routed_clean ? {is clean} : {left violations}}]"
+set clean [expr {$routed_clean && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 &&
   [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 if { $clean } {
   puts "ECO: the routed top meets setup, hold, slew and capacitance on extracted parasitics; left as routed"
@@ -601,7 +610,8 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.10
 pin_access
 global_route -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 repair_antennas
-set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+# The route stage's draft setting does not apply here
+set iterations [expr {[info exists ::env(IRE_ECO_ROUTE_END_ITERATION)] ? $::env(IRE_ECO_ROUTE_END_ITERATION) : 64}]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $iterations -verbose 1 \
   -drc_report_iter_step 5]
 detailed_route {*}$route_args
