@@ -35,3 +35,4 @@ r24,78a8c17,ire_top,final (GDS) and sign-off FAIL,-0.118 (flow report); -0.368 a
 r25,f2c8d36 on the routed database of run r24,ire_top,ECO edits and global route (stopped in detailed routing when the machine was replaced),+0.063 (edits timed on r24 extraction),0,+0.060 (same),0 after 6 extra rounds,"13,800 early in iteration 1",,2821.44 x 1772.82 um (1.59:1),top_r25_eco.rst
 t14,"179d4cc (frozen RTL, from an empty build folder)",ire_tile,final (GDS) and sign-off PASS,+0.064 at sign-off,0,+0.125 at sign-off,0,0,"37,911 final, as t13",1239.36 x 665.28 um at 62%,tile_t14_rebuild.rst
 r26,179d4cc on the views of tile run t14,ire_top,clock tree (routing stopped in global route for lack of time),-0.439 (clock tree),-6.526,+0.079,,,,2821.44 x 1772.82 um (1.59:1),tile_t14_rebuild.rst
+r27,c154ca3 on the views of tile run t14,ire_top,"draft route, then the ECO's edits and 26 iterations of its detailed routing (stopped to land)",-0.492 (draft extracted); +0.072 after the ECO's edits,-2.219; 0 after the edits,-0.075; +0.060 after the edits,0 (draft and ECO),"14,451 (draft); 37 at the ECO's iteration 26",,2821.44 x 1772.82 um (1.59:1),top_r27_draft_eco.rst

@@ -26,7 +26,9 @@ commit d62ec72. The tile's figures come from commit 5fff692 (run t13), and
 a rebuild of commit 179d4cc from an empty build folder gave the same sign-off
 figures and SIGNOFF PASS (run t14, `runs/tile_t14_rebuild.rst`). The
 top's come from commit 78a8c17 (run r24) unless a row names another run.
-The routed top is pictured in `runs/images/ire_top_r24_route.png`.
+The routed top is pictured in `runs/images/ire_top_r24_route.png`. Run r27
+(commit c154ca3) took the top through a draft route and the timing ECO's
+edits, but its ECO routing did not finish (`runs/top_r27_draft_eco.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,9 +65,9 @@ Closed:
   The floorplan check passes on the placed top, and CI now runs it.
 - The multicycle paths from `scan_en` rest on the test protocol in
   `doc/interface.rst`, which the scan shift bench asserts.
-- CI on a clean clone with an empty HOME: 12 steps passed in 23 minutes
-  on 8 cores, while a sign-off run shared the machine, the top's placement
-  and floorplan check among them (commit f82fa97).
+- CI on a clean clone with an empty HOME: 12 steps passed in 21 minutes
+  on 7 cores, while the top's clock tree ran beside it, the top's placement
+  and floorplan check among them (commit c154ca3).
 - The top's routing: nets that crossed the SRAM band over the SRAMs are
   split by row, the resets and `test_mode` have their own trees, the banks
   keep to their channels, the west strip and the south channel are wider,
@@ -86,13 +88,19 @@ Open, each with its figure in `signoff/pending` or here:
   -0.460 ns setup and -0.069 ns hold.
 - The top's timing ECO (`flow/ire_top/eco.tcl`, run by `make top-eco`)
   extracts the routed top as sign-off does, corrects its clock branches,
-  repairs and routes it again. Its edits on run r24's database give setup
-  +0.063 ns and hold +0.060 ns on the old wires, with no slew or
-  capacitance miss (run r25), but its routing run stopped early in
-  detailed routing and the top has not been routed with it yet
-  (`runs/top_r25_eco.rst`). A build from an empty folder on this machine
-  took 3.5 hours for the tile alone (run t14), its routing and ECO twice
-  as long as on the earlier one, so the top was not routed again here.
+  repairs and routes it again. The route stage's detailed routing is now a
+  one-pass draft that the ECO extracts and always routes again (commit
+  c154ca3). On run r27 the draft's extraction read setup -0.492 ns and hold
+  -0.075 ns, and the ECO's edits took them to +0.072 ns and +0.060 ns with
+  no slew or capacitance miss, on the draft's wires. Its detailed routing
+  fell from 31,135 violations to 9 in 22 iterations and then circled over
+  one spot in the east strip; it was stopped in iteration 26 to land, so
+  no routed ECO figure exists (`runs/top_r27_draft_eco.rst`).
+- The east strip (collector, register file) sets the router's tail: it holds
+  9,270 of the draft's 14,451 violations. Sized at 30% of its rows in place
+  of 45%, it kept a third of them fewer, but they still crowd from y 600 to
+  1200 um, so the next run should also spread the collector's cells inside
+  it (attempt in the same record, not committed).
 - The fanout check finds `u_cordic/starting[0]` and `starting[1]` at 21
   loads on the final tile: 20 gate inputs of their 12 selects and a scan
   input. Twelve copies of the flag (commit 1296810, reverted) moved the
