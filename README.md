@@ -141,7 +141,7 @@ it.
 | `make vectors` | writes `tests/cases/` from `model/gen_vectors.py` |
 | `make tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-finish` | builds the tile up to that stage under `build/ire_tile` |
 | `make tile-abstract` | writes the tile's LEF and Liberty views at slow, typical and fast |
-| `make top-place`, `top-cts`, `top-route` | builds the top on the tile's views under `build/ire_top` |
+| `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-finish` | builds the top on the tile's views under `build/ire_top`; `top-route` is a one-pass draft that the ECO extracts and routes again |
 | `make checks`, `make check-faults` | runs the project's own checks, and shows each failing on a broken input |
 | `make signoff` | rebuilds both levels where their inputs changed, runs `signoff run` on each and the project's own checks |
 | `make signoff-record-tile` | records the tile's main figures in `runs/signoff.csv` |
