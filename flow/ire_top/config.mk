@@ -57,7 +57,14 @@ export MAX_ROUTING_LAYER = TopMetal1
 export MATCH_CELL_FOOTPRINT = 0
 
 # Placement
-export PLACE_DENSITY = 0.60
+# Global placement packs each region to this density where its wires pull
+# the cells together, whatever the region's mean. At 0.60 the collector's
+# 24 x 50 result flops and their AND-OR merge reached 55-60% over the middle
+# of the east strip, a fence 41% full, and the draft route left 6,326
+# Metal2 to Metal4 violations there (top run r28, first attempt). At 0.45 a
+# trial global placement of that floorplan kept every 40 x 100 um window of
+# the strip at or below 49%.
+export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 # Keep none of the timing-driven placer's repairs. Kept at its first pass

@@ -88,9 +88,9 @@ set ::pin_channel [expr {26 * $::row_h}]
 set ::north_channel [expr {26 * $::row_h}]
 set core_h [expr {2 * $::tile_h + $::pin_channel + $::north_channel + $band_rows * $::row_h}]
 
-# Size each strip from its cells at 45% of the rows it spans, leaving room
-# for the clock tree, repair buffers and the pin fan-in
-# The west strip is sized at 22% instead: it also carries the BIST bus from
+# Size each strip from its cells at a share of the rows it spans, leaving
+# room for the clock tree, repair buffers and the pin fan-in.
+# The west strip is sized at 22%: it also carries the BIST bus from
 # its registers by the north pins down to both SRAM rows, the read-back up
 # to the pins and the DMA input's nets to both channels. At 45% its vertical
 # tracks overflowed by up to a quarter over 600 um of its height, spilling
@@ -98,9 +98,16 @@ set core_h [expr {2 * $::tile_h + $::pin_channel + $::north_channel + $band_rows
 # 40 to 70 global-route cells still overflowed where the strip meets the
 # north channel, and global routing did not converge in 300 rounds (top run
 # r24, sixth attempt).
-set strip_utilization 0.45
+# The east strip is sized at 30%. Its collector fence leaves out the top
+# 250 um and the margins, so at 45% the fence was 72% full at global
+# placement, and the strip held 9,270 of the 14,451 violations of the draft
+# route, its detailed routing stalling there after the ECO (top run r27). At
+# 30% the fence is 41% full; with placement density 0.60 the collector
+# still packed to 55-60% over the strip's middle, and the draft left 6,326
+# violations there (top run r28, first attempt). The placement density is
+# lowered as well (config.mk).
 set ::west_w [expr {$::site_w * ceil($west_area / 0.22 / $core_h / $::site_w)}]
-set ::east_w [expr {$::site_w * ceil($east_area / $strip_utilization / $core_h / $::site_w)}]
+set ::east_w [expr {$::site_w * ceil($east_area / 0.30 / $core_h / $::site_w)}]
 
 # Widen a strip where its north pins need more room, at one pin every
 # 0.48 um (Metal2 and Metal4 in turn) and 10 um to spare
