@@ -56,6 +56,49 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
+# Move the repair buffers out of the west fence's margins into the fence.
+# The margins along the west edge and over the north BIST pins are kept for
+# the port buffers, but repair buffers created after fencing may land there.
+# Antenna repair then found no room for its diodes beside them, and its
+# legalization failed on six such buffers at the north-west corner
+# (DPL-0036, top run r28, first route attempt). Port buffers and clock
+# cells stay where they are.
+proc ire_join_west_fence {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup west]
+  set box [lindex [[$block findRegion west] getBoundaries] 0]
+  set joined 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$inst getGroup] != "NULL" || [$inst getPlacementStatus] != "PLACED" ||
+         [string match *antenna* [$master getName]] } {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    if { $x >= [$box xMax] || ($x >= [$box xMin] && $y >= [$box yMin] && $y < [$box yMax]) } {
+      continue
+    }
+    set keep 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { [$net getSigType] == "CLOCK" || [llength [$net getBTerms]] > 0 } {
+        set keep 1
+        break
+      }
+    }
+    if { !$keep } {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "ire_join_west_fence: $joined cells moved from the west fence's margins into it"
+}
+ire_join_west_fence
 detailed_placement -max_displacement 1000
 check_placement
 global_connect
