@@ -322,6 +322,57 @@ if { $steps < 0 } {
 puts [format "ECO: read-back registers at %.3f ns, %d clk_core port registers at %.3f: %+d stages" \
   $readback_mean [llength $port_clock_pins] $port_mean $steps]
 
+# 1f. Port registers later than the port-register skew allows
+# Sign-off holds every port register of a clock within 0.5 ns of their
+# mean. On top run r28, 18 clk_core port registers of the DMA input, the
+# BIST port, the read sequencer and the collector's output stood 0.63 to
+# 0.76 ns after it, at the ends of long leaf wires from register-tree
+# buffers 400 to 700 um away. Each such register's clock pin moves up its
+# tree, through buffers only, to the first net that arrives within the
+# margin. Leaf buffers left without a load are taken out.
+set late_moved 0
+set emptied 0
+foreach pin $port_clock_pins {
+  set arrival [ire_late $pin]
+  if { $arrival - $port_mean <= $::ire_readback_margin } {
+    continue
+  }
+  set clk [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+  set net [$clk getNet]
+  set choice ""
+  while { [set driver [$net getFirstOutput]] != "NULL" } {
+    set inst [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+    set earlier [ire_late [get_pins [[$inst findITerm A] getName]]]
+    if { $earlier - $port_mean <= $::ire_readback_margin - 0.1 } {
+      set choice $net
+      break
+    }
+  }
+  if { $choice == "" } {
+    puts [format "ECO: %s at %.3f ns has no earlier clock net within the margin; left" [get_full_name $pin] $arrival]
+    continue
+  }
+  set old [$clk getNet]
+  $clk disconnect
+  $clk connect $choice
+  puts [format "ECO: port register %s clocked from %s, %.3f ns for %.3f" [get_full_name $pin] [$choice getName] \
+    $earlier $arrival]
+  incr late_moved
+  # Take out a leaf buffer that drove only moved registers
+  set loads [lmap iterm [$old getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set leaf [$old getFirstOutput]
+  if { $loads == {} && $leaf != "NULL" && [string match sg13g2_buf_* [[[$leaf getInst] getMaster] getName]] } {
+    odb::dbInst_destroy [$leaf getInst]
+    odb::dbNet_destroy $old
+    incr emptied
+  }
+}
+puts "ECO: $late_moved late port registers clocked earlier, $emptied leaf buffers taken out"
+
 # 1e. The core reset synchronizer's last stage clocked early
 # Its output reaches every register's reset pin across the die through
 # about 4 ns of tree, and on the flat design the recovery check inside
@@ -377,11 +428,7 @@ foreach net [$block getNets] {
       set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
     }
   }
-  if { $driver == "" || $loads == {} || $worst < 0.16 } {
-    continue
-  }
-  set own [get_property [get_pins [$driver getName]] slew_max]
-  if { $worst - $own < 0.06 } {
+  if { $driver == "" || $loads == {} } {
     continue
   }
   set sx 0
@@ -391,10 +438,21 @@ foreach net [$block getNets] {
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
   }
+  # A driver far from the registers of a leaf net also gets a buffer among
+  # them: on top run r28 four register-tree buffers in the SRAM band drove six registers
+  # each in the west strip, 400 to 700 um away, at up to 157 ps at typ.
+  lassign [[$driver getInst] getLocation] dx dy
+  set distance [expr {(abs($sx / [llength $loads] - $dx) + abs($sy / [llength $loads] - $dy)) / double($::ire_dbu)}]
+  set own [get_property [get_pins [$driver getName]] slew_max]
+  set leaf [expr {[llength $loads] == [llength [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]}]
+  if { ($distance < 250 || !$leaf) && ($worst < 0.16 || $worst - $own < 0.06) } {
+    continue
+  }
   set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_leaf
   ire_buffer_loads $net $loads sg13g2_buf_8 $name [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]
-  puts [format "ECO: leaf %s, %d registers at %.3f ns of slew for %.3f at its driver: buffered" \
-    [$net getName] [llength $loads] $worst $own]
+  puts [format "ECO: leaf %s, %d registers at %.3f ns of slew for %.3f at its driver, %.0f um away: buffered" \
+    [$net getName] [llength $loads] $worst $own $distance]
   incr leaf_buffers
 }
 puts "ECO: $leaf_buffers clock leaf buffers"
@@ -575,6 +633,28 @@ foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "PLACED" } {
     set wanted([$inst getName]) [$inst getLocation]
   }
+}
+# Put each new or resized cell on the row and site grid, inside its fence.
+# Left off the grid or outside its fence, the legalizer moved fenced cells
+# 320 to 435 um: three clock leaf buffers and two hold cells beside the
+# code_valid port, whose wires then cost 0.7 ns of setup (top run r28).
+# On the grid they stay within a few sites.
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_w [$site getWidth]
+set row_h [$site getHeight]
+foreach name [array names wanted] {
+  set inst [$block findInst $name]
+  lassign $wanted($name) x y
+  set x [expr {[$core xMin] + round(($x - [$core xMin]) / double($site_w)) * $site_w}]
+  set y [expr {[$core yMin] + round(($y - [$core yMin]) / double($row_h)) * $row_h}]
+  set group [$inst getGroup]
+  if { $group != "NULL" } {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set x [expr {max([$box xMin], min($x, [$box xMax] - [[$inst getMaster] getWidth]))}]
+    set y [expr {max([$box yMin], min($y, [$box yMax] - $row_h))}]
+  }
+  $inst setLocation $x $y
 }
 detailed_placement -max_displacement 500
 foreach inst $unchanged {
