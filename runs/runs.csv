@@ -36,3 +36,4 @@ r25,f2c8d36 on the routed database of run r24,ire_top,ECO edits and global route
 t14,"179d4cc (frozen RTL, from an empty build folder)",ire_tile,final (GDS) and sign-off PASS,+0.064 at sign-off,0,+0.125 at sign-off,0,0,"37,911 final, as t13",1239.36 x 665.28 um at 62%,tile_t14_rebuild.rst
 r26,179d4cc on the views of tile run t14,ire_top,clock tree (routing stopped in global route for lack of time),-0.439 (clock tree),-6.526,+0.079,,,,2821.44 x 1772.82 um (1.59:1),tile_t14_rebuild.rst
 r27,c154ca3 on the views of tile run t14,ire_top,"draft route, then the ECO's edits and 26 iterations of its detailed routing (stopped to land)",-0.492 (draft extracted); +0.072 after the ECO's edits,-2.219; 0 after the edits,-0.075; +0.060 after the edits,0 (draft and ECO),"14,451 (draft); 37 at the ECO's iteration 26",,2821.44 x 1772.82 um (1.59:1),top_r27_draft_eco.rst
+r28,9d69428 on the views of tile run t14,ire_top,final (GDS) and sign-off FAIL (slack and clocks),-0.320 (clock tree); -0.702 at sign-off,-3.092 (clock tree),+0.078 (clock tree); met at sign-off,0 (draft and ECO),"9,326 (draft, 5,172 in the east strip); 0 after the ECO's routing",,2897.28 x 1772.82 um (1.63:1),top_r28_east_strip.rst

@@ -18,33 +18,33 @@ across it. Run t13 repaired and routed it again in place.
 
 The design is not signed off. The tile is routed to GDS and reaches SIGNOFF
 PASS in both modes at every corner, with its figures in `runs/signoff.csv`.
-The top is routed to GDS with no router violation (run r24), and its
-sign-off run ends SIGNOFF FAIL with 23 checks passed; routing, IR drop, DRC
-and LVS failed only on stale pending rows, now removed, and slack, clocks
-and electrical stay open (`runs/top_r24_split.rst`). The RTL is frozen at
-commit d62ec72. The tile's figures come from commit 5fff692 (run t13), and
-a rebuild of commit 179d4cc from an empty build folder gave the same sign-off
-figures and SIGNOFF PASS (run t14, `runs/tile_t14_rebuild.rst`). The
-top's come from commit 78a8c17 (run r24) unless a row names another run.
-The routed top is pictured in `runs/images/ire_top_r24_route.png`. Run r27
-(commit c154ca3) took the top through a draft route and the timing ECO's
-edits, but its ECO routing did not finish (`runs/top_r27_draft_eco.rst`).
+The top is routed to GDS through its timing ECO with no router violation
+(run r28, commit 9d69428), and its sign-off run ends SIGNOFF FAIL: setup
+misses by 0.702 ns on 9 endpoints and the clocks section on port register
+skew and clock slew, all from cells that legalization put hundreds of um
+from their loads; hold, electrical limits, IR drop, LVS and routing pass
+(`runs/top_r28_east_strip.rst`). The RTL is frozen at commit d62ec72. The
+tile's figures come from commit 5fff692 (run t13), and a rebuild of commit
+179d4cc from an empty build folder gave the same sign-off figures and
+SIGNOFF PASS (run t14, `runs/tile_t14_rebuild.rst`). The top's come from
+run r28 unless a row names another run. The routed top is pictured in
+`runs/images/ire_top_r28_route.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.368 ns at sign-off (no timing ECO after routing); flat -0.460 ns | t13, r24 |
-| Hold at fast | met | tile +0.125 ns at sign-off; top -0.069 ns at fast, -0.013 ns at slow at sign-off; flat -0.069 ns at fast | t13, r24 |
+| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.702 ns at sign-off on 9 endpoints; flat -0.975 ns | t13, r28 |
+| Hold at fast | met | tile +0.125 ns at sign-off; top met at every corner at sign-off; flat -0.024 ns at fast | t13, r28 |
 | Latency, SRAM read to result | at most 31 cycles | 29 cycles, equal for every pixel | `ire_tile_tb` |
 | Throughput | 500 results per 1000 cycles | 500 | `ire_top_tb` workload |
-| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 4.384 ns with the tiles' own trees (`scripts/clock_latency.tcl` on the routed top) | t13, r24 |
-| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its routed netlist | t13, r24 |
+| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 4.093 ns with the tiles' own trees (`scripts/clock_latency.tcl` on the routed top) | t13, r28 |
+| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its routed netlist | t13, r28 |
 | Tile utilization | 58% | 57.9% at placement, 62% final | t7, t13 |
-| Channel between tiles | at most 30 um | 28.8 um | r24 |
-| Top aspect | about 1.6:1 | 2821.44 x 1772.82 um, 1.59:1 | r24 |
+| Channel between tiles | at most 30 um | 28.8 um | r28 |
+| Top aspect | about 1.6:1 | 2897.28 x 1772.82 um, 1.63:1 | r28 |
 | Tile size | 36,000 cells planned | 35,022 final without buffers, 37,911 with them | t13 |
-| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at 24.2 mW; top 0.099% on VDD and 0.137% on VSS at 146.9 mW in all | t13, r24 |
-| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340; top 8 own chains with the tiles' 32, flushed through a capture on the routed netlist with all 16 SRAM enables low | t13, r24 |
-| Global-route overflow | none | tile 0; top 0 | t13, r24 |
+| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at 24.2 mW; top 0.08% on VDD and 0.09% on VSS at 145 mW in all | t13, r28 |
+| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340; top 8 own chains with the tiles' 32, flushed through a capture on the routed netlist with all 16 SRAM enables low | t13, r28 |
+| Global-route overflow | none | tile 0; top 0 | t13, r28 |
 | DRC and LVS | clean | tile 0 and 0; top 0 and 0 at sign-off | t13, r24 |
 
 Closed:
@@ -65,42 +65,39 @@ Closed:
   The floorplan check passes on the placed top, and CI now runs it.
 - The multicycle paths from `scan_en` rest on the test protocol in
   `doc/interface.rst`, which the scan shift bench asserts.
-- CI on a clean clone with an empty HOME: 12 steps passed in 21 minutes
-  on 7 cores, while the top's clock tree ran beside it, the top's placement
-  and floorplan check among them (commit c154ca3).
+- CI on a clean clone with an empty HOME: 12 steps passed in 16 minutes
+  on 7 cores, the top's placement and floorplan check among them (commit
+  9d69428, while the top's ECO routed beside it).
 - The top's routing: nets that crossed the SRAM band over the SRAMs are
   split by row, the resets and `test_mode` have their own trees, the banks
-  keep to their channels, the west strip and the south channel are wider,
-  and estimates scale wire capacitance as sign-off does. Global routing
-  ends without overflow and detailed routing without violations; sign-off
-  finds DRC and LVS clean and the IR drop within its limit (run r24).
+  keep to their channels, both strips are sized for their routing, and
+  estimates scale wire capacitance as sign-off does. The route stage's
+  detailed routing is a one-pass draft; the timing ECO extracts it as
+  sign-off does, corrects the clock branches, repairs and routes the whole
+  top again. On run r28 the ECO's routing ended with no violation in 14
+  iterations and two antenna rounds, 78 minutes for the ECO and the
+  finish, and sign-off finds IR drop, LVS and routing within their limits.
 - The top's crossings and structure: the two clocks are declared related,
   as the specification times them together, and the 16 outputs that it
   fixes at zero are listed.
 
 Open, each with its figure in `signoff/pending` or here:
 
-- The top's timing after routing (run r24): setup -0.368 ns at slow on 22
-  endpoints (a feeder path and the BIST read-back), hold -0.069 ns at fast
-  on 13 endpoints (SRAM write data), port register skew 0.688 ns at the
-  read-back registers, clock slew 172.7 ps at typ on 6 pins, and one SRAM
-  pin each over its slew and capacitance limits. Flat timing fails at
-  -0.460 ns setup and -0.069 ns hold.
-- The top's timing ECO (`flow/ire_top/eco.tcl`, run by `make top-eco`)
-  extracts the routed top as sign-off does, corrects its clock branches,
-  repairs and routes it again. The route stage's detailed routing is now a
-  one-pass draft that the ECO extracts and always routes again (commit
-  c154ca3). On run r27 the draft's extraction read setup -0.492 ns and hold
-  -0.075 ns, and the ECO's edits took them to +0.072 ns and +0.060 ns with
-  no slew or capacitance miss, on the draft's wires. Its detailed routing
-  fell from 31,135 violations to 9 in 22 iterations and then circled over
-  one spot in the east strip; it was stopped in iteration 26 to land, so
-  no routed ECO figure exists (`runs/top_r27_draft_eco.rst`).
-- The east strip (collector, register file) sets the router's tail: it holds
-  9,270 of the draft's 14,451 violations. Sized at 30% of its rows in place
-  of 45%, it kept a third of them fewer, but they still crowd from y 600 to
-  1200 um, so the next run should also spread the collector's cells inside
-  it (attempt in the same record, not committed).
+- The top's timing and clocks at sign-off (run r28): setup -0.702 ns at
+  slow on 9 endpoints, `code_valid` to the DMA input's three clock gates
+  through a hold cell that legalization put 425 um from the port; port
+  register skew 0.757 ns on 18 port registers and clock slew 156.7 ps at
+  typ on 6 pins, behind leaf wires up to 700 um long and three ECO leaf
+  buffers that legalization moved 345 to 374 um from their registers.
+  Flat timing fails at -0.975 ns setup and -0.024 ns hold. Commit f360d45
+  keeps the ECO's new cells on the grid inside their fence, which held
+  them within a few sites in a trial on r28's database, buffers far leaf
+  nets and clocks late port registers earlier; its run (r29) is not part
+  of these figures.
+- In the east strip, the collector's result flops share tie cells eight to
+  a net in name order, so the tie nets run along the strip's height: they
+  carried 544 of the strip's 5,172 draft violations on run r28. The ECO's
+  routing cleared them, but sharing ties by place would free the strip.
 - The fanout check finds `u_cordic/starting[0]` and `starting[1]` at 21
   loads on the final tile: 20 gate inputs of their 12 selects and a scan
   input. Twelve copies of the flag (commit 1296810, reverted) moved the
@@ -133,7 +130,7 @@ lock,design,bench,coverage,mutants` at both levels, the tile flow through
 placement with its constraint and floorplan checks, the fanout check, and
 `signoff run --early` on the placed tile and the synthesized top, and the
 top's floorplan and placement with their check. It took 10 minutes on an
-earlier machine, and 21 to 23 minutes on this one with other runs beside
+earlier machine, and 16 to 23 minutes on this one with other runs beside
 it.
 
 | Command | Result |
