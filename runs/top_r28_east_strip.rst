@@ -88,14 +88,16 @@ layout's flow report reads setup -0.422 ns, TNS -0.945 ns, hold +0.018 ns.
 Sign-off
 --------
 
-``signoff run signoff/ire_top.toml`` on run r28: SIGNOFF FAIL.
+``signoff run signoff/ire_top.toml`` on run r28: SIGNOFF FAIL, 27 sections
+passed; failed: electrical; open: slack, clocks, record.
 
 =============  ==========================================================
 Section        Result
 =============  ==========================================================
 slack          open: setup -0.702 ns at slow in func, 9 of 6,484
                endpoints (2.148 ns in all): ``code_valid`` to the DMA
-               input's three clock gates; hold passes at every corner
+               input's three clock gates; hold passes at every corner,
+               worst +0.007 ns
 clocks         open: port register skew 0.757 ns (0.5 allowed), 18 of
                650 clk_core port registers over (DMA input, BIST port,
                read sequencer, the collector's output flags); clock slew
@@ -105,11 +107,11 @@ electrical     fails only because its pending row has nothing left to
 ir             passes: 0.08% on VDD and 0.09% on VSS at 145 mW
 lvs            passes
 routing        passes
-DRC            see the run's sign-off log (not finished when this record
-               was written)
+drc            passes (88 minutes, beside the next run's ECO)
 =============  ==========================================================
 
-Every other section passes as on run r24.
+Every other section passes as on run r24; record stays open until the
+top passes a whole run.
 
 Cause of the three misses
 -------------------------

@@ -22,7 +22,8 @@ The top is routed to GDS through its timing ECO with no router violation
 (run r28, commit 9d69428), and its sign-off run ends SIGNOFF FAIL: setup
 misses by 0.702 ns on 9 endpoints and the clocks section on port register
 skew and clock slew, all from cells that legalization put hundreds of um
-from their loads; hold, electrical limits, IR drop, LVS and routing pass
+from their loads; hold, electrical limits, IR drop, DRC, LVS and routing
+pass
 (`runs/top_r28_east_strip.rst`). The RTL is frozen at commit d62ec72. The
 tile's figures come from commit 5fff692 (run t13), and a rebuild of commit
 179d4cc from an empty build folder gave the same sign-off figures and
@@ -45,7 +46,7 @@ run r28 unless a row names another run. The routed top is pictured in
 | Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at 24.2 mW; top 0.08% on VDD and 0.09% on VSS at 145 mW in all | t13, r28 |
 | Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340; top 8 own chains with the tiles' 32, flushed through a capture on the routed netlist with all 16 SRAM enables low | t13, r28 |
 | Global-route overflow | none | tile 0; top 0 | t13, r28 |
-| DRC and LVS | clean | tile 0 and 0; top 0 and 0 at sign-off | t13, r24 |
+| DRC and LVS | clean | tile 0 and 0; top 0 and 0 at sign-off | t13, r28 |
 
 Closed:
 
@@ -76,7 +77,8 @@ Closed:
   sign-off does, corrects the clock branches, repairs and routes the whole
   top again. On run r28 the ECO's routing ended with no violation in 14
   iterations and two antenna rounds, 78 minutes for the ECO and the
-  finish, and sign-off finds IR drop, LVS and routing within their limits.
+  finish, and sign-off finds DRC, LVS, IR drop and routing within their
+  limits.
 - The top's crossings and structure: the two clocks are declared related,
   as the specification times them together, and the 16 outputs that it
   fixes at zero are listed.
