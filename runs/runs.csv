@@ -37,3 +37,4 @@ t14,"179d4cc (frozen RTL, from an empty build folder)",ire_tile,final (GDS) and 
 r26,179d4cc on the views of tile run t14,ire_top,clock tree (routing stopped in global route for lack of time),-0.439 (clock tree),-6.526,+0.079,,,,2821.44 x 1772.82 um (1.59:1),tile_t14_rebuild.rst
 r27,c154ca3 on the views of tile run t14,ire_top,"draft route, then the ECO's edits and 26 iterations of its detailed routing (stopped to land)",-0.492 (draft extracted); +0.072 after the ECO's edits,-2.219; 0 after the edits,-0.075; +0.060 after the edits,0 (draft and ECO),"14,451 (draft); 37 at the ECO's iteration 26",,2821.44 x 1772.82 um (1.59:1),top_r27_draft_eco.rst
 r28,9d69428 on the views of tile run t14,ire_top,final (GDS) and sign-off FAIL (slack and clocks),-0.320 (clock tree); -0.702 at sign-off,-3.092 (clock tree),+0.078 (clock tree); met at sign-off,0 (draft and ECO),"9,326 (draft, 5,172 in the east strip); 0 after the ECO's routing",,2897.28 x 1772.82 um (1.63:1),top_r28_east_strip.rst
+r29,"f360d45 (ECO only, on run r28's draft)",ire_top,"final (GDS) and sign-off FAIL (slack, clocks and electrical)",-0.158 at sign-off,,-0.052 at sign-off (fast),0 (ECO),0 after the ECO's routing,,2897.28 x 1772.82 um (1.63:1),top_r29_eco_rules.rst

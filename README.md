@@ -18,23 +18,25 @@ across it. Run t13 repaired and routed it again in place.
 
 The design is not signed off. The tile is routed to GDS and reaches SIGNOFF
 PASS in both modes at every corner, with its figures in `runs/signoff.csv`.
-The top is routed to GDS through its timing ECO with no router violation
-(run r28, commit 9d69428), and its sign-off run ends SIGNOFF FAIL: setup
-misses by 0.702 ns on 9 endpoints and the clocks section on port register
-skew and clock slew, all from cells that legalization put hundreds of um
-from their loads; hold, electrical limits, IR drop, DRC, LVS and routing
-pass
-(`runs/top_r28_east_strip.rst`). The RTL is frozen at commit d62ec72. The
-tile's figures come from commit 5fff692 (run t13), and a rebuild of commit
-179d4cc from an empty build folder gave the same sign-off figures and
-SIGNOFF PASS (run t14, `runs/tile_t14_rebuild.rst`). The top's come from
-run r28 unless a row names another run. The routed top is pictured in
-`runs/images/ire_top_r28_route.png`.
+The top is routed to GDS through its timing ECO with no router violation.
+Its last run, r29 (commit f360d45, the ECO run again on run r28's draft),
+ends SIGNOFF FAIL: setup -0.158 ns on 2 endpoints, hold -0.052 ns at fast
+on one port path, port register skew 0.509 ns, clock slew 242.4 ps at typ
+and a fanout of 26 on six clock-tree buffers, the last three from an ECO
+rule that overshot (`runs/top_r29_eco_rules.rst`). Run r28 (commit
+9d69428) ended with setup -0.702 ns, hold met, port skew 0.757 ns, clock
+slew 156.7 ps and the electrical limits met (`runs/top_r28_east_strip.rst`).
+DRC, LVS, IR drop and routing pass on run r28. The RTL is frozen at commit
+d62ec72. The tile's figures come from commit 5fff692 (run t13), and a
+rebuild of commit 179d4cc from an empty build folder gave the same
+sign-off figures and SIGNOFF PASS (run t14, `runs/tile_t14_rebuild.rst`).
+The top's figures come from the run that each row names. The routed top is
+pictured in `runs/images/ire_top_r29_route.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.702 ns at sign-off on 9 endpoints; flat -0.975 ns | t13, r28 |
-| Hold at fast | met | tile +0.125 ns at sign-off; top met at every corner at sign-off; flat -0.024 ns at fast | t13, r28 |
+| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.158 ns at sign-off on 2 endpoints (r29), -0.702 ns (r28); flat -0.161 ns (r29), -0.975 ns (r28) | t13, r29, r28 |
+| Hold at fast | met | tile +0.125 ns at sign-off; top -0.052 ns at fast on one port path (r29), met at every corner (r28); flat -0.021 ns at fast (r29), -0.024 ns (r28) | t13, r29, r28 |
 | Latency, SRAM read to result | at most 31 cycles | 29 cycles, equal for every pixel | `ire_tile_tb` |
 | Throughput | 500 results per 1000 cycles | 500 | `ire_top_tb` workload |
 | Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 4.093 ns with the tiles' own trees (`scripts/clock_latency.tcl` on the routed top) | t13, r28 |
@@ -85,17 +87,23 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or here:
 
-- The top's timing and clocks at sign-off (run r28): setup -0.702 ns at
+- The top's timing and clocks at sign-off. Run r28: setup -0.702 ns at
   slow on 9 endpoints, `code_valid` to the DMA input's three clock gates
   through a hold cell that legalization put 425 um from the port; port
   register skew 0.757 ns on 18 port registers and clock slew 156.7 ps at
   typ on 6 pins, behind leaf wires up to 700 um long and three ECO leaf
   buffers that legalization moved 345 to 374 um from their registers.
-  Flat timing fails at -0.975 ns setup and -0.024 ns hold. Commit f360d45
-  keeps the ECO's new cells on the grid inside their fence, which held
-  them within a few sites in a trial on r28's database, buffers far leaf
-  nets and clocks late port registers earlier; its run (r29) is not part
-  of these figures.
+  Flat timing fails at -0.975 ns setup and -0.024 ns hold (-0.161 ns and
+  -0.021 ns on run r29). Commit f360d45
+  puts the ECO's new cells on the grid inside their fence before
+  legalization (the largest move fell to 77 um), buffers far leaf nets and
+  clocks late port registers from higher tree nets. Run r29 of it: setup
+  -0.158 ns on 2 read-back endpoints, hold -0.052 ns at fast from
+  `res_ready`, port skew 0.509 ns on 5 registers, and the last rule's
+  side effects: clock slew 242.4 ps at typ on 80 pins and fanouts of 9 to
+  26 on six clock buffers. That rule should give each group of late
+  registers a buffer of its own and take its port registers as sign-off
+  does; not yet run.
 - In the east strip, the collector's result flops share tie cells eight to
   a net in name order, so the tie nets run along the strip's height: they
   carried 544 of the strip's 5,172 draft violations on run r28. The ECO's
