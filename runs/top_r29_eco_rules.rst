@@ -65,9 +65,10 @@ electrical    pass                         fanout 9 to 26 at six
                                            allowed)
 ============  ===========================  ===============================
 
-IR drop passes at 0.07% on VDD and 0.09% on VSS (144 mW). The other
-sections that had run when this record was written pass as on run r28;
-DRC and LVS were still running.
+IR drop passes at 0.07% on VDD and 0.09% on VSS (144 mW), and LVS
+passes. The other sections pass as on run r28, except DRC, which was still
+running after 63 minutes when this record landed: no DRC figure exists for
+run r29.
 
 Flat timing (``scripts/flat_timing.tcl``, func mode, on sign-off's
 netlists and SPEF of r29 and tile run t14): setup -0.161 ns at slow (TNS

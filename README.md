@@ -22,8 +22,10 @@ The top is routed to GDS through its timing ECO with no router violation.
 Its last run, r29 (commit f360d45, the ECO run again on run r28's draft),
 ends SIGNOFF FAIL: setup -0.158 ns on 2 endpoints, hold -0.052 ns at fast
 on one port path, port register skew 0.509 ns, clock slew 242.4 ps at typ
-and a fanout of 26 on six clock-tree buffers, the last three from an ECO
-rule that overshot (`runs/top_r29_eco_rules.rst`). Run r28 (commit
+and fanouts of 9 to 26 on six clock-tree buffers; the hold miss, the slew
+and the fanouts come from an ECO rule that overshot. LVS and IR drop pass
+on r29; its DRC had not finished when these figures landed
+(`runs/top_r29_eco_rules.rst`). Run r28 (commit
 9d69428) ended with setup -0.702 ns, hold met, port skew 0.757 ns, clock
 slew 156.7 ps and the electrical limits met (`runs/top_r28_east_strip.rst`).
 DRC, LVS, IR drop and routing pass on run r28. The RTL is frozen at commit
