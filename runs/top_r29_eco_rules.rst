@@ -67,7 +67,7 @@ electrical    pass                         fanout 9 to 26 at six
 
 IR drop passes at 0.07% on VDD and 0.09% on VSS (144 mW), and LVS
 passes. The other sections pass as on run r28, except DRC, which was still
-running after 63 minutes when this record landed: no DRC figure exists for
+running after an hour when this record landed: no DRC figure exists for
 run r29.
 
 Flat timing (``scripts/flat_timing.tcl``, func mode, on sign-off's
