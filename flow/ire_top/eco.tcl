@@ -33,9 +33,12 @@ set ::ire_dbu [$block getDbUnitsPerMicron]
 # late derate
 set ::ire_stage_delay 0.105
 set ::ire_sram_lead 0.25
-# The read-back registers' mean arrival may stand this far after the mean of
-# all port registers: sign-off allows 0.5 ns with macros
-set ::ire_readback_margin 0.42
+# Port registers may stand this far after their mean in this script's
+# figures, the read-back registers (1c) and leaf groups (1f) alike: sign-off
+# allows 0.5 ns with macros, timed without the late derate, and on top run
+# r29 its mean stood 0.075 ns below this script's divided by 1.05, so 0.39
+# here is about 0.45 ns there
+set ::ire_port_margin 0.39
 
 proc ire_extract { name } {
   define_process_corner -ext_model_index 0 X
@@ -56,6 +59,15 @@ proc ire_report { name } {
   report_worst_slack -min -digits 3
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count 1 -digits 3
+  report_checks -path_delay min -group_path_count 1 -digits 3
+  if { [info exists ::ire_port_pins] } {
+    set mean [ire_mean $::ire_port_pins]
+    set latest [tcl::mathfunc::max {*}[lmap pin $::ire_port_pins { ire_late $pin }]]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $::ire_port_pins { ire_late $pin }]]
+    puts [format "port registers: %d at %.3f ns, from %+.3f to %+.3f about it" [llength $::ire_port_pins] $mean \
+      [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+  }
 }
 
 # Worst slack of the paths that end at (to) or start from (from) a list of
@@ -199,6 +211,87 @@ proc ire_buffer_loads { net loads master name x y } {
   return $buffer
 }
 
+# Nets that the ECO makes have no extracted wire, and a timer that reads
+# none sees only their pins: on top run r29 a new SRAM output buffer drove
+# 14 fF in these figures (a trial on run r28's draft) and 63 fF at
+# sign-off. Each new net gets a wire load for its pins' bounding box at the
+# estimates' capacitance per micron (rc.tcl), for setup (max) as at the slow
+# corner and for hold (min) as at the fast one.
+proc ire_new_net_loads {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [info exists ::ire_old_nets($name)] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if { $ok } {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] ok x y
+      if { $ok } {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if { [llength $xs] < 2 } {
+      continue
+    }
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::ire_dbu)}]
+    set pins [get_nets -quiet $name]
+    if { $pins == {} } {
+      continue
+    }
+    set_load -max -wire_load [expr {$length * 1.73072E-04 * 1.12}] $pins
+    set_load -min -wire_load [expr {$length * 1.73072E-04 * 0.88}] $pins
+    incr count
+  }
+  puts "ECO: wire loads set on $count new nets"
+}
+
+# Input pins on a net
+proc ire_loads { net } {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+# The nets above a clock net through buffers, each with its arrival at the
+# buffer that it drives: {net arrival buffer} from the nearest up
+proc ire_up_nets { net } {
+  set up {}
+  while { [set driver [$net getFirstOutput]] != "NULL" } {
+    set inst [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+    lappend up [list $net [ire_late [get_pins [[$inst findITerm A] getName]]] $inst]
+  }
+  return $up
+}
+
+# Take out the buffers above a net that has lost its last load
+proc ire_prune { net } {
+  set pruned 0
+  while { [ire_loads $net] == {} && [set driver [$net getFirstOutput]] != "NULL" &&
+          [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    set inst [$driver getInst]
+    set up [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $up
+    incr pruned
+  }
+  return $pruned
+}
+
 ire_extract 5_eco_before
 
 # Leave a routed top that already meets sign-off's slack and electrical
@@ -221,6 +314,10 @@ if { $clean } {
 
 # Note each cell's place and master, to find what the repair changes
 array set before {}
+array set ::ire_old_nets {}
+foreach net [$block getNets] {
+  set ::ire_old_nets([$net getName]) 1
+}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
@@ -243,6 +340,18 @@ foreach inst [$block getInsts] {
   }
 }
 set core_mean [ire_mean $register_pins]
+# Each SRAM branch's last buffer drives its SRAM clock pins and their
+# wire, 213 fF: as an sg13g2_buf_8 (trunk.tcl) its pins saw 0.26 ns of slew
+# at the slow corner (top run r29), which costs the read path 0.07 ns of the SRAM's
+# clock-to-output (its Liberty table). The larger buffer goes in first, so
+# that the branch is then timed with it.
+foreach name {clk_sram_west_buffer clk_sram_east_buffer} {
+  set inst [$block findInst $name]
+  if { [[$inst getMaster] getName] != "sg13g2_buf_16" } {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    puts "ECO: $name sized up to sg13g2_buf_16"
+  }
+}
 foreach name {clk_sram_west_buffer clk_sram_east_buffer clk_tile_west_buffer clk_tile_east_buffer} {
   set inst [$block findInst $name]
   set mean [ire_mean [ire_sinks $inst]]
@@ -286,6 +395,11 @@ foreach inst [$block getInsts] {
 }
 
 # 1c. The read-back subtree within the port-register skew
+# Port registers are taken in the functional mode, as sign-off takes them:
+# with scan_en free (the flow's SDC) every scan register starts a port path (2,486 of them
+# against sign-off's 650 on top run r29, whose mean then stood 0.16 ns
+# later than sign-off's).
+set_case_analysis 0 [get_ports scan_en]
 array set port_regs {}
 set port_pins {}
 foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
@@ -309,11 +423,13 @@ foreach {name inst} [array get port_regs] {
     lappend port_clock_pins $pin
   }
 }
+unset_case_analysis [get_ports scan_en]
+set ::ire_port_pins $port_clock_pins
 set readback [$block findInst clk_readback_root]
 set readback_pins [ire_subtree_registers [[$readback findITerm X] getNet]]
 set port_mean [ire_mean $port_clock_pins]
 set readback_mean [ire_mean $readback_pins]
-set steps [expr {-int(ceil(($readback_mean - $port_mean - $::ire_readback_margin * 1.05) / $::ire_stage_delay))}]
+set steps [expr {-int(ceil(($readback_mean - $port_mean - $::ire_port_margin) / $::ire_stage_delay))}]
 if { $steps < 0 } {
   ire_chain_shift [$readback findITerm A] $steps
 } else {
@@ -322,56 +438,70 @@ if { $steps < 0 } {
 puts [format "ECO: read-back registers at %.3f ns, %d clk_core port registers at %.3f: %+d stages" \
   $readback_mean [llength $port_clock_pins] $port_mean $steps]
 
-# 1f. Port registers later than the port-register skew allows
-# Sign-off holds every port register of a clock within 0.5 ns of their
-# mean. On top run r28, 18 clk_core port registers of the DMA input, the
-# BIST port, the read sequencer and the collector's output stood 0.63 to
-# 0.76 ns after it, at the ends of long leaf wires from register-tree
-# buffers 400 to 700 um away. Each such register's clock pin moves up its
-# tree, through buffers only, to the first net that arrives within the
-# margin. Leaf buffers left without a load are taken out.
-set late_moved 0
-set emptied 0
+# 1f. Leaf nets of port registers later than the port-register skew allows
+# On the draft of top run r28, 68 clk_core port registers stood over
+# 0.35 ns after the port registers' mean: the 32 read-back registers (1c)
+# and the rest at the ends of leaf wires from register-tree buffers 300 to
+# 650 um away. The leaf buffer of a group past IRE_PORT_MARGIN takes its
+# input from a higher net of its tree, through buffers only: the first
+# whose gain brings the group within the margin less 0.1 ns, keeps its earliest port register within
+# the margin before the mean, and leaves that net's fanout within the
+# kit's limit of 8. Buffers that are left with no load go. Moving single
+# registers up instead (run r29) put 23 loads on two level-3 buffers and
+# broke the clock slew and fanout limits.
+array set late_nets {}
 foreach pin $port_clock_pins {
   set arrival [ire_late $pin]
-  if { $arrival - $port_mean <= $::ire_readback_margin } {
+  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+  lappend late_nets([$net getName]) $arrival
+}
+set climbed 0
+set pruned 0
+foreach name [lsort [array names late_nets]] {
+  set latest [tcl::mathfunc::max {*}$late_nets($name)]
+  set earliest [tcl::mathfunc::min {*}$late_nets($name)]
+  if { $latest - $port_mean <= $::ire_port_margin } {
     continue
   }
-  set clk [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
-  set net [$clk getNet]
+  set net [$block findNet $name]
+  set leaf [$net getFirstOutput]
+  if { $leaf == "NULL" || ![string match sg13g2_buf_* [[[$leaf getInst] getMaster] getName]] } {
+    puts [format "ECO: %s, port registers up to %.3f ns after the mean, has no leaf buffer; left" $name \
+      [expr {$latest - $port_mean}]]
+    continue
+  }
+  set input [[$leaf getInst] findITerm A]
+  set from [$input getNet]
+  set base [ire_late [get_pins [$input getName]]]
+  # Whether the nets passed so far lose their last load with the buffer
+  set empties [expr {[llength [ire_loads $from]] == 1}]
   set choice ""
-  while { [set driver [$net getFirstOutput]] != "NULL" } {
-    set inst [$driver getInst]
-    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+  foreach step [ire_up_nets $from] {
+    lassign $step up arrival
+    set gain [expr {$base - $arrival}]
+    if { $earliest - $gain - $port_mean < -$::ire_port_margin } {
       break
     }
-    set net [[$inst findITerm A] getNet]
-    set earlier [ire_late [get_pins [[$inst findITerm A] getName]]]
-    if { $earlier - $port_mean <= $::ire_readback_margin - 0.1 } {
-      set choice $net
+    set fanout [expr {[llength [ire_loads $up]] + ($empties ? 0 : 1)}]
+    if { $latest - $gain - $port_mean <= $::ire_port_margin - 0.1 && $fanout <= 8 } {
+      set choice $up
       break
     }
+    set empties [expr {$empties && [llength [ire_loads $up]] == 1}]
   }
   if { $choice == "" } {
-    puts [format "ECO: %s at %.3f ns has no earlier clock net within the margin; left" [get_full_name $pin] $arrival]
+    puts [format "ECO: %s, port registers up to %.3f ns after the mean, has no net above within the limits; left" \
+      $name [expr {$latest - $port_mean}]]
     continue
   }
-  set old [$clk getNet]
-  $clk disconnect
-  $clk connect $choice
-  puts [format "ECO: port register %s clocked from %s, %.3f ns for %.3f" [get_full_name $pin] [$choice getName] \
-    $earlier $arrival]
-  incr late_moved
-  # Take out a leaf buffer that drove only moved registers
-  set loads [lmap iterm [$old getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  set leaf [$old getFirstOutput]
-  if { $loads == {} && $leaf != "NULL" && [string match sg13g2_buf_* [[[$leaf getInst] getMaster] getName]] } {
-    odb::dbInst_destroy [$leaf getInst]
-    odb::dbNet_destroy $old
-    incr emptied
-  }
+  $input disconnect
+  $input connect $choice
+  incr pruned [ire_prune $from]
+  puts [format "ECO: %s (port registers %.3f to %.3f ns after the mean) fed from %s, %.3f ns earlier" $name \
+    [expr {$earliest - $port_mean}] [expr {$latest - $port_mean}] [$choice getName] $gain]
+  incr climbed
 }
-puts "ECO: $late_moved late port registers clocked earlier, $emptied leaf buffers taken out"
+puts "ECO: $climbed leaf buffers fed from higher nets, $pruned buffers left without a load taken out"
 
 # 1e. The core reset synchronizer's last stage clocked early
 # Its output reaches every register's reset pin across the die through
@@ -386,15 +516,9 @@ foreach sync [$block getInsts] {
   }
   set clk [$sync findITerm CLK]
   set arrival [ire_late [get_pins [$clk getName]]]
-  set net [$clk getNet]
   set choice ""
-  while { [set driver [$net getFirstOutput]] != "NULL" } {
-    set inst [$driver getInst]
-    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-    set earlier [ire_late [get_pins [[$inst findITerm A] getName]]]
+  foreach step [ire_up_nets [$clk getNet]] {
+    lassign $step net earlier
     if { $arrival - $earlier >= 0.45 } {
       set choice $net
       break
@@ -413,6 +537,7 @@ foreach sync [$block getInsts] {
 # corner; six bank registers at the end of one long leaf wire had 173 ps
 # (top run r24).
 set leaf_buffers 0
+set moved_leaves 0
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue
@@ -438,24 +563,57 @@ foreach net [$block getNets] {
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
   }
-  # A driver far from the registers of a leaf net also gets a buffer among
-  # them: on top run r28 four register-tree buffers in the SRAM band drove six registers
-  # each in the west strip, 400 to 700 um away, at up to 157 ps at typ.
+  # A buffer far from the registers of a leaf net moves among them: on top
+  # run r28 four register-tree buffers in the SRAM band drove six registers
+  # each in the west strip, 400 to 700 um away, at up to 157 ps at typ. A
+  # new buffer in front of the registers (run r29) added its own delay and
+  # took them 0.12 ns later, past the port-register skew; a new buffer in
+  # the old one's place, fed from its input, keeps the tree's depth.
   lassign [[$driver getInst] getLocation] dx dy
   set distance [expr {(abs($sx / [llength $loads] - $dx) + abs($sy / [llength $loads] - $dy)) / double($::ire_dbu)}]
   set own [get_property [get_pins [$driver getName]] slew_max]
-  set leaf [expr {[llength $loads] == [llength [lmap iterm [$net getITerms] {
-    expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]}]
+  # Antenna diodes that protected the long wire, and the tree builder's
+  # dummy loads (inverters that drive nothing), don't count as loads
+  set diodes {}
+  foreach iterm [ire_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { $master == "sg13g2_antennanp" ||
+         ([string match sg13g2_inv_* $master] && [[$inst findITerm Y] getNet] == "NULL") } {
+      lappend diodes $inst
+    }
+  }
+  set leaf [expr {[llength $loads] + [llength $diodes] == [llength [ire_loads $net]]}]
   if { ($distance < 250 || !$leaf) && ($worst < 0.16 || $worst - $own < 0.06) } {
     continue
   }
   set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_leaf
-  ire_buffer_loads $net $loads sg13g2_buf_8 $name [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]
+  set x [expr {$sx / [llength $loads]}]
+  set y [expr {$sy / [llength $loads]}]
+  set old [$driver getInst]
+  if { $distance >= 250 && $leaf && [string match sg13g2_buf_* [[$old getMaster] getName]] &&
+       ![string match *_delay_* [$old getName]] } {
+    set master [[$old getMaster] getName]
+    set input [[$old findITerm A] getNet]
+    ire_buffer_loads $input $loads $master $name $x $y
+    odb::dbInst_destroy $old
+    # The long wire goes with its diodes and dummy loads; the new routing
+    # gets its own diodes
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+    }
+    odb::dbNet_destroy $net
+    puts [format "ECO: leaf %s, %d registers at %.3f ns of slew, %.0f um from its driver: driver moved among them" \
+      $name [llength $loads] $worst $distance]
+    incr moved_leaves
+    continue
+  }
+  ire_buffer_loads $net $loads sg13g2_buf_8 $name $x $y
   puts [format "ECO: leaf %s, %d registers at %.3f ns of slew for %.3f at its driver, %.0f um away: buffered" \
     [$net getName] [llength $loads] $worst $own $distance]
   incr leaf_buffers
 }
-puts "ECO: $leaf_buffers clock leaf buffers"
+puts "ECO: $leaf_buffers clock leaf buffers added, $moved_leaves leaf buffers moved to their registers"
 
 # 2a. Hold delay cells on the read-back output paths
 # The read-back registers are clocked after the reference of the output
@@ -553,10 +711,14 @@ foreach iterm $drivers {
   incr weak
 }
 puts "ECO: $weak weak drivers buffered"
+ire_new_net_loads
 ire_report after_clock_edits
 
 # 2b. Repair on the extracted figures, then buffer any SRAM output still
 # over its capacitance limit right at its pin
+# Buffers of the smallest sizes drove the new long wires too weakly: an
+# sg13g2_buf_1 at an SRAM output took 0.38 ns at sign-off (top run r29)
+set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 10
 sta::with_output_to_variable report {
   report_check_types -max_capacitance -violators
@@ -578,8 +740,14 @@ foreach line [split $report "\n"] {
   incr macro_buffers
 }
 puts "ECO: $macro_buffers SRAM outputs buffered at their pins"
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 0.06
+# The margins cover what these figures cannot see: new nets have no
+# extracted wire until the top is routed again. On top run r29 this repair
+# ended at +0.058 ns of setup and +0.060 ns of hold, and sign-off then read
+# -0.158 ns (an SRAM read path) and -0.052 ns.
+ire_new_net_loads
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 0.1
+ire_new_net_loads
 ire_report after_repair
 
 # 3. Legalize only the new and resized cells
