@@ -19,37 +19,39 @@ across it. Run t13 repaired and routed it again in place.
 The design is not signed off. The tile is routed to GDS and reaches SIGNOFF
 PASS in both modes at every corner, with its figures in `runs/signoff.csv`.
 The top is routed to GDS through its timing ECO with no router violation.
-Its last run, r29 (commit f360d45, the ECO run again on run r28's draft),
-ends SIGNOFF FAIL: setup -0.158 ns on 2 endpoints, hold -0.052 ns at fast
-on one port path, port register skew 0.509 ns, clock slew 242.4 ps at typ
-and fanouts of 9 to 26 on six clock-tree buffers; the hold miss, the slew
-and the fanouts come from an ECO rule that overshot. LVS and IR drop pass
-on r29; its DRC had not finished when these figures landed
-(`runs/top_r29_eco_rules.rst`). Run r28 (commit
-9d69428) ended with setup -0.702 ns, hold met, port skew 0.757 ns, clock
-slew 156.7 ps and the electrical limits met (`runs/top_r28_east_strip.rst`).
-DRC, LVS, IR drop and routing pass on run r28. The RTL is frozen at commit
+Its last run, r30 (commit 565eca3, the ECO run again on run r28's draft),
+ends SIGNOFF FAIL on two sections only, each just over its limit: setup
+-0.023 ns on 1 endpoint (an SRAM read to the BIST read-back), hold
+-0.008 ns at fast on one scan shift path, and port register skew
+0.514 ns on 7 registers (0.5 allowed). Clock slew and the electrical
+limits pass again, and LVS, IR drop and routing pass
+(`runs/top_r30_leaf_rules.rst`). Run r29 (commit f360d45) ended with
+setup -0.158 ns, hold -0.052 ns, port skew 0.509 ns, clock slew 242.4 ps
+and fanouts of 9 to 26 (`runs/top_r29_eco_rules.rst`); run r28 (commit
+9d69428) with setup -0.702 ns and port skew 0.757 ns
+(`runs/top_r28_east_strip.rst`). DRC passes on run r28; run r30's DRC
+was still running when these figures landed. The RTL is frozen at commit
 d62ec72. The tile's figures come from commit 5fff692 (run t13), and a
 rebuild of commit 179d4cc from an empty build folder gave the same
 sign-off figures and SIGNOFF PASS (run t14, `runs/tile_t14_rebuild.rst`).
 The top's figures come from the run that each row names. The routed top is
-pictured in `runs/images/ire_top_r29_route.png`.
+pictured in `runs/images/ire_top_r30_route.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.158 ns at sign-off on 2 endpoints (r29), -0.702 ns (r28); flat -0.161 ns (r29), -0.975 ns (r28) | t13, r29, r28 |
-| Hold at fast | met | tile +0.125 ns at sign-off; top -0.052 ns at fast on one port path (r29), met at every corner (r28); flat -0.021 ns at fast (r29), -0.024 ns (r28) | t13, r29, r28 |
+| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.023 ns at sign-off on 1 endpoint (r30), -0.158 ns (r29); flat -0.193 ns (r30), -0.161 ns (r29) | t13, r30, r29 |
+| Hold at fast | met | tile +0.125 ns at sign-off; top -0.008 ns at fast on one scan shift path (r30), -0.052 ns (r29); flat -0.023 ns at fast (r30), -0.021 ns (r29) | t13, r30, r29 |
 | Latency, SRAM read to result | at most 31 cycles | 29 cycles, equal for every pixel | `ire_tile_tb` |
 | Throughput | 500 results per 1000 cycles | 500 | `ire_top_tb` workload |
-| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 4.093 ns with the tiles' own trees (`scripts/clock_latency.tcl` on the routed top) | t13, r28 |
-| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its routed netlist | t13, r28 |
+| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 4.042 ns with the tiles' own trees, top registers 2.978 to 3.858 ns, SRAMs 2.992 to 3.070 ns (`scripts/clock_latency.tcl` on the routed top) | t13, r30 |
+| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its routed netlist | t13, r30 |
 | Tile utilization | 58% | 57.9% at placement, 62% final | t7, t13 |
 | Channel between tiles | at most 30 um | 28.8 um | r28 |
 | Top aspect | about 1.6:1 | 2897.28 x 1772.82 um, 1.63:1 | r28 |
 | Tile size | 36,000 cells planned | 35,022 final without buffers, 37,911 with them | t13 |
-| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at 24.2 mW; top 0.08% on VDD and 0.09% on VSS at 145 mW in all | t13, r28 |
+| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at 24.2 mW; top 0.07% on VDD and 0.09% on VSS | t13, r30 |
 | Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340; top 8 own chains with the tiles' 32, flushed through a capture on the routed netlist with all 16 SRAM enables low | t13, r28 |
-| Global-route overflow | none | tile 0; top 0 | t13, r28 |
+| Global-route overflow | none | tile 0; top 0 | t13, r30 |
 | DRC and LVS | clean | tile 0 and 0; top 0 and 0 at sign-off | t13, r28 |
 
 Closed:
@@ -89,23 +91,25 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or here:
 
-- The top's timing and clocks at sign-off. Run r28: setup -0.702 ns at
-  slow on 9 endpoints, `code_valid` to the DMA input's three clock gates
-  through a hold cell that legalization put 425 um from the port; port
-  register skew 0.757 ns on 18 port registers and clock slew 156.7 ps at
-  typ on 6 pins, behind leaf wires up to 700 um long and three ECO leaf
-  buffers that legalization moved 345 to 374 um from their registers.
-  Flat timing fails at -0.975 ns setup and -0.024 ns hold (-0.161 ns and
-  -0.021 ns on run r29). Commit f360d45
-  puts the ECO's new cells on the grid inside their fence before
-  legalization (the largest move fell to 77 um), buffers far leaf nets and
-  clocks late port registers from higher tree nets. Run r29 of it: setup
-  -0.158 ns on 2 read-back endpoints, hold -0.052 ns at fast from
-  `res_ready`, port skew 0.509 ns on 5 registers, and the last rule's
-  side effects: clock slew 242.4 ps at typ on 80 pins and fanouts of 9 to
-  26 on six clock buffers. That rule should give each group of late
-  registers a buffer of its own and take its port registers as sign-off
-  does; not yet run.
+- The top's timing and clocks at sign-off. Run r30: setup -0.023 ns on
+  one read-back endpoint, behind a bank select (an `o21ai_1`) that drives
+  67 fF at 1.03 ns of slew, which the ECO's weak-driver rule did not take
+  because its own figures had that path over 0.1 ns of slack; hold
+  -0.008 ns at fast on one scan shift path in the collector; port
+  register skew 0.514 ns on 7 registers, behind leaf buffers that the ECO
+  moved to their registers, whose new input wires its figures cannot see
+  before the top is routed again. A fix is a metal-level ECO on the
+  routed top (size the select, delay the one scan input, feed the late
+  leaves from one level higher); it has not been written. Flat timing on
+  r30 fails at -0.193 ns setup (`scan_in[12]` into tile 1's scan input in
+  the functional mode, whose input budget counts from a tile 0 register)
+  and -0.023 ns hold (`u_collector/result[6]` to `res_data[6]`). Earlier runs:
+  r29 -0.158 ns, -0.052 ns, 0.509 ns, 242.4 ps of clock slew and fanouts
+  up to 26; r28 -0.702 ns and 0.757 ns.
+- The ECO's routing took 29 iterations and three antenna rounds on run
+  r30, 134 minutes for the ECO and the finish against 78 on run r28; its
+  first antenna round stalled at 57 shorts for three iterations at the
+  lower-left corner of `u_tile0`.
 - In the east strip, the collector's result flops share tie cells eight to
   a net in name order, so the tie nets run along the strip's height: they
   carried 544 of the strip's 5,172 draft violations on run r28. The ECO's
