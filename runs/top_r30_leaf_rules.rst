@@ -106,13 +106,16 @@ Diagnosis
 - The read-back setup miss fell from -0.158 to -0.023 ns. The SRAM clock
   pins now see 0.169 ns of slew. What is left is a weak driver: the bank's
   ``o21ai_1`` that selects the SRAM word drives 67 fF at 1.03 ns of slew.
-  The ECO's weak-driver rule takes only paths within 0.1 ns of failing in
-  its own figures, and this one was not among them.
+  The ECO's weak-driver rule buffers a driver only on a path within
+  0.1 ns of failing and at over 0.45 ns of slew in its own figures, and
+  left this one alone; which of the two kept it out was not traced.
 - Port skew is 0.014 ns over on 7 registers. Moving 24 leaf buffers to
   their registers put the long wire ahead of each one; the registers
-  behind it, ``u_dma_in/write_full`` among them, came later than the ECO's
-  figures showed, since a moved buffer's input pin has no place in the
-  parent net's extracted wire until the top is routed again.
+  behind it, ``u_dma_in/write_full`` among them (behind a leaf buffer
+  moved 487 um), came later than the ECO's figures showed: +0.337 ns
+  about the mean after the edits, +0.435 ns once routed. The likely
+  reason, not traced, is that a moved buffer's input pin has no place in
+  the parent net's extracted wire until the top is routed again.
 - The hold miss is a scan shift path inside the collector (-0.008 ns at
   fast), which the ECO's figures had at +0.028 ns.
 

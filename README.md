@@ -93,8 +93,9 @@ Open, each with its figure in `signoff/pending` or here:
 
 - The top's timing and clocks at sign-off. Run r30: setup -0.023 ns on
   one read-back endpoint, behind a bank select (an `o21ai_1`) that drives
-  67 fF at 1.03 ns of slew, which the ECO's weak-driver rule did not take
-  because its own figures had that path over 0.1 ns of slack; hold
+  67 fF at 1.03 ns of slew, which the ECO's weak-driver rule left alone
+  (in its figures the path kept 0.1 ns of slack or the slew stayed under
+  0.45 ns; which of the two was not traced); hold
   -0.008 ns at fast on one scan shift path in the collector; port
   register skew 0.514 ns on 7 registers, behind leaf buffers that the ECO
   moved to their registers, whose new input wires its figures cannot see
