@@ -18,6 +18,7 @@ help:
 	@echo "make tile-cells                  print the tile's cell counts by stage"
 	@echo "make tile-times                  print the tile's run time by step"
 	@echo "make top-synth ... top-finish    build ire_top up to a stage, on the tile's views"
+	@echo "make top-fix                     mend the finished top by a late ECO (flow variant fix)"
 	@echo "make top-regions                 print the top's region utilization after placement"
 	@echo "make top-picture                 draw the placed top"
 	@echo "make ci                          run the continuous integration steps"

@@ -25,7 +25,7 @@ endef
 signoff-tile: $(BUILD)/ire_tile/stamp/finish $(BUILD)/ire_tile/stamp/abstract
 	$(call signoff_level,ire_tile)
 
-signoff-top: $(BUILD)/ire_top/stamp/finish | signoff-tile
+signoff-top: $(BUILD)/ire_top/stamp/fix | signoff-tile
 	$(call signoff_level,ire_top)
 
 signoff-verdicts:
@@ -43,5 +43,5 @@ signoff-verdicts:
 signoff-record-tile: $(BUILD)/ire_tile/stamp/finish $(BUILD)/ire_tile/stamp/abstract
 	signoff run signoff/ire_tile.toml --record
 
-signoff-record-top: $(BUILD)/ire_top/stamp/finish
+signoff-record-top: $(BUILD)/ire_top/stamp/fix
 	signoff run signoff/ire_top.toml --record

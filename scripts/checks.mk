@@ -4,12 +4,14 @@ BUILD ?= build
 CHECKS_OUT ?= $(BUILD)/checks
 CHECK_TILE_BASE ?= $(BUILD)/ire_tile/results/ihp-sg13g2/ire_tile/base
 CHECK_TOP_BASE ?= $(BUILD)/ire_top/results/ihp-sg13g2/ire_top/base
+# The top's final layout is the late ECO's flow variant
+CHECK_TOP_FINAL ?= $(BUILD)/ire_top/results/ihp-sg13g2/ire_top/fix
 
 # Judge the final databases unless given others
 TILE_CHECK_DB ?= $(CHECK_TILE_BASE)/6_final.odb
-TOP_CHECK_DB ?= $(CHECK_TOP_BASE)/6_final.odb
+TOP_CHECK_DB ?= $(CHECK_TOP_FINAL)/6_final.odb
 TILE_CHECK_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/ire_tile/parasitics/slow_*.spef) $(CHECK_TILE_BASE)/6_final.spef)
-TOP_CHECK_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/ire_top/parasitics/slow_*.spef) $(CHECK_TOP_BASE)/6_final.spef)
+TOP_CHECK_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/ire_top/parasitics/slow_*.spef) $(CHECK_TOP_FINAL)/6_final.spef)
 
 # Read the top's macros from these views
 SRAM_SLOW_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib

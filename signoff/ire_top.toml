@@ -10,8 +10,9 @@ related_clocks = [["clk_core", "clk_ctrl"]]
 
 [files]
 synth = "build/ire_top/results/ihp-sg13g2/ire_top/base/1_2_yosys.v"
-odb = "build/ire_top/results/ihp-sg13g2/ire_top/base/6_final.odb"
-gds = "build/ire_top/results/ihp-sg13g2/ire_top/base/6_final.gds"
+# The late ECO's flow variant (flow/ire_top/fix.tcl)
+odb = "build/ire_top/results/ihp-sg13g2/ire_top/fix/6_final.odb"
+gds = "build/ire_top/results/ihp-sg13g2/ire_top/fix/6_final.gds"
 
 # Modes
 [[mode]]

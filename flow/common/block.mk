@@ -20,6 +20,9 @@ block_config = flow/$(1)/config.mk
 block_results = $(BUILD)/$(1)/results/$(call design_field,$(1),platform)/$(1)/base
 block_reports = $(BUILD)/$(1)/reports/$(call design_field,$(1),platform)/$(1)/base
 block_logs = $(BUILD)/$(1)/logs/$(call design_field,$(1),platform)/$(1)/base
+# A block with a late ECO (flow/NAME/fix.tcl) signs off the flow
+# variant that it writes, else the finished layout
+block_final = $(if $(wildcard flow/$(1)/fix.tcl),$(subst /base,/fix,$(call block_results,$(1))),$(call block_results,$(1)))
 
 COMMON_MAKE = flow/common/platform.mk
 # Scripts that only report or write views change no stage's result
@@ -33,6 +36,7 @@ stage_hooks_cts = trunk.tcl clock.tcl rc.tcl
 stage_hooks_route = route.tcl fastroute.tcl rc.tcl
 stage_hooks_eco = eco.tcl rc.tcl
 stage_hooks_finish = finish.tcl
+stage_hooks_fix = fix.tcl eco.tcl rc.tcl
 block_hooks = $(wildcard $(addprefix flow/$(1)/,$(stage_hooks_$(2))))
 
 # Inputs of each stage: the previous stage's stamp, settings and scripts.
@@ -96,6 +100,9 @@ $(BUILD)/%/stamp/eco.sha: $(BUILD)/%/stamp/route FORCE
 $(BUILD)/%/stamp/finish.sha: $(BUILD)/%/stamp/eco FORCE
 	$(call write_hash,$(call stage_inputs,$*,finish,eco))
 
+$(BUILD)/%/stamp/fix.sha: $(BUILD)/%/stamp/finish FORCE
+	$(call write_hash,$(call stage_inputs,$*,fix,finish))
+
 # The clock period file follows the constraints by date in the stock flow,
 # so it is removed to follow them by content.
 $(BUILD)/%/stamp/synth: $(BUILD)/%/stamp/synth.sha
@@ -145,6 +152,24 @@ $(BUILD)/%/stamp/finish: $(BUILD)/%/stamp/finish.sha
 	  REPORT_STAGE=6_final
 	$(call finish_stage,finishing)
 
+# A block with a late ECO script (fix.tcl) mends the finished layout in a flow
+# variant of its own, fix, starting each time from a copy of the finished
+# database, and writes its own final database, reports and GDS there
+$(BUILD)/%/stamp/fix: $(BUILD)/%/stamp/fix.sha
+	$(call start_stage,late ECO)
+	$(if $(wildcard flow/$*/fix.tcl),rm -rf $(foreach d,results reports logs objects,$(BUILD)/$*/$(d)/$(call design_field,$*,platform)/$*/fix) && \
+	  mkdir -p $(call block_final,$*) && \
+	  cp $(call block_results,$*)/6_final.odb $(call block_final,$*)/6_0_routed.odb && \
+	  cp $(call block_results,$*)/6_final.sdc $(call block_final,$*)/6_0_routed.sdc && \
+	  $(call orfs,$*) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/$*/fix.tcl RUN_LOG_NAME_STEM=6_0_fix && \
+	  cp $(call block_final,$*)/6_0_routed.sdc $(call block_final,$*)/6_1_fill.sdc && \
+	  cp $(call block_final,$*)/6_0_routed.sdc $(call block_final,$*)/6_final.sdc && \
+	  $(call orfs,$*) FLOW_VARIANT=fix do-6_report do-gds && \
+	  $(call orfs,$*) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=6_timing \
+	    REPORT_STAGE=6_final && \
+	  $(call block_picture_in,$*,6_final,fix))
+	$(call finish_stage,late ECO)
+
 # Views come from the database of the stage that NAME_VIEW_STAGE names,
 # the finished layout unless set
 view_stage = $(or $($(1)_VIEW_STAGE),finish)
@@ -175,12 +200,19 @@ block_picture = mkdir -p -m 700 $(CURDIR)/$(BUILD)/$(1)/gui && \
   PICTURE_STAGE=$(2) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/$(1)/gui \
   openroad -gui -no_init -threads $(NUM_CORES) flow/common/picture.tcl > $(call block_logs,$(1))/$(2)_picture.log 2>&1
 
+block_picture_in = mkdir -p -m 700 $(CURDIR)/$(BUILD)/$(1)/gui && \
+  RESULTS_DIR=$(CURDIR)/$(subst /base,/$(3),$(call block_results,$(1))) \
+  REPORTS_DIR=$(CURDIR)/$(subst /base,/$(3),$(call block_reports,$(1))) \
+  PICTURE_STAGE=$(2) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/$(1)/gui \
+  openroad -gui -no_init -threads $(NUM_CORES) flow/common/picture.tcl \
+  > $(CURDIR)/$(subst /base,/$(3),$(call block_logs,$(1)))/$(2)_picture.log 2>&1
+
 # Print the cell counts of every stage that exists
 block_cells = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/cells.tcl RUN_LOG_NAME_STEM=cells
 
 # Short names: make PREFIX-synth, PREFIX-floorplan and so on
 define block_targets
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-finish $(2)-abstract $(2)-cells $(2)-times
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-finish $(2)-fix $(2)-abstract $(2)-cells $(2)-times
 $(2)-synth: $(BUILD)/$(1)/stamp/synth
 $(2)-floorplan: $(BUILD)/$(1)/stamp/floorplan
 $(2)-place: $(BUILD)/$(1)/stamp/place
@@ -188,6 +220,7 @@ $(2)-cts: $(BUILD)/$(1)/stamp/cts
 $(2)-route: $(BUILD)/$(1)/stamp/route
 $(2)-eco: $(BUILD)/$(1)/stamp/eco
 $(2)-finish: $(BUILD)/$(1)/stamp/finish
+$(2)-fix: $(BUILD)/$(1)/stamp/fix
 $(2)-abstract: $(BUILD)/$(1)/stamp/abstract
 $(2)-cells:
 	@$$(call block_cells,$(1))
