@@ -46,14 +46,21 @@ foreach line [split [read $fh] "\n"] {
 }
 close $fh
 
-# Margins on this stage's figures. Setup and hold as extracted here equal
-# sign-off's (top run r30: -0.023 ns and -0.008 ns on both sides). Sign-off
+# Margins on this stage's figures. Before routing, setup and hold as
+# extracted here equal sign-off's (top run r30: -0.023 ns and -0.008 ns on
+# both sides), but the whole top is routed again after the edits, and that
+# moves them: on top run r31 (margins 0.05 and 0.03) the read-back paths
+# came out 0.3 ns worse in these figures and sign-off read setup -0.051 ns
+# on two read-back endpoints whose o21ai_1 selects were left alone, and
+# hold -0.0003 ns at res_valid's scan input, +0.031 ns here before routing.
+# So weak drivers are buffered on every path within the ECO stage's repair
+# margin, 0.3 ns, and hold is kept to 0.06 ns. Sign-off
 # times port-register arrivals without the late derate and its mean stood
 # 0.076 ns below this script's divided by 1.05 (r30), so a register at
 # 0.41 ns after the mean here stands about 0.47 ns after it there, against
 # 0.5 allowed.
-set ::ire_fix_setup_margin 0.05
-set ::ire_fix_hold_margin 0.03
+set ::ire_fix_setup_margin 0.3
+set ::ire_fix_hold_margin 0.06
 set ::ire_fix_port_limit 0.41
 set ::ire_port_margin 0.39
 # Slow-corner delay that a buffer's new input wire costs, per micron: a
@@ -258,17 +265,23 @@ ire_new_net_loads
 # H. Data pins within the hold margin at the fast corner: a delay cell in
 # front of the pin, where the pin's setup slack at the slow corner keeps
 # 0.5 ns. Ports are left to the port budgets.
-set delayed 0
+# The paths are read before any edit: an edit frees them.
+set candidates {}
 foreach path [find_timing_paths -path_delay min -slack_max $::ire_fix_hold_margin -group_path_count 1000 \
   -endpoint_path_count 1 -corner fast] {
   set pin [get_property $path endpoint]
   if { [get_property $pin is_port] } {
     continue
   }
-  set slack [get_property $path slack]
+  lappend candidates [list $pin [get_property $path slack]]
+}
+set delayed 0
+foreach candidate $candidates {
+  lassign $candidate pin slack
   set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow]
   set setup [expr {$setup_paths == {} ? 10.0 : [get_property [lindex $setup_paths 0] slack]}]
-  set iterm [$block findITerm [get_full_name $pin]]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [expr {$inst == "NULL" ? "NULL" : [$inst findITerm [get_property $pin lib_pin_name]]}]
   if { $iterm == "NULL" || $setup < 0.5 } {
     puts [format "FIX: hold %.3f ns at %s, setup %.3f ns: left" $slack [get_full_name $pin] $setup]
     continue
