@@ -18,41 +18,45 @@ across it. Run t13 repaired and routed it again in place.
 
 The design is not signed off. The tile is routed to GDS and reaches SIGNOFF
 PASS in both modes at every corner, with its figures in `runs/signoff.csv`.
-The top is routed to GDS through its timing ECO with no router violation.
-Its last run, r30 (commit 565eca3, the ECO run again on run r28's draft),
-ends SIGNOFF FAIL on two sections only, each just over its limit: setup
--0.023 ns on 1 endpoint (an SRAM read to the BIST read-back), hold
--0.008 ns at fast on one scan shift path, and port register skew
-0.514 ns on 7 registers (0.5 allowed). Clock slew and the electrical
-limits pass again, and LVS, IR drop and routing pass
-(`runs/top_r30_leaf_rules.rst`). Run r29 (commit f360d45) ended with
+The top is routed to GDS through its timing ECO and a late ECO
+(`make top-fix`, flow variant `fix`) with no router violation. Its last
+run, r31 (commit ceb17d5, the late ECO on run r30's final layout), ends
+SIGNOFF FAIL on timing alone: setup -0.051 ns on 2 endpoints (SRAM reads
+of `u_bank1` to the BIST read-back) and hold -0.0003 ns at fast on one
+scan shift path; its clocks section failed only because the pending row
+for the port-register skew, which now passes, was still listed (removed
+since). Port-register skew, clock slew, the electrical limits, LVS, IR
+drop and routing pass (`runs/top_r31_late_eco.rst`). Run r30 (commit
+565eca3) ended with setup -0.023 ns, hold -0.008 ns and port skew
+0.514 ns (`runs/top_r30_leaf_rules.rst`); run r29 (commit f360d45) with
 setup -0.158 ns, hold -0.052 ns, port skew 0.509 ns, clock slew 242.4 ps
-and fanouts of 9 to 26 (`runs/top_r29_eco_rules.rst`); run r28 (commit
-9d69428) with setup -0.702 ns and port skew 0.757 ns
-(`runs/top_r28_east_strip.rst`). DRC passes on run r28; run r30's DRC
-was still running when these figures landed. The RTL is frozen at commit
+and fanouts of 9 to 26 (`runs/top_r29_eco_rules.rst`). DRC passes on run
+r28; run r30's DRC did not finish before its session ended, and run
+r31's was still running when these figures landed. Commit 2577c91 widens the late ECO's margins after r31's misses;
+its run (r32) had not finished at landing, so no figure here comes from
+it. The RTL is frozen at commit
 d62ec72. The tile's figures come from commit 5fff692 (run t13), and a
 rebuild of commit 179d4cc from an empty build folder gave the same
 sign-off figures and SIGNOFF PASS (run t14, `runs/tile_t14_rebuild.rst`).
 The top's figures come from the run that each row names. The routed top is
-pictured in `runs/images/ire_top_r30_route.png`.
+pictured in `runs/images/ire_top_r31_route.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.023 ns at sign-off on 1 endpoint (r30), -0.158 ns (r29); flat -0.193 ns (r30), -0.161 ns (r29) | t13, r30, r29 |
-| Hold at fast | met | tile +0.125 ns at sign-off; top -0.008 ns at fast on one scan shift path (r30), -0.052 ns (r29); flat -0.023 ns at fast (r30), -0.021 ns (r29) | t13, r30, r29 |
+| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.051 ns at sign-off on 2 endpoints (r31), -0.023 ns (r30); flat -0.216 ns (r31), -0.193 ns (r30) | t13, r31, r30 |
+| Hold at fast | met | tile +0.125 ns at sign-off; top -0.0003 ns at fast on one scan shift path (r31), -0.008 ns (r30); flat -0.011 ns at fast (r31), -0.023 ns (r30) | t13, r31, r30 |
 | Latency, SRAM read to result | at most 31 cycles | 29 cycles, equal for every pixel | `ire_tile_tb` |
 | Throughput | 500 results per 1000 cycles | 500 | `ire_top_tb` workload |
-| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 4.042 ns with the tiles' own trees, top registers 2.978 to 3.858 ns, SRAMs 2.992 to 3.070 ns (`scripts/clock_latency.tcl` on the routed top) | t13, r30 |
-| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its routed netlist | t13, r30 |
+| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 4.047 ns with the tiles' own trees, top registers 3.015 to 3.890 ns, SRAMs 2.981 to 3.083 ns (`scripts/clock_latency.tcl` on the routed top); port-register skew within sign-off's 0.5 ns | t13, r31 |
+| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its routed netlist | t13, r31 |
 | Tile utilization | 58% | 57.9% at placement, 62% final | t7, t13 |
 | Channel between tiles | at most 30 um | 28.8 um | r28 |
 | Top aspect | about 1.6:1 | 2897.28 x 1772.82 um, 1.63:1 | r28 |
 | Tile size | 36,000 cells planned | 35,022 final without buffers, 37,911 with them | t13 |
-| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at 24.2 mW; top 0.07% on VDD and 0.09% on VSS | t13, r30 |
+| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at 24.2 mW; top 0.07% on VDD and 0.09% on VSS | t13, r31 |
 | Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340; top 8 own chains with the tiles' 32, flushed through a capture on the routed netlist with all 16 SRAM enables low | t13, r28 |
-| Global-route overflow | none | tile 0; top 0 | t13, r30 |
-| DRC and LVS | clean | tile 0 and 0; top 0 and 0 at sign-off | t13, r28 |
+| Global-route overflow | none | tile 0; top 0 | t13, r31 |
+| DRC and LVS | clean | tile 0 and 0; top DRC 0 at sign-off (r28), LVS clean (r31) | t13, r28, r31 |
 
 Closed:
 
@@ -85,32 +89,48 @@ Closed:
   iterations and two antenna rounds, 78 minutes for the ECO and the
   finish, and sign-off finds DRC, LVS, IR drop and routing within their
   limits.
+- The top's clocks at sign-off: port-register skew and clock slew pass on
+  run r31, after the late ECO fed eight register-tree buffers of the west
+  strip, the reset synchronizer and the collector from the net above their
+  driver (0.08 to 0.25 ns earlier).
 - The top's crossings and structure: the two clocks are declared related,
   as the specification times them together, and the 16 outputs that it
   fixes at zero are listed.
 
 Open, each with its figure in `signoff/pending` or here:
 
-- The top's timing and clocks at sign-off. Run r30: setup -0.023 ns on
-  one read-back endpoint, behind a bank select (an `o21ai_1`) that drives
-  67 fF at 1.03 ns of slew, which the ECO's weak-driver rule left alone
-  (in its figures the path kept 0.1 ns of slack or the slew stayed under
-  0.45 ns; which of the two was not traced); hold
-  -0.008 ns at fast on one scan shift path in the collector; port
-  register skew 0.514 ns on 7 registers, behind leaf buffers that the ECO
-  moved to their registers, whose new input wires its figures cannot see
-  before the top is routed again. A fix is a metal-level ECO on the
-  routed top (size the select, delay the one scan input, feed the late
-  leaves from one level higher); it has not been written. Flat timing on
-  r30 fails at -0.193 ns setup (`scan_in[12]` into tile 1's scan input in
-  the functional mode, whose input budget counts from a tile 0 register)
-  and -0.023 ns hold (`u_collector/result[6]` to `res_data[6]`). Earlier runs:
-  r29 -0.158 ns, -0.052 ns, 0.509 ns, 242.4 ps of clock slew and fanouts
-  up to 26; r28 -0.702 ns and 0.757 ns.
+- The top's timing at sign-off. Run r31: setup -0.051 ns and -0.024 ns
+  on two read-back endpoints of `u_bank1`, the worst behind a bank select
+  (an `o21ai_1`) that drives 63 fF at 0.96 ns of slew; hold -0.0003 ns at
+  fast on the collector's `res_valid` scan input. The late ECO's weak-driver
+  rule took only paths within 0.05 ns of setup, and routing the whole top
+  again moved the read-back paths by up to 0.3 ns in its own figures;
+  commit 2577c91 takes every path within 0.3 ns (41 buffers on r30's
+  layout) and keeps 0.06 ns of hold (5 delay cells), but had not been run
+  to sign-off at landing. The late ECO's extraction right after routing
+  reads setup about 0.2 ns worse than sign-off (r31: -0.243 ns against
+  -0.051 ns; r30: -0.248 ns against -0.023 ns); why is not traced.
+  Flat timing on r31 fails at -0.216 ns setup (`scan_in[12]` into tile
+  1's scan input in the functional mode, whose input budget counts from a
+  tile 0 register) and -0.011 ns hold at fast (`u_collector/result[6]` to
+  `res_data[6]`). Earlier runs: r30 -0.023 ns, -0.008 ns and
+  port skew 0.514 ns; r29 -0.158 ns, -0.052 ns, 0.509 ns, 242.4 ps of
+  clock slew and fanouts up to 26.
+- Routing only the nets that an ECO touches does not work on the routed
+  top: the router cannot read back 2,217 of its wires (DRT-1010, paths
+  that start with an extended point), and with those taken off it routed
+  every net again and began at 388,998 violations (run r31's first
+  attempt). Every ECO therefore routes the whole top again (about 2 hours
+  at 14 threads), which also moves the paths that it did not touch.
+- The late ECO copies the weak-driver rule of the ECO stage (its step 2b)
+  rather than sharing it, since a change of `eco.tcl` would run that stage
+  again; they should become one procedure when the ECO stage next changes.
 - The ECO's routing took 29 iterations and three antenna rounds on run
   r30, 134 minutes for the ECO and the finish against 78 on run r28; its
   first antenna round stalled at 57 shorts for three iterations at the
-  lower-left corner of `u_tile0`.
+  lower-left corner of `u_tile0`. The late ECO's routing on r31 (151
+  minutes in all) stalled in its first antenna round for seven iterations
+  of four to ten minutes on Metal5 at the north SRAM row's pin edge.
 - In the east strip, the collector's result flops share tie cells eight to
   a net in name order, so the tie nets run along the strip's height: they
   carried 544 of the strip's 5,172 draft violations on run r28. The ECO's
@@ -156,6 +176,7 @@ it.
 | `make tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-finish` | builds the tile up to that stage under `build/ire_tile` |
 | `make tile-abstract` | writes the tile's LEF and Liberty views at slow, typical and fast |
 | `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-finish` | builds the top on the tile's views under `build/ire_top`; `top-route` is a one-pass draft that the ECO extracts and routes again |
+| `make top-fix` | the late ECO on a copy of the finished top, in the flow variant `fix`, which sign-off and the own checks read |
 | `make checks`, `make check-faults` | runs the project's own checks, and shows each failing on a broken input |
 | `make signoff` | rebuilds both levels where their inputs changed, runs `signoff run` on each and the project's own checks |
 | `make signoff-record-tile` | records the tile's main figures in `runs/signoff.csv` |
