@@ -634,6 +634,13 @@ on the extracted figures:
 - a leaf net whose wire makes the register pins' slew gets a buffer at its
   registers.
 
+A late ECO (``flow/ire_top/fix.tcl``, ``make top-fix``) then works on a
+copy of the finished top with every placed cell kept in place: a late group
+of port registers is fed from the net above its buffer's driver where that
+net passes near it, weak drivers on paths near the setup limit get a buffer
+and data pins near the hold limit a delay cell, and the top is routed again
+(top run r31: port-register skew and clock slew within sign-off's limits).
+
 SRAM read path
 --------------
 
