@@ -63,11 +63,15 @@ check-latency-top: check-latency-tile
 	  -block $(CHECKS_OUT)/latency_tile/ire_tile.latency $(TOP_CHECK_DB)
 
 # Time both levels flat from signoff's netlists and parasitics
+# All four runs go ahead, and the target fails after them if any failed.
+FLAT_RUNS = slow:func fast:func slow:shift fast:shift
 check-flat-timing:
-	scripts/flat_timing.tcl -corner slow -mode func
-	scripts/flat_timing.tcl -corner fast -mode func
-	scripts/flat_timing.tcl -corner slow -mode shift
-	scripts/flat_timing.tcl -corner fast -mode shift
+	@failed=""; for run in $(FLAT_RUNS); do \
+	  corner=$${run%%:*}; mode=$${run##*:}; \
+	  echo "scripts/flat_timing.tcl -corner $$corner -mode $$mode"; \
+	  scripts/flat_timing.tcl -corner $$corner -mode $$mode || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL in$$failed"; exit 1; fi
 
 # Show each check failing on a broken input
 # A demonstration passes only when its check fails with the expected message.
