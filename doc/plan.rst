@@ -640,6 +640,9 @@ of port registers is fed from the net above its buffer's driver where that
 net passes near it, weak drivers on paths near the setup limit get a buffer
 and data pins near the hold limit a delay cell, and the top is routed again
 (top run r31: port-register skew and clock slew within sign-off's limits).
+Taking every path within 0.3 ns of setup for its weak-driver buffers and
+0.06 ns of hold for its delay cells, it brought the top to sign-off in
+top run r32 (setup +0.119 ns at slow, hold +0.069 ns at fast).
 
 SRAM read path
 --------------

@@ -14,49 +14,51 @@ four hardened tiles (`ire_tile`) under a hardened top (`ire_top`).
 The picture shows the tile routed in run t9, with the Metal5 grid straps
 across it. Run t13 repaired and routed it again in place.
 
+![routed top, run r32](runs/images/ire_top_r32_route.png)
+
+The top as signed off in run r32: the eight SRAMs in the middle band, the
+four tiles as black boxes under the Metal5 and TopMetal1 grid, and the
+west and east strips of top logic.
+
 ## Status
 
-The design is not signed off. The tile is routed to GDS and reaches SIGNOFF
-PASS in both modes at every corner, with its figures in `runs/signoff.csv`.
-The top is routed to GDS through its timing ECO and a late ECO
-(`make top-fix`, flow variant `fix`) with no router violation. Its last
-run, r31 (commit ceb17d5, the late ECO on run r30's final layout), ends
-SIGNOFF FAIL on timing alone: setup -0.051 ns on 2 endpoints (SRAM reads
-of `u_bank1` to the BIST read-back) and hold -0.0003 ns at fast on one
-scan shift path; its clocks section failed only because the pending row
-for the port-register skew, which now passes, was still listed (removed
-since). Port-register skew, clock slew, the electrical limits, LVS, IR
-drop and routing pass (`runs/top_r31_late_eco.rst`). Run r30 (commit
-565eca3) ended with setup -0.023 ns, hold -0.008 ns and port skew
-0.514 ns (`runs/top_r30_leaf_rules.rst`); run r29 (commit f360d45) with
-setup -0.158 ns, hold -0.052 ns, port skew 0.509 ns, clock slew 242.4 ps
-and fanouts of 9 to 26 (`runs/top_r29_eco_rules.rst`). DRC passes on run
-r28; run r30's DRC did not finish before its session ended, and run
-r31's was still running when these figures landed. Commit 2577c91 widens the late ECO's margins after r31's misses;
-its run (r32) had not finished at landing, so no figure here comes from
-it. The RTL is frozen at commit
-d62ec72. The tile's figures come from commit 5fff692 (run t13), and a
-rebuild of commit 179d4cc from an empty build folder gave the same
+Both levels are signed off. The tile is routed to GDS and reaches SIGNOFF
+PASS in both modes at every corner (run t13, rebuilt as t14). The top is
+routed to GDS through its timing ECO and a late ECO (`make top-fix`, flow
+variant `fix`), and its run r32 (commit 2577c91, the late ECO on run
+r30's final layout) reaches SIGNOFF PASS in both modes at every corner:
+setup +0.119 ns at slow, hold +0.069 ns at fast, DRC clean (0 markers of 862 rules), LVS clean,
+IR drop 0.07% on VDD and 0.09% on VSS, in a whole run from commit 4c71776
+(`runs/top_r32_late_eco_margins.rst`).
+Both levels' figures are in `runs/signoff.csv`. What stays open is the
+project's own flat timing across the hierarchy (-0.026 ns setup on a scan
+input in the functional mode, -0.007 ns hold on one output), the tile's
+fanout of 21 on two CORDIC registers, and two plan targets of the tile
+(its insertion delay and cell count); each stands in `signoff/pending`.
+Runs r31 (setup -0.051 ns, hold -0.0003 ns) and r30 (-0.023 ns,
+-0.008 ns, port skew 0.514 ns) are recorded beside it. The RTL is frozen
+at commit d62ec72. The tile's figures come from commit 5fff692 (run t13),
+and a rebuild of commit 179d4cc from an empty build folder gave the same
 sign-off figures and SIGNOFF PASS (run t14, `runs/tile_t14_rebuild.rst`).
-The top's figures come from the run that each row names. The routed top is
-pictured in `runs/images/ire_top_r31_route.png`.
+The top's figures come from run r32 unless a row names another run. The
+routed top is pictured in `runs/images/ire_top_r32_route.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top -0.051 ns at sign-off on 2 endpoints (r31), -0.023 ns (r30); flat -0.216 ns (r31), -0.193 ns (r30) | t13, r31, r30 |
-| Hold at fast | met | tile +0.125 ns at sign-off; top -0.0003 ns at fast on one scan shift path (r31), -0.008 ns (r30); flat -0.011 ns at fast (r31), -0.023 ns (r30) | t13, r31, r30 |
+| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top +0.119 ns at sign-off (r32; r31 -0.051 ns); flat -0.026 ns on a scan input in func mode (r32; r31 -0.216 ns) | t13, r32, r31 |
+| Hold at fast | met | tile +0.125 ns at sign-off; top +0.069 ns at sign-off in both modes (r32; r31 -0.0003 ns); flat -0.007 ns at fast on `res_data[6]` (r32; r31 -0.011 ns) | t13, r32, r31 |
 | Latency, SRAM read to result | at most 31 cycles | 29 cycles, equal for every pixel | `ire_tile_tb` |
 | Throughput | 500 results per 1000 cycles | 500 | `ire_top_tb` workload |
-| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 4.047 ns with the tiles' own trees, top registers 3.015 to 3.890 ns, SRAMs 2.981 to 3.083 ns (`scripts/clock_latency.tcl` on the routed top); port-register skew within sign-off's 0.5 ns | t13, r31 |
-| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its routed netlist | t13, r31 |
+| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 4.033 ns with the tiles' own trees, top registers 2.992 to 3.876 ns, SRAMs 2.982 to 3.068 ns, `clk_ctrl` 3.401 to 3.921 ns (`scripts/clock_latency.tcl` on the routed top); port-register skew within sign-off's 0.5 ns | t13, r32 |
+| Data-flop fanout | at most 20 loads | tile 21 on two CORDIC registers (open); top 19 on its routed netlist | t13, r32 |
 | Tile utilization | 58% | 57.9% at placement, 62% final | t7, t13 |
 | Channel between tiles | at most 30 um | 28.8 um | r28 |
 | Top aspect | about 1.6:1 | 2897.28 x 1772.82 um, 1.63:1 | r28 |
 | Tile size | 36,000 cells planned | 35,022 final without buffers, 37,911 with them | t13 |
-| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at 24.2 mW; top 0.07% on VDD and 0.09% on VSS | t13, r31 |
-| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340; top 8 own chains with the tiles' 32, flushed through a capture on the routed netlist with all 16 SRAM enables low | t13, r28 |
-| Global-route overflow | none | tile 0; top 0 | t13, r31 |
-| DRC and LVS | clean | tile 0 and 0; top DRC 0 at sign-off (r28), LVS clean (r31) | t13, r28, r31 |
+| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at 24.2 mW; top 0.07% on VDD and 0.09% on VSS | t13, r32 |
+| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340; top 8 own chains with the tiles' 32, flushed through a capture on the routed netlist with all 16 SRAM enables low | t13, r32 |
+| Global-route overflow | none | tile 0; top 0 | t13, r32 |
+| DRC and LVS | clean | tile 0 and 0; top 0 markers of 862 rules and LVS clean | t13, r32 |
 
 Closed:
 
@@ -76,9 +78,9 @@ Closed:
   The floorplan check passes on the placed top, and CI now runs it.
 - The multicycle paths from `scan_en` rest on the test protocol in
   `doc/interface.rst`, which the scan shift bench asserts.
-- CI on a clean clone with an empty HOME: 12 steps passed in 16 minutes
-  on 7 cores, the top's placement and floorplan check among them (commit
-  9d69428, while the top's ECO routed beside it).
+- CI on a clean clone with an empty HOME: 12 steps passed in 22 minutes
+  on 4 cores, the top's placement and floorplan check among them (commit
+  4c71776, beside the top's sign-off run).
 - The top's routing: nets that crossed the SRAM band over the SRAMs are
   split by row, the resets and `test_mode` have their own trees, the banks
   keep to their channels, both strips are sized for their routing, and
@@ -89,33 +91,38 @@ Closed:
   iterations and two antenna rounds, 78 minutes for the ECO and the
   finish, and sign-off finds DRC, LVS, IR drop and routing within their
   limits.
-- The top's clocks at sign-off: port-register skew and clock slew pass on
-  run r31, after the late ECO fed eight register-tree buffers of the west
-  strip, the reset synchronizer and the collector from the net above their
-  driver (0.08 to 0.25 ns earlier).
+- The top's sign-off: SIGNOFF PASS on run r32, after the late ECO
+  (commit 2577c91) fed eight register-tree buffers of the west strip, the
+  reset synchronizer and the collector from the net above their driver
+  (0.08 to 0.25 ns earlier), buffered 41 weak drivers on paths within
+  0.3 ns of setup (37 of them read-back bank selects) and put delay cells
+  on 5 scan inputs within 0.06 ns of hold, then routed the top again
+  (14 iterations and one antenna round, 95 minutes).
+- The top's own checks on run r32: fanout 19, four-state, scan shift with
+  all 16 SRAM enables low, and clock latency pass.
 - The top's crossings and structure: the two clocks are declared related,
   as the specification times them together, and the 16 outputs that it
   fixes at zero are listed.
 
 Open, each with its figure in `signoff/pending` or here:
 
-- The top's timing at sign-off. Run r31: setup -0.051 ns and -0.024 ns
-  on two read-back endpoints of `u_bank1`, the worst behind a bank select
-  (an `o21ai_1`) that drives 63 fF at 0.96 ns of slew; hold -0.0003 ns at
-  fast on the collector's `res_valid` scan input. The late ECO's weak-driver
-  rule took only paths within 0.05 ns of setup, and routing the whole top
-  again moved the read-back paths by up to 0.3 ns in its own figures;
-  commit 2577c91 takes every path within 0.3 ns (41 buffers on r30's
-  layout) and keeps 0.06 ns of hold (5 delay cells), but had not been run
-  to sign-off at landing. The late ECO's extraction right after routing
-  reads setup about 0.2 ns worse than sign-off (r31: -0.243 ns against
-  -0.051 ns; r30: -0.248 ns against -0.023 ns); why is not traced.
-  Flat timing on r31 fails at -0.216 ns setup (`scan_in[12]` into tile
-  1's scan input in the functional mode, whose input budget counts from a
-  tile 0 register) and -0.011 ns hold at fast (`u_collector/result[6]` to
-  `res_data[6]`). Earlier runs: r30 -0.023 ns, -0.008 ns and
-  port skew 0.514 ns; r29 -0.158 ns, -0.052 ns, 0.509 ns, 242.4 ps of
-  clock slew and fanouts up to 26.
+- Flat timing across the hierarchy, the project's own check, fails on run
+  r32 at -0.026 ns setup at slow (`scan_in[9]` into a scan input of tile
+  1's `u_residual` in the functional mode, behind the tile's own 1.05 ns
+  hold delay cell on that input; the input budget counts from the mean
+  clock arrival, which the flat netlist puts at a tile 1 register) and
+  -0.007 ns hold at fast (`u_collector/result[6]` to `res_data[6]`). The
+  shift mode's setup passes. Run r31 had -0.216 ns and -0.011 ns.
+- The ECOs' extraction after their routing read capacitance 1.136 times
+  sign-off's (run r32: setup -0.130 ns against sign-off's +0.119 ns; r31
+  -0.243 against -0.051; r30 -0.248 against -0.023). Traced on r32's
+  database: OpenRCX's `adjust_rc` scales by the new factor over the last
+  one given in the session, and a new extraction does not reset it, so
+  the second extraction's slow figures come out 1.12/0.88 times the raw
+  ones, not 1.12. The first extraction of each ECO equals sign-off's, and
+  its decisions rest on that one. The cure (`adjust_rc` back to 1 before
+  extracting again) is not applied: `flow/ire_top/eco.tcl` and `fix.tcl`
+  are kept as they made the signed-off layout.
 - Routing only the nets that an ECO touches does not work on the routed
   top: the router cannot read back 2,217 of its wires (DRT-1010, paths
   that start with an extended point), and with those taken off it routed
@@ -131,6 +138,7 @@ Open, each with its figure in `signoff/pending` or here:
   lower-left corner of `u_tile0`. The late ECO's routing on r31 (151
   minutes in all) stalled in its first antenna round for seven iterations
   of four to ten minutes on Metal5 at the north SRAM row's pin edge.
+  On r32 it needed 14 iterations and one antenna round (95 minutes).
 - In the east strip, the collector's result flops share tie cells eight to
   a net in name order, so the tie nets run along the strip's height: they
   carried 544 of the strip's 5,172 draft violations on run r28. The ECO's
@@ -180,6 +188,7 @@ it.
 | `make checks`, `make check-faults` | runs the project's own checks, and shows each failing on a broken input |
 | `make signoff` | rebuilds both levels where their inputs changed, runs `signoff run` on each and the project's own checks |
 | `make signoff-record-tile` | records the tile's main figures in `runs/signoff.csv` |
+| `make signoff-record-top` | records the top's main figures in `runs/signoff.csv` |
 
 ## Contents
 
