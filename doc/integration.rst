@@ -97,8 +97,16 @@ modelled with an ``sg13g2_buf_4`` driver and a 20 fF load.
 Status
 ======
 
-The design is not signed off yet. The sizes, delays and margins in the
-lannion-ire specification are planned figures, and the measured values
-(cell counts, outlines, latency, insertion delay, slack, IR drop and fanout)
-are added as the runs complete. The views listed above are delivered from the
-best routed database at each level.
+Both levels are signed off: the tile in its run t13 (rebuilt as t14) and
+the top in its run r32, each SIGNOFF PASS in both modes at every corner.
+The sizes, delays and margins in the lannion-ire specification are planned
+figures; the measured values (cell counts, outlines, latency, insertion
+delay, slack, IR drop and fanout) stand in the README with the run of each,
+and the misses of the project's own checks (flat timing across the
+hierarchy, the tile's fanout) in ``signoff/pending``. The tile's views come
+from its signed-off database. The top's layout, netlist, parasitics and
+constraints are the late ECO's, in ``build/ire_top/results/ihp-sg13g2/ire_top/fix/``;
+its abstract and Liberty views are still written from the finished database
+before the late ECO (``base``). The late ECO moves no pin and adds only
+buffers and delay cells inside the top, so the abstract holds, but the
+top's Liberty arcs are those of the database before it.
