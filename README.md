@@ -123,6 +123,10 @@ Open, each with its figure in `signoff/pending` or here:
   its decisions rest on that one. The cure (`adjust_rc` back to 1 before
   extracting again) is not applied: `flow/ire_top/eco.tcl` and `fix.tcl`
   are kept as they made the signed-off layout.
+- The top's abstract and Liberty views (`make top-abstract`) are still
+  written from the finished database before the late ECO, whose layout,
+  netlist and parasitics are the signed-off ones. The late ECO moves no
+  pin, but the views' arcs are those of the database before it.
 - Routing only the nets that an ECO touches does not work on the routed
   top: the router cannot read back 2,217 of its wires (DRT-1010, paths
   that start with an extended point), and with those taken off it routed
