@@ -41,3 +41,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_latency_cycles"
 max = 31
+
+# Outline at RTL freeze: 1239.36 x 665.28 um, sized for 58% utilization at placement
+[[goal]]
+figure = "die_area_um2"
+max = 825000

@@ -100,3 +100,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[goal]]
 figure = "bench_results_per_kcycle"
 min = 500
+
+# Outline at RTL freeze: 2897.28 x 1772.82 um (1.63:1), four tiles of one outline with channels of 28.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 5140000
