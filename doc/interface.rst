@@ -344,7 +344,7 @@ While ``bist_ack`` is high, ``bist_sel``, ``bist_men``, ``bist_wen``,
 and drive the BIST pins of the selected SRAM. The other SRAMs get
 ``A_BIST_MEN`` low. The macro operation follows the enables (read, write, or
 write-through with both). A read presented before edge *n* is on
-``bist_dout`` after edge *n* + 2. Commands presented while ``bist_ack`` is low
+``bist_dout`` after edge *n* + 3. Commands presented while ``bist_ack`` is low
 are ignored.
 
 An entry that has begun completes, and ``bist_ack`` is then high for at least

@@ -471,8 +471,10 @@ The strips run the full core height and are sized from their contents at
 buses and the timing repair still have to fit. Fences hold the collector in
 the east strip and the DMA input, read sequencer and BIST in the west strip.
 Without them the placer spread the FIFO over the SRAM band and the band's
-routing overflowed (top runs r2 and r4). The BIST read-back registers stay
-free and are placed at the middle of the band.
+routing overflowed (top runs r2 and r4). Each bank registers its SRAM pair's
+BIST read data in its own channel, and the BIST read-back registers that
+take the OR of the four banks stay free and are placed at the middle of the
+band.
 
 =========== ============================================== ============ ============ ===========
 Strip       Contents                                       Width        Cell area    Utilization
@@ -604,15 +606,14 @@ each gate's subtree, the register tree    mean arrival of the latest subtree
 tile clock pins                           register mean less the tile's own
                                           insertion delay from its slow view
 SRAM ``A_CLK`` and ``A_BIST_CLK``         0.25 ns before the register mean
-BIST read-back registers                  0.1 ns after the latest subtree
+BIST read-back registers                  mean arrival of the latest subtree
 ``clk_ctrl`` registers                    mean of the register file's
                                           ``clk_core`` registers
 ========================================= =====================================
 
 The SRAMs lead by 0.25 ns to give the read path to the tile input flops
-that much more time, inside the 0.3 ns window. The read-back registers take
-the OR of all eight SRAMs' read data across the band and drive only the
-``bist_dout`` pins, so they are clocked later instead. In top run r12 the
+that much more time, inside the 0.3 ns window, and the bank registers that
+capture the BIST read data beside each pair gain it too. In top run r12 the
 registers' mean arrival was 3.49 ns and the tile pins' 1.83 ns, which with the
 tile's own 1.69 to 2.07 ns stays under the 4.6 ns limit.
 

@@ -26,7 +26,7 @@ module ire_bank (
 
     output wire [25:0] smp_a,
     output wire [25:0] smp_b,
-    output wire [31:0] bist_dout
+    output reg  [31:0] bist_dout
 );
 
     // steer the write and the read to the two macros
@@ -167,8 +167,16 @@ module ire_bank (
         end
     endgenerate
 
-    // select the BIST read data of this pair
-    assign bist_dout[15:0] = (dout_a[15:0] & {16{pick_a[0]}}) | (dout_b[15:0] & {16{pick_b[0]}});
-    assign bist_dout[31:16] = (dout_a[31:16] & {16{pick_a[1]}}) | (dout_b[31:16] & {16{pick_b[1]}});
+    // Register the selected BIST read data beside the pair. The macros'
+    // outputs settle late in the cycle, so they travel no further than this
+    // register, and the read reaches bist_dout one cycle later.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_dout <= 32'd0;
+        end else begin
+            bist_dout[15:0] <= (dout_a[15:0] & {16{pick_a[0]}}) | (dout_b[15:0] & {16{pick_b[0]}});
+            bist_dout[31:16] <= (dout_a[31:16] & {16{pick_a[1]}}) | (dout_b[31:16] & {16{pick_b[1]}});
+        end
+    end
 
 endmodule

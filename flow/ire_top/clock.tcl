@@ -14,17 +14,16 @@
 #     SRAM's 5.1 to 5.6 ns read path to the tile input flops that much more
 #     time. The SRAMs' address and write data have about 5 ns to spare, so
 #     their setup pays it easily.
-# The BIST read-back registers take the OR of all eight SRAMs' read data,
-# whose wires reach across 2 mm of the band, and drive only the bist_dout
-# ports, so their subtree is balanced IRE_READBACK_LAG after the others.
-# They are port registers, which sign-off holds within 0.5 ns of the mean
-# of all port registers: a lag of 0.35 ns set on estimates came to 0.787 ns
-# at sign-off (top run r23).
+# The BIST read-back registers drive the bist_dout ports and are port
+# registers, which sign-off holds within 0.5 ns of the mean of all port
+# registers. Since each bank registers its own SRAMs' read data, they need no
+# lag: IRE_READBACK_LAG is 0 (a lag of 0.35 ns set on estimates came to
+# 0.787 ns at sign-off in top run r23).
 # clk_ctrl's root is delayed until its registers meet the clk_core registers
 # of the register file, which is where the two clocks exchange data.
 
 set ::ire_sram_lead 0.25
-set ::ire_readback_lag 0.1
+set ::ire_readback_lag 0.0
 set ::ire_stage_master sg13g2_buf_8
 set ::ire_stage_delay 0.09
 
