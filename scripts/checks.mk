@@ -22,7 +22,7 @@ TOP_VIEWS = -lib $(SRAM_SLOW_LIB) -lib $(TILE_SLOW_LIB)
 .PHONY: check-fanout-tile check-xcheck-tile check-xcheck-tile-synth check-scan-tile check-latency-tile
 .PHONY: check-fanout-top check-xcheck-top check-xcheck-top-synth check-scan-top check-latency-top check-flat-timing
 
-checks: checks-tile checks-top check-flat-timing
+checks: checks-tile checks-top check-flat-timing check-reset-arcs
 checks-tile: check-fanout-tile check-xcheck-tile check-scan-tile check-latency-tile
 checks-top: check-fanout-top check-xcheck-top check-scan-top check-latency-top
 
@@ -73,6 +73,17 @@ check-flat-timing:
 	done; \
 	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL in$$failed"; exit 1; fi
 
+# Time the paths through clear pins behind the reset synchronizers, setup at
+# slow and hold at fast in the functional mode
+RESET_ARC_RUNS = slow fast
+.PHONY: check-reset-arcs
+check-reset-arcs:
+	@failed=""; for corner in $(RESET_ARC_RUNS); do \
+	  echo "scripts/flat_timing.tcl -corner $$corner -mode func -resets 1"; \
+	  scripts/flat_timing.tcl -corner $$corner -mode func -resets 1 || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "RESET ARC TIMING FAIL at$$failed"; exit 1; fi
+
 # Show each check failing on a broken input
 # A demonstration passes only when its check fails with the expected message.
 expect_failure = @echo "[faults] $(1)"; \
@@ -100,3 +111,5 @@ check-faults:
 	  -capture_lead 1 $(FAULT_DB),PROTOCOL VIOLATION.*before the rising clock edge)
 	$(call expect_failure,flat_slow_cell,scripts/flat_timing.tcl -level ire_tile -corner slow -mode func \
 	  -fault tests/faults/flat_slow_cell.tcl,Worst setup slack -[0-9])
+	$(call expect_failure,reset_clear_pin,scripts/flat_timing.tcl -corner slow -mode func -resets 1 \
+	  -fault tests/faults/reset_clear_pin.tcl,RESET ARC TIMING FAIL)

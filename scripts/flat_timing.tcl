@@ -14,6 +14,7 @@ array set option {
     top_spef ""
     tile_spef ""
     parasitics 1
+    resets 0
     fault ""
 }
 set words [expr {[info exists env(CHECK_ARGS)] ? $env(CHECK_ARGS) : ""}]
@@ -32,6 +33,72 @@ proc default_spef {level corner} {
     set folder build/signoff/$level/parasitics
     set found [glob -nocomplain $folder/$corner.spef $folder/${corner}_*.spef]
     return [expr {[llength $found] > 0 ? [lindex $found 0] : "$folder/$corner.spef"}]
+}
+
+# Worst slack of the paths from each reset synchronizer through the clear arc
+# of a flop that it clears into a flop that it does not clear, or to a port.
+# The clear pins are found before the arcs are enabled, as the recovery
+# checks that the synchronizer's output reaches.
+proc reset_arc_slack {check} {
+    set synchronizers [get_cells -quiet {u_core_reset/stage2_n$_DFF_P_ u_ctrl_reset/stage2_n$_DFF_P_}]
+    if {[llength $synchronizers] != 2} {
+        error "found [llength $synchronizers] of the two reset synchronizers' last stages"
+    }
+    set registers [all_registers -edge_triggered]
+    set worst 1e30
+    foreach synchronizer $synchronizers {
+        set name [get_full_name $synchronizer]
+        set clear_pins {}
+        set cleared {}
+        set recoveries [find_timing_paths -from [get_pins $name/CLK] -path_delay max \
+            -group_path_count 1000000 -endpoint_path_count 1]
+        foreach path $recoveries {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin lib_pin_name] eq "RESET_B"} {
+                lappend clear_pins $pin
+                dict set cleared [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
+        if {[llength $recoveries] == 0} {
+            error "$name reaches no endpoint"
+        }
+        if {[llength $clear_pins] == 0} {
+            puts "$name reaches [llength $recoveries] endpoints and no clear pin"
+            continue
+        }
+        set targets [all_outputs]
+        foreach register $registers {
+            if {![dict exists $cleared [get_full_name $register]]} {
+                lappend targets $register
+            }
+        }
+        sta::set_preset_clr_arcs_enabled 1
+        set paths [find_timing_paths -from [get_pins $name/CLK] -through $clear_pins -to $targets \
+            -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+        puts [format "%s clears %d flops of %d; %d paths through their clear arcs to %d other endpoints" \
+            $name [dict size $cleared] [llength $registers] [llength $paths] [llength $targets]]
+        # Keep the figures, since a report frees the path ends
+        set ends {}
+        foreach path $paths {
+            lappend ends [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        }
+        if {[llength $ends] > 0} {
+            report_checks -from [get_pins $name/CLK] -through $clear_pins -to [lindex $ends 0 1] \
+                -path_delay $check -format full_clock_expanded -digits 3
+            foreach end [lrange $ends 0 19] {
+                puts [format "  %8.3f ns  %s" {*}$end]
+            }
+            set failing [llength [lsearch -all -index 0 -regexp $ends {^-}]]
+            puts "  $failing endpoints with negative slack"
+            set worst [expr {min($worst, [lindex $ends 0 0])}]
+        }
+        sta::set_preset_clr_arcs_enabled 0
+    }
+    if {$worst == 1e30} {
+        puts "No path runs through a clear arc"
+        return 0.0
+    }
+    return $worst
 }
 
 if {[catch {
@@ -116,6 +183,23 @@ if {[catch {
     if {$option(fault) ne ""} {
         puts "Applying fault $option(fault)"
         source $option(fault)
+    }
+
+    # Time only the paths through the clear pins behind the reset synchronizers
+    if {$option(resets)} {
+        if {!$option(parasitics)} {
+            puts "RESET ARC TIMING FAIL (no parasitics)"
+            exit 1
+        }
+        set worst [reset_arc_slack $check]
+        set kind [expr {$check eq "max" ? "setup" : "hold"}]
+        puts [format "Worst %s slack through the clear arcs %.3f ns" $kind $worst]
+        if {$worst < 0} {
+            puts "RESET ARC TIMING FAIL"
+            exit 1
+        }
+        puts "RESET ARC TIMING PASS"
+        exit 0
     }
 
     # Report the worst path and the slack totals
