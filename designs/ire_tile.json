@@ -2,6 +2,7 @@
   "top": "ire_tile",
   "files": [
     "rtl/ire_clock_gate.v",
+    "rtl/ire_reset_copies.v",
     "rtl/ire_derotate.v",
     "rtl/ire_mean.v",
     "rtl/ire_residual.v",

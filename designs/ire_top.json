@@ -2,6 +2,7 @@
   "top": "ire_top",
   "files": [
     "rtl/ire_clock_gate.v",
+    "rtl/ire_reset_copies.v",
     "rtl/ire_reset_sync.v",
     "rtl/ire_sram.v",
     "rtl/ire_derotate.v",

@@ -361,8 +361,12 @@ Resets at the ports
 
 No port takes a transfer while the logic behind it is in reset. The minimum
 low time of each reset pin is 4 cycles of its own clock (``rst_core_n``
-30 ns, ``rst_ctrl_n`` 60 ns). The reasons are given in the lannion-ire
-specification, section "Resets".
+30 ns, ``rst_ctrl_n`` 60 ns). A domain enters reset on the fifth rising edge
+of its clock after its pin falls and leaves it on the fifth after the pin
+rises, the first edge at which it runs again. Each of these edges can be
+one later, since the first edge after a change of the pin may sample it too
+late. The reasons are given in the lannion-ire specification, section
+"Resets".
 
 Core reset
 ----------
@@ -454,7 +458,7 @@ outputs are registered.
 Port         Dir   Width  Meaning
 ============ ===== ====== ============================================================
 clk_core     in    1      core clock
-rst_core_n   in    1      the top's synchronized core reset, a timed input
+rst_core_n   in    1      the top's copy of its synchronized core reset, a timed input
 scan_en      in    1      scan shift enable, opens the clock gates
 scan_in      in    8      scan chains
 scan_out     out   8      scan chains
@@ -478,6 +482,13 @@ res_tag      out   10     ``smp_tag`` of the pixel, unchanged
 
 The tile has no ``test_mode`` port, because it holds no SRAM and no
 synchronizer.
+
+The tile registers ``rst_core_n`` once more before its logic uses it. When
+``rst_core_n`` is low before edge *k*, the tile's registers take their reset
+values on edge *k* + 1: ``res_valid`` is low and every other output is 0
+after it, and a pixel in flight is lost. When ``rst_core_n`` is high before
+edge *k*, edge *k* + 1 is the first at which the tile takes its inputs, and
+a sample presented for edge *k* is ignored.
 
 The top reads the SRAM on edge *k*. In the cycle after edge *k*, ``A_DOUT`` is
 on ``smp_a`` and ``smp_b``, and ``smp_valid``, ``smp_sel``, ``smp_sub``,

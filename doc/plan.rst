@@ -304,41 +304,105 @@ Resets
 
 ``rst_core_n`` and ``rst_ctrl_n`` are active low. Each passes through its own
 two-flop synchronizer, ``ire_reset_sync``, for assertion as well as release.
-The other domain therefore sees a reset only through timed paths, and never
-captures a half-cleared register or a threshold that nobody wrote. The logic
-flops use the synchronized reset as an asynchronous clear, timed by recovery
-and removal checks, and the tiles take the top's synchronized core reset as a
-timed input.
+The synchronized reset is then spread over registered copies in two levels:
+the top copies it once (``u_core_spread``, ``u_ctrl_spread``), and every unit
+and every tile copies that again (``ire_reset_copies``) for groups of at most
+16 loads. The logic takes its copy in the D input of its flops (a
+synchronous reset), and every clear pin is tied inactive. A register
+therefore enters and leaves reset only on a clock edge, every path from a
+reset is an ordinary data path of one period, timed for setup and hold, and
+no reset flop drives more than 20 loads. The other domain sees a reset only
+through such paths, and never captures a half-cleared register or a
+threshold that nobody wrote. A register behind a clock gate that a reset must
+clear has its gate held open by the same copy. The tiles take the top's first
+copy at their ``rst_core_n`` port, with the input budget of any other tile
+input, and copy it once more inside.
 
-A domain is in reset from the second rising edge of its clock after its pin
-falls to the second rising edge after it rises. The minimum low time at each
-pin is 4 cycles of its own clock, 30 ns for ``rst_core_n`` and 60 ns for
-``rst_ctrl_n``:
+An asynchronous clear would leave these paths untimed: the synchronizer's
+output reached the far flops about 6 ns after its edge at the slow corner,
+and a clear pin's arc to Q carried the change on into flops that the reset
+does not clear and to the ports, up to 4.4 ns too late for the next edge
+(top run r32, timed with those arcs enabled).
 
-* The pin is asynchronous, so the first edge after it falls may sample it
-  late, and only the second edge is certain to pass it through both
-  synchronizer flops. This takes 2 cycles.
-* The domain must then stay in reset for a full ``clk_ctrl`` period. For the
-  core this is 2 cycles. The control domain's copy of the core reset state
-  (``core_in_reset``) then samples it on at least one edge, and a
-  one-cycle ``CONTROL`` pulse sent while that copy still lagged has ended
-  before the core leaves reset. For the control domain it is 2 of its own
-  cycles, so the AXI ready and valid outputs stay low for at least one full
+Counting rising edges of the domain's clock from the pin's change, the first
+edge may sample the pin too late, so each count below can be one more:
+
+======================================= ======================================
+Edge after the pin changes              Event
+======================================= ======================================
+2                                       the synchronizer's output follows
+3                                       the top's copies follow
+4                                       the units' and tiles' copies follow
+5                                       the registers take their reset values
+                                        (entry edge) or run again (first
+                                        edge out of reset)
+======================================= ======================================
+
+The minimum low time at each pin is 4 cycles of its own clock, 30 ns for
+``rst_core_n`` and 60 ns for ``rst_ctrl_n``. The pin is then sampled low on
+at least 3 edges, so the registers stay in reset for at least 3 edges:
+
+* The core must stay in reset for a full ``clk_ctrl`` period, 2 core
+  cycles, so that the control domain samples the core's reset state on an
+  edge. That state, ``core_in_reset``, is taken from the synchronizer's
+  output, two edges ahead of the core registers, and from the register
+  file's own copy, so it is high from before the entry edge until the first
+  edge out of reset. A ``CONTROL`` write answered while it was still low
+  completes on a ``clk_ctrl`` edge at least one core edge before the entry
+  edge, and its pulse acts there. The reset then clears what it did.
+* The control domain must stay in reset for 2 of its own cycles, so that
+  the AXI ready and valid outputs stay low for at least one full
   ``clk_ctrl`` cycle, which the master sees on an edge.
 
+After ``test_mode`` falls, the synchronizers and copies hold scan data, so
+both reset pins must be held low for their minimum length before the
+design is used.
+
 No pipeline needs to be clocked out. Every valid bit, handshake register and
-counter is cleared on the first edge in reset, so the tile pipelines, the
-FIFO, the credit count and ``dma_ready`` are empty or low from that edge on.
+counter is cleared on the entry edge, so the tile pipelines, the FIFO, the
+credit count and ``dma_ready`` are empty or low from that edge on. A
+DMA beat taken on the entry edge is lost, a result taken then counts as
+delivered downstream, and an AXI write taken on the control domain's entry
+edge has no effect and gets no response.
+
+Around a reset every port that a domain drives changes only on its clock
+edges. Up to the entry edge the ports show normal operation. From the entry
+edge to the first edge out of reset they show these values:
+
+=============================================== ====================== ===============================
+Port                                            Domain                 In reset
+=============================================== ====================== ===============================
+``dma_ready``                                   core                   low
+``res_valid``                                   core                   low
+``res_data``                                    core                   0
+``bist_ack``                                    core                   low
+``bist_dout``                                   core                   0
+``axi_awready``, ``axi_wready``, ``axi_arready`` control                low
+``axi_bvalid``, ``axi_rvalid``                  control                low
+``axi_bresp``, ``axi_rresp``, ``axi_rdata``     control                0
+=============================================== ====================== ===============================
+
+``res_data``, ``bist_dout`` and ``axi_rdata`` come from registers that the
+reset clears, so they read 0 rather than stale data. ``res_valid`` falls on
+the entry edge whether or not ``res_ready`` was high, so a result can be
+withdrawn without a transfer. The first edge out of reset is the earliest at
+which a port can change again.
 
 A core reset alone clears all core state. The banks are empty, the write side
 is unsynchronized, the code queue is empty, the frame code is 0, the FIFO and
 the tiles are empty, the counters and ``EVENTS`` are 0 and BIST is idle.
 ``dma_ready``, ``res_valid`` and ``bist_ack`` are low. ``THRESH`` keeps its
-value, the AXI port stays up and the core registers answer SLVERR.
+value, the AXI port stays up and the core registers answer SLVERR. A
+``bist_en`` that stays high through the reset starts a new BIST entry on the
+first edge out of reset. A BIST command presented in the cycle before the
+entry edge may still reach its SRAM in the cycle before ``A_BIST_EN`` falls,
+so the SRAM contents are not kept (see "SRAM BIST").
 
 A control reset alone sets ``THRESH`` back to 0x6030 and the AXI port to idle.
-Responses in progress are lost. The core keeps running, and passes that
-start after the reset take the reset thresholds.
+Responses in progress are lost. The core keeps running, and a pass whose
+beat 0 is taken on or after the control domain's first edge out of reset
+takes the reset thresholds. With both resets, the first pass takes them
+only if ``rst_ctrl_n`` rises no later than ``rst_core_n``.
 
 The port-level rules, including an access in the first cycle after each
 reset, are in the interface specification, section "Resets at the ports".
@@ -361,10 +425,12 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``ire_clock_gate``. They gate
 register groups that load together on one enable (FIFO entries, per-pixel
 stage registers, counters), and ``scan_en`` forces them open.
 
-In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset
-pins drive the resets directly, and holds ``A_MEN`` and ``A_BIST_MEN`` of
-every SRAM low inside ``ire_sram``. A scan-loaded enable can then never
-access a macro.
+With ``test_mode`` high, the reset pins bypass the synchronizers and drive
+the top's copies directly, and ``A_MEN`` and ``A_BIST_MEN`` of every SRAM
+are held low inside ``ire_sram``. A scan-loaded enable can then never access
+a macro. A capture is one clock pulse with ``scan_en`` low and ``test_mode``
+still high, at the shift clock's period, so the shift mode's constraints
+time it; the reset pins are held inactive throughout.
 
 SRAM BIST
 =========

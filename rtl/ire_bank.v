@@ -40,6 +40,17 @@ module ire_bank (
     assign read_a = read_valid & write_bank;
     assign read_b = read_valid & ~write_bank;
 
+    // Copy the reset for its four groups of loads
+    wire [3:0] reset_copy;
+
+    ire_reset_copies #(
+        .COPIES (4)
+    ) u_reset_copies (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .copies (reset_copy)
+    );
+
     // macro input registers
     reg        men_a;
     reg        wen_a;
@@ -51,8 +62,8 @@ module ire_bank (
     reg [7:0]  addr_b;
     reg [25:0] din;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk) begin
+        if (!reset_copy[0]) begin
             men_a <= 1'b0;
             wen_a <= 1'b0;
             ren_a <= 1'b0;
@@ -145,8 +156,8 @@ module ire_bank (
             reg pick_b_copy;
 
             (* keep *)
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+            always @(posedge clk) begin
+                if (!reset_copy[0]) begin
                     pick_a_copy <= 1'b0;
                 end else begin
                     pick_a_copy <= bist_pick_a;
@@ -154,8 +165,8 @@ module ire_bank (
             end
 
             (* keep *)
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+            always @(posedge clk) begin
+                if (!reset_copy[0]) begin
                     pick_b_copy <= 1'b0;
                 end else begin
                     pick_b_copy <= bist_pick_b;
@@ -170,12 +181,32 @@ module ire_bank (
     // Register the selected BIST read data beside the pair. The macros'
     // outputs settle late in the cycle, so they travel no further than this
     // register, and the read reaches bist_dout one cycle later.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bist_dout <= 32'd0;
+    wire [31:0] selected;
+
+    assign selected[15:0] = (dout_a[15:0] & {16{pick_a[0]}}) | (dout_b[15:0] & {16{pick_b[0]}});
+    assign selected[31:16] = (dout_a[31:16] & {16{pick_a[1]}}) | (dout_b[31:16] & {16{pick_b[1]}});
+
+    always @(posedge clk) begin
+        if (!reset_copy[1]) begin
+            bist_dout[10:0] <= 11'd0;
         end else begin
-            bist_dout[15:0] <= (dout_a[15:0] & {16{pick_a[0]}}) | (dout_b[15:0] & {16{pick_b[0]}});
-            bist_dout[31:16] <= (dout_a[31:16] & {16{pick_a[1]}}) | (dout_b[31:16] & {16{pick_b[1]}});
+            bist_dout[10:0] <= selected[10:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_copy[2]) begin
+            bist_dout[21:11] <= 11'd0;
+        end else begin
+            bist_dout[21:11] <= selected[21:11];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_copy[3]) begin
+            bist_dout[31:22] <= 10'd0;
+        end else begin
+            bist_dout[31:22] <= selected[31:22];
         end
     end
 

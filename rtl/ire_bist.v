@@ -70,15 +70,25 @@ module ire_bist (
     assign take = (state == ACTIVE) & bist_en;
     assign selected = 8'd1 << bist_sel;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Copy the reset for its four groups of loads
+    wire [3:0] reset_copy;
+
+    ire_reset_copies #(
+        .COPIES (4)
+    ) u_reset_copies (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .copies (reset_copy)
+    );
+
+    always @(posedge clk) begin
+        if (!reset_copy[0]) begin
             state <= IDLE;
             bist_ack <= 1'b0;
             macro_enable <= 1'b0;
             macro_men <= 8'd0;
             macro_wen <= 1'b0;
             macro_ren <= 1'b0;
-            macro_pick <= 8'd0;
         end else begin
             state <= state_next;
             bist_ack <= (state_next == ACTIVE) | (state_next == LEAVE_HIGH) | (state_next == LEAVE_LOW);
@@ -86,6 +96,13 @@ module ire_bist (
             macro_men <= selected & {8{take & bist_men}};
             macro_wen <= take & bist_wen;
             macro_ren <= take & bist_ren;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_copy[1]) begin
+            macro_pick <= 8'd0;
+        end else begin
             macro_pick <= selected & {8{take}};
         end
     end
@@ -107,11 +124,31 @@ module ire_bist (
     end
 
     // register the read data of the selected macro
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bist_dout <= 32'd0;
+    wire [31:0] read_data;
+
+    assign read_data = bank_dout[31:0] | bank_dout[63:32] | bank_dout[95:64] | bank_dout[127:96];
+
+    always @(posedge clk) begin
+        if (!reset_copy[1]) begin
+            bist_dout[7:0] <= 8'd0;
         end else begin
-            bist_dout <= bank_dout[31:0] | bank_dout[63:32] | bank_dout[95:64] | bank_dout[127:96];
+            bist_dout[7:0] <= read_data[7:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_copy[2]) begin
+            bist_dout[19:8] <= 12'd0;
+        end else begin
+            bist_dout[19:8] <= read_data[19:8];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_copy[3]) begin
+            bist_dout[31:20] <= 12'd0;
+        end else begin
+            bist_dout[31:20] <= read_data[31:20];
         end
     end
 

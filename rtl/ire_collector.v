@@ -26,11 +26,32 @@ module ire_collector (
     localparam ROWS = 6;
     localparam ENTRIES = 4 * ROWS;
 
-    reg [ROWS-1:0]    write_row;
-    reg [ENTRIES-1:0] pick_low;
-    reg [ENTRIES-1:0] pick_middle;
-    reg [ENTRIES-1:0] pick_high;
-    reg [49:0]        result;
+    reg [ROWS-1:0]      write_row;
+    reg [3*ENTRIES-1:0] pick;
+    wire [ENTRIES-1:0]  pick_low;
+    wire [ENTRIES-1:0]  pick_middle;
+    wire [ENTRIES-1:0]  pick_high;
+    reg [53:0]          held;
+    wire [49:0]         result;
+    wire [3:0]          zeros;
+
+    assign pick_low = pick[ENTRIES-1:0];
+    assign pick_middle = pick[2*ENTRIES-1:ENTRIES];
+    assign pick_high = pick[3*ENTRIES-1:2*ENTRIES];
+    assign result = held[49:0];
+    assign zeros = held[53:50];
+
+    // Copy the reset for its ten groups of loads: five for the read ring,
+    // four for the output register and one for the rest
+    wire [9:0] reset_copy;
+
+    ire_reset_copies #(
+        .COPIES (10)
+    ) u_reset_copies (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .copies (reset_copy)
+    );
 
     // move a result to the output register
     wire array_filled;
@@ -91,29 +112,41 @@ module ire_collector (
 
     ire_clock_gate u_gate_pick (
         .clk       (clk),
-        .enable    (load | ~rst_n),
+        .enable    (load | ~reset_copy[4]),
         .scan_en   (scan_en),
         .clk_gated (clk_pick)
     );
 
-    always @(posedge clk_pick or negedge rst_n) begin
-        if (!rst_n) begin
-            pick_low <= {{(ENTRIES-1){1'b0}}, 1'b1};
-            pick_middle <= {{(ENTRIES-1){1'b0}}, 1'b1};
-            pick_high <= {{(ENTRIES-1){1'b0}}, 1'b1};
-        end else begin
-            pick_low <= {pick_low[ENTRIES-2:0], pick_low[ENTRIES-1]};
-            pick_middle <= {pick_middle[ENTRIES-2:0], pick_middle[ENTRIES-1]};
-            pick_high <= {pick_high[ENTRIES-2:0], pick_high[ENTRIES-1]};
+    localparam [3*ENTRIES-1:0] PICK_RESET = {3{{(ENTRIES-1){1'b0}}, 1'b1}};
+
+    wire [3*ENTRIES-1:0] pick_next;
+
+    assign pick_next = {pick_high[ENTRIES-2:0], pick_high[ENTRIES-1],
+                        pick_middle[ENTRIES-2:0], pick_middle[ENTRIES-1],
+                        pick_low[ENTRIES-2:0], pick_low[ENTRIES-1]};
+
+    genvar group;
+
+    generate
+        for (group = 0; group < 5; group = group + 1) begin : g_pick
+            localparam WIDTH = (group == 4) ? 3 * ENTRIES - 64 : 16;
+
+            always @(posedge clk_pick) begin
+                if (!reset_copy[group]) begin
+                    pick[16*group +: WIDTH] <= PICK_RESET[16*group +: WIDTH];
+                end else begin
+                    pick[16*group +: WIDTH] <= pick_next[16*group +: WIDTH];
+                end
+            end
         end
-    end
+    endgenerate
 
     // hold the output until taken
     wire clk_result;
 
     ire_clock_gate u_gate_result (
         .clk       (clk),
-        .enable    (load | ~rst_n),
+        .enable    (load | ~reset_copy[8]),
         .scan_en   (scan_en),
         .clk_gated (clk_result)
     );
@@ -121,26 +154,32 @@ module ire_collector (
     // Count the rejected subframes on the way in, off the counter's adder path.
     wire [7:0] mask;
     wire [3:0] zeros_next;
-    reg  [3:0] zeros;
 
     assign mask = merged[37:30];
     assign zeros_next = {3'd0, ~mask[0]} + {3'd0, ~mask[1]} + {3'd0, ~mask[2]} + {3'd0, ~mask[3]}
                       + {3'd0, ~mask[4]} + {3'd0, ~mask[5]} + {3'd0, ~mask[6]} + {3'd0, ~mask[7]};
 
-    always @(posedge clk_result or negedge rst_n) begin
-        if (!rst_n) begin
-            result <= 50'd0;
-            zeros <= 4'd0;
-        end else begin
-            result <= merged;
-            zeros <= zeros_next;
-        end
-    end
+    wire [53:0] held_next;
 
+    assign held_next = {zeros_next, merged};
+
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_held
+            localparam WIDTH = (group == 3) ? 6 : 16;
+
+            always @(posedge clk_result) begin
+                if (!reset_copy[5 + group]) begin
+                    held[16*group +: WIDTH] <= {WIDTH{1'b0}};
+                end else begin
+                    held[16*group +: WIDTH] <= held_next[16*group +: WIDTH];
+                end
+            end
+        end
+    endgenerate
 
     // track rows and occupancy
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk) begin
+        if (!reset_copy[9]) begin
             res_valid <= 1'b0;
             write_row <= {{(ROWS-1){1'b0}}, 1'b1};
             held_count <= 5'd0;
@@ -158,7 +197,7 @@ module ire_collector (
 
     ire_clock_gate u_gate_count (
         .clk       (clk),
-        .enable    (result_taken | counter_clear | ~rst_n),
+        .enable    (result_taken | counter_clear | ~reset_copy[9]),
         .scan_en   (scan_en),
         .clk_gated (clk_count)
     );
@@ -183,18 +222,18 @@ module ire_collector (
     assign next_reject = counter_clear ? {31'd0, step_reject} : count_reject_pixels + {31'd0, step_reject};
     assign next_partial = counter_clear ? {31'd0, step_partial} : count_partial_pixels + {31'd0, step_partial};
 
-    always @(posedge clk_count or negedge rst_n) begin
-        if (!rst_n) begin
-            count_results <= 32'd0;
-            count_rejected_subframes <= 32'd0;
-            count_reject_pixels <= 32'd0;
-            count_partial_pixels <= 32'd0;
-        end else begin
-            count_results <= result_taken ? next_results : 32'd0;
-            count_rejected_subframes <= result_taken ? next_rejected : 32'd0;
-            count_reject_pixels <= result_taken ? next_reject : 32'd0;
-            count_partial_pixels <= result_taken ? next_partial : 32'd0;
-        end
+    // Clear the counters in reset as a clear does: the gate is open and no
+    // transfer counts, which takes the reset to one select instead of 128
+    // flops.
+    wire count_taken;
+
+    assign count_taken = result_taken & reset_copy[9];
+
+    always @(posedge clk_count) begin
+        count_results <= count_taken ? next_results : 32'd0;
+        count_rejected_subframes <= count_taken ? next_rejected : 32'd0;
+        count_reject_pixels <= count_taken ? next_reject : 32'd0;
+        count_partial_pixels <= count_taken ? next_partial : 32'd0;
     end
 
 endmodule

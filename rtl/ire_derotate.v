@@ -44,7 +44,7 @@ module ire_derotate (
     reg       result_valid;
     reg [2:0] result_sub;
 
-    always @(posedge clk or negedge rst_core_n) begin
+    always @(posedge clk) begin
         if (!rst_core_n) begin
             product_valid <= 1'b0;
             result_valid <= 1'b0;

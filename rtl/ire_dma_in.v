@@ -125,8 +125,19 @@ module ire_dma_in (
     // report events
     // The events leave through a register, since the frame code port's
     // 4.1 ns input delay leaves no time to cross the die to EVENTS.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Copy the reset for its six groups of loads
+    wire [5:0] reset_copy;
+
+    ire_reset_copies #(
+        .COPIES (6)
+    ) u_reset_copies (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .copies (reset_copy)
+    );
+
+    always @(posedge clk) begin
+        if (!reset_copy[1]) begin
             event_set <= 4'd0;
         end else begin
             event_set <= {accept & ~dma_sof & ~synchronized, restart, overflow, pop_missing};
@@ -180,7 +191,7 @@ module ire_dma_in (
     // even when a simulation starts with the reset already low.
     ire_clock_gate u_gate_frame (
         .clk       (clk),
-        .enable    (pop_queue | pop_bypass | ~rst_n),
+        .enable    (pop_queue | pop_bypass | ~reset_copy[1]),
         .scan_en   (scan_en),
         .clk_gated (clk_frame)
     );
@@ -233,17 +244,53 @@ module ire_dma_in (
     end
 
     // take the frame code at frame start, keeping the old one when none came
-    always @(posedge clk_frame or negedge rst_n) begin
-        if (!rst_n) begin
-            frame_code <= 64'd0;
+    wire [63:0] frame_next;
+
+    assign frame_next = (codes_pending != 2'd0) ? queue_first : code_phase;
+
+    always @(posedge clk_frame) begin
+        if (!reset_copy[1]) begin
+            frame_code[9:0] <= 10'd0;
         end else begin
-            frame_code <= (codes_pending != 2'd0) ? queue_first : code_phase;
+            frame_code[9:0] <= frame_next[9:0];
+        end
+    end
+
+    always @(posedge clk_frame) begin
+        if (!reset_copy[2]) begin
+            frame_code[25:10] <= 16'd0;
+        end else begin
+            frame_code[25:10] <= frame_next[25:10];
+        end
+    end
+
+    always @(posedge clk_frame) begin
+        if (!reset_copy[3]) begin
+            frame_code[41:26] <= 16'd0;
+        end else begin
+            frame_code[41:26] <= frame_next[41:26];
+        end
+    end
+
+    always @(posedge clk_frame) begin
+        if (!reset_copy[4]) begin
+            frame_code[57:42] <= 16'd0;
+        end else begin
+            frame_code[57:42] <= frame_next[57:42];
+        end
+    end
+
+    always @(posedge clk_frame) begin
+        if (!reset_copy[5]) begin
+            frame_code[63:58] <= 6'd0;
+        end else begin
+            frame_code[63:58] <= frame_next[63:58];
         end
     end
 
     // update the link and write state
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk) begin
+        if (!reset_copy[0]) begin
             dma_ready <= 1'b0;
             beat_held <= 1'b0;
             write_full <= 1'b0;

@@ -59,8 +59,17 @@ module ire_feeder (
     reg [4:0] stage_pixel;
     reg       stage_bank;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Copy the reset for its loads
+    wire reset_copy;
+
+    ire_reset_copies u_reset_copies (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .copies (reset_copy)
+    );
+
+    always @(posedge clk) begin
+        if (!reset_copy) begin
             stage_valid <= 1'b0;
         end else begin
             stage_valid <= read_valid;
@@ -178,8 +187,8 @@ module ire_feeder (
 
             // keep one valid flop at each tile
             (* keep *)
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+            always @(posedge clk) begin
+                if (!reset_copy) begin
                     valid <= 1'b0;
                 end else begin
                     valid <= stage_valid;

@@ -49,9 +49,18 @@ module ire_read_seq (
 
     assign reserved_next = reserved + (start ? 5'd4 : 5'd0) - {4'd0, result_taken};
 
+    // Copy the reset for its loads
+    wire reset_copy;
+
+    ire_reset_copies u_reset_copies (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .copies (reset_copy)
+    );
+
     // step the counters
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk) begin
+        if (!reset_copy) begin
             write_bank <= 1'b0;
             read_done <= 1'b1;
             pixel_open <= 1'b0;

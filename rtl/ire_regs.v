@@ -5,6 +5,7 @@ module ire_regs (
     input  wire        rst_ctrl_n,
     input  wire        clk_core,
     input  wire        rst_core_n,
+    input  wire        core_reset_early_n,
     input  wire        scan_en,
 
     input  wire        axi_awvalid,
@@ -52,15 +53,31 @@ module ire_regs (
     localparam [5:0] ADDR_REJECT = 6'd7;
     localparam [5:0] ADDR_PARTIAL = 6'd8;
 
-    // core reset state, read by the control domain
+    // Copy each domain's reset for its groups of loads
+    wire       core_copy;
+    wire [4:0] ctrl_copy;
+
+    ire_reset_copies u_core_copies (
+        .clk    (clk_core),
+        .rst_n  (rst_core_n),
+        .copies (core_copy)
+    );
+
+    ire_reset_copies #(
+        .COPIES (5)
+    ) u_ctrl_copies (
+        .clk    (clk_ctrl),
+        .rst_n  (rst_ctrl_n),
+        .copies (ctrl_copy)
+    );
+
+    // Track the core reset state for the control domain. It is taken from
+    // the synchronizer two edges before the core registers see the reset,
+    // and from their own copy, so that it covers the whole core reset.
     reg core_in_reset;
 
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            core_in_reset <= 1'b1;
-        end else begin
-            core_in_reset <= 1'b0;
-        end
+    always @(posedge clk_core) begin
+        core_in_reset <= ~core_reset_early_n | ~core_copy;
     end
 
     // decode the write
@@ -74,8 +91,8 @@ module ire_regs (
     assign axi_wready = axi_awready;
 
     // answer the write
-    always @(posedge clk_ctrl or negedge rst_ctrl_n) begin
-        if (!rst_ctrl_n) begin
+    always @(posedge clk_ctrl) begin
+        if (!ctrl_copy[0]) begin
             axi_awready <= 1'b0;
             axi_bvalid <= 1'b0;
             axi_bresp <= 2'b00;
@@ -95,22 +112,24 @@ module ire_regs (
 
     ire_clock_gate u_gate_thresh (
         .clk       (clk_ctrl),
-        .enable    ((write_fire & (write_index == ADDR_THRESH)) | ~rst_ctrl_n),
+        .enable    ((write_fire & (write_index == ADDR_THRESH)) | ~ctrl_copy[1]),
         .scan_en   (scan_en),
         .clk_gated (clk_thresh)
     );
 
-    always @(posedge clk_thresh or negedge rst_ctrl_n) begin
-        if (!rst_ctrl_n) begin
+    always @(posedge clk_thresh) begin
+        if (!ctrl_copy[1]) begin
             thresh_full <= 8'h30;
+        end else if (axi_wstrb[0]) begin
+            thresh_full <= (axi_wdata[7:4] == 4'd0) ? 8'h10 : axi_wdata[7:0];
+        end
+    end
+
+    always @(posedge clk_thresh) begin
+        if (!ctrl_copy[2]) begin
             thresh_part <= 8'h60;
-        end else begin
-            if (axi_wstrb[0]) begin
-                thresh_full <= (axi_wdata[7:4] == 4'd0) ? 8'h10 : axi_wdata[7:0];
-            end
-            if (axi_wstrb[1]) begin
-                thresh_part <= (axi_wdata[15:12] == 4'd0) ? 8'h10 : axi_wdata[15:8];
-            end
+        end else if (axi_wstrb[1]) begin
+            thresh_part <= (axi_wdata[15:12] == 4'd0) ? 8'h10 : axi_wdata[15:8];
         end
     end
 
@@ -122,8 +141,8 @@ module ire_regs (
     assign command[1] = (write_index == ADDR_CONTROL) & axi_wstrb[0] & axi_wdata[1];
     assign command[5:2] = ((write_index == ADDR_EVENTS) & axi_wstrb[0]) ? axi_wdata[3:0] : 4'd0;
 
-    always @(posedge clk_ctrl or negedge rst_ctrl_n) begin
-        if (!rst_ctrl_n) begin
+    always @(posedge clk_ctrl) begin
+        if (!ctrl_copy[0]) begin
             command_pulse <= 6'd0;
         end else begin
             command_pulse <= (write_fire & ~core_in_reset) ? command : 6'd0;
@@ -145,8 +164,8 @@ module ire_regs (
     // collect events, a new event winning over its clear
     reg [3:0] events;
 
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
+    always @(posedge clk_core) begin
+        if (!core_copy) begin
             events <= 4'd0;
         end else begin
             events <= (events & ~command_edge[5:2]) | event_set;
@@ -178,8 +197,8 @@ module ire_regs (
     end
 
     // answer the read
-    always @(posedge clk_ctrl or negedge rst_ctrl_n) begin
-        if (!rst_ctrl_n) begin
+    always @(posedge clk_ctrl) begin
+        if (!ctrl_copy[0]) begin
             axi_arready <= 1'b0;
             axi_rvalid <= 1'b0;
         end else begin
@@ -192,17 +211,31 @@ module ire_regs (
 
     ire_clock_gate u_gate_read (
         .clk       (clk_ctrl),
-        .enable    (read_fire | ~rst_ctrl_n),
+        .enable    (read_fire | ~ctrl_copy[4]),
         .scan_en   (scan_en),
         .clk_gated (clk_read)
     );
 
-    always @(posedge clk_read or negedge rst_ctrl_n) begin
-        if (!rst_ctrl_n) begin
-            axi_rdata <= 32'd0;
+    always @(posedge clk_read) begin
+        if (!ctrl_copy[3]) begin
+            axi_rdata[15:0] <= 16'd0;
+        end else begin
+            axi_rdata[15:0] <= read_value[15:0];
+        end
+    end
+
+    always @(posedge clk_read) begin
+        if (!ctrl_copy[4]) begin
+            axi_rdata[31:16] <= 16'd0;
+        end else begin
+            axi_rdata[31:16] <= read_value[31:16];
+        end
+    end
+
+    always @(posedge clk_read) begin
+        if (!ctrl_copy[2]) begin
             axi_rresp <= 2'b00;
         end else begin
-            axi_rdata <= read_value;
             axi_rresp <= {read_core & core_in_reset, 1'b0};
         end
     end

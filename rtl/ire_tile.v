@@ -35,13 +35,32 @@ module ire_tile (
     reg [29:1] stage;
     reg        sample_valid;
 
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
+    // Copy the reset for its six groups of loads
+    wire [5:0] reset_copy;
+
+    ire_reset_copies #(
+        .COPIES (6)
+    ) u_reset_copies (
+        .clk    (clk_core),
+        .rst_n  (rst_core_n),
+        .copies (reset_copy)
+    );
+
+    always @(posedge clk_core) begin
+        if (!reset_copy[0]) begin
             sample_valid <= 1'b0;
-            stage <= 29'd0;
+            stage[15:1] <= 15'd0;
         end else begin
             sample_valid <= smp_valid;
-            stage <= {stage[28:1], smp_valid & (smp_sub == 3'd7)};
+            stage[15:1] <= {stage[14:1], smp_valid & (smp_sub == 3'd7)};
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (!reset_copy[1]) begin
+            stage[29:16] <= 14'd0;
+        end else begin
+            stage[29:16] <= stage[28:15];
         end
     end
 
@@ -122,7 +141,7 @@ module ire_tile (
 
     ire_derotate u_derotate (
         .clk          (clk_core),
-        .rst_core_n   (rst_core_n),
+        .rst_core_n   (reset_copy[2]),
         .scan_en      (scan_en),
         .sample_valid (sample_valid),
         .sample_sub   (sample_sub),
@@ -372,25 +391,44 @@ module ire_tile (
     reg  [1:0]  result_flags;
     reg  [9:0]  result_tag;
 
+    // hold the gate open in reset so that the result registers clear
     ire_clock_gate u_gate_result (
         .clk       (clk_core),
-        .enable    (stage[28]),
+        .enable    (stage[28] | ~reset_copy[1]),
         .scan_en   (scan_en),
         .clk_gated (clk_result)
     );
 
-    always @(posedge clk_result or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            result_phase <= 16'd0;
-            result_amp <= 14'd0;
+    always @(posedge clk_result) begin
+        if (!reset_copy[2]) begin
             result_mask <= 8'd0;
             result_flags <= 2'd0;
-            result_tag <= 10'd0;
         end else begin
-            result_phase <= phase;
-            result_amp <= amplitude;
             result_mask <= mask_late;
             result_flags <= flags_late;
+        end
+    end
+
+    always @(posedge clk_result) begin
+        if (!reset_copy[3]) begin
+            result_phase <= 16'd0;
+        end else begin
+            result_phase <= phase;
+        end
+    end
+
+    always @(posedge clk_result) begin
+        if (!reset_copy[4]) begin
+            result_amp <= 14'd0;
+        end else begin
+            result_amp <= amplitude;
+        end
+    end
+
+    always @(posedge clk_result) begin
+        if (!reset_copy[5]) begin
+            result_tag <= 10'd0;
+        end else begin
             result_tag <= tag_late;
         end
     end

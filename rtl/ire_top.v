@@ -69,6 +69,26 @@ module ire_top (
         .rst_sync_n (ctrl_rst_n)
     );
 
+    // Spread each reset over registered copies, one edge deep; every unit
+    // copies its own again, so that all registers see a reset two edges
+    // after its synchronizer and no flop drives more than 16 loads
+    wire [3:0] core_spread_n;
+    wire       ctrl_spread_n;
+
+    ire_reset_copies #(
+        .COPIES (4)
+    ) u_core_spread (
+        .clk    (clk_core),
+        .rst_n  (core_rst_n),
+        .copies (core_spread_n)
+    );
+
+    ire_reset_copies u_ctrl_spread (
+        .clk    (clk_ctrl),
+        .rst_n  (ctrl_rst_n),
+        .copies (ctrl_spread_n)
+    );
+
     // internal connections
     wire [7:0]   thresh_full;
     wire [7:0]   thresh_part;
@@ -135,7 +155,7 @@ module ire_top (
     // write side
     ire_dma_in u_dma_in (
         .clk             (clk_core),
-        .rst_n           (core_rst_n),
+        .rst_n           (core_spread_n[3]),
         .scan_en         (scan_en),
         .dma_valid       (dma_valid),
         .dma_ready       (dma_ready),
@@ -171,7 +191,7 @@ module ire_top (
     // read side
     ire_read_seq u_read_seq (
         .clk             (clk_core),
-        .rst_n           (core_rst_n),
+        .rst_n           (core_spread_n[1]),
         .write_full      (write_full),
         .bist_busy       (bist_busy),
         .bist_exit       (bist_leaving),
@@ -187,7 +207,7 @@ module ire_top (
 
     ire_feeder u_feeder (
         .clk             (clk_core),
-        .rst_n           (core_rst_n),
+        .rst_n           (core_spread_n[1]),
         .scan_en         (scan_en),
         .swap            (swap),
         .write_code      (write_code),
@@ -212,7 +232,7 @@ module ire_top (
     // SRAM pairs
     ire_bank u_bank0 (
         .clk         (clk_core),
-        .rst_n       (core_rst_n),
+        .rst_n       (core_spread_n[0]),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
         .write_valid (write_valid),
@@ -238,7 +258,7 @@ module ire_top (
 
     ire_bank u_bank1 (
         .clk         (clk_core),
-        .rst_n       (core_rst_n),
+        .rst_n       (core_spread_n[0]),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
         .write_valid (write_valid),
@@ -264,7 +284,7 @@ module ire_top (
 
     ire_bank u_bank2 (
         .clk         (clk_core),
-        .rst_n       (core_rst_n),
+        .rst_n       (core_spread_n[1]),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
         .write_valid (write_valid),
@@ -290,7 +310,7 @@ module ire_top (
 
     ire_bank u_bank3 (
         .clk         (clk_core),
-        .rst_n       (core_rst_n),
+        .rst_n       (core_spread_n[1]),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
         .write_valid (write_valid),
@@ -317,7 +337,7 @@ module ire_top (
     // tiles
     ire_tile u_tile0 (
         .clk_core   (clk_core),
-        .rst_core_n (core_rst_n),
+        .rst_core_n (core_spread_n[0]),
         .scan_en    (scan_en),
         .scan_in    (scan_in[7:0]),
         .scan_out   (scan_out[7:0]),
@@ -341,7 +361,7 @@ module ire_top (
 
     ire_tile u_tile1 (
         .clk_core   (clk_core),
-        .rst_core_n (core_rst_n),
+        .rst_core_n (core_spread_n[0]),
         .scan_en    (scan_en),
         .scan_in    (scan_in[15:8]),
         .scan_out   (scan_out[15:8]),
@@ -365,7 +385,7 @@ module ire_top (
 
     ire_tile u_tile2 (
         .clk_core   (clk_core),
-        .rst_core_n (core_rst_n),
+        .rst_core_n (core_spread_n[0]),
         .scan_en    (scan_en),
         .scan_in    (scan_in[23:16]),
         .scan_out   (scan_out[23:16]),
@@ -389,7 +409,7 @@ module ire_top (
 
     ire_tile u_tile3 (
         .clk_core   (clk_core),
-        .rst_core_n (core_rst_n),
+        .rst_core_n (core_spread_n[0]),
         .scan_en    (scan_en),
         .scan_in    (scan_in[31:24]),
         .scan_out   (scan_out[31:24]),
@@ -417,7 +437,7 @@ module ire_top (
     // results and counters
     ire_collector u_collector (
         .clk                      (clk_core),
-        .rst_n                    (core_rst_n),
+        .rst_n                    (core_spread_n[2]),
         .scan_en                  (scan_en),
         .tile_valid               (tile_valid),
         .tile_result              (tile_result),
@@ -436,9 +456,10 @@ module ire_top (
     // control registers
     ire_regs u_regs (
         .clk_ctrl                 (clk_ctrl),
-        .rst_ctrl_n               (ctrl_rst_n),
+        .rst_ctrl_n               (ctrl_spread_n),
         .clk_core                 (clk_core),
-        .rst_core_n               (core_rst_n),
+        .rst_core_n               (core_spread_n[2]),
+        .core_reset_early_n       (core_rst_n),
         .scan_en                  (scan_en),
         .axi_awvalid              (axi_awvalid),
         .axi_awready              (axi_awready),
@@ -475,7 +496,7 @@ module ire_top (
     // SRAM BIST
     ire_bist u_bist (
         .clk          (clk_core),
-        .rst_n        (core_rst_n),
+        .rst_n        (core_spread_n[1]),
         .scan_en      (scan_en),
         .bist_en      (bist_en),
         .bist_ack     (bist_ack),

@@ -106,15 +106,21 @@ set core_h [expr {2 * $::tile_h + $::pin_channel + $::north_channel + $band_rows
 # still packed to 55-60% over the strip's middle, and the draft left 6,326
 # violations there (top run r28, first attempt). The placement density is
 # lowered as well (config.mk).
-set ::west_w [expr {$::site_w * ceil($west_area / 0.22 / $core_h / $::site_w)}]
-set ::east_w [expr {$::site_w * ceil($east_area / 0.30 / $core_h / $::site_w)}]
+# From RTL freeze the widths are the design's, as sized on top run r28 (west
+# 58,926 um2, east 120,571 um2), so that the outline, the macro places and
+# the power grid stay put when the cell area moves a little.
+set ::west_w 152.16
+set ::east_w 228.00
+puts [format "West strip at %.0f%%, east strip at %.0f%% of their rows" \
+  [expr {100 * $west_area / $::west_w / $core_h}] [expr {100 * $east_area / $::east_w / $core_h}]]
 
-# Widen a strip where its north pins need more room, at one pin every
-# 0.48 um (Metal2 and Metal4 in turn) and 10 um to spare
+# Check that the north pins still fit their strip, at one pin every 0.48 um
+# (Metal2 and Metal4 in turn) and 10 um to spare
 set bist_pins [llength [get_ports bist_*]]
 set axi_pins [llength [get_ports axi_*]]
-set ::west_w [expr {max($::west_w, $::site_w * ceil(($bist_pins * $::site_w + 10) / $::site_w))}]
-set ::east_w [expr {max($::east_w, $::site_w * ceil(($axi_pins * $::site_w + 10) / $::site_w))}]
+if { $bist_pins * $::site_w + 10 > $::west_w || $axi_pins * $::site_w + 10 > $::east_w } {
+  error "the north pins no longer fit the strips"
+}
 
 # Keep the channel between the tile columns narrow: clock trunk and power only
 set ::column_gap 28.8

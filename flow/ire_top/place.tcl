@@ -3,13 +3,13 @@
 # Move the BIST read-back logic into the SRAM band
 source [file join [file dirname [info script]] readback.tcl]
 
-# Move the core reset synchronizer to the middle of the SRAM band, below the
-# clock trunk's roots. Its output reaches every register of the top, and
-# placed in the south-west corner beside its pin its recovery paths to the
-# collector took 6.2 ns (top run r6). The wire from the port to its first
-# stage is bounded at one period and takes about 2 ns from here. A fence
-# this small stops global placement (GPL-0304), so the cells are moved
-# after it.
+# Move the core reset synchronizer and its spread copies to the middle of
+# the SRAM band, below the clock trunk's roots. The copies reach every unit
+# of the top and the four tiles, and placed in the south-west corner beside
+# its pin the synchronizer's paths to the collector took 6.2 ns (top run
+# r6). The wire from the port to its first stage is bounded at one period
+# and takes about 2 ns from here. A fence this small stops global placement
+# (GPL-0304), so the cells are moved after it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set south_top 0
@@ -36,13 +36,13 @@ set reset_x [expr {($gap_lx + $gap_ux) / 2}]
 set reset_y [expr {($south_top + $north_bottom) / 2 - round(60.0 * $dbu)}]
 set moved 0
 foreach inst [$block getInsts] {
-  if { [string match u_core_reset/* [$inst getName]] } {
+  if { [string match u_core_reset/* [$inst getName]] || [string match u_core_spread/* [$inst getName]] } {
     $inst setLocation [expr {$reset_x + ($moved % 4 - 2) * round(6.0 * $dbu)}] \
       [expr {$reset_y + ($moved / 4) * round(3.78 * $dbu)}]
     incr moved
   }
 }
-puts "Moved $moved core reset cells to ([expr {$reset_x / $dbu}], [expr {$reset_y / $dbu}])"
+puts "Moved $moved core reset and spread cells to ([expr {$reset_x / $dbu}], [expr {$reset_y / $dbu}])"
 
 # Rebuild the trees of the core reset and the test mode, which reach across
 # the die, and split the BIST bus by SRAM row (trees.tcl). The test mode
@@ -51,6 +51,12 @@ puts "Moved $moved core reset cells to ([expr {$reset_x / $dbu}], [expr {$reset_
 source [file join [file dirname [info script]] trees.tcl]
 ire_tree [$block findNet core_rst_n] core_rst_n
 ire_tree [$block findNet ctrl_rst_n] ctrl_rst_n
+set spread 0
+foreach inst [$block getInsts] {
+  if { [string match u_*_spread/* [$inst getName]] && [$inst findITerm Q] != "NULL" } {
+    ire_tree [[$inst findITerm Q] getNet] reset_spread_[incr spread]
+  }
+}
 ire_tree [ire_port_buffer test_mode] test_mode
 ire_split_rows
 
