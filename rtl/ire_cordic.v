@@ -159,7 +159,7 @@ module ire_cordic (
     // halves of y and x >> (4s - 1), both carry picks, the angle, and the high
     // halves of t, y >> 2s, both quarter shifts and x >> 2s.
     reg [16*7-1:0] pass;
-    reg [6:0]      rotating;
+    reg [7:0]      rotating;
 
     genvar copy;
     generate
@@ -170,7 +170,7 @@ module ire_cordic (
             end
         end
 
-        for (copy = 0; copy < 7; copy = copy + 1) begin : g_rotating
+        for (copy = 0; copy < 8; copy = copy + 1) begin : g_rotating
             (* keep *)
             always @(posedge clk) begin
                 rotating[copy] <= |stage_valid[6:0];
@@ -179,9 +179,10 @@ module ire_cordic (
     endgenerate
 
     // Hold the vector between passes
-    // The shifters read their own copies of x and y. Twelve copies of the sign of y
-    // steer the halves of t and x >> i, the quarters of x >> (4s - 1), the fixed
-    // carries, both angles and the result capture.
+    // The shifters read their own copies of x and y. Eighteen copies of the sign of y
+    // steer the quarters of t, x >> i and x >> (4s - 1), the fixed carries, the
+    // halves of both turns and the result capture. Each copy takes at most eight
+    // bits of a shifter or a turn, since synthesis can give every bit two loads.
     reg  [19:0] x;
     reg  [19:0] x_near;
     reg  [19:0] x_far;
@@ -190,7 +191,7 @@ module ire_cordic (
     reg         y_fill;
     reg  [15:0] angle;
     reg  [15:0] turn;
-    reg  [11:0] down;
+    reg  [17:0] down;
     wire [19:0] next_x;
     wire [20:0] next_y;
     wire [15:0] next_angle;
@@ -224,7 +225,7 @@ module ire_cordic (
     end
 
     generate
-        for (copy = 0; copy < 12; copy = copy + 1) begin : g_down
+        for (copy = 0; copy < 18; copy = copy + 1) begin : g_down
             (* keep *)
             always @(posedge clk_loop) begin
                 down[copy] <= next_y[20];
@@ -256,14 +257,16 @@ module ire_cordic (
     wire [20:0] shift_x_quarter_high;
     wire [20:0] shift_x_quarter;
 
-    assign flipped_y = y[19:0] ^ {{10{down[1]}}, {10{down[0]}}};
+    assign flipped_y = y[19:0] ^ {{5{down[13]}}, {5{down[1]}}, {5{down[12]}}, {5{down[0]}}};
     assign shift_t_low = shift_pass({1'b0, flipped_y}, pass[0 +: 7], 2, 1);
     assign shift_t_high = shift_pass({1'b0, flipped_y}, pass[77 +: 7], 2, 1);
     assign shift_t = {shift_t_high[20:10], shift_t_low[9:0]};
     assign shift_u_low = shift_pass({1'b0, x_near}, pass[7 +: 7], 2, 1);
     assign shift_u_high = shift_pass({1'b0, x_near}, pass[14 +: 7], 2, 1);
-    assign shift_u[9:0] = shift_u_low[9:0] ^ {10{~down[2]}};
-    assign shift_u[20:10] = shift_u_high[20:10] ^ {11{~down[3]}};
+    assign shift_u[4:0] = shift_u_low[4:0] ^ {5{~down[2]}};
+    assign shift_u[9:5] = shift_u_low[9:5] ^ {5{~down[14]}};
+    assign shift_u[14:10] = shift_u_high[14:10] ^ {5{~down[3]}};
+    assign shift_u[20:15] = shift_u_high[20:15] ^ {6{~down[15]}};
     assign fill_mask = ~shift_pass(21'h1fffff, pass[28 +: 7], 2, 0);
     assign shift_y_far_low = shift_pass(y_far, pass[21 +: 7], 2, 0);
     assign shift_y_far_high = shift_pass(y_far, pass[84 +: 7], 2, 0);
@@ -487,8 +490,17 @@ module ire_cordic (
             localparam [15:0] FIRST = arctangent(2 * step - 1);
             localparam [15:0] SECOND = arctangent(2 * step);
 
-            assign turn_up_pass[(step - 1) * 16 +: 16] = {16{pass[70 + step - 1]}} & (down[7] ? SECOND - FIRST : FIRST + SECOND);
-            assign turn_down_pass[(step - 1) * 16 +: 16] = {16{pass[70 + step - 1]}} & (down[11] ? 16'd0 - FIRST - SECOND : FIRST - SECOND);
+            wire [15:0] turn_up_low;
+            wire [15:0] turn_up_high;
+            wire [15:0] turn_down_low;
+            wire [15:0] turn_down_high;
+
+            assign turn_up_low = down[7] ? SECOND - FIRST : FIRST + SECOND;
+            assign turn_up_high = down[16] ? SECOND - FIRST : FIRST + SECOND;
+            assign turn_down_low = down[11] ? 16'd0 - FIRST - SECOND : FIRST - SECOND;
+            assign turn_down_high = down[17] ? 16'd0 - FIRST - SECOND : FIRST - SECOND;
+            assign turn_up_pass[(step - 1) * 16 +: 16] = {16{pass[70 + step - 1]}} & {turn_up_high[15:8], turn_up_low[7:0]};
+            assign turn_down_pass[(step - 1) * 16 +: 16] = {16{pass[70 + step - 1]}} & {turn_down_high[15:8], turn_down_low[7:0]};
         end
     endgenerate
 
@@ -506,6 +518,7 @@ module ire_cordic (
     // Select the first rotation or the pass
     wire [20:0] second_x;
     wire [20:0] second_y;
+    wire [15:0] turned_angle;
 
     assign second_x = middle_down ? add_sum[63 +: 21] : add_sum[42 +: 21];
     assign second_y = middle_down ? add_sum[105 +: 21] : add_sum[84 +: 21];
@@ -516,7 +529,9 @@ module ire_cordic (
     assign next_y[6:0] = rotating[3] ? second_y[6:0] : first_y[6:0];
     assign next_y[13:7] = rotating[4] ? second_y[13:7] : first_y[13:7];
     assign next_y[20:14] = rotating[5] ? second_y[20:14] : first_y[20:14];
-    assign next_angle = rotating[6] ? angle + turn : first_angle;
+    assign turned_angle = angle + turn;
+    assign next_angle[7:0] = rotating[6] ? turned_angle[7:0] : first_angle[7:0];
+    assign next_angle[15:8] = rotating[7] ? turned_angle[15:8] : first_angle[15:8];
 
     // Pick the gain correction for the weight sum
     reg [16:0] reciprocal_value;
@@ -543,16 +558,19 @@ module ire_cordic (
     end
 
     // Track the product chunk
-    // Nine copies of the start flag each steer a third of one product register.
-    reg [5:0] chunk;
-    reg [8:0] starting;
+    // Thirteen copies of the start flag steer the product registers: five each
+    // for the multiplicand and the sum, in 6-bit slices up to bit 17 and 9-bit
+    // slices above it, and three for the carry. The start values above bit 17
+    // are mostly zero, so those bits take one gate input of their copy, not two.
+    reg [5:0]  chunk;
+    reg [12:0] starting;
 
     always @(posedge clk) begin
         chunk <= stage_valid[13:8];
     end
 
     generate
-        for (copy = 0; copy < 9; copy = copy + 1) begin : g_starting
+        for (copy = 0; copy < 13; copy = copy + 1) begin : g_starting
             (* keep *)
             always @(posedge clk) begin
                 starting[copy] <= stage_valid[7];
@@ -616,10 +634,16 @@ module ire_cordic (
     assign chunk_carry = carry3(level_sum_2, level_carry_2, row_two);
 
     generate
-        for (copy = 0; copy < 3; copy = copy + 1) begin : g_start
-            assign next_multiplicand[copy * 12 +: 12] = starting[copy] ? start_multiplicand[copy * 12 +: 12] : shifted_multiplicand[copy * 12 +: 12];
-            assign next_sum[copy * 12 +: 12] = starting[3 + copy] ? start_sum[copy * 12 +: 12] : chunk_sum[copy * 12 +: 12];
-            assign next_carry[copy * 12 +: 12] = chunk_carry[copy * 12 +: 12] & {12{~starting[6 + copy]}};
+        for (copy = 0; copy < 5; copy = copy + 1) begin : g_start
+            localparam LOW = copy < 3 ? 6 * copy : 9 * copy - 9;
+            localparam WIDTH = copy < 3 ? 6 : 9;
+
+            assign next_multiplicand[LOW +: WIDTH] = starting[copy] ? start_multiplicand[LOW +: WIDTH] : shifted_multiplicand[LOW +: WIDTH];
+            assign next_sum[LOW +: WIDTH] = starting[5 + copy] ? start_sum[LOW +: WIDTH] : chunk_sum[LOW +: WIDTH];
+        end
+
+        for (copy = 0; copy < 3; copy = copy + 1) begin : g_clear
+            assign next_carry[copy * 12 +: 12] = chunk_carry[copy * 12 +: 12] & {12{~starting[10 + copy]}};
         end
     endgenerate
 
