@@ -4,34 +4,32 @@
 # tile's south edge, at fixed x offsets from the tile's origin. The tile's
 # pins and the top's macro placement both read these numbers.
 
-# Core margins (um)
+# Tile outline and core margins (um), fixed at RTL freeze
+set ::tile_width 1239.36
+set ::tile_height 665.28
 set ::tile_margin_x 4.8
 set ::tile_margin_y 3.78
-set ::tile_utilization 0.58
 
-# Return the tile width that gives the top an aspect of 1.6:1, on the
-# 0.48 um site grid. The top is 2 w + 259 um wide (strips, column gap and
-# margins) and 2 h + 382 um tall (pin channels, SRAM band and margins), and
-# a tile core of area A is h = A / (w - 9.6) + 7.56 tall.
-proc tile_width_for { core_area } {
-  set margins_x [expr {2 * $::tile_margin_x}]
-  set spare [expr {1.6 * (382.0 + 4 * $::tile_margin_y) - 259.0}]
-  set linear [expr {$spare + 2 * $margins_x}]
-  set constant [expr {$spare * $margins_x - 3.2 * $core_area}]
-  set width [expr {($linear + sqrt($linear * $linear - 8 * $constant)) / 4}]
-  return [expr {0.48 * ceil($width / 0.48)}]
-}
-
-# Take the tile width from the tile's die once it exists, or from the tile
-# master that the top reads. The tile's floorplan sets it from the area.
+# Stop on a tile die or abstract of another outline. The top and the tile's
+# pins would otherwise be placed for a tile that does not exist.
 set block [ord::get_db_block]
-set tile_master [[ord::get_db] findMaster ire_tile]
 if { $block == "NULL" } {
   utl::error FLW 30 "Read the design before the tile geometry."
-} elseif { $tile_master != "NULL" } {
-  set ::tile_width [expr {[$tile_master getWidth] / double([$block getDbUnitsPerMicron])}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set tile_master [[ord::get_db] findMaster ire_tile]
+set tile_box ""
+if { $tile_master != "NULL" } {
+  set tile_box [list [$tile_master getWidth] [$tile_master getHeight] "the ire_tile abstract"]
 } elseif { [$block getName] == "ire_tile" && [[$block getDieArea] dx] > 0 } {
-  set ::tile_width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+  set tile_box [list [[$block getDieArea] dx] [[$block getDieArea] dy] "the ire_tile die"]
+}
+if { $tile_box != "" } {
+  lassign $tile_box width height source
+  if { $width != round($::tile_width * $dbu) || $height != round($::tile_height * $dbu) } {
+    utl::error FLW 34 [format "%s is %.2f x %.2f um, not the fixed %.2f x %.2f um." $source \
+      [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] $::tile_width $::tile_height]
+  }
 }
 
 # SRAM master, read from its LEF into a database of its own
@@ -48,10 +46,8 @@ set ::sram_width [expr {[$::sram_master getWidth] / double($::sram_dbu)}]
 
 # Center the pair on the tile, 20 um apart, on the 0.48 um site grid
 set ::sram_gap 20.16
-if { [info exists ::tile_width] } {
-  set ::sram_a_x [expr {0.48 * round(($::tile_width - 2 * $::sram_width - $::sram_gap) / 2 / 0.48)}]
-  set ::sram_b_x [expr {$::sram_a_x + $::sram_width + $::sram_gap}]
-}
+set ::sram_a_x [expr {0.48 * round(($::tile_width - 2 * $::sram_width - $::sram_gap) / 2 / 0.48)}]
+set ::sram_b_x [expr {$::sram_a_x + $::sram_width + $::sram_gap}]
 
 # Return the x center of an SRAM pin, relative to the SRAM's origin
 proc sram_pin_x { pin } {

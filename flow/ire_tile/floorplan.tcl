@@ -59,18 +59,18 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
-# Size the tile for the top's aspect, then the core for the utilization,
-# in whole rows
-set ::tile_width [tile_width_for [expr {$cell_area / $::tile_utilization}]]
+# Set the fixed outline, with the core inside the margins in whole rows
 set core_width [expr {$::tile_width - 2 * $::tile_margin_x}]
-set rows [expr {int(ceil($cell_area / $::tile_utilization / $core_width / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set tile_height [expr {$core_height + 2 * $::tile_margin_y}]
-set ::env(DIE_AREA) "0 0 $::tile_width $tile_height"
+set core_height [expr {$::tile_height - 2 * $::tile_margin_y}]
+set rows [expr {int(round($core_height / $row_height))}]
+if { abs($rows * $row_height - $core_height) > 0.001 } {
+  utl::error FLW 3 "The tile core is $core_height um tall, not a whole number of $row_height um rows."
+}
+set ::env(DIE_AREA) [list 0 0 $::tile_width $::tile_height]
 set ::env(CORE_AREA) [list $::tile_margin_x $::tile_margin_y \
-  [expr {$::tile_width - $::tile_margin_x}] [expr {$tile_height - $::tile_margin_y}]]
+  [expr {$::tile_width - $::tile_margin_x}] [expr {$::tile_height - $::tile_margin_y}]]
 
 puts [format "Tile outline %.2f x %.2f um, core %.2f x %.2f um, %d rows" \
-  $::tile_width $tile_height $core_width $core_height $rows]
+  $::tile_width $::tile_height $core_width $core_height $rows]
 puts [format "Cell area %.0f um2 after scan replacement, utilization %.1f%%" \
   $cell_area [expr {100 * $cell_area / $core_width / $core_height}]]
