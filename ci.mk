@@ -109,3 +109,12 @@ check-floorplan-altered:
 	@mkdir -p $(CI_OUT)
 	! $(OPENROAD_PYTHON) scripts/check_floorplan.py ire_tile $(TILE_BASE)/3_place.odb \
 	  --altered $(CI_OUT)/ire_tile_altered.odb
+
+# Show that the floorplan check fails on a tile database with a tenth of its
+# rows cut off the core, for its utilization
+.PHONY: check-floorplan-shrunk
+check-floorplan-shrunk:
+	@mkdir -p $(CI_OUT)
+	! $(OPENROAD_PYTHON) scripts/check_floorplan.py ire_tile $(TILE_BASE)/3_place.odb \
+	  --shrunk $(CI_OUT)/ire_tile_shrunk.odb | tee $(CI_OUT)/ire_tile_shrunk.log
+	grep -q 'FAIL  utilization' $(CI_OUT)/ire_tile_shrunk.log

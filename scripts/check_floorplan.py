@@ -12,6 +12,11 @@ import odb
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
 # Targets by level
+# The tile's utilization is judged at placement, before the clock tree and
+# hold repair add about 4 points (run t14: 58.2% placed, 62.1% routed). Above
+# 61% the finished tile would pass the placement density of 0.66. Below 55%
+# the cells would fill about 9 of the fixed outline's 174 rows fewer than
+# planned, and the outline should be cut at the next freeze.
 TARGETS = {
     "ire_tile": {
         "utilization_pct": 58.0,
@@ -204,8 +209,14 @@ def check_utilization(block, targets):
     utilization = 100.0 * cell_area / (core_area - macro_area)
     target = targets["utilization_pct"]
     tolerance = targets["utilization_tolerance_pct"]
-    report("utilization", abs(utilization - target) <= tolerance,
-           f"{utilization:.1f}% of {core_area - macro_area:.0f} um2 free core, target {target:.0f} +- {tolerance:.0f}%")
+    detail = (f"{utilization:.1f}% of {core_area - macro_area:.0f} um2 free core, plan {target:.0f}%, "
+              f"passing from {target - tolerance:.0f}% to {target + tolerance:.0f}%")
+
+    # Judge placement only, since the clock tree and repair add cells later
+    if any(inst.getName().startswith("clkbuf_") for inst in block.getInsts()):
+        skip("utilization", f"{detail}, not judged because the database already holds a clock tree")
+        return
+    report("utilization", abs(utilization - target) <= tolerance, f"{detail}, at placement")
 
 
 def check_keepouts(block, settings):
@@ -534,6 +545,19 @@ def alter(block, path):
     print(f"altered copy {path}: pin {bterm.getName()} moved to the north edge")
 
 
+def shrink(block, path):
+    # Cut the top tenth of the rows off the core and keep the copy
+    rows = sorted(block.getRows(), key=lambda row: row.getBBox().yMin())
+    cut = rows[len(rows) - len(rows) // 10:]
+    top = cut[0].getBBox().yMin()
+    for row in cut:
+        odb.dbRow.destroy(row)
+    core = block.getCoreArea()
+    block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax(), top))
+    odb.write_db(block.getDataBase(), path)
+    print(f"shrunk copy {path}: {len(cut)} of {len(rows)} rows cut off the core")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check a placed database against the floorplan and scan targets.")
     parser.add_argument("level", choices=sorted(TARGETS))
@@ -543,6 +567,8 @@ def main():
                         help="list of open items (default: signoff/pending)")
     parser.add_argument("--altered", metavar="COPY.odb",
                         help="move one pin to the north edge, write the copy there and check the copy, which must fail")
+    parser.add_argument("--shrunk", metavar="COPY.odb",
+                        help="cut a tenth of the rows off the core, write the copy there and check the copy, which must fail")
     args = parser.parse_args()
 
     global DBU
@@ -558,6 +584,8 @@ def main():
     DBU = block.getDbUnitsPerMicron()
     if args.altered:
         alter(block, args.altered)
+    if args.shrunk:
+        shrink(block, args.shrunk)
 
     # Read the flow's settings
     config = args.config or f"flow/{args.level}/config.mk"
