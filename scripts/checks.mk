@@ -100,3 +100,5 @@ check-faults:
 	  -capture_lead 1 $(FAULT_DB),PROTOCOL VIOLATION.*before the rising clock edge)
 	$(call expect_failure,flat_slow_cell,scripts/flat_timing.tcl -level ire_tile -corner slow -mode func \
 	  -fault tests/faults/flat_slow_cell.tcl,Worst setup slack -[0-9])
+	$(call expect_failure,tile_outline,FAULT_DB=$(CHECK_TILE_BASE)/2_floorplan.odb \
+	  openroad -exit -no_init -no_splash -threads 2 tests/faults/tile_outline.tcl,FLW-0034)

@@ -20,9 +20,9 @@ set dbu [$block getDbUnitsPerMicron]
 set tile_master [[ord::get_db] findMaster ire_tile]
 set tile_box ""
 if { $tile_master != "NULL" } {
-  set tile_box [list [$tile_master getWidth] [$tile_master getHeight] "the ire_tile abstract"]
+  set tile_box [list [$tile_master getWidth] [$tile_master getHeight] "The ire_tile abstract"]
 } elseif { [$block getName] == "ire_tile" && [[$block getDieArea] dx] > 0 } {
-  set tile_box [list [[$block getDieArea] dx] [[$block getDieArea] dy] "the ire_tile die"]
+  set tile_box [list [[$block getDieArea] dx] [[$block getDieArea] dy] "The ire_tile die"]
 }
 if { $tile_box != "" } {
   lassign $tile_box width height source
