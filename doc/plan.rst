@@ -421,27 +421,41 @@ channels and leaves at the east.
 Tile outline
 ------------
 
-The tile's two SRAMs lie side by side under it, 20.16 um apart and centred, on
-the 0.48 um site grid, so the tile must be at least 2 x 416.64 + 20.16 um
-wide. Its width is set instead by the top's aspect. The top's height is two
-tiles, two pin channels of 68 um and the SRAM band of two SRAM rows, and its
-width is two tiles, the 28.8 um channel between the tile columns and the two
-strips. For a 1.6:1 top the tile's width W and height H must satisfy
+The tile is 1239.36 x 665.28 um. Its core lies 4.8 um inside the west and
+east edges and one row (3.78 um) inside the north and south edges, which
+gives 1229.76 x 657.72 um, or 2,562 sites in each of 174 rows. The outline
+is fixed in ``flow/common/geometry.tcl``. The tile's floorplan uses it
+whatever the cell area, and the tile's pins and the top's floorplan stop on
+a die or abstract of any other size. A change of the tile's logic therefore
+moves only its utilization. The die, 824,521 um\ :sup:`2`, must stay within
+the 825,000 um\ :sup:`2` that sign-off holds it to.
+
+The outline was derived once, from the RTL of tile run t7. The tile's two
+SRAMs lie side by side under it, 20.16 um apart and centred, on the 0.48 um
+site grid, so the tile must be at least 2 x 416.64 + 20.16 um wide. Its
+width was set instead by the top's aspect. The top's height is two tiles,
+two pin channels and the SRAM band of two SRAM rows, and its width is two
+tiles, the 28.8 um channel between the tile columns and the two strips. For
+a 1.6:1 top with the pin channels and strips of that time, the tile's width
+W and height H had to satisfy
 
   2 W + 28.8 + strips = 1.6 (2 H + 2 x 68 + 237.6)
 
-with W x H fixed by the cell area at 58% utilization. The floorplan script
-solves this from the synthesized area on every run, rounds the width up to the
-site grid and the height to whole rows, and places the core 4.8 um inside the
-west and east edges and one row (3.78 um) inside the north and south edges.
-
-For the RTL of tile run t7 the cell area after scan replacement is
-468,531 um\ :sup:`2`, which gives:
+with W x H fixed by the cell area at 58% utilization. At 468,531 um\ :sup:`2`
+after scan replacement, with the width rounded up to the site grid and the
+height to whole rows, this gave:
 
   tile = 1239.36 x 665.28 um, core 1229.76 x 657.72 um (174 rows), 57.9%
 
 The planned 960 um width, with the same area, gave a tile 937 um tall and a
 top of 0.95:1 (top run r2).
+
+The floorplan check (``scripts/check_floorplan.py``) holds the placed tile
+to 58% +- 3%, so it passes from 55% to 61%. The clock tree and hold repair
+add about 4 points after placement (tile run t14: 58.2% placed, 62.1%
+routed). Above 61% at placement, the finished tile would pass the placement
+density of 0.66. Below 55%, the cells would fill about 9 of the 174 rows
+fewer than planned, and the outline should be cut at the next freeze.
 
 Top outline
 -----------
@@ -449,19 +463,22 @@ Top outline
 ==================================== ============ ==================================
 Width, west to east                  um           Height, south to north
 ==================================== ============ ==================================
-west strip                           75.8         tile 2: 665.3
-tile 0 and tile 2                    1239.4       south pin channel 68.0
-channel between tile columns         28.8         SRAM row (R0) 118.8
-tile 1 and tile 3                    1239.4       SRAM row (FS) 118.8
-east strip                           154.6        north pin channel 98.3
-                                                  tile 0: 665.3
+west strip                           152.2        tile 2: 665.3
+tile 0 and tile 2                    1239.4       south pin channel 98.3
+channel between tile columns         28.8         SRAM band (R0 and FS rows) 238.1
+tile 1 and tile 3                    1239.4       north pin channel 98.3
+east strip                           228.0        tile 0: 665.3
 edge margins                         9.6          edge margins 7.6
-total                                2747.5       total 1742.6
+total                                2897.3       total 1772.8
 ==================================== ============ ==================================
 
-The top is 2747.52 x 1742.58 um, an aspect ratio of 1.58:1 (top run r19). The
-channel between the tile columns is 28.8 um, under the specification's 30 um
-for a plain channel, and carries only the clock trunk and power.
+The top is 2897.28 x 1772.82 um, an aspect ratio of 1.63:1 (top runs r28 to
+r32). The SRAM band is the two 118.8 um SRAM rows rounded up to 63 whole
+rows. The channel between the tile columns is 28.8 um, under the
+specification's 30 um for a plain channel, and carries only the clock trunk
+and power. The top's floorplan reads the tile's size from its abstract and
+sizes the strips from the top's own cells, so the tile's cell area does not
+move the top's die.
 
 Strips
 ------
@@ -672,9 +689,15 @@ Port and path timing
 The feeder keeps one output register set for each tile, placed at that
 tile's ``coef_`` pins. The tile registers the coefficients at its edge and
 copies that register for each pair of products, so that no data flop drives
-more than 20 loads, counted through buffers. The threshold multiples (each
-bit drives a 30-gate product row) and the bank select (26 mux inputs) get two
-copies each. The copies are revised against placed timing.
+more than 20 loads, counted through buffers and inverters. The threshold
+multiples (each bit drives a 30-gate product row) and the bank select (26 mux
+inputs) get two copies each. The count includes the next flop's scan input,
+which the scan chains add after synthesis, so a register may drive at most
+19 loads in the synthesized netlist. In the CORDIC the product's start flag
+has thirteen copies and the sign of y eighteen, because synthesis can give
+each multiplexed or inverted bit two gate inputs of its select. No copy
+steers more than eight such bits. The copies are revised against placed
+timing.
 
 Long paths are fixed in the RTL whenever placed slow-corner timing, with scan
 flops, clock gates, OCV and uncertainty, comes within 5% of the period. The
