@@ -68,7 +68,12 @@ synthesis to the next without a change of its own logic.
 
 The outline is fixed at the size that run t7 derived, so the extra flops
 move only the utilization. The die and all 179 pins of the placed tile are
-where run t14 had them.
+where run t14 had them. The top's floorplan on this tile's placed views
+(``make top-floorplan ire_tile_VIEW_STAGE=place``) builds its power grid
+without an error, on the same die as runs r28 to r32::
+
+    Top outline 2897.28 x 1772.82 um, aspect 1.63
+    Tile 1239.36 x 665.28 um, pin channels 98.28 um south and 98.28 um north
 
 ======================================  ==================  ==================
 Figure                                  run t14             run t15
@@ -96,5 +101,5 @@ Not run
 The clock tree, routing, the ECO, the views and sign-off of the tile were
 not run on this RTL, so its fanout and cell count in the final netlist are
 not measured. Timing repair after placement may still split nets, and the
-worst registers have one load of margin. The top was not rebuilt on this
-tile.
+worst registers have one load of margin. The top was not built past its
+floorplan on this tile.
