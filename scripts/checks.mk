@@ -113,3 +113,5 @@ check-faults:
 	  -fault tests/faults/flat_slow_cell.tcl,Worst setup slack -[0-9])
 	$(call expect_failure,reset_clear_pin,scripts/flat_timing.tcl -corner slow -mode func -resets 1 \
 	  -fault tests/faults/reset_clear_pin.tcl,RESET ARC TIMING FAIL)
+	$(call expect_failure,tile_outline,FAULT_DB=$(CHECK_TILE_BASE)/2_floorplan.odb \
+	  openroad -exit -no_init -no_splash -threads 2 tests/faults/tile_outline.tcl,FLW-0034)
