@@ -97,3 +97,49 @@ proc instance_pin {inst name} {
     }
     return $iterm
 }
+
+# Read extracted parasitics with the divider that their header names
+# Fail where a driver with loads is left without parasitics, which happens
+# when the database names a net otherwise than the extraction did.
+proc read_parasitics {path} {
+    if {![file readable $path]} {
+        error "cannot read $path"
+    }
+    set file [open $path]
+    set divider /
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+            break
+        }
+    }
+    close $file
+    puts "Reading $path"
+    sta::set_path_divider $divider
+    read_spef $path
+    sta::set_path_divider /
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [split [sta::redirect_string_end] \n]
+    set loaded [lsearch -all -inline -regexp $report {^  \S}]
+    if {[llength $loaded] > 0} {
+        error "[llength $loaded] loads have no parasitics in $path, the first [string trim [lindex $loaded 0]]"
+    }
+    puts "Every loaded net has parasitics"
+}
+
+# List the rows of a sign-off timing table (sta.tsv) that start with a key
+proc signoff_rows {path key} {
+    if {![file readable $path]} {
+        error "cannot read $path"
+    }
+    set file [open $path]
+    set rows {}
+    while {[gets $file line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq $key} {
+            lappend rows [lrange $fields 1 end]
+        }
+    }
+    close $file
+    return $rows
+}
