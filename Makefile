@@ -24,6 +24,7 @@ help:
 	@echo "make ci                          run the continuous integration steps"
 	@echo "make checks                      run the project's own checks on the final layouts"
 	@echo "make check-faults                show each own check failing on a broken input"
+	@echo "make handoff                     write the views for chip integration into build/handoff"
 
 # Test vectors
 .PHONY: vectors
@@ -41,4 +42,5 @@ include flow/ire_top/top.mk
 # Continuous integration, own checks and sign-off
 include ci.mk
 include scripts/checks.mk
+include handoff.mk
 -include signoff.mk
