@@ -25,6 +25,8 @@ help:
 	@echo "make checks                      run the project's own checks on the final layouts"
 	@echo "make check-faults                show each own check failing on a broken input"
 	@echo "make handoff                     write the views for chip integration into build/handoff"
+	@echo "make handoff-check               read the hand-off views back"
+	@echo "make handoff-check-faults        show each hand-off check failing on a broken view"
 
 # Test vectors
 .PHONY: vectors

@@ -1,11 +1,12 @@
 # Hand-off views for chip integration
 #
 # make handoff writes the views of both levels into build/handoff from the
-# databases that sign-off read after the last ECO. It builds nothing: run
-# make signoff first.
+# databases that sign-off read after the last ECO, and make handoff-check
+# reads them back. Neither builds anything: run make signoff first.
 
 HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_CHECK_OUT ?= $(BUILD)/handoff_check
 # The build folder that the views come from
 HANDOFF_FROM ?= $(BUILD)
 # Threads of each tool run
@@ -119,3 +120,87 @@ handoff-copies: handoff-inputs
 	    cp $(HANDOFF_FROM)/signoff/$$level/parasitics/$${corner}_*.spef $(HANDOFF_OUT)/$${level}_$$corner.spef || exit 1; \
 	  done; \
 	done
+
+# Read-back checks
+# Each check runs to its end before the target fails.
+.PHONY: handoff-check handoff-check-layout handoff-check-timing handoff-check-sdc handoff-check-faults
+
+handoff-check:
+	@failed=""; \
+	for check in layout timing sdc; do \
+	  $(MAKE) --no-print-directory handoff-check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "HANDOFF CHECK FAIL in$$failed"; exit 1; fi; \
+	echo "HANDOFF CHECK PASS"
+
+# The abstracts against the GDS: die, pins, the chip's layer and the cells
+handoff-check-layout:
+	$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py --lef $(HANDOFF_OUT)/ire_top.lef --gds $(HANDOFF_OUT)/ire_top.gds \
+	  --map $(HANDOFF_MAP) --macro $(HANDOFF_OUT)/ire_tile.gds --macro $(HANDOFF_SRAM_VIEWS)/gds/$(HANDOFF_SRAM).gds
+	$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py --lef $(HANDOFF_OUT)/ire_tile.lef --gds $(HANDOFF_OUT)/ire_tile.gds \
+	  --map $(HANDOFF_MAP)
+
+# The top's Liberty with the hand-off constraints against the top's sign-off
+HANDOFF_TIMING_CORNERS = slow fast
+handoff-check-timing:
+	@failed=""; for corner in $(HANDOFF_TIMING_CORNERS); do \
+	  echo "scripts/check_handoff_timing.tcl -level ire_top -mode func -corner $$corner"; \
+	  scripts/check_handoff_timing.tcl -level ire_top -mode func -corner $$corner \
+	    -sdc $(HANDOFF_OUT)/ire_top_func_$$corner.sdc -reference $(HANDOFF_OUT)/clock_reference.txt \
+	    -signoff_timing $$(ls -d $(HANDOFF_FROM)/signoff/ire_top/timing/func/$${corner}_*) \
+	    -out $(HANDOFF_CHECK_OUT) $(HANDOFF_OUT)/ire_top_$$corner.lib || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "HANDOFF TIMING FAIL in$$failed"; exit 1; fi
+
+# Every level's constraints against its netlist, in each mode and at each corner
+handoff-check-sdc:
+	@failed=""; for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  macros=""; \
+	  if [ $$level = ire_top ]; then \
+	    macros="-lib $$(ls $(HANDOFF_SRAM_VIEWS)/lib/$(HANDOFF_SRAM)_$${corner}_*.lib) -lib $(HANDOFF_OUT)/ire_tile_$$corner.lib"; \
+	  fi; \
+	  echo "scripts/check_handoff_sdc.tcl -top $$level -corner $$corner -sdc $(HANDOFF_OUT)/$${level}_$${mode}_$$corner.sdc"; \
+	  scripts/check_handoff_sdc.tcl -top $$level -corner $$corner -sdc $(HANDOFF_OUT)/$${level}_$${mode}_$$corner.sdc \
+	    $$macros $(HANDOFF_OUT)/$$level.v | tail -n 4 || failed="$$failed $${level}_$${mode}_$$corner"; \
+	done; done; done; \
+	if [ -n "$$failed" ]; then echo "HANDOFF SDC CHECK FAIL in$$failed"; exit 1; fi
+
+# Show each read-back check and each guard of make handoff failing on a broken view
+HANDOFF_FAULTS = $(CHECKS_OUT)/faults/handoff
+handoff-check-faults:
+	@rm -rf $(HANDOFF_FAULTS)
+	@mkdir -p $(HANDOFF_FAULTS)/views
+	@sed '/PIN axi_araddr\[0\]/,/END axi_araddr\[0\]/s/LAYER Metal4/LAYER Metal2/' $(HANDOFF_OUT)/ire_top.lef \
+	  > $(HANDOFF_FAULTS)/pin_layer.lef
+	$(call expect_failure,handoff_pin_layer,$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py \
+	  --lef $(HANDOFF_FAULTS)/pin_layer.lef --gds $(HANDOFF_OUT)/ire_top.gds --map $(HANDOFF_MAP),pin axi_araddr.0. is on Metal2)
+	$(call expect_failure,handoff_tile_emptied,$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py \
+	  --lef $(HANDOFF_OUT)/ire_top.lef --gds $(HANDOFF_OUT)/ire_top.gds --map $(HANDOFF_MAP) \
+	  --macro $(HANDOFF_OUT)/ire_tile.gds --fault ire_tile,references ire_tile. which holds nothing)
+	$(call expect_failure,handoff_fast_view_at_slow,scripts/check_handoff_timing.tcl -level ire_top -mode func -corner slow \
+	  -sdc $(HANDOFF_OUT)/ire_top_func_slow.sdc -reference $(HANDOFF_OUT)/clock_reference.txt \
+	  -signoff_timing $(call handoff_timing,ire_top,func,slow) -out $(HANDOFF_FAULTS) \
+	  $(HANDOFF_OUT)/ire_top_fast.lib,differ from sign-off beyond their tolerance)
+	@cp $(HANDOFF_OUT)/ire_top_func_slow.sdc $(HANDOFF_FAULTS)/unknown_port.sdc
+	@echo 'set_input_delay -clock clk_core -max 6.3 [get_ports {dma_data[128]}]' >> $(HANDOFF_FAULTS)/unknown_port.sdc
+	$(call expect_failure,handoff_unknown_port,scripts/check_handoff_sdc.tcl -top ire_top -corner slow \
+	  -sdc $(HANDOFF_FAULTS)/unknown_port.sdc $(call top_macro_libs,slow,$(HANDOFF_OUT)) $(HANDOFF_OUT)/ire_top.v,not found)
+	@grep -v 'res_valid res_data' $(HANDOFF_OUT)/ire_top_func_slow.sdc > $(HANDOFF_FAULTS)/unconstrained.sdc
+	$(call expect_failure,handoff_unconstrained,scripts/check_handoff_sdc.tcl -top ire_top -corner slow \
+	  -sdc $(HANDOFF_FAULTS)/unconstrained.sdc $(call top_macro_libs,slow,$(HANDOFF_OUT)) $(HANDOFF_OUT)/ire_top.v,unconstrained endpoints)
+	$(call expect_failure,handoff_reference_of_fast,scripts/handoff_sdc.tcl -level ire_tile -mode func -corner slow \
+	  -sdc constraints/ire_tile_func.sdc -spef $(call handoff_spef,ire_tile,slow) -out $(HANDOFF_FAULTS) \
+	  -reference $(HANDOFF_FAULTS)/clock_reference.txt -signoff_timing $(call handoff_timing,ire_tile,func,fast) \
+	  $(call handoff_signoff,ire_tile)/layout/final.odb,and sign-off.s is)
+	@ln -s $(abspath $(HANDOFF_OUT))/* $(HANDOFF_FAULTS)/views/
+	@rm $(HANDOFF_FAULTS)/views/ire_top.lef $(HANDOFF_FAULTS)/views/contents.txt
+	@touch $(HANDOFF_FAULTS)/views/ire_top.lef
+	$(call expect_failure,handoff_empty_view,$(PYTHON) scripts/handoff_contents.py --folder $(HANDOFF_FAULTS)/views \
+	  $(HANDOFF_FILES),ire_top.lef is empty)
+	@mkdir -p $(HANDOFF_FAULTS)/build/signoff/ire_tile $(HANDOFF_FAULTS)/build/ire_tile/results/ihp-sg13g2/ire_tile/base
+	@cp $(call handoff_signoff,ire_tile)/report.json $(HANDOFF_FAULTS)/build/signoff/ire_tile/
+	@ln -s $(abspath $(HANDOFF_TILE))/6_final.odb $(abspath $(HANDOFF_TILE))/6_final.gds \
+	  $(HANDOFF_FAULTS)/build/ire_tile/results/ihp-sg13g2/ire_tile/base/
+	@{ cat $(HANDOFF_TILE)/1_2_yosys.v; echo "// edited after sign-off"; } \
+	  > $(HANDOFF_FAULTS)/build/ire_tile/results/ihp-sg13g2/ire_tile/base/1_2_yosys.v
+	$(call expect_failure,handoff_stale_database,$(PYTHON) scripts/handoff_inputs.py --build $(HANDOFF_FAULTS)/build ire_tile,is not the file)
