@@ -107,7 +107,7 @@ Rebuilding and checking
 
 ``HANDOFF_FROM`` names another build folder to take the views from, and
 ``build/handoff_work/`` keeps each step's log. On run r32, the commands above
-took 3 min 17 s for ``make handoff`` and 1 min for ``make handoff-check``. ``make
+took 3 min 31 s for ``make handoff`` and 1 min 4 s for ``make handoff-check``. ``make
 handoff-check-faults`` shows each check and each guard of ``make handoff``
 failing on a broken view.
 
