@@ -35,6 +35,19 @@ proc default_spef {level corner} {
     return [expr {[llength $found] > 0 ? [lindex $found 0] : "$folder/$corner.spef"}]
 }
 
+# Count the port budgets from the level's own registers: replaces the
+# procedure that the constraints call, once they have sourced it
+source [file join [file dirname [info script]] clock_reference.tcl]
+proc flat_reference {} {
+    proc ::at_mean_arrival {clock} {
+        set reference [clock_reference $clock $::flat_tiles]
+        puts [format "Clock reference of %s: mean %.3f ns over %d registers, %s at %.3f ns" $clock \
+            [dict get $reference mean] [dict get $reference registers] [dict get $reference pin] \
+            [dict get $reference middle]]
+        return [list -clock $clock -reference_pin [get_pins [dict get $reference pin]]]
+    }
+}
+
 # Worst slack of the paths from each reset synchronizer through the clear arc
 # of a flop that it clears into a flop that it does not clear, or to a port.
 # The clear pins are found before the arcs are enabled, as the recovery
@@ -155,11 +168,6 @@ if {[catch {
         puts "Linked ire_tile alone"
     }
 
-    # Apply the mode's constraints with the clock tree built
-    set ::clock_tree_built 1
-    puts "Reading $sdc"
-    read_sdc $sdc
-
     # Annotate each level's extracted parasitics
     if {$option(parasitics)} {
         set level_spef [expr {$level eq "ire_top" ? $top_spef : $tile_spef}]
@@ -178,6 +186,29 @@ if {[catch {
     } else {
         puts "note: no parasitics read, so these figures are estimates without wires"
     }
+
+    # Apply the mode's constraints with the clock tree built. The port
+    # budgets count from the register nearest the mean clock arrival of the
+    # level's own registers, as the level's sign-off takes it: the tiles'
+    # registers, which outnumber the top's, are left out of the mean, which
+    # is the clock reference that the integration notes give.
+    set ::clock_tree_built 1
+    set ::flat_tiles [lmap tile $tiles {get_full_name $tile}]
+    puts "Reading $sdc"
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    set hook "source /opt/signoff/sdc.tcl"
+    if {[string first $hook $text] < 0} {
+        error "$sdc does not source the mean clock arrival procedures"
+    }
+    set copy [file join [pwd] build flat_timing_[pid].sdc]
+    file mkdir [file dirname $copy]
+    set file [open $copy w]
+    puts $file [string map [list $hook "$hook\nflat_reference"] $text]
+    close $file
+    read_sdc $copy
+    file delete $copy
 
     # Apply a deliberate fault
     if {$option(fault) ne ""} {
