@@ -908,7 +908,7 @@ module ire_top_tb;
         if (bist_phase == BIST_EXITING && k - bist_exit_edge > 16)
             fail("bist_ack did not fall within 16 cycles of bist_en falling");
 
-        // BIST read data, two edges after the command
+        // BIST read data, three edges after the command
         while (bist_reads_pending.size() > 0 && bist_reads_pending[0].due_edge == k - 1) begin
             bist_read_t read;
             read = bist_reads_pending.pop_front();
@@ -932,7 +932,7 @@ module ire_top_tb;
             end else
                 bist_memory[bist_sel][bist_addr] = (bist_memory[bist_sel][bist_addr] & ~bist_bm) | (bist_din & bist_bm);
         end else if (bist_ren) begin
-            read.due_edge = k + 2;
+            read.due_edge = k + 3;
             read.select = bist_sel;
             read.address = bist_addr;
             read.value = bist_memory[bist_sel][bist_addr];
