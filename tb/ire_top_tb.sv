@@ -2016,6 +2016,22 @@ module ire_top_tb;
         wait_cycles(6);
         pattern = bist_memory[3][9];
 
+        // read every SRAM in consecutive cycles
+        bist_reads_done.delete();
+        wait_drive();
+        for (int s = 0; s < 16; s++) begin
+            bist_sel = 3'(s % 8);
+            bist_men = 1'b1;
+            bist_wen = 1'b0;
+            bist_ren = 1'b1;
+            bist_addr = (s < 8) ? 8'd9 : 8'(200 + s % 8);
+            wait_drive();
+        end
+        bist_men = 1'b0;
+        bist_ren = 1'b0;
+        wait_cycles(6);
+        expect_model(bist_reads_done.size() == 16, "sixteen back-to-back BIST reads");
+
         // test_mode holds every SRAM enable low
         wait_drive();
         test_mode = 1'b1;
