@@ -95,3 +95,8 @@ reason = "the register file answers only OKAY (00) or SLVERR (10), so bit 0 of e
 # Power from the sustained workload
 [power]
 workload = "test=workload"
+
+# Bench faults
+[[fault]]
+patch = "tests/faults/reset_keeps_sync.patch"
+fails = "bench:run/test=reset_core,seed=3"

@@ -377,6 +377,7 @@ module ire_top_tb;
     typedef struct {
         int          strip;
         bit          sof;
+        int          first_beat;
         int          length;
         bit          garbage;
         bit          random_data;
@@ -521,6 +522,7 @@ module ire_top_tb;
     longint       delivered_results = 0;
     int           dma_stalls_seen = 0;
     int           droppable_delivered = 0;
+    int           dropped_beats = 0;
     int           idle_cycles = 0;
     int           clears_with_increment = 0;
 
@@ -631,7 +633,7 @@ module ire_top_tb;
                 else if (random_below(100) >= dma_gap_percent) begin
                     plan = plan_queue[0];
                     dma_valid = 1'b1;
-                    dma_meta_beat = plan_beat;
+                    dma_meta_beat = plan.first_beat + plan_beat;
                     if (plan.random_data && plan_beat == 0)
                         make_random_pass();
                     if (plan.random_data) begin
@@ -645,10 +647,10 @@ module ire_top_tb;
                         dma_sof = 1'b0;
                         dma_meta_strip = -1;
                     end else begin
-                        dma_data = strip_beats[plan.strip*256 + plan_beat];
+                        dma_data = strip_beats[plan.strip*256 + dma_meta_beat];
                         for (int t = 0; t < 4; t++)
                             dma_data[32*t+26 +: 6] = 6'(random_word());
-                        dma_sof = plan.sof && (plan_beat == 0);
+                        dma_sof = plan.sof && (dma_meta_beat == 0);
                         dma_meta_strip = plan.strip;
                     end
                 end
@@ -767,6 +769,7 @@ module ire_top_tb;
         accepted_pass_beats = accepted_pass_beats + 1;
         if (!write_synced && !dma_sof) begin
             events_model = events_model | EVENT_DROPPED;
+            dropped_beats = dropped_beats + 1;
             accepted_pass_beats = accepted_pass_beats - 1;
             return;
         end
@@ -1423,14 +1426,15 @@ module ire_top_tb;
         @(negedge clk_core);
     endtask
 
-    // queue one pass of a strip
+    // queue one pass of a strip, or its beats from first_beat on
     task automatic queue_pass(input int strip, input bit sof, input int length = 256, input int code_beat = -1,
                               input logic [63:0] code_word = '0, input bit code_on_accept = 1'b0,
-                              input bit random_data = 1'b0);
+                              input bit random_data = 1'b0, input int first_beat = 0);
         pass_plan_t plan;
         plan.random_data = random_data;
         plan.strip = strip;
         plan.sof = sof;
+        plan.first_beat = first_beat;
         plan.length = length;
         plan.garbage = 1'b0;
         plan.code_beat = code_beat;
@@ -1447,6 +1451,7 @@ module ire_top_tb;
         pass_plan_t plan;
         plan.strip = -1;
         plan.sof = 1'b0;
+        plan.first_beat = 0;
         plan.length = length;
         plan.garbage = 1'b1;
         plan.random_data = 1'b0;
@@ -2216,6 +2221,69 @@ module ire_top_tb;
             expect_model(core_assert_edge > start, "core reset took effect");
     endtask
 
+    // Reset the core alone at beat 110 of a frequency 1 pass while the DMA goes on without dma_sof. The write
+    // side is then unsynchronized, so none of the remaining beats may be stored as the start of a pass.
+    task automatic reset_in_pass();
+        int strip;
+        int next_strip;
+        int first_pool_pass;
+        int dropped_before;
+        longint start;
+        logic [31:0] value;
+
+        // stream a frame up to beat 110 of its frequency 1 pass
+        wait_idle();
+        dma_gap_percent = 0;
+        res_mode = 0;
+        write_register(ADDRESS_THRESH, {16'b0, pool_thresholds()});
+        strip = random_below(strip_count);
+        next_strip = (strip + 1) % strip_count;
+        send_code(pool_code());
+        queue_pass(strip, 1'b1);
+        queue_pass(strip, 1'b0, 110);
+        wait_stream_sent();
+        expect_model(write_synced && pass_frequency && write_position == 110, "frequency 1 pass stopped at beat 110");
+        note("core reset at beat 110 of a frequency 1 pass, DMA going on without dma_sof");
+
+        // reset for the minimum time and offer beat 110 once the core is in reset
+        start = cycle;
+        dropped_before = dropped_beats;
+        fork
+            pulse_reset(1'b1, 1'b0, 4, 0);
+            begin
+                while (core_assert_edge <= start)
+                    wait_cycles(1);
+                queue_pass(strip, 1'b0, 146, -1, '0, 1'b0, 1'b0, 110);
+                queue_pass(next_strip, 1'b0);
+            end
+        join
+        wait_core_live();
+        wait_stream_sent();
+
+        // give misplaced beats time to come out as results
+        wait_cycles(400);
+        note($sformatf("%0d beats dropped after the reset, no result expected", dropped_beats - dropped_before));
+        expect_model(dropped_beats - dropped_before == 146 + 256, "every beat after the reset dropped");
+        read_register(ADDRESS_EVENTS, value);
+        if (value[3:0] != EVENT_DROPPED)
+            fail($sformatf("EVENTS after the dropped beats is %08h, expected dropped alone", value));
+        read_register(ADDRESS_STATUS, value);
+        if (value[1])
+            fail("STATUS shows the write side synchronized before any dma_sof");
+
+        // the next dma_sof starts a frequency 0 pass at word 0
+        send_code(pool_code());
+        first_pool_pass = passes_from_pool;
+        queue_pass(next_strip, 1'b1);
+        queue_pass(next_strip, 1'b0);
+        wait_idle();
+        note($sformatf("%0d passes after the reset checked against the vector pool", passes_from_pool - first_pool_pass));
+        expect_model(passes_from_pool - first_pool_pass == 2, "both passes of the next frame taken from the vector pool");
+        read_register(ADDRESS_EVENTS, value);
+        if (value[3:0] != EVENT_DROPPED)
+            fail($sformatf("EVENTS after the next frame is %08h, expected dropped alone", value));
+    endtask
+
     task automatic run_resets(input bit core, input bit ctrl);
         int cases;
         int core_cycles;
@@ -2234,6 +2302,8 @@ module ire_top_tb;
                                    offset));
             end
         random_traffic(800);
+        if (core && !ctrl)
+            reset_in_pass();
         wait_idle();
         note($sformatf("%0d reset cases, %0d passes checked", cases, passes_completed));
     endtask
