@@ -143,3 +143,32 @@ its hold at the fast corner; insertion delay (3.8 ns planned against 4.6 ns);
 the top outline and the pin counts; the port budgets; the transfers between
 the clocks (7.5 ns); the CORDIC and threshold products at the slow corner
 (about 5.6 and 4.9 ns); the IR-drop split; and the scan chain counts.
+
+Second review
+=============
+
+The plan was reviewed again in the same way after each bank began to
+register its pair's BIST read data. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S2
+     - The plan did not say what the write side does after a core reset.
+       With the core reset at beat 110 of a frequency 1 pass and the DMA
+       going on from beat 110 without ``dma_sof``, the next beats could be
+       stored as beats 0 onward of a new pass and leave as results of a pass
+       that mixes two strips.
+     - serious
+     - A core reset leaves the write side unsynchronized, as BIST exit does.
+       Every beat without ``dma_sof`` is discarded and sets
+       ``EVENTS.dropped`` until a ``dma_sof`` beat starts a frequency 0 pass
+       at word 0.
+     - ``ire_top_tb +test=reset_core`` (its last case) on RTL and netlists,
+       sign-off fault ``tests/faults/reset_keeps_sync.patch``

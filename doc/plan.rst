@@ -731,9 +731,11 @@ codes         codes with ``dma_sof``, in mid-frame, twice, never, back to back,
 thresholds    threshold writes under sustained traffic, every pixel of the passes
               on either side bit for bit
 bist          BIST entered and left in mid-traffic, macro access rule, read-back
+              back to back on all eight SRAMs
 resets        each reset alone and both together, in mid-traffic, at every
               ``clk_core`` cycle of a transfer between clocks, an access in the
-              first cycle after each reset, minimum reset length
+              first cycle after each reset, minimum reset length, a core reset
+              in a frequency 1 pass with the DMA going on without ``dma_sof``
 axi           handshake orders, a read and a write of one register together,
               write strobes, clear against increment, SLVERR during core reset
 ============= ==================================================================
