@@ -147,8 +147,8 @@ the clocks (7.5 ns); the CORDIC and threshold products at the slow corner
 Second review
 =============
 
-The plan was reviewed again in the same way after each bank began to
-register its pair's BIST read data. The findings are listed below.
+A second reading of the plan against the requirements gave three cases.
+The first, one pending code register for two frames, is R13 above.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,133 @@ register its pair's BIST read data. The findings are listed below.
        at word 0.
      - ``ire_top_tb +test=reset_core`` (its last case) on RTL and netlists,
        sign-off fault ``tests/faults/reset_keeps_sync.patch``
+   * - S3
+     - The flops took the synchronized resets as asynchronous clears, and
+       neither the flow nor sign-off times a path through a clear pin's arc
+       to Q. Timed with those arcs enabled, top run r32 missed setup by
+       4.4 ns: the core reset reached tile 0's flops 6.1 ns after the
+       synchronizer's edge, and a cleared flop's change ran on into the
+       collector's FIFO entries and to the ports.
+     - serious
+     - Every flop takes its reset in its D logic through two levels of
+       registered copies, its clear pin tied off, and clock gates are held
+       open by the same copy (plan, "Resets"). The scheme was reviewed
+       again before the RTL changed (T1 to T15).
+     - ``scripts/flat_timing.tcl -resets 1`` (``make check-reset-arcs``),
+       fault ``tests/faults/reset_clear_pin.tcl``
+
+Review of the reset scheme
+==========================
+
+The synchronous reset scheme was checked against the requirements and the
+plan alone, by working each reset cycle by cycle, before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A two-flop synchronizer passes a pin change by the second edge only
+       if the first edge caught it, so every edge count from a pin can be
+       one more. The plan counted them exactly and did not name the first
+       edge out of reset.
+     - serious
+     - The plan counts edges from the pin with "one more" allowed and names
+       the entry edge and the first edge out of reset, to which the port
+       rules refer.
+     - ``ire_top_tb`` reset runs (first edge always samples in simulation)
+   * - T2
+     - At the minimum core reset length, a ``CONTROL`` write answered while
+       ``core_in_reset`` still lagged made a pulse that the core could see
+       on its first edge out of reset, and flush a code sent then.
+     - serious
+     - ``core_in_reset`` is taken from the synchronizer, two edges ahead of
+       the core registers, and from the register file's own copy, so it
+       covers the whole core reset.
+     - ``ire_top_tb +test=reset_core``, ``+test=reset_both``
+   * - T3
+     - Taken in the D logic, the synchronizer's output becomes a data flop
+       with several hundred loads, against the 20-load limit.
+     - serious
+     - Two levels of registered copies, at most 16 loads each.
+     - ``scripts/fanout.tcl`` on both levels
+   * - T4
+     - The SLVERR window did not match the core reset at either end.
+     - minor
+     - As T2.
+     - ``ire_top_tb +test=reset_core``
+   * - T5
+     - A handshake completing on the entry edge is taken and then lost;
+       an AXI write taken on the control domain's entry edge gets no
+       response.
+     - minor
+     - The plan states that such a handshake is void, and how.
+     - ``ire_top_tb`` reset runs
+   * - T6
+     - A frame code sent in the first cycle after a core reset can be lost
+       when the first edge sampled the pin late.
+     - minor
+     - The interface counts the first edge out of reset from the pin with
+       one edge of allowance; codes are taken from that edge on.
+     - ``ire_top_tb +test=reset_core``
+   * - T7
+     - The tiles' reset port had no stated budget or depth.
+     - minor
+     - The tiles copy their ``rst_core_n`` once, at the same depth as every
+       unit of the top, and the port has the input budget of any tile input.
+     - tile and top sign-off timing, flat timing
+   * - T8
+     - A core reset during BIST can break the macro's access rule, and a
+       ``bist_en`` held high through a reset was not settled.
+     - minor
+     - The plan keeps the rule that SRAM contents are lost on a core reset
+       in BIST, and a held ``bist_en`` starts a new entry after the reset.
+     - ``ire_top_tb +test=bist``
+   * - T9
+     - ``res_data`` and ``bist_dout`` reading 0 in reset was not
+       guaranteed by "valid bits and counters".
+     - minor
+     - Their registers are cleared and named in the plan.
+     - ``ire_top_tb`` reset runs, ``scripts/xcheck.tcl``
+   * - T10
+     - The capture cycle and the state after ``test_mode`` falls were not
+       defined.
+     - minor
+     - A capture runs with ``test_mode`` high at the shift period; both
+       reset pins are held low for their minimum length after
+       ``test_mode`` falls.
+     - ``scripts/scan_shift.tcl``
+   * - T11
+     - With both resets, the first pass took the old ``THRESH`` when the
+       core left reset well before the control domain.
+     - note
+     - The plan states the release order that gives the reset thresholds.
+     - ``ire_top_tb +test=reset_both``
+   * - T12
+     - "Passes that start after the reset" was unclear at the boundary.
+     - note
+     - Stated as beat 0 taken on or after the first edge out of reset.
+     - ``ire_top_tb +test=reset_ctrl``
+   * - T13
+     - ``res_valid`` can fall without a transfer.
+     - note
+     - Stated in the plan and the interface.
+     - ``ire_top_tb`` reset runs
+   * - T14
+     - The timing ECO clocks the synchronizer's last stage early, for a
+       reason that no longer holds.
+     - note
+     - The rule is judged on the routed top's figures and acts only where
+       they call for it.
+     - top sign-off hold
+   * - T15
+     - Figures measured before the change (RTL freeze, coverage, cell
+       counts, the signed-off runs) describe the old RTL.
+     - minor
+     - The release run rebuilds every figure from the new RTL.
+     - the release run's record
