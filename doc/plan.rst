@@ -661,15 +661,24 @@ columns. The trunk runs north in that channel to the middle of the SRAM band
 and the SRAMs' ``A_CLK`` pins (up to about 700 um more). Every tile clock
 pin faces the band.
 
-================================================ ============
-Insertion delay at the slow corner               ns
-================================================ ============
-top trunk, south pin to tile clock pin           2.3
-tile tree, clock pin to flop                     1.5
-planned total                                    3.8
+================================================ ============ ============
+Insertion delay at the slow corner               planned ns   measured ns
+================================================ ============ ============
+top trunk, south pin to tile clock pin           2.3          1.46 to 1.93
+tile tree, clock pin to flop                     2.1          1.70 to 2.08
+total to the tiles' registers                    4.4          up to 4.03
 specification's limit                            4.6
-left for the placed tree and OCV                 0.8
-================================================ ============
+================================================ ============ ============
+
+The split first planned 1.5 ns inside the tile. The tile's tree came out at
+1.70 to 2.08 ns (tile run t13): its 34 clock gates hang from leaves of the
+tile's tree, five buffers below its pin, and the tree builder grows a
+subtree of up to four more levels below each gate. The top's trunk
+was then balanced to the tile's slow timing view instead, so the tile pins
+are clocked earlier, and the total to the tiles' registers stays under the
+limit (4.03 ns at ``u_tile1``, top run r32). The tile's skew of 0.37 ns
+lies within its own sign-off, which passes setup and hold at every corner
+with it, so the tree is kept.
 
 The SRAM ``A_CLK`` pins are tapped from the trunk so that they arrive within
 0.3 ns of the tile input flops that capture ``A_DOUT``.

@@ -22,26 +22,36 @@ west and east strips of top logic.
 
 ## Status
 
-Both levels are signed off. The tile is routed to GDS and reaches SIGNOFF
-PASS in both modes at every corner (run t13, rebuilt as t14). The top is
-routed to GDS through its timing ECO and a late ECO (`make top-fix`, flow
-variant `fix`), and its run r32 (commit 2577c91, the late ECO on run
-r30's final layout) reaches SIGNOFF PASS in both modes at every corner:
-setup +0.119 ns at slow, hold +0.069 ns at fast, DRC clean (0 markers of 862 rules), LVS clean,
-IR drop 0.07% on VDD and 0.09% on VSS, in a whole run from commit 4c71776
-(`runs/top_r32_late_eco_margins.rst`).
-Both levels' figures are in `runs/signoff.csv`. What stays open is the
-project's own flat timing across the hierarchy (-0.026 ns setup on a scan
-input in the functional mode, -0.007 ns hold on one output), the tile's
-fanout of 21 on two CORDIC registers, and two plan targets of the tile
-(its insertion delay and cell count); each stands in `signoff/pending`.
-Runs r31 (setup -0.051 ns, hold -0.0003 ns) and r30 (-0.023 ns,
--0.008 ns, port skew 0.514 ns) are recorded beside it. The RTL is frozen
-at commit d62ec72. The tile's figures come from commit 5fff692 (run t13),
-and a rebuild of commit 179d4cc from an empty build folder gave the same
-sign-off figures and SIGNOFF PASS (run t14, `runs/tile_t14_rebuild.rst`).
-The top's figures come from run r32 unless a row names another run. The
-routed top is pictured in `runs/images/ire_top_r32_route.png`.
+The design is not yet signed off. It is signed off when one `make signoff`
+from an empty build folder, at one commit, gives SIGNOFF PASS at both
+levels and every own check passes; that release run has not been made.
+
+Earlier runs reached SIGNOFF PASS, but not in that way. The tile reached it
+in both modes at every corner (run t13, rebuilt from an empty build folder
+as run t14 at 8 threads). The top's signed-off layout, run r32, was stitched
+from three commits, the draft route of run r28 (commit 9d69428), the timing
+ECO of run r30 (commit 565eca3) and the late ECO of run r32 (commit
+2577c91), finished and renamed into the flow variant by hand, at 14 threads
+where the Makefile pinned 8. Its sign-off passed (setup +0.119 ns at slow,
+hold +0.069 ns at fast, DRC and LVS clean, IR drop 0.07% on VDD and 0.09% on
+VSS). On those runs the project's flat timing missed (-0.026 ns setup,
+-0.007 ns hold), and the tile's fanout reached 21 against 20.
+
+Since then the RTL has changed, so none of those figures describes the
+current design:
+
+- every flop takes its reset synchronously, through two levels of
+  registered copies, after the paths through the clear pins were timed and
+  found 4.4 ns late (run r32);
+- each SRAM bank registers its BIST read data, so the read-back path that
+  was the top's worst from run r2 to r32 ends beside the SRAMs;
+- the CORDIC's start flag, sign and rotating flag have more copies, which
+  take the tile's worst data-flop fanout to 19 at placement (run t15);
+- the tile's outline and the top's strips are fixed at their run t15 and
+  r28 sizes.
+
+The table below still gives the figures of runs t13, t14 and r32 until the
+release run replaces them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
