@@ -8,8 +8,8 @@ TOP_FLOW = $(PROJECT_ROOT)/flow/ire_top
 
 # Sources
 # The tiles are hardened, so their RTL gives way to the tile's views. Only the
-# clock gate wrapper is shared between the levels.
-TILE_RTL = $(filter-out %/ire_clock_gate.v,$(call design_paths,ire_tile,files))
+# clock gate and reset copy modules are shared between the levels.
+TILE_RTL = $(filter-out %/ire_clock_gate.v %/ire_reset_copies.v,$(call design_paths,ire_tile,files))
 export VERILOG_FILES = $(filter-out $(TILE_RTL),$(call design_paths,ire_top,files))
 export SDC_FILE = $(firstword $(call design_paths,ire_top,flow.sdc))
 
