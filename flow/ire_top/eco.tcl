@@ -40,14 +40,18 @@ set ::ire_sram_lead 0.25
 # here is about 0.45 ns there
 set ::ire_port_margin 0.39
 
+# adjust_rc scales by the new factor over the last one given in the
+# session, and a new extraction keeps that last factor, so the scaling is
+# set back to 1 once the files are written: without it a second extraction
+# read 1.12/0.88 times the kit's capacitance at slow (top run r32).
 proc ire_extract { name } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $::env(RESULTS_DIR)/${name}_slow.spef
-  # Each factor applies to the extracted figures, not to the last scaling
   adjust_rc -cc_factor 0.88 -gndc_factor 0.88
   write_spef $::env(RESULTS_DIR)/${name}_fast.spef
+  adjust_rc -cc_factor 1 -gndc_factor 1
   read_spef -corner slow $::env(RESULTS_DIR)/${name}_slow.spef
   read_spef -corner fast $::env(RESULTS_DIR)/${name}_fast.spef
   ire_report $name
