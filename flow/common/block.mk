@@ -34,9 +34,9 @@ stage_hooks_floorplan = floorplan.tcl pins.tcl grid.tcl scan.tcl macros.tcl rc.t
 stage_hooks_place = place.tcl scan_chains.tcl ports.tcl banks.tcl readback.tcl trees.tcl fastroute.tcl rc.tcl
 stage_hooks_cts = trunk.tcl clock.tcl rc.tcl
 stage_hooks_route = route.tcl fastroute.tcl rc.tcl
-stage_hooks_eco = eco.tcl rc.tcl
+stage_hooks_eco = eco.tcl eco_procs.tcl fastroute.tcl rc.tcl
 stage_hooks_finish = finish.tcl
-stage_hooks_fix = fix.tcl eco.tcl rc.tcl
+stage_hooks_fix = fix.tcl eco_procs.tcl fastroute.tcl rc.tcl
 block_hooks = $(wildcard $(addprefix flow/$(1)/,$(stage_hooks_$(2))))
 
 # Inputs of each stage: the previous stage's stamp, settings and scripts.

@@ -1,26 +1,4 @@
 # Top timing ECO on the routed database
-#
-# Sign-off extracts the routed top with the kit's rules and takes their
-# capacitance times 1.12 at the slow corner and times 0.88 at the fast one.
-# The flow's estimates are scaled the same way (rc.tcl), but not every wire
-# comes out as estimated, so the routed top is extracted here as sign-off
-# does: on top run r23 this gave sign-off's setup (-0.593 ns), hold
-# (-0.123 ns) and slew count (126) exactly. A top that meets them is left
-# as routed. Else, on those figures:
-#   1. the clock branches are corrected: SRAM branches back to their lead,
-#      the read-back subtree within the port-register skew, gated subtrees
-#      whose registers miss setup delayed where their own paths allow it,
-#      and leaf nets whose wire makes the slew buffered at their loads;
-#   2. hold delay cells that the read-back output paths no longer need are
-#      taken out, and SRAM outputs over their capacitance limit buffered;
-#   3. repair_design and timing repair (by sizing; rebuffering fails on
-#      extracted parasitics) run;
-#   4. the new and resized cells are legalized around the rest, and the
-#      whole top is routed again: incremental routing of the top began at
-#      270,000 violations and stopped on macro-pin patches (DRT-1010, top
-#      run r23).
-# IRE_ECO_EDIT_ONLY=1 stops after step 3 and writes 5_eco_edit.odb, to judge
-# the edits on the extracted figures before a routing run is spent on them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -28,6 +6,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set ::ire_dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Slow-corner delay of one sg13g2_buf_8 stage in a delay chain, with the
 # late derate
@@ -40,262 +19,9 @@ set ::ire_sram_lead 0.25
 # here is about 0.45 ns there
 set ::ire_port_margin 0.39
 
-# adjust_rc scales by the new factor over the last one given in the
-# session, and a new extraction keeps that last factor, so the scaling is
-# set back to 1 once the files are written: without it a second extraction
-# read 1.12/0.88 times the kit's capacitance at slow (top run r32).
-proc ire_extract { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $::env(RESULTS_DIR)/${name}_slow.spef
-  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-  write_spef $::env(RESULTS_DIR)/${name}_fast.spef
-  adjust_rc -cc_factor 1 -gndc_factor 1
-  read_spef -corner slow $::env(RESULTS_DIR)/${name}_slow.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/${name}_fast.spef
-  ire_report $name
-}
-
-proc ire_report { name } {
-  puts "ECO figures, $name:"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  report_checks -path_delay max -group_path_count 1 -digits 3
-  report_checks -path_delay min -group_path_count 1 -digits 3
-  if { [info exists ::ire_port_pins] } {
-    set mean [ire_mean $::ire_port_pins]
-    set latest [tcl::mathfunc::max {*}[lmap pin $::ire_port_pins { ire_late $pin }]]
-    set earliest [tcl::mathfunc::min {*}[lmap pin $::ire_port_pins { ire_late $pin }]]
-    puts [format "port registers: %d at %.3f ns, from %+.3f to %+.3f about it" [llength $::ire_port_pins] $mean \
-      [expr {$earliest - $mean}] [expr {$latest - $mean}]]
-  }
-}
-
-# Worst slack of the paths that end at (to) or start from (from) a list of
-# instances, or "none"
-proc ire_worst { side delay insts } {
-  set paths [find_timing_paths -$side $insts -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if { $paths == {} } {
-    return none
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-
-proc ire_late { pin } {
-  set arrival [get_property $pin arrival_max_rise]
-  if { ![string is double -strict $arrival] } {
-    utl::error FLW 40 "[get_full_name $pin] has no clock arrival."
-  }
-  return $arrival
-}
-
-proc ire_mean { pins } {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [ire_late $pin]}]
-  }
-  return [expr {$sum / max(1, [llength $pins])}]
-}
-
-# Registers below a clock net, through buffers but not through gates
-proc ire_subtree_registers { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if { [string match sg13g2_buf_* $master] } {
-      set out [[$inst findITerm X] getNet]
-      if { $out != "NULL" } {
-        lappend pins {*}[ire_subtree_registers $out]
-      }
-    } elseif { [string match sg13g2_*df* $master] } {
-      lappend pins [get_pins [$iterm getName]]
-    }
-  }
-  return $pins
-}
-
-# Sink pins of a clock buffer's output net
-proc ire_sinks { inst } {
-  set driver [$inst findITerm X]
-  set pins {}
-  foreach iterm [[$driver getNet] getITerms] {
-    if { $iterm != $driver && [$iterm isInputSignal] } {
-      lappend pins [get_pins [$iterm getName]]
-    }
-  }
-  return $pins
-}
-
-# The delay chain that clock.tcl put ahead of a pin: stages NAME_delay_I,
-# the last one next to the pin
-proc ire_chain_name { iterm } {
-  regsub -all {[^A-Za-z0-9_]} [$iterm getName] _
-}
-
-proc ire_chain { iterm } {
-  set block [ord::get_db_block]
-  set name [ire_chain_name $iterm]
-  set stages {}
-  while { [set stage [$block findInst ${name}_delay_[llength $stages]]] != "NULL" } {
-    lappend stages $stage
-  }
-  return $stages
-}
-
-# Take the last stage of a pin's chain out
-proc ire_chain_trim { iterm } {
-  set stage [lindex [ire_chain $iterm] end]
-  if { $stage == "" } {
-    return 0
-  }
-  set out [[$stage findITerm X] getNet]
-  if { $out != [$iterm getNet] || [llength [$out getITerms]] != 2 } {
-    utl::error FLW 41 "[$stage getName] does not drive [$iterm getName] alone."
-  }
-  set in [[$stage findITerm A] getNet]
-  $iterm disconnect
-  odb::dbInst_destroy $stage
-  odb::dbNet_destroy $out
-  $iterm connect $in
-  return 1
-}
-
-# Add a stage at the pin's end of its chain
-proc ire_chain_add { iterm } {
-  set block [ord::get_db_block]
-  set name [ire_chain_name $iterm]
-  set index [llength [ire_chain $iterm]]
-  set net [$iterm getNet]
-  $iterm disconnect
-  set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_delay_$index]
-  [$stage findITerm A] connect $net
-  set out [odb::dbNet_create $block ${name}_delayed_$index]
-  $out setSigType CLOCK
-  [$stage findITerm X] connect $out
-  $iterm connect $out
-  lassign [[$iterm getInst] getLocation] x y
-  $stage setLocation $x [expr {$y + ($index % 4 - 2) * round(3.78 * $::ire_dbu)}]
-  $stage setPlacementStatus PLACED
-}
-
-# Set a chain longer or shorter by a number of stages
-proc ire_chain_shift { iterm steps } {
-  for { set i 0 } { $i < $steps } { incr i } {
-    ire_chain_add $iterm
-  }
-  for { set i 0 } { $i < -$steps } { incr i } {
-    if { ![ire_chain_trim $iterm] } {
-      puts "ECO: the chain ahead of [$iterm getName] has no stage left"
-      break
-    }
-  }
-}
-
-# A new buffer between a driver's net and a group of its loads, at a place
-proc ire_buffer_loads { net loads master name x y } {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set out [odb::dbNet_create $block ${name}_net]
-  $out setSigType [$net getSigType]
-  foreach load $loads {
-    $load disconnect
-    $load connect $out
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $out
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-# Nets that the ECO makes have no extracted wire, and a timer that reads
-# none sees only their pins: on top run r29 a new SRAM output buffer drove
-# 14 fF in these figures (a trial on run r28's draft) and 63 fF at
-# sign-off. Each new net gets a wire load for its pins' bounding box at the
-# estimates' capacitance per micron (rc.tcl), for setup (max) as at the slow
-# corner and for hold (min) as at the fast one.
-proc ire_new_net_loads {} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if { [info exists ::ire_old_nets($name)] || [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      if { $ok } {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      lassign [$bterm getFirstPinLocation] ok x y
-      if { $ok } {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if { [llength $xs] < 2 } {
-      continue
-    }
-    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::ire_dbu)}]
-    set pins [get_nets -quiet $name]
-    if { $pins == {} } {
-      continue
-    }
-    set_load -max -wire_load [expr {$length * 1.73072E-04 * 1.12}] $pins
-    set_load -min -wire_load [expr {$length * 1.73072E-04 * 0.88}] $pins
-    incr count
-  }
-  puts "ECO: wire loads set on $count new nets"
-}
-
-# Input pins on a net
-proc ire_loads { net } {
-  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
-}
-
-# The nets above a clock net through buffers, each with its arrival at the
-# buffer that it drives: {net arrival buffer} from the nearest up
-proc ire_up_nets { net } {
-  set up {}
-  while { [set driver [$net getFirstOutput]] != "NULL" } {
-    set inst [$driver getInst]
-    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-    lappend up [list $net [ire_late [get_pins [[$inst findITerm A] getName]]] $inst]
-  }
-  return $up
-}
-
-# Take out the buffers above a net that has lost its last load
-proc ire_prune { net } {
-  set pruned 0
-  while { [ire_loads $net] == {} && [set driver [$net getFirstOutput]] != "NULL" &&
-          [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
-    set inst [$driver getInst]
-    set up [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $up
-    incr pruned
-  }
-  return $pruned
-}
-
+# Extract the draft as sign-off does
+# On top run r23 this gave sign-off's setup (-0.593 ns), hold (-0.123 ns)
+# and slew count (126) exactly.
 ire_extract 5_eco_before
 
 # Leave a routed top that already meets sign-off's slack and electrical
@@ -316,14 +42,14 @@ if { $clean } {
   exit
 }
 
-# Note each cell's place and master, to find what the repair changes
+# Note each cell's master, to find what the repair changes
 array set before {}
 array set ::ire_old_nets {}
 foreach net [$block getNets] {
   set ::ire_old_nets([$net getName]) 1
 }
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  set before([$inst getName]) [[$inst getMaster] getName]
 }
 remove_fillers
 
@@ -399,35 +125,10 @@ foreach inst [$block getInsts] {
 }
 
 # 1c. The read-back subtree within the port-register skew
-# Port registers are taken in the functional mode, as sign-off takes them:
-# with scan_en free (the flow's SDC) every scan register starts a port path (2,486 of them
-# against sign-off's 650 on top run r29, whose mean then stood 0.16 ns
-# later than sign-off's).
-set_case_analysis 0 [get_ports scan_en]
-array set port_regs {}
-set port_pins {}
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
-  -endpoint_path_count 1 -corner slow] {
-  lappend port_pins [get_property $path endpoint]
-}
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-  -endpoint_path_count 1 -corner slow] {
-  lappend port_pins [get_property $path startpoint]
-}
-foreach pin $port_pins {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if { $inst != "NULL" && [string match sg13g2_*df* [[$inst getMaster] getName]] } {
-    set port_regs([$inst getName]) $inst
-  }
-}
-set port_clock_pins {}
-foreach {name inst} [array get port_regs] {
-  set pin [get_pins [[$inst findITerm CLK] getName]]
-  if { [get_property [lindex [get_property $pin clocks] 0] full_name] == "clk_core" } {
-    lappend port_clock_pins $pin
-  }
-}
-unset_case_analysis [get_ports scan_en]
+# Port registers are taken in the functional mode, as sign-off takes them
+# (ire_port_clock_pins): on top run r29, with every scan register counted,
+# their mean stood 0.16 ns later than sign-off's.
+set port_clock_pins [ire_port_clock_pins]
 set ::ire_port_pins $port_clock_pins
 set readback [$block findInst clk_readback_root]
 set readback_pins [ire_subtree_registers [[$readback findITerm X] getNet]]
@@ -671,54 +372,12 @@ foreach pin $readback_pins {
 }
 puts "ECO: $removed hold delay cells taken off the read-back output paths"
 
-# 2b. Weak drivers of long wires on failing paths
-# A cell whose output slew passes 0.45 ns at the slow corner on a path that
-# misses setup drives a wire too long for it: a buffer beside it takes the
-# wire. Each bank's read-back select (an o21ai_1) drove 95 fF at 1.44 ns
-# of slew (top run r24). The timing repair cannot add these on extracted
-# parasitics (RSZ-0075). Every path within 0.1 ns of failing counts, up to
-# ten to an endpoint, as each read-back register takes eight SRAMs.
-set weak 0
-set drivers {}
-foreach path [find_timing_paths -path_delay max -slack_max 0.1 -group_path_count 5000 -endpoint_path_count 10 \
-  -unique_paths_to_endpoint -corner slow] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if { [get_property $pin direction] != "output" || [get_property $pin is_port] ||
-         [get_property $pin slew_max] < 0.45 } {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if { [[$inst getMaster] isBlock] || [string match sg13g2_*df* [[$inst getMaster] getName]] } {
-      continue
-    }
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    if { [lsearch -exact $drivers $iterm] < 0 } {
-      lappend drivers $iterm
-    }
-  }
-}
-foreach iterm $drivers {
-  set net [$iterm getNet]
-  set inst [$iterm getInst]
-  set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_drive
-  # The long wire keeps its net, now driven by the buffer
-  $iterm disconnect
-  set short [odb::dbNet_create $block ${name}_net]
-  $iterm connect $short
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-  [$buffer findITerm A] connect $short
-  [$buffer findITerm X] connect $net
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  puts "ECO: [$inst getName] ([[$inst getMaster] getName]) drives [$net getName] through a new buffer"
-  incr weak
-}
-puts "ECO: $weak weak drivers buffered"
+# 2b. Weak drivers of long wires on paths within 0.1 ns of failing
+ire_weak_drivers 0.1 drive
 ire_new_net_loads
 ire_report after_clock_edits
 
-# 2b. Repair on the extracted figures, then buffer any SRAM output still
+# 2c. Repair on the extracted figures, then buffer any SRAM output still
 # over its capacitance limit right at its pin
 # Buffers of the smallest sizes drove the new long wires too weakly: an
 # sg13g2_buf_1 at an SRAM output took 0.38 ns at sign-off (top run r29)
@@ -755,128 +414,14 @@ ire_new_net_loads
 ire_report after_repair
 
 # 3. Legalize only the new and resized cells
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [info exists before($name)] && [lindex $before($name) 1] == [[$inst getMaster] getName] &&
-       [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-# New cells join the fence of the cells that they drive, or else of their
-# driver: outside it, the legalizer moved a clock leaf buffer 166 um from
-# its registers and a hold buffer 205 um (first trial on top run r24)
-set joined 0
-foreach inst [$block getInsts] {
-  if { [info exists before([$inst getName])] || [$inst getGroup] != "NULL" } {
-    continue
-  }
-  set group "NULL"
-  foreach side {output input} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net == "NULL" || [$net getSigType] in {POWER GROUND} ||
-           ($side == "output" && ![$iterm isOutputSignal]) || ($side == "input" && ![$iterm isInputSignal]) } {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if { [$other getInst] != $inst && [[$other getInst] getGroup] != "NULL" } {
-          set group [[$other getInst] getGroup]
-          break
-        }
-      }
-      if { $group != "NULL" } {
-        break
-      }
-    }
-    if { $group != "NULL" } {
-      break
-    }
-  }
-  if { $group != "NULL" } {
-    $group addInst $inst
-    incr joined
-  }
-}
-puts "ECO: $joined new cells joined their neighbours' fences"
-array set wanted {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" } {
-    set wanted([$inst getName]) [$inst getLocation]
-  }
-}
-# Put each new or resized cell on the row and site grid, inside its fence.
-# Left off the grid or outside its fence, the legalizer moved fenced cells
-# 320 to 435 um: three clock leaf buffers and two hold cells beside the
-# code_valid port, whose wires then cost 0.7 ns of setup (top run r28).
-# On the grid they stay within a few sites.
-set core [$block getCoreArea]
-set site [[lindex [$block getRows] 0] getSite]
-set site_w [$site getWidth]
-set row_h [$site getHeight]
-foreach name [array names wanted] {
-  set inst [$block findInst $name]
-  lassign $wanted($name) x y
-  set x [expr {[$core xMin] + round(($x - [$core xMin]) / double($site_w)) * $site_w}]
-  set y [expr {[$core yMin] + round(($y - [$core yMin]) / double($row_h)) * $row_h}]
-  set group [$inst getGroup]
-  if { $group != "NULL" } {
-    set box [lindex [[$group getRegion] getBoundaries] 0]
-    set x [expr {max([$box xMin], min($x, [$box xMax] - [[$inst getMaster] getWidth]))}]
-    set y [expr {max([$box yMin], min($y, [$box yMax] - $row_h))}]
-  }
-  $inst setLocation $x $y
-}
-detailed_placement -max_displacement 500
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-foreach name [array names wanted] {
-  set inst [$block findInst $name]
-  lassign $wanted($name) x0 y0
-  lassign [$inst getLocation] x1 y1
-  set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::ire_dbu)}]
-  if { $moved > 20 } {
-    puts [format "ECO: %s (%s) legalized %.1f um from where it was put" $name [[$inst getMaster] getName] $moved]
-  }
-}
-check_placement
-global_connect
-puts "ECO: [llength $unchanged] cells kept in place"
+ire_legalize before 500
 if { [info exists ::env(IRE_ECO_EDIT_ONLY)] && $::env(IRE_ECO_EDIT_ONLY) } {
   orfs_write_db $::env(RESULTS_DIR)/5_eco_edit.odb
   exit
 }
 
-# 4. Route the whole top again on the repaired netlist, as the route stage
-# does: its layer reserves, then the antenna rounds of its detailed routing
-foreach net [$block getNets] {
-  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-source [file join [file dirname [info script]] fastroute.tcl]
-set_global_routing_layer_adjustment Metal2-Metal3 0.20
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.10
-pin_access
-global_route -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
-repair_antennas
-# The route stage's draft setting does not apply here
-set iterations [expr {[info exists ::env(IRE_ECO_ROUTE_END_ITERATION)] ? $::env(IRE_ECO_ROUTE_END_ITERATION) : 64}]
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $iterations -verbose 1 \
-  -drc_report_iter_step 5]
-detailed_route {*}$route_args
-set rounds 0
-while { [check_antennas] && $rounds < 5 } {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# 4. Route the whole top again on the repaired netlist
+ire_route_all 5_eco
 
 # Write the database, then report on fresh parasitics
 # Extraction drops the router's patch wires, so it comes after the write.
