@@ -39,11 +39,11 @@ stage_hooks_finish = finish.tcl
 stage_hooks_fix = fix.tcl eco_procs.tcl fastroute.tcl rc.tcl
 block_hooks = $(wildcard $(addprefix flow/$(1)/,$(stage_hooks_$(2))))
 
-# Inputs of each stage: the previous stage's stamp, settings and scripts.
+# Inputs of each stage: the previous stage's hash, settings and scripts.
 # NAME_VIEWS lists the views of hardened blocks that synthesis reads.
 stage_inputs_synth = $(call block_rtl,$(1)) $(call block_sdc,$(1)) $(call block_config,$(1)) $(COMMON_MAKE) \
   $($(1)_VIEWS)
-stage_inputs = $(BUILD)/$(1)/stamp/$(3) $(call block_sdc,$(1)) $(call block_config,$(1)) \
+stage_inputs = $(BUILD)/$(1)/stamp/$(3).sha $(call block_sdc,$(1)) $(call block_config,$(1)) \
   $(COMMON_MAKE) $(COMMON_TCL) $(call block_hooks,$(1),$(2))
 
 # OpenROAD-flow-scripts for one block
@@ -64,10 +64,18 @@ stage_settings = $($(1)_ORFS_ARGS) $(call block_rtl,$(1)) $(call block_sdc,$(1))
 # date alone.
 # Each make writes its own temporary file, since two makes that share a
 # level (the top and a sign-off run) compute the same hashes at once.
+# A stage hashes the hash of the stage before it under the name of that
+# stage's stamp, which holds the same hash once the stage has run. The
+# hashes are written under make -n as well, so that a dry run lists every
+# stage that would run again, down the chain. A hash that comes back to the
+# one that the stage last ran with takes its stamp's date, so that a dry run
+# with other settings costs no run.
 define write_hash
-	@mkdir -p $(@D)
-	@{ echo '$(call stage_settings,$*)'; sha256sum $(1); } | sha256sum > $@.new.$$$$ && \
-	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "[$*] inputs changed: $(notdir $(basename $@))"; fi
+	+@mkdir -p $(@D)
+	+@{ echo '$(call stage_settings,$*)'; sha256sum $(1) | sed 's/\.sha$$//'; } | sha256sum > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; \
+	elif cmp -s $@.new.$$$$ $(basename $@); then rm $@.new.$$$$; cp -p $(basename $@) $@; \
+	else mv $@.new.$$$$ $@; echo "[$*] inputs changed: $(notdir $(basename $@))"; fi
 endef
 
 # Copy the hash into the stamp once a stage has finished
@@ -181,7 +189,7 @@ view_database_finish = 6_final
 
 .SECONDEXPANSION:
 $(BUILD)/%/stamp/abstract.sha: $(BUILD)/%/stamp/$$(call view_stage,$$*) FORCE
-	$(call write_hash,$< flow/common/abstract.tcl $(call block_sdc,$*) $(call block_config,$*))
+	$(call write_hash,$<.sha flow/common/abstract.tcl $(call block_sdc,$*) $(call block_config,$*))
 
 # Write the timing views one corner at a time, since a session with several
 # corners gives every view the slow corner's clock-to-output.
