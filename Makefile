@@ -4,9 +4,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 
-# Eight threads for every tool run
-NUM_CORES := 8
-export NUM_CORES
+# Threads of every tool run at each level, stage and views alike. A
+# NUM_CORES given on the command line sets both.
+ire_tile_NUM_CORES = 8
+ire_top_NUM_CORES = 12
 
 include flow/common/block.mk
 

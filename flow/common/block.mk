@@ -46,12 +46,16 @@ stage_inputs_synth = $(call block_rtl,$(1)) $(call block_sdc,$(1)) $(call block_
 stage_inputs = $(BUILD)/$(1)/stamp/$(3).sha $(call block_sdc,$(1)) $(call block_config,$(1)) \
   $(COMMON_MAKE) $(COMMON_TCL) $(call block_hooks,$(1),$(2))
 
+# Threads of each level (NAME_NUM_CORES), unless NUM_CORES is given on the
+# command line
+block_cores = $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),$(or $($(1)_NUM_CORES),$(NUM_CORES)))
+
 # OpenROAD-flow-scripts for one block
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(call block_config,$(1)) \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
   FLOW_COMMON=$(CURDIR)/flow/common \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(call block_cores,$(1)) \
   $(if $($(1)_RTL),VERILOG_FILES="$(abspath $($(1)_RTL))") \
   $(if $($(1)_SDC),SDC_FILE=$(abspath $($(1)_SDC))) \
   $($(1)_ORFS_ARGS)
@@ -206,13 +210,13 @@ $(BUILD)/%/stamp/abstract: $(BUILD)/%/stamp/abstract.sha
 block_picture = mkdir -p -m 700 $(CURDIR)/$(BUILD)/$(1)/gui && \
   RESULTS_DIR=$(CURDIR)/$(call block_results,$(1)) REPORTS_DIR=$(CURDIR)/$(call block_reports,$(1)) \
   PICTURE_STAGE=$(2) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/$(1)/gui \
-  openroad -gui -no_init -threads $(NUM_CORES) flow/common/picture.tcl > $(call block_logs,$(1))/$(2)_picture.log 2>&1
+  openroad -gui -no_init -threads $(call block_cores,$(1)) flow/common/picture.tcl > $(call block_logs,$(1))/$(2)_picture.log 2>&1
 
 block_picture_in = mkdir -p -m 700 $(CURDIR)/$(BUILD)/$(1)/gui && \
   RESULTS_DIR=$(CURDIR)/$(subst /base,/$(3),$(call block_results,$(1))) \
   REPORTS_DIR=$(CURDIR)/$(subst /base,/$(3),$(call block_reports,$(1))) \
   PICTURE_STAGE=$(2) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/$(1)/gui \
-  openroad -gui -no_init -threads $(NUM_CORES) flow/common/picture.tcl \
+  openroad -gui -no_init -threads $(call block_cores,$(1)) flow/common/picture.tcl \
   > $(CURDIR)/$(subst /base,/$(3),$(call block_logs,$(1)))/$(2)_picture.log 2>&1
 
 # Print the cell counts of every stage that exists
