@@ -13,25 +13,29 @@ Views
 =====
 
 Each level is built by ``make`` from its own checkout into
-``build/<level>/results/ihp-sg13g2/<level>/base/``. The tile's views are
+``build/<level>/results/ihp-sg13g2/<level>/base/``. The top's last stage is
+a late ECO in a flow variant of its own, so its views are in
+``build/ire_top/results/ihp-sg13g2/ire_top/fix/``. The tile's views are
 delivered as well, for hierarchical timing and for checks that descend into
 the tile.
 
 ==================== ======================================== ==============================
 View                 File                                     Written by
 ==================== ======================================== ==============================
-layout               ``6_final.gds``                          the finish stage
+layout               ``6_final.gds``                          the finish stage, late ECO
 abstract             ``<level>.lef``                          the abstract stage
 timing, slow         ``<level>_slow.lib`` (1.08 V, 125 C)     the abstract stage
 timing, typical      ``<level>_typ.lib`` (1.20 V, 25 C)       the abstract stage
 timing, fast         ``<level>_fast.lib`` (1.32 V, -55 C)     the abstract stage
-netlist              ``6_final.v``                            the finish stage
-parasitics           ``6_final.spef``                         the finish stage
-constraints          ``6_final.sdc``                          the finish stage
+netlist              ``6_final.v``                            the finish stage, late ECO
+parasitics           ``6_final.spef``                         the finish stage, late ECO
+constraints          ``6_final.sdc``                          the finish stage, late ECO
 ==================== ======================================== ==============================
 
 ``make tile-abstract`` builds the tile up to its views, and the top has the
-same targets with the prefix ``top``. The Liberty views are written one corner
+same targets with the prefix ``top``. The abstract stage reads the database
+that sign-off reads: the tile's finished layout, and the top's late ECO
+(``make top-abstract`` runs ``top-fix`` first). The Liberty views are written one corner
 at a time and without a driving cell on the inputs, so that every arc holds
 only the block's own delay. The SRAM's timing at the typical corner comes from
 its own Liberty file, and figures at that corner are estimates.
@@ -105,8 +109,6 @@ delay, slack, IR drop and fanout) stand in the README with the run of each,
 and the misses of the project's own checks (flat timing across the
 hierarchy, the tile's fanout) in ``signoff/pending``. The tile's views come
 from its signed-off database. The top's layout, netlist, parasitics and
-constraints are the late ECO's, in ``build/ire_top/results/ihp-sg13g2/ire_top/fix/``;
-its abstract and Liberty views are still written from the finished database
-before the late ECO (``base``). The late ECO moves no pin and adds only
-buffers and delay cells inside the top, so the abstract holds, but the
-top's Liberty arcs are those of the database before it.
+constraints are the late ECO's, in ``build/ire_top/results/ihp-sg13g2/ire_top/fix/``,
+and its abstract and Liberty views are written there from the same
+database.

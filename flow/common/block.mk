@@ -183,13 +183,17 @@ $(BUILD)/%/stamp/fix: $(BUILD)/%/stamp/fix.sha
 	$(call finish_stage,late ECO)
 
 # Views come from the database of the stage that NAME_VIEW_STAGE names,
-# the finished layout unless set
-view_stage = $(or $($(1)_VIEW_STAGE),finish)
+# else from the one that sign-off reads: the late ECO's for a block that
+# has one, the finished layout for the others. The late ECO's views are
+# written into its own flow variant.
+view_stage = $(or $($(1)_VIEW_STAGE),$(if $(wildcard flow/$(1)/fix.tcl),fix,finish))
 view_database = $(view_database_$(call view_stage,$(1)))
 view_database_place = 3_place
 view_database_cts = 4_cts
 view_database_route = 5_route
 view_database_finish = 6_final
+view_database_fix = 6_final
+view_variant = $(if $(filter fix,$(call view_stage,$(1))),fix,base)
 
 .SECONDEXPANSION:
 $(BUILD)/%/stamp/abstract.sha: $(BUILD)/%/stamp/$$(call view_stage,$$*) FORCE
@@ -198,12 +202,12 @@ $(BUILD)/%/stamp/abstract.sha: $(BUILD)/%/stamp/$$(call view_stage,$$*) FORCE
 # Write the timing views one corner at a time, since a session with several
 # corners gives every view the slow corner's clock-to-output.
 $(BUILD)/%/stamp/abstract: $(BUILD)/%/stamp/abstract.sha
-	$(call start_stage,views from $(call view_database,$*))
+	$(call start_stage,views from $(call view_variant,$*)/$(call view_database,$*))
 	for corner in fast typ slow; do \
-	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	  $(call orfs,$*) FLOW_VARIANT=$(call view_variant,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=7_abstract_$$corner CORNERS=$$corner ABSTRACT_STAGE=$(call view_database,$*) || exit 1; \
 	done
-	$(call finish_stage,views from $(call view_database,$*))
+	$(call finish_stage,views from $(call view_variant,$*)/$(call view_database,$*))
 
 # Draw a stage's layout into its reports. The GUI draws off screen, so no
 # display server is needed.
