@@ -18,10 +18,21 @@ set ::ire_sram_lead 0.25
 # r29 its mean stood 0.075 ns below this script's divided by 1.05, so 0.39
 # here is about 0.45 ns there
 set ::ire_port_margin 0.39
+# Margins against what the whole routing moves (rules P, S and H, and the
+# repair): sign-off's figures of run r30 against this stage's after its
+# edits on run r28's draft
+set port_limit 0.30
+set setup_margin 0.3
+set hold_margin 0.12
+# Slow-corner delay that a buffer's new input wire costs, per micron: a
+# level-3 sg13g2_buf_16 with about 1 mm of leaf wire took 0.22 ns, of
+# which about 0.1 ns is the cell (top run r30)
+set ::ire_wire_delay 0.0002
 
 # Extract the draft as sign-off does
 # On top run r23 this gave sign-off's setup (-0.593 ns), hold (-0.123 ns)
 # and slew count (126) exactly.
+set ::ire_port_pins [ire_port_clock_pins]
 ire_extract 5_eco_before
 
 # Leave a routed top that already meets sign-off's slack and electrical
@@ -320,6 +331,9 @@ foreach net [$block getNets] {
 }
 puts "ECO: $leaf_buffers clock leaf buffers added, $moved_leaves leaf buffers moved to their registers"
 
+# 1g. Feed late port-register groups from higher up (P)
+ire_late_groups $port_limit
+
 # 2a. Hold delay cells on the read-back output paths
 # The read-back registers are clocked after the reference of the output
 # budget, so their ports meet hold without delay cells; the cells that
@@ -372,8 +386,8 @@ foreach pin $readback_pins {
 }
 puts "ECO: $removed hold delay cells taken off the read-back output paths"
 
-# 2b. Weak drivers of long wires on paths within 0.1 ns of failing
-ire_weak_drivers 0.1 drive
+# 2b. Buffer weak drivers within the setup margin (S)
+ire_weak_drivers $setup_margin drive
 ire_new_net_loads
 ire_report after_clock_edits
 
@@ -408,13 +422,20 @@ puts "ECO: $macro_buffers SRAM outputs buffered at their pins"
 # ended at +0.058 ns of setup and +0.060 ns of hold, and sign-off then read
 # -0.158 ns (an SRAM read path) and -0.052 ns.
 ire_new_net_loads
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
 ire_new_net_loads
+
+# 2d. Delay data pins that hold repair left within the margin (H)
+ire_hold_cells $hold_margin hold_delay
+ire_new_net_loads
+set ::ire_port_pins [ire_port_clock_pins]
 ire_report after_repair
 
 # 3. Legalize only the new and resized cells
 ire_legalize before 500
+# Stop here with IRE_ECO_EDIT_ONLY=1, to judge the edits before a routing run is spent
+# on them
 if { [info exists ::env(IRE_ECO_EDIT_ONLY)] && $::env(IRE_ECO_EDIT_ONLY) } {
   orfs_write_db $::env(RESULTS_DIR)/5_eco_edit.odb
   exit

@@ -8,27 +8,49 @@ set block [ord::get_db_block]
 set ::ire_dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-# Margins on this stage's figures. Before routing, setup and hold as
-# extracted here equal sign-off's (top run r30: -0.023 ns and -0.008 ns on
-# both sides), but the whole top is routed again after the edits, and that
-# moves them: on top run r31 (margins 0.05 and 0.03) sign-off read setup
-# -0.051 ns on two read-back endpoints whose o21ai_1 selects were left
-# alone, and hold -0.0003 ns at res_valid's scan input, +0.031 ns here
-# before routing. Sign-off times port-register arrivals without the late
-# derate and its mean stood 0.076 ns below this script's divided by 1.05
-# (r30), so a register at 0.41 ns after the mean here stands about 0.47 ns
-# after it there, against 0.5 allowed.
-set setup_margin 0.3
-set hold_margin 0.06
-set port_limit 0.41
-set ::ire_port_margin 0.39
-# Slow-corner delay that a buffer's new input wire costs, per micron: a
-# level-3 sg13g2_buf_16 with about 1 mm of leaf wire took 0.22 ns, of
-# which about 0.1 ns is the cell (r30)
-set ::ire_wire_delay 0.0002
-
+# Extract the finished top as sign-off does
 set ::ire_port_pins [ire_port_clock_pins]
 ire_extract 6_fix_before
+
+# Pass the finished top through when it meets sign-off's limits
+# These figures are sign-off's, but for the port registers: sign-off times
+# them without the late derate and from a mean 0.064 to 0.076 ns lower
+# (top runs r30 and r32), so its 0.5 ns stands at about 0.44 ns here.
+set routing_report [file join [file dirname $::env(REPORTS_DIR)] base 5_eco_drc.rpt]
+if { ![file exists $routing_report] } {
+  set routing_report [file join [file dirname $::env(REPORTS_DIR)] base 5_route_drc.rpt]
+}
+if { ![file exists $routing_report] } {
+  utl::error FLW 43 "No routing report of the finished top: its routing is unknown."
+}
+lassign [ire_port_spread] mean earliest latest
+set misses {}
+foreach {miss failed} [list \
+  setup [expr {[sta::worst_slack_cmd max] < 0}] \
+  hold [expr {[sta::worst_slack_cmd min] < 0}] \
+  slew [expr {[sta::max_slew_violation_count] > 0}] \
+  capacitance [expr {[sta::max_capacitance_violation_count] > 0}] \
+  "port registers" [expr {$latest > 0.44}] \
+  routing [expr {[file size $routing_report] > 0}]] {
+  if { $failed } {
+    lappend misses $miss
+  }
+}
+if { $misses == {} } {
+  puts "ECO: the finished top meets setup, hold, slew, capacitance and port-register skew, and its routing is clean:\
+    written through unchanged"
+  file copy -force $::env(RESULTS_DIR)/6_0_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+puts "ECO: the finished top misses [join $misses {, }]: mended and routed again"
+
+# Margins against what the whole routing moves: sign-off's figures of run
+# r32 against this stage's after its edits on run r30's finished top
+set port_limit 0.37
+set setup_margin 0.3
+set hold_margin 0.12
+set ::ire_port_margin 0.39
+set ::ire_wire_delay 0.0002
 
 # Note each cell's master and each net
 array set before {}
@@ -57,6 +79,8 @@ ire_report 6_fix_after_edits
 
 # Legalize the new cells alone, with every placed cell kept where it is
 ire_legalize before 200
+# Stop here with IRE_FIX_EDIT_ONLY=1, to judge the edits before a routing run is spent
+# on them
 if { [info exists ::env(IRE_FIX_EDIT_ONLY)] && $::env(IRE_FIX_EDIT_ONLY) } {
   orfs_write_db $::env(RESULTS_DIR)/6_fix_edit.odb
   exit
