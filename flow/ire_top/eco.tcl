@@ -53,16 +53,8 @@ if { $clean } {
   exit
 }
 
-# Note each cell's master, to find what the repair changes
-array set before {}
-array set ::ire_old_nets {}
-foreach net [$block getNets] {
-  set ::ire_old_nets([$net getName]) 1
-}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [[$inst getMaster] getName]
-}
-remove_fillers
+# Note each cell's master and each net, then open the layout for edits
+ire_open_edits before
 
 # 1a. SRAM branches
 # clock.tcl set each SRAM branch IRE_SRAM_LEAD ahead of the top's registers
@@ -432,19 +424,5 @@ ire_new_net_loads
 set ::ire_port_pins [ire_port_clock_pins]
 ire_report after_repair
 
-# 3. Legalize only the new and resized cells
-ire_legalize before 500
-# Stop here with IRE_ECO_EDIT_ONLY=1, to judge the edits before a routing run is spent
-# on them
-if { [info exists ::env(IRE_ECO_EDIT_ONLY)] && $::env(IRE_ECO_EDIT_ONLY) } {
-  orfs_write_db $::env(RESULTS_DIR)/5_eco_edit.odb
-  exit
-}
-
-# 4. Route the whole top again on the repaired netlist
-ire_route_all 5_eco
-
-# Write the database, then report on fresh parasitics
-# Extraction drops the router's patch wires, so it comes after the write.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-ire_extract 5_eco_after
+# 3. Legalize the new and resized cells, then route the whole top again
+ire_close_edits before 500 IRE_ECO_EDIT_ONLY 5_eco_edit.odb 5_eco 5_route.odb

@@ -494,6 +494,22 @@ proc ire_hold_cells { margin suffix } {
   return $delayed
 }
 
+# Note each cell's master in the array BEFORE_NAME and each net, which
+# ire_legalize and ire_new_net_loads tell the edits by, and take the
+# fillers out
+proc ire_open_edits { before_name } {
+  upvar 1 $before_name before
+  set block [ord::get_db_block]
+  array set ::ire_old_nets {}
+  foreach net [$block getNets] {
+    set ::ire_old_nets([$net getName]) 1
+  }
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [[$inst getMaster] getName]
+  }
+  remove_fillers
+}
+
 # Legalize the new and resized cells around the rest, which keep their
 # place. BEFORE names each cell that was there before the edits with its
 # master.
@@ -637,4 +653,23 @@ proc ire_route_all { name } {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+}
+
+# Legalize the edits with every other cell kept in place, then route the
+# whole top again and write ROUTED_DB, unless EDIT_VARIABLE is set to 1:
+# that stops after the edits and writes EDIT_DB, to judge them before a
+# routing run is spent on them. Reports take the name STEM.
+proc ire_close_edits { before_name max_displacement edit_variable edit_db stem routed_db } {
+  upvar 1 $before_name before
+  ire_legalize before $max_displacement
+  if { [info exists ::env($edit_variable)] && $::env($edit_variable) } {
+    orfs_write_db $::env(RESULTS_DIR)/$edit_db
+    exit
+  }
+  ire_route_all $stem
+
+  # Write the database, then report on fresh parasitics
+  # Extraction drops the router's patch wires, so it comes after the write.
+  orfs_write_db $::env(RESULTS_DIR)/$routed_db
+  ire_extract ${stem}_after
 }

@@ -52,16 +52,8 @@ set hold_margin 0.12
 set ::ire_port_margin 0.39
 set ::ire_wire_delay 0.0002
 
-# Note each cell's master and each net
-array set before {}
-array set ::ire_old_nets {}
-foreach net [$block getNets] {
-  set ::ire_old_nets([$net getName]) 1
-}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [[$inst getMaster] getName]
-}
-remove_fillers
+# Note each cell's master and each net, then open the layout for edits
+ire_open_edits before
 
 # Feed late port-register groups from higher up (P)
 ire_late_groups $port_limit
@@ -77,16 +69,6 @@ ire_new_net_loads
 set ::ire_port_pins [ire_port_clock_pins]
 ire_report 6_fix_after_edits
 
-# Legalize the new cells alone, with every placed cell kept where it is
-ire_legalize before 200
-# Stop here with IRE_FIX_EDIT_ONLY=1, to judge the edits before a routing run is spent
-# on them
-if { [info exists ::env(IRE_FIX_EDIT_ONLY)] && $::env(IRE_FIX_EDIT_ONLY) } {
-  orfs_write_db $::env(RESULTS_DIR)/6_fix_edit.odb
-  exit
-}
-
-# Route the whole top again on the same placement
-ire_route_all 6_fix
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-ire_extract 6_fix_after
+# Legalize the new cells alone, then route the whole top again on the same
+# placement
+ire_close_edits before 200 IRE_FIX_EDIT_ONLY 6_fix_edit.odb 6_fix 6_1_fill.odb
