@@ -634,15 +634,62 @@ on the extracted figures:
 - a leaf net whose wire makes the register pins' slew gets a buffer at its
   registers.
 
-A late ECO (``flow/ire_top/fix.tcl``, ``make top-fix``) then works on a
-copy of the finished top with every placed cell kept in place: a late group
-of port registers is fed from the net above its buffer's driver where that
-net passes near it, weak drivers on paths near the setup limit get a buffer
-and data pins near the hold limit a delay cell, and the top is routed again
-(top run r31: port-register skew and clock slew within sign-off's limits).
-Taking every path within 0.3 ns of setup for its weak-driver buffers and
-0.06 ns of hold for its delay cells, it brought the top to sign-off in
-top run r32 (setup +0.119 ns at slow, hold +0.069 ns at fast).
+Timing ECOs
+-----------
+
+The route stage's detailed routing is a one-pass draft. The ECO stage
+(``flow/ire_top/eco.tcl``) extracts it as sign-off does, makes the clock
+corrections above, repairs timing on the extracted figures and routes the
+whole top again. The late ECO (``flow/ire_top/fix.tcl``, ``make top-fix``)
+extracts the finished top once more. When setup, hold, slew, capacitance
+and the port registers meet sign-off's limits in those figures and the
+routing report is clean, it copies the database through unchanged, so a
+clean top costs one routing. Otherwise it edits a copy of the finished
+database with every placed cell kept in place and routes the whole top a
+second time, which took 95 minutes at 14 threads in top run r32. Sign-off
+and the abstract stage read the late ECO's flow variant in both cases. Set
+``IRE_ECO_EDIT_ONLY=1`` or ``IRE_FIX_EDIT_ONLY=1`` to stop either stage after
+its edits, which takes about two minutes, and judge them before a routing
+run is spent.
+
+Both stages apply three rules, from one procedure file
+(``flow/ire_top/eco_procs.tcl``):
+
+- P: a leaf group of port registers later than the port limit is fed from
+  one buffer stage higher up its tree, where the net above passes near it.
+- S: a cell whose output slew passes 0.45 ns at slow on a path within the
+  setup margin gets an ``sg13g2_buf_8`` beside it. The repair cannot add
+  these on extracted parasitics (RSZ-0075), and most of them are the banks'
+  ``o21ai_1`` read-back selects.
+- H: a data pin within the hold margin gets a delay cell where its setup
+  keeps 0.5 ns. The ECO stage first runs the repair to the same margins.
+
+Each extraction equals sign-off's on every net, in both corners. Note that
+OpenRCX's ``adjust_rc`` scales by the new factor over the last one given in
+the session, so the scripts set it back to 1 after writing each extraction.
+Without that, a second extraction read 1.12/0.88 times the capacitance at
+slow (top run r32: setup -0.130 ns where sign-off read +0.119 ns).
+
+The margins cover what one whole routing moves after the edits. The
+movements below are taken per endpoint between the edits' own figures and
+the routed top's extraction:
+
+======================== ====================== ====================== =============
+Movement                 ECO stage, r28 to r30  late ECO, r30 to r32   Margin
+======================== ====================== ====================== =============
+setup, worst endpoint    0.287 ns               0.229 ns               0.3 ns
+hold, 1 in 1,000         0.116 ns               0.120 ns               0.12 ns
+latest port register     0.123 ns               0.068 ns               see below
+======================== ====================== ====================== =============
+
+The hold margin leaves out the few endpoints that moved further (0.149 and
+0.148 ns at most), since each of them stood over 0.3 ns from the limit, and
+it covers the ECO's one hold miss of run r30 (0.115 ns). Sign-off times the
+port registers without the late derate and from a mean 0.064 to 0.076 ns
+lower, so its 0.5 ns limit stands at about 0.445 ns in the scripts' figures.
+Less the movement of the latest register, that gives a port limit of
+0.30 ns for the ECO stage and 0.37 ns for the late ECO, and the late ECO
+passes a top through at up to 0.44 ns.
 
 SRAM read path
 --------------

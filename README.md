@@ -100,6 +100,16 @@ Closed:
   (14 iterations and one antenna round, 95 minutes).
 - The top's own checks on run r32: fanout 19, four-state, scan shift with
   all 16 SRAM enables low, and clock latency pass.
+- The ECOs' extraction: every extraction of a session now equals
+  sign-off's on all 18,191 nets of run r32 at both corners. OpenRCX's
+  `adjust_rc` scales by the new factor over the last one given, so a second
+  extraction had read 1.12/0.88 times the capacitance at slow (r32: setup
+  -0.130 ns against sign-off's +0.119 ns); the scripts now set it back to 1.
+- The late ECO passes a top that meets sign-off's limits through without
+  routing. On run r32's final database it wrote the database through
+  unchanged in 6 minutes at 4 threads, and its final database is r32's byte
+  for byte. Both ECO stages share one procedure file, and the top's views
+  are written from the late ECO's database.
 - The top's crossings and structure: the two clocks are declared related,
   as the specification times them together, and the 16 outputs that it
   fixes at zero are listed.
@@ -113,29 +123,21 @@ Open, each with its figure in `signoff/pending` or here:
   clock arrival, which the flat netlist puts at a tile 1 register) and
   -0.007 ns hold at fast (`u_collector/result[6]` to `res_data[6]`). The
   shift mode's setup passes. Run r31 had -0.216 ns and -0.011 ns.
-- The ECOs' extraction after their routing read capacitance 1.136 times
-  sign-off's (run r32: setup -0.130 ns against sign-off's +0.119 ns; r31
-  -0.243 against -0.051; r30 -0.248 against -0.023). Traced on r32's
-  database: OpenRCX's `adjust_rc` scales by the new factor over the last
-  one given in the session, and a new extraction does not reset it, so
-  the second extraction's slow figures come out 1.12/0.88 times the raw
-  ones, not 1.12. The first extraction of each ECO equals sign-off's, and
-  its decisions rest on that one. The cure (`adjust_rc` back to 1 before
-  extracting again) is not applied: `flow/ire_top/eco.tcl` and `fix.tcl`
-  are kept as they made the signed-off layout.
-- The top's abstract and Liberty views (`make top-abstract`) are still
-  written from the finished database before the late ECO, whose layout,
-  netlist and parasitics are the signed-off ones. The late ECO moves no
-  pin, but the views' arcs are those of the database before it.
+- The ECO stage now applies the late ECO's rules (P, S and H) before its
+  one routing, with margins taken from the slack that one routing moved at
+  each endpoint (`doc/plan.rst`, section "Timing ECOs"). Its edits were
+  judged on run r28's draft only: setup +0.153 ns and hold +0.120 ns
+  before routing, against +0.123 and +0.100 ns in run r30
+  (`runs/top_eco_trials.rst`). No top has been routed with it, so whether
+  the late ECO then passes the top through unrouted is not shown. The
+  signed-off layout of run r32 comes from the scripts before this change
+  (commit 2577c91), and a rebuild routes a new top.
 - Routing only the nets that an ECO touches does not work on the routed
   top: the router cannot read back 2,217 of its wires (DRT-1010, paths
   that start with an extended point), and with those taken off it routed
   every net again and began at 388,998 violations (run r31's first
-  attempt). Every ECO therefore routes the whole top again (about 2 hours
-  at 14 threads), which also moves the paths that it did not touch.
-- The late ECO copies the weak-driver rule of the ECO stage (its step 2b)
-  rather than sharing it, since a change of `eco.tcl` would run that stage
-  again; they should become one procedure when the ECO stage next changes.
+  attempt). An ECO that edits therefore routes the whole top again (about
+  2 hours at 14 threads), which also moves the paths that it did not touch.
 - The ECO's routing took 29 iterations and three antenna rounds on run
   r30, 134 minutes for the ECO and the finish against 78 on run r28; its
   first antenna round stalled at 57 shorts for three iterations at the
@@ -188,11 +190,18 @@ it.
 | `make tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-finish` | builds the tile up to that stage under `build/ire_tile` |
 | `make tile-abstract` | writes the tile's LEF and Liberty views at slow, typical and fast |
 | `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-finish` | builds the top on the tile's views under `build/ire_top`; `top-route` is a one-pass draft that the ECO extracts and routes again |
-| `make top-fix` | the late ECO on a copy of the finished top, in the flow variant `fix`, which sign-off and the own checks read |
+| `make top-fix` | the late ECO on a copy of the finished top, in the flow variant `fix`, which sign-off and the own checks read; a top that meets sign-off's limits is copied through unrouted |
+| `make top-abstract` | writes the top's LEF and Liberty views from the late ECO's database, into the flow variant `fix` |
 | `make checks`, `make check-faults` | runs the project's own checks, and shows each failing on a broken input |
 | `make signoff` | rebuilds both levels where their inputs changed, runs `signoff run` on each and the project's own checks |
 | `make signoff-record-tile` | records the tile's main figures in `runs/signoff.csv` |
 | `make signoff-record-top` | records the top's main figures in `runs/signoff.csv` |
+
+The tools run on 8 threads for the tile and 12 for the top (`ire_tile_NUM_CORES`
+and `ire_top_NUM_CORES` in the `Makefile`), and `NUM_CORES=N` on the command
+line sets both. A stage runs again when the content of its inputs changes.
+`make -n` lists the stages that would run again, since it computes their
+hashes as well.
 
 ## Contents
 
