@@ -98,6 +98,18 @@ the new margins re-fed 8 clock buffers, buffered 41 weak drivers and put
 205 delay cells on data pins within 0.12 ns of hold: setup +0.201 ns, hold
 +0.112 ns and port registers up to +0.346 ns after the edits.
 
+Views and make
+--------------
+
+``make top-abstract`` then wrote the top's LEF and its slow, typical and
+fast Liberty views from the late ECO's ``6_final.odb`` into the flow
+variant ``fix`` (101 s). Against run r32's stamps, ``make -n top-fix``
+lists the ECO stage, the finish and the late ECO, and no stage of the tile
+or before the top's ECO. The flow part of CI (tile and top through
+placement on the tile's placed views, and both floorplan checks) passed
+from an empty build folder with the changed make files in 17 minutes at
+4 threads.
+
 Not run
 -------
 
