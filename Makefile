@@ -4,9 +4,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 
-# Eight threads for every tool run
-NUM_CORES := 8
-export NUM_CORES
+# Threads of every tool run at each level, stage and views alike. A
+# NUM_CORES given on the command line sets both.
+ire_tile_NUM_CORES = 8
+ire_top_NUM_CORES = 12
 
 include flow/common/block.mk
 
@@ -18,7 +19,8 @@ help:
 	@echo "make tile-cells                  print the tile's cell counts by stage"
 	@echo "make tile-times                  print the tile's run time by step"
 	@echo "make top-synth ... top-finish    build ire_top up to a stage, on the tile's views"
-	@echo "make top-fix                     mend the finished top by a late ECO (flow variant fix)"
+	@echo "make top-fix                     mend the finished top by a late ECO (flow variant fix), or pass it through"
+	@echo "make top-abstract                write the top's LEF and Liberty views from the late ECO's database"
 	@echo "make top-regions                 print the top's region utilization after placement"
 	@echo "make top-picture                 draw the placed top"
 	@echo "make ci                          run the continuous integration steps"

@@ -34,24 +34,28 @@ stage_hooks_floorplan = floorplan.tcl pins.tcl grid.tcl scan.tcl macros.tcl rc.t
 stage_hooks_place = place.tcl scan_chains.tcl ports.tcl banks.tcl readback.tcl trees.tcl fastroute.tcl rc.tcl
 stage_hooks_cts = trunk.tcl clock.tcl rc.tcl
 stage_hooks_route = route.tcl fastroute.tcl rc.tcl
-stage_hooks_eco = eco.tcl rc.tcl
+stage_hooks_eco = eco.tcl eco_procs.tcl fastroute.tcl rc.tcl
 stage_hooks_finish = finish.tcl
-stage_hooks_fix = fix.tcl eco.tcl rc.tcl
+stage_hooks_fix = fix.tcl eco_procs.tcl fastroute.tcl rc.tcl
 block_hooks = $(wildcard $(addprefix flow/$(1)/,$(stage_hooks_$(2))))
 
-# Inputs of each stage: the previous stage's stamp, settings and scripts.
+# Inputs of each stage: the previous stage's hash, settings and scripts.
 # NAME_VIEWS lists the views of hardened blocks that synthesis reads.
 stage_inputs_synth = $(call block_rtl,$(1)) $(call block_sdc,$(1)) $(call block_config,$(1)) $(COMMON_MAKE) \
   $($(1)_VIEWS)
-stage_inputs = $(BUILD)/$(1)/stamp/$(3) $(call block_sdc,$(1)) $(call block_config,$(1)) \
+stage_inputs = $(BUILD)/$(1)/stamp/$(3).sha $(call block_sdc,$(1)) $(call block_config,$(1)) \
   $(COMMON_MAKE) $(COMMON_TCL) $(call block_hooks,$(1),$(2))
+
+# Threads of each level (NAME_NUM_CORES), unless NUM_CORES is given on the
+# command line
+block_cores = $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),$(or $($(1)_NUM_CORES),$(NUM_CORES)))
 
 # OpenROAD-flow-scripts for one block
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(call block_config,$(1)) \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
   FLOW_COMMON=$(CURDIR)/flow/common \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(call block_cores,$(1)) \
   $(if $($(1)_RTL),VERILOG_FILES="$(abspath $($(1)_RTL))") \
   $(if $($(1)_SDC),SDC_FILE=$(abspath $($(1)_SDC))) \
   $($(1)_ORFS_ARGS)
@@ -64,10 +68,18 @@ stage_settings = $($(1)_ORFS_ARGS) $(call block_rtl,$(1)) $(call block_sdc,$(1))
 # date alone.
 # Each make writes its own temporary file, since two makes that share a
 # level (the top and a sign-off run) compute the same hashes at once.
+# A stage hashes the hash of the stage before it under the name of that
+# stage's stamp, which holds the same hash once the stage has run. The
+# hashes are written under make -n as well, so that a dry run lists every
+# stage that would run again, down the chain. A hash that comes back to the
+# one that the stage last ran with takes its stamp's date, so that a dry run
+# with other settings costs no run.
 define write_hash
-	@mkdir -p $(@D)
-	@{ echo '$(call stage_settings,$*)'; sha256sum $(1); } | sha256sum > $@.new.$$$$ && \
-	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "[$*] inputs changed: $(notdir $(basename $@))"; fi
+	+@mkdir -p $(@D)
+	+@{ echo '$(call stage_settings,$*)'; sha256sum $(1) | sed 's/\.sha$$//'; } | sha256sum > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; \
+	elif cmp -s $@.new.$$$$ $(basename $@); then rm $@.new.$$$$; cp -p $(basename $@) $@; \
+	else mv $@.new.$$$$ $@; echo "[$*] inputs changed: $(notdir $(basename $@))"; fi
 endef
 
 # Copy the hash into the stamp once a stage has finished
@@ -171,40 +183,44 @@ $(BUILD)/%/stamp/fix: $(BUILD)/%/stamp/fix.sha
 	$(call finish_stage,late ECO)
 
 # Views come from the database of the stage that NAME_VIEW_STAGE names,
-# the finished layout unless set
-view_stage = $(or $($(1)_VIEW_STAGE),finish)
+# else from the one that sign-off reads: the late ECO's for a block that
+# has one, the finished layout for the others. The late ECO's views are
+# written into its own flow variant.
+view_stage = $(or $($(1)_VIEW_STAGE),$(if $(wildcard flow/$(1)/fix.tcl),fix,finish))
 view_database = $(view_database_$(call view_stage,$(1)))
 view_database_place = 3_place
 view_database_cts = 4_cts
 view_database_route = 5_route
 view_database_finish = 6_final
+view_database_fix = 6_final
+view_variant = $(if $(filter fix,$(call view_stage,$(1))),fix,base)
 
 .SECONDEXPANSION:
 $(BUILD)/%/stamp/abstract.sha: $(BUILD)/%/stamp/$$(call view_stage,$$*) FORCE
-	$(call write_hash,$< flow/common/abstract.tcl $(call block_sdc,$*) $(call block_config,$*))
+	$(call write_hash,$<.sha flow/common/abstract.tcl $(call block_sdc,$*) $(call block_config,$*))
 
 # Write the timing views one corner at a time, since a session with several
 # corners gives every view the slow corner's clock-to-output.
 $(BUILD)/%/stamp/abstract: $(BUILD)/%/stamp/abstract.sha
-	$(call start_stage,views from $(call view_database,$*))
+	$(call start_stage,views from $(call view_variant,$*)/$(call view_database,$*))
 	for corner in fast typ slow; do \
-	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	  $(call orfs,$*) FLOW_VARIANT=$(call view_variant,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=7_abstract_$$corner CORNERS=$$corner ABSTRACT_STAGE=$(call view_database,$*) || exit 1; \
 	done
-	$(call finish_stage,views from $(call view_database,$*))
+	$(call finish_stage,views from $(call view_variant,$*)/$(call view_database,$*))
 
 # Draw a stage's layout into its reports. The GUI draws off screen, so no
 # display server is needed.
 block_picture = mkdir -p -m 700 $(CURDIR)/$(BUILD)/$(1)/gui && \
   RESULTS_DIR=$(CURDIR)/$(call block_results,$(1)) REPORTS_DIR=$(CURDIR)/$(call block_reports,$(1)) \
   PICTURE_STAGE=$(2) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/$(1)/gui \
-  openroad -gui -no_init -threads $(NUM_CORES) flow/common/picture.tcl > $(call block_logs,$(1))/$(2)_picture.log 2>&1
+  openroad -gui -no_init -threads $(call block_cores,$(1)) flow/common/picture.tcl > $(call block_logs,$(1))/$(2)_picture.log 2>&1
 
 block_picture_in = mkdir -p -m 700 $(CURDIR)/$(BUILD)/$(1)/gui && \
   RESULTS_DIR=$(CURDIR)/$(subst /base,/$(3),$(call block_results,$(1))) \
   REPORTS_DIR=$(CURDIR)/$(subst /base,/$(3),$(call block_reports,$(1))) \
   PICTURE_STAGE=$(2) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/$(1)/gui \
-  openroad -gui -no_init -threads $(NUM_CORES) flow/common/picture.tcl \
+  openroad -gui -no_init -threads $(call block_cores,$(1)) flow/common/picture.tcl \
   > $(CURDIR)/$(subst /base,/$(3),$(call block_logs,$(1)))/$(2)_picture.log 2>&1
 
 # Print the cell counts of every stage that exists
