@@ -15,6 +15,8 @@ proc ire_extract { name } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $::env(RESULTS_DIR)/$name.spef
+  # Each factor scales by itself over the last one given, so set it back
+  adjust_rc -cc_factor 1 -gndc_factor 1
   read_spef $::env(RESULTS_DIR)/$name.spef
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3

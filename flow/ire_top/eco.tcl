@@ -212,14 +212,20 @@ foreach name [lsort [array names late_nets]] {
 puts "ECO: $climbed leaf buffers fed from higher nets, $pruned buffers left without a load taken out"
 
 # 1e. The core reset synchronizer's last stage clocked early
-# Its output reaches every register's reset pin across the die through
-# about 4 ns of tree, and on the flat design the recovery check inside
-# tile 0 missed by 0.46 ns (top run r24, tile run t13), 0.32 ns more than
-# the tile's timing view shows. Its only data input is the synchronizer's
-# first stage, with about 6.8 ns to spare. So its clock pin moves up its
-# tree to the first net that arrives at least 0.45 ns earlier.
+# When its output paths miss setup, its clock pin moves up its tree to the
+# first net that arrives at least 0.45 ns earlier. Its only data input is
+# the synchronizer's first stage, with about 6.8 ns to spare. With clear
+# pins its output crossed the die through about 4 ns of tree (top run r24);
+# with the registered reset copies it drives only nearby copies, so it is
+# moved only when its own paths call for it, since the move takes the same
+# time from their hold.
 foreach sync [$block getInsts] {
   if { ![string match {u_core_reset/stage2_n*} [$sync getName]] } {
+    continue
+  }
+  set sync_slack [ire_worst from max [get_cells [$sync getName]]]
+  if { $sync_slack == "none" || $sync_slack >= $setup_margin } {
+    puts "ECO: [$sync getName] left on its net, setup $sync_slack ns from it"
     continue
   }
   set clk [$sync findITerm CLK]
