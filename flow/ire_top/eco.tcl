@@ -223,7 +223,7 @@ foreach sync [$block getInsts] {
   if { ![string match {u_core_reset/stage2_n*} [$sync getName]] } {
     continue
   }
-  set sync_slack [ire_worst from max [get_cells [$sync getName]]]
+  set sync_slack [ire_worst from max [get_cells -of_objects [get_pins [[$sync findITerm CLK] getName]]]]
   if { $sync_slack == "none" || $sync_slack >= $setup_margin } {
     puts "ECO: [$sync getName] left on its net, setup $sync_slack ns from it"
     continue
