@@ -14,7 +14,7 @@
   ],
   "inc": [],
   "clocks": [{"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5}],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
   "bench": {
     "top": "ire_tile_tb",
     "files": ["tb/ire_tile_tb.sv"],
