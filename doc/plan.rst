@@ -361,6 +361,15 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``ire_clock_gate``. They gate
 register groups that load together on one enable (FIFO entries, per-pixel
 stage registers, counters), and ``scan_en`` forces them open.
 
+Outside shift mode a gated group holds its value until its work is due.
+Two such rules in the tile are checked by assertions in the RTL:
+
+* The sample register of subframe *k* in ``ire_mean`` loads only with a
+  valid sample of subframe *k*.
+* The CORDIC loop registers (the vector, the angle, the turn and their
+  copies) load only in the eight cycles that a pixel spends in the loop, on
+  edges 13 to 20.
+
 In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset
 pins drive the resets directly, and holds ``A_MEN`` and ``A_BIST_MEN`` of
 every SRAM low inside ``ire_sram``. A scan-loaded enable can then never
