@@ -152,6 +152,11 @@ module ire_cordic (
         .clk_gated (clk_amplitude)
     );
 
+    // Check that the loop registers hold between pixels
+    always @(posedge clk_loop) begin
+        assert (scan_en || |stage_valid[7:0]);
+    end
+
     // Track the loop pass
     // The pass register is copied once for each group of shifters that it steers,
     // to limit fanout. The copies steer in order the low halves of t and x >> i,

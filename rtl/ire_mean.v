@@ -75,6 +75,11 @@ module ire_mean (
                 value_q <= z_q;
             end
 
+            // Check that only a sample of this subframe loads the register
+            always @(posedge clk_early) begin
+                assert (scan_en || (z_valid && z_sub == k));
+            end
+
             assign early_i[k * 14 +: 14] = value_i;
             assign early_q[k * 14 +: 14] = value_q;
         end
