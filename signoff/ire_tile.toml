@@ -85,3 +85,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched during placement, so the RTL's scan inputs are unread and its scan outputs tied low"
+
+# Clock gates opened where their registers hold, which the RTL assertions catch
+[[fault]]
+patch = "tests/faults/mean_decode_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mean_valid_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cordic_loop_open.patch"
+fails = "bench"
