@@ -757,6 +757,42 @@ gaps          pixels with random gaps, *L* fixed
 reset         reset in mid-traffic, no result for a pixel in flight
 ============= ==================================================================
 
+Three control mutants of the sign-off draw only open a clock gate where the
+rules in "Modes, scan and clock gating" say that its registers hold. Two sit
+in the arrival decode of ``ire_mean`` and one on the CORDIC loop gate, drawn
+at the top in ``u_tile0``. The extra load writes a value that no later step
+reads, so no run that keeps to the tile's port rules can see it at an output:
+
+============================== ================================== ==================================
+Mutant                         Extra loads                        Why no result changes
+============================== ================================== ==================================
+``z_sub == k`` at 1 for k = 6  subframe 6's register takes every  subframe 7 follows in the next
+                               valid sample                       valid cycle, and the hand-over
+                                                                  reads the register on that edge
+``z_valid`` at 1 for k = 5     subframe 5's register takes the    the next pixel's own subframe 5
+                               held derotator output after a      replaces it before that pixel's
+                               reset has cleared the valid bit    hand-over
+                               of a subframe 5 in flight
+``u_gate_loop`` enable at 1    the loop registers load in every   each pixel's first rotation
+                               cycle                              reloads them from the refit, and
+                                                                  outside the loop only edge 21
+                                                                  reads them
+============================== ================================== ==================================
+
+The arrival decode is one expression for all eight subframes. The hand-over
+of subframe 7 needs both of its terms, and the registers of subframes 0 to 5
+need the compare. For subframe 6 the compare only keeps the register from
+being clocked by all eight samples of a pixel, and for subframes 0 to 6 the
+valid term only keeps the registers unclocked after a reset until the next
+sample arrives. The loop gate likewise keeps the loop registers unclocked
+between pixels.
+
+The RTL assertions catch all three in the tile bench, and sign-off's fault
+check plants them from ``tests/faults/``. The mutant check reads the RTL
+without assertions, and its proof takes free inputs at the tile and does
+not finish at the top, so the three stay survivors: 18 of 20 control
+mutants are caught at the tile and 19 of 20 at the top.
+
 The project's own scripts cover the rest: the scan shift simulation through
 every chain (which also checks that no SRAM enable rises in shift mode), a
 four-state Icarus run in which no control output is unknown after reset,
@@ -768,7 +804,8 @@ layers.
 RTL freeze
 ==========
 
-The RTL is frozen at commit d62ec72, the last commit that changed ``rtl/``.
+The RTL is frozen at commit d62ec72, the last commit that changed the logic
+in ``rtl/``. Later commits there add only assertions.
 Its benches pass at both levels, with coverage of 100% of lines and branches
 at the tile and 99.8% of lines and 99.6% of branches at the top, and coverage
 runs in CI. From here on a change to ``rtl/`` needs a reason from a report, a
