@@ -50,8 +50,9 @@ stage_inputs = $(BUILD)/$(1)/stamp/$(3).sha $(call block_sdc,$(1)) $(call block_
 # command line
 block_cores = $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),$(or $($(1)_NUM_CORES),$(NUM_CORES)))
 
-# OpenROAD-flow-scripts for one block
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# OpenROAD-flow-scripts for one block, one step at a time, since the stock
+# flow's steps within a stage are not ordered for -j
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(call block_config,$(1)) \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
   FLOW_COMMON=$(CURDIR)/flow/common \
