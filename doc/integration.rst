@@ -5,40 +5,177 @@ lannion-ire integration notes
 You integrate ``ire_top`` as one hard macro. It contains four placed
 instances of the hardened tile ``ire_tile`` and eight
 RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs, and it routes up to TopMetal1.
-TopMetal2 is left to the chip. The ports, their edges and the register map
-are given in the lannion-ire interface specification, and the floorplan in the
-lannion-ire specification, section "Floorplan".
+TopMetal2 is left to the chip. The ports and the register map are given in
+the lannion-ire interface specification, and the floorplan in the
+lannion-ire specification, section "Floorplan". Figures below name the run
+that measured them.
 
-Views
-=====
+Hand-off views
+==============
 
-Each level is built by ``make`` from its own checkout into
-``build/<level>/results/ihp-sg13g2/<level>/base/``. The top's last stage is
-a late ECO in a flow variant of its own, so its views are in
-``build/ire_top/results/ihp-sg13g2/ire_top/fix/``. The tile's views are
-delivered as well, for hierarchical timing and for checks that descend into
-the tile.
+The views for chip integration are written into ``build/handoff/`` by
+``make handoff``. They come from the databases that sign-off reads after the
+last ECO, which are the tile's finished layout (``base``) and the top's late
+ECO (``fix``). The target builds nothing, so you run ``make signoff`` first.
+Before it writes a view, it checks in each level's sign-off report that
+sign-off read the very databases, GDS and tile views that are in the build,
+and it stops otherwise.
 
-==================== ======================================== ==============================
-View                 File                                     Written by
-==================== ======================================== ==============================
-layout               ``6_final.gds``                          the finish stage, late ECO
-abstract             ``<level>.lef``                          the abstract stage
-timing, slow         ``<level>_slow.lib`` (1.08 V, 125 C)     the abstract stage
-timing, typical      ``<level>_typ.lib`` (1.20 V, 25 C)       the abstract stage
-timing, fast         ``<level>_fast.lib`` (1.32 V, -55 C)     the abstract stage
-netlist              ``6_final.v``                            the finish stage, late ECO
-parasitics           ``6_final.spef``                         the finish stage, late ECO
-constraints          ``6_final.sdc``                          the finish stage, late ECO
-==================== ======================================== ==============================
+=================== =============================== ========================================= ===========================
+View                File                            ``ire_top``                               ``ire_tile``
+=================== =============================== ========================================= ===========================
+layout              ``<level>.gds``                 final GDS, with the tile's and the SRAM's final GDS
+                                                    own GDS merged in
+abstract            ``<level>.lef``                 final database                            abstract stage
+timing              ``<level>_<corner>.lib``        final database with sign-off's            abstract stage
+                                                    parasitics, one corner per session
+netlist             ``<level>.v``                   sign-off's export of the final database   the same
+power-aware netlist ``<level>.pg.v``                the netlist that sign-off's LVS compares  the same
+parasitics          ``<level>_<corner>.spef``       sign-off's extraction                     the same
+constraints         ``<level>_<mode>_<corner>.sdc`` the mode's constraints, resolved at the   the same
+                                                    corner
+clock reference     ``clock_reference.txt``         measured on the final database            the same
+=================== =============================== ========================================= ===========================
 
-``make tile-abstract`` builds the tile up to its views, and the top has the
-same targets with the prefix ``top``. The abstract stage reads the database
-that sign-off reads: the tile's finished layout, and the top's late ECO
-(``make top-abstract`` runs ``top-fix`` first). The Liberty views are written one corner
-at a time and without a driving cell on the inputs, so that every arc holds
-only the block's own delay. The SRAM's timing at the typical corner comes from
-its own Liberty file, and figures at that corner are estimates.
+The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and ``fast``
+(1.32 V, -40 C, with the SRAM's view at -55 C), and the modes are ``func`` and
+``shift``. ``contents.txt`` lists every file with its size and SHA-256. The
+target fails on a view that is missing or empty.
+
+The GDS of the top holds every cell that it references. Four cells of the
+SRAM (``RM_IHPSG13_1P_BITKIT_16x2_*``) are empty in the kit's own GDS and stay
+so. The LEF of the top has its signal pins on Metal2 to Metal4 at the die
+edges, VDD and VSS on the TopMetal1 straps, and obstructions over the whole
+die on Metal1 to TopMetal1. Neither view uses TopMetal2.
+
+The netlist is sign-off's export, which names nets as its parasitics do and
+holds the 967 antenna diodes that the flow's ``6_final.v`` leaves out. Read
+the SPEF with the Verilog netlist as it is. Every loaded net is then
+annotated.
+
+Constraints
+-----------
+
+Each SDC is standalone. It sources nothing and holds plain numbers. The
+port budgets of ``constraints/`` count from the clock arrival at the
+register nearest the mean arrival of the level's own registers, with the
+tiles and SRAMs left out. OpenSTA takes the late arrival at that register for
+a ``-max`` delay and the early one for a ``-min`` delay. The hand-off SDC
+therefore adds the late arrival to every ``-max`` input delay and the early
+one to every ``-min`` input delay, and subtracts them from the output delays.
+Since these arrivals differ by corner, there is one SDC per mode and corner.
+They are the same in both modes. ``scripts/clock_reference.tcl`` measures the
+reference, and ``make handoff`` stops if its register is not the one that
+sign-off used.
+
+======== ====== ======== ========= ======== ============================================= ====== ======
+Level    Corner Clock    Registers Mean, ns Reference register                            Early  Late
+======== ====== ======== ========= ======== ============================================= ====== ======
+ire_top  slow   clk_core      2486   3.1428 ``u_collector/g_entry[6].stored[47]$_DFF_P_`` 2.9857 3.3000
+ire_top  slow   clk_ctrl        62   3.6210 ``u_regs/thresh_part[0]$_DFFE_PN0P_``         3.5018 3.8704
+ire_top  fast   clk_core      2486   1.3476 ``u_collector/g_entry[3].stored[9]$_DFF_P_``  1.2802 1.4150
+ire_top  fast   clk_ctrl        62   1.5637 ``u_regs/thresh_part[0]$_DFFE_PN0P_``         1.5049 1.6633
+ire_tile slow   clk_core      2719   1.8385 ``u_cordic/x_far[10]$_DFF_P_``                1.7470 1.9308
+ire_tile fast   clk_core      2719   0.7830 ``u_cordic/y_far[6]$_DFF_P_``                 0.7438 0.8221
+======== ====== ======== ========= ======== ============================================= ====== ======
+
+The figures are those of top run r32 and tile run t14. The top's figures at
+the typical corner, in ``clock_reference.txt``, rest on the SRAM's typical
+view and are estimates. For example, the DMA link's 3.00 ns input budget becomes
+``set_input_delay -clock clk_core -max 6.3000`` at slow, and the result
+link's 2.70 ns output budget becomes ``set_output_delay -clock clk_core
+-max -0.6000``. Timed with the top's netlist and slow SPEF on run r32,
+``ire_top_func_slow.sdc`` gave sign-off's slack within 1 ps at every port
+that sign-off records.
+
+Timing views
+------------
+
+The Liberty views are written in the function mode without a driving cell on
+the inputs, since the cell would be counted into every arc. You apply the
+SDC's ``sg13g2_buf_4`` drivers, 20 fF loads and 5% derates at the chip. Note
+that OpenSTA's timing model holds nominal arcs. The derates scale a
+clock-to-output arc as sign-off does, but not the setup and hold arcs of an
+input, so the view leaves out 5% of the path from the input to its register
+and of that register's insertion delay. At the top's inputs the view is
+0.10 to 0.31 ns more optimistic than sign-off at slow, and up to 0.14 ns at
+fast. Keep that margin, or time the block with its netlist and SPEF.
+
+The tile's Liberty views come from its abstract stage, which extracts the
+routed tile with the kit's rules and scales the capacitance for the one
+corner loaded, as sign-off does. Written from the flow's nominal extraction
+instead, the slow view's outputs came out 0.10 to 0.23 ns optimistic against
+the tile's sign-off (tile run t14).
+
+Rebuilding and checking
+-----------------------
+
+::
+
+    make signoff
+    make -j2 handoff HANDOFF_THREADS=2
+    make handoff-check
+
+``HANDOFF_FROM`` names another build folder to take the views from, and
+``build/handoff_work/`` keeps each step's log. On run r32, the commands above
+took 3 min 31 s for ``make handoff`` and 1 min 4 s for ``make handoff-check``. ``make
+handoff-check-faults`` shows each check and each guard of ``make handoff``
+failing on a broken view.
+
+=================== ============================================================================
+Check               Passes when
+=================== ============================================================================
+layout              each level's LEF and GDS agree on the die, on every pin's name, layer, edge
+                    and place, and on the supplies' layer. The GDS holds every cell that it
+                    references, its tile and SRAM cells match their own GDS, and neither view
+                    uses TopMetal2.
+timing              the top's Liberty in a shell, timed with the hand-off SDC in function mode,
+                    gives sign-off's port slacks at slow and fast within the tolerance below.
+constraints         every hand-off SDC reads into the level's netlist without a warning, and
+                    ``check_setup`` reports nothing, so no endpoint is unconstrained.
+=================== ============================================================================
+
+An output's slack must agree within 0.12 ns. The view's arcs start from an
+ideal edge at the clock pin, where sign-off's driver gives 0.155 ns of slew
+at slow, and the clock root buffer moves by at most 0.57 ns per ns of input
+slew, so by 0.09 ns. The clock pin's drive and the interpolation of the load
+tables add at most 0.01 ns each. An input's slack may be higher than
+sign-off's by 0.12 ns plus 5% of *P* - *D* + 2\ *C*, where *P* is its
+clock's period, *D* its ``-max`` input delay and *C* the latest arrival at
+the level's registers. The insertion delay is at most *C*, and because
+sign-off met setup, the path inside the block is shorter than *P* - *D* +
+*C*. An input may come out lower without limit, because sign-off records only
+the worst path of each endpoint. An input whose worst path ends where
+another path is worse is therefore listed with a better slack, or not at
+all. This happened to 4 inputs at slow and 5 at fast on run r32 (``dma_sof``,
+``axi_wvalid``, ``axi_wstrb[0]``, ``axi_araddr[3]``). The reset inputs are
+skipped, because their ``set_max_delay -ignore_clock_latency`` has no
+counterpart in the view. On run r32 the outputs agreed within 0.041 ns at
+slow and 0.036 ns at fast.
+
+The views are of the function mode only. Scan shift runs from the tester at
+25 MHz, so you time it with the netlist and the shift SDC.
+
+Pins and layers
+===============
+
+The top is 2897.28 x 1772.82 um and the tile 1239.36 x 665.28 um, both in
+R0. The top's signal pins lie on the die edges:
+
+====== ============================= ======= ==========================================
+Edge   Layers                        Pins    Ports
+====== ============================= ======= ==========================================
+west   Metal3                        196     DMA link and frame code
+east   Metal3                        66      result link
+north  Metal2 and Metal4, alternate  210     SRAM BIST (west end), AXI4-Lite (east end)
+south  Metal2 and Metal4, alternate  86      clocks, resets, ``scan_en``, ``test_mode``, scan
+====== ============================= ======= ==========================================
+
+VDD and VSS are the vertical TopMetal1 straps over the whole die. The
+abstract obstructs Metal1 to TopMetal1 over the whole die, so the chip routes
+over the block only on TopMetal2, and leaves the crossings that feed the
+straps (below) free of signals. Keep other cells 10 um clear of the edges
+that carry pins, so that the pins can be reached on their own layers.
 
 Clocks
 ======
@@ -51,46 +188,42 @@ Clocks
 0.25 ns setup uncertainty. In scan shift both pins take the tester clock at
 25 MHz.
 
-The insertion delay from the ``clk_core`` pin to any flop or SRAM, tiles
-included, is at most 4.6 ns at the slow corner, to match the DMA and
-dealiasing blocks. The plan is 3.8 ns. The port budgets are counted from the
-mean clock arrival inside the block, so the neighbors see the block as if its
-registers were clocked at the same insertion as theirs.
+The port budgets count from the clock reference: the arrival at the
+register nearest the mean clock arrival of the top's own registers (the
+table under "Constraints" above). Clock the neighbors' registers that talk
+to the block at that insertion delay, measured from the block's clock pin,
+and the budgets hold as written. On run r32 the reference was 3.143 ns at
+slow and 1.348 ns at fast for ``clk_core``, and 3.621 ns and 1.564 ns for
+``clk_ctrl``.
+
+At the slow corner the insertion delay from the ``clk_core`` pin is at most
+4.6 ns to any flop or SRAM, tiles included. On run r32 it was 2.99 to
+3.88 ns at the top's registers, 2.98 to 3.07 ns at the SRAMs and up to
+4.03 ns inside the tiles, and 3.40 to 3.92 ns for ``clk_ctrl``. The skew of
+the top's port registers is within sign-off's 0.5 ns.
 
 Resets
 ======
 
 ``rst_core_n`` and ``rst_ctrl_n`` are active low and may be asserted and
 released at any time, since each is synchronized inside its own domain. Hold
-each low for at least its minimum length (30 ns and 60 ns). You can reset
-either domain alone. A core reset leaves the thresholds and the AXI port
-alone, and a control reset leaves the data path running. In shift mode
-``test_mode`` bypasses the synchronizers and the reset pins act directly.
+each low for at least 4 cycles of its own clock (30 ns and 60 ns). You can
+reset either domain alone. A core reset leaves the thresholds and the AXI
+port alone, and a control reset leaves the data path running.
 
-Test
-====
+A domain enters reset on the fifth rising edge of its clock after its pin
+falls, and runs again from the fifth after the pin rises; either can be one
+edge later when the first edge samples the pin too late. Every register
+takes its reset synchronously, so every port changes only on its clock's
+edges around a reset. From the entry edge to the first edge out of reset,
+``dma_ready``, ``res_valid``, ``bist_ack`` and every AXI ready and valid are
+low, and ``res_data``, ``bist_dout``, ``axi_rdata`` and the responses are 0.
+The interface specification, section "Resets at the ports", gives the
+transfers at the boundaries. After ``test_mode`` falls, hold both reset pins
+low for their minimum length.
 
-Scan uses ``scan_en``, ``test_mode`` and 40 chains on ``scan_in`` and
-``scan_out``, at most 400 flops each. Tie ``scan_en`` and ``test_mode`` low in
-function. The SRAMs are tested through the BIST port on the north edge, which
-runs at ``clk_core``.
-
-Power
-=====
-
-The supplies are VDD and VSS. The top's grid ends in vertical TopMetal1
-straps over the whole block. The chip must feed the block with horizontal
-TopMetal2 stripes crossing those straps, with vias at the crossings,
-because the block has no other supply pins. Keep TopMetal2 signal routes off
-the crossings that you use for supply.
-
-The specification's static IR-drop limit of 3% per rail is shared out
-between the levels, 1.5% inside the tile and 1.5% in the top, measured from
-the TopMetal2 crossings. The drop in the chip's own grid up to those
-crossings is not part of the block's 3%.
-
-Port timing
-===========
+Port budgets
+============
 
 The external delays that the block assumes are the specification's, listed
 in the lannion-ire interface specification, section "Port timing". The DMA
@@ -98,17 +231,56 @@ link, the result link and the BIST port use ``clk_core``, and the AXI4-Lite
 port uses ``clk_ctrl``. Every output of the block is registered. Ports are
 modelled with an ``sg13g2_buf_4`` driver and a 20 fF load.
 
+Throughput, latency and fanout
+==============================
+
+The block delivers one result every two ``clk_core`` cycles under a
+sustained stream (500 results per 1,000 cycles in the top testbench's
+workload). A pixel's result leaves its tile 29 cycles after the SRAM read of
+its last subframe, equal for every pixel. No data flop drives more than 20
+loads: the project's fanout check counts loads through buffers and
+inverters, scan inputs included, on each level's final netlist.
+
+Power
+=====
+
+The supplies are VDD and VSS. The top's grid ends in vertical TopMetal1
+straps over the whole block. The chip must feed the block with horizontal
+TopMetal2 stripes crossing those straps, with vias at the crossings,
+because the block has no other supply pins. ``flow/ire_top/power_sources.toml``
+lists the crossings that sign-off's IR-drop analysis feeds. Keep TopMetal2
+signal routes off the crossings that you use for supply.
+
+The specification's static IR-drop limit of 3% per rail is shared out
+between the levels, 1.5% inside the tile and 1.5% in the top, measured from
+the TopMetal2 crossings. The drop in the chip's own grid up to those
+crossings is not part of the block's 3%. On run r32 the top dropped 0.07%
+on VDD and 0.09% on VSS at 144.3 mW in the workload, and the tile 0.08% and
+0.07% at 24.2 mW (tile run t13).
+
+Test
+====
+
+Scan uses ``scan_en``, ``test_mode`` and 40 chains on ``scan_in`` and
+``scan_out``: 8 in each tile (bits 8\ *t* + 7 to 8\ *t* for tile *t*) and 8
+in the top (bits 39 to 32), at most 400 flops each, each within one clock
+domain. Tie ``scan_en`` and ``test_mode`` low in function. A load is a run of
+shift cycles with ``scan_en`` high, and a capture is one pulse with
+``scan_en`` low; ``test_mode`` stays high throughout, which holds every SRAM
+enable low and lets the reset pins drive the resets directly. Change
+``scan_en`` only while both clocks are quiet, as the interface specification
+says.
+
+The SRAMs are tested through the BIST port on the north edge, which runs at
+``clk_core``. A read presented before edge *n* is on ``bist_dout`` after
+edge *n* + 3.
+
 Status
 ======
 
-Both levels are signed off: the tile in its run t13 (rebuilt as t14) and
-the top in its run r32, each SIGNOFF PASS in both modes at every corner.
-The sizes, delays and margins in the lannion-ire specification are planned
-figures; the measured values (cell counts, outlines, latency, insertion
-delay, slack, IR drop and fanout) stand in the README with the run of each,
-and the misses of the project's own checks (flat timing across the
-hierarchy, the tile's fanout) in ``signoff/pending``. The tile's views come
-from its signed-off database. The top's layout, netlist, parasitics and
-constraints are the late ECO's, in ``build/ire_top/results/ihp-sg13g2/ire_top/fix/``,
-and its abstract and Liberty views are written there from the same
-database.
+The design is not yet signed off in the way that the specification counts
+it: one ``make signoff`` from an empty build folder at one commit. Figures
+named above come from the runs given with them; the top of run r32 and the
+tile of run t14 predate the synchronous reset, the BIST read register and
+the CORDIC copies, and the release run replaces them. Figures at the typical
+corner rest on the SRAM's typical-only view and are estimates.
