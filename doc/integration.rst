@@ -174,8 +174,7 @@ south  Metal2 and Metal4, alternate  86      clocks, resets, ``scan_en``, ``test
 VDD and VSS are the vertical TopMetal1 straps over the whole die. The
 abstract obstructs Metal1 to TopMetal1 over the whole die, so the chip routes
 over the block only on TopMetal2, and leaves the crossings that feed the
-straps (below) free of signals. Keep other cells 10 um clear of the edges
-that carry pins, so that the pins can be reached on their own layers.
+straps (below) free of signals.
 
 Clocks
 ======
