@@ -97,10 +97,10 @@ module ire_tile_tb;
     int          seed = 1;
     int unsigned edge_index = 0;
     int unsigned edge_limit = 100000;
-    int          reset_cycles_left = 5;
+    int          reset_cycles_left = 0;
     bit          scramble = 1'b0;
     int          latency = -1;
-    logic        edge_released = 1'b0;
+    logic [1:0]  reset_sampled = 2'b00;
     logic [39:0] last_result = '0;
     logic [9:0]  last_tag = '0;
     pixel_t      pending [$];
@@ -108,6 +108,8 @@ module ire_tile_tb;
     int          sent = 0;
     int          results = 0;
     int          dropped = 0;
+    int          entry_due = 0;
+    int          entry_held = 0;
     int          errors = 0;
 
     // Report a failure and stop after a few
@@ -310,9 +312,9 @@ module ire_tile_tb;
         repeat (count) idle();
     endtask
 
-    // Drive the first subframes of a pixel
-    task automatic send_subframes(pixel_t entry, int count);
-        for (int s = 0; s < count; s++) begin
+    // Drive some subframes of a pixel
+    task automatic send_subframes(pixel_t entry, int first, int last);
+        for (int s = first; s < last; s++) begin
             logic [25:0] other = (entry.serial % 3 == 0) ? ~entry.sample[s] : 26'($urandom);
             step();
             smp_valid = 1'b1;
@@ -338,7 +340,7 @@ module ire_tile_tb;
     task automatic send_pixel(pixel_t entry);
         entry.serial = serial;
         serial++;
-        send_subframes(entry, 8);
+        send_subframes(entry, 0, 8);
         entry.read_edge = edge_index;
         pending.push_back(entry);
         sent++;
@@ -346,23 +348,36 @@ module ire_tile_tb;
             $display("sent %0d pixels, %0d results checked", sent, results);
     endtask
 
-    // Drive a pixel that a reset will cut short
-    task automatic send_partial(pixel_t entry, int count);
-        entry.serial = serial;
-        serial++;
-        send_subframes(entry, count);
-    endtask
-
-    // Hold the reset for a number of edges
-    // Random samples keep arriving under reset, because no port may accept a transfer while its logic is in reset.
-    task automatic core_reset(int length);
-        $display("reset asserted at cycle %0d for %0d cycles, %0d pixels in flight", edge_index + 1, length,
-                 pending.size());
+    // Assert the reset with the first subframes of a pixel
+    // The tile still takes its inputs on the first edge at which rst_core_n is low, so the last of these
+    // subframes, or an idle cycle when there are none, goes with that edge. The tile clears its registers from
+    // the next edge to the edge at which it leaves reset, and a subframe 7 is offered on that last edge because
+    // taking it would start a result.
+    task automatic core_reset(int length, pixel_t entry, int count);
+        if (count > 0) begin
+            entry.serial = serial;
+            serial++;
+            send_subframes(entry, 0, count - 1);
+        end
+        $display("reset low on edges %0d to %0d, %0d pixels in flight, %0d subframes of the next", edge_index + 2,
+                 edge_index + length + 1, pending.size(), count);
         reset_cycles_left = length;
-        repeat (length) begin
+        if (count > 0)
+            send_subframes(entry, count - 1, count);
+        else
+            idle();
+
+        // Send random samples under reset
+        // No port may accept a transfer while its logic is in reset.
+        repeat (length - 1) begin
             idle();
             smp_valid = 1'($urandom);
         end
+
+        // Offer a last subframe on the release edge
+        idle();
+        smp_valid = 1'b1;
+        smp_sub = 3'd7;
     endtask
 
     // Wait for every result
@@ -380,33 +395,32 @@ module ire_tile_tb;
     endfunction
 
     // Check the outputs in every cycle
+    // reset_sampled holds rst_core_n as this edge (bit 0) and the edge before (bit 1) sampled it. The tile
+    // copies the reset once more, so its outputs follow the older sample.
     always @(negedge clk_core) begin
         logic [39:0] seen;
         seen = {res_flags, res_mask, res_amp, res_phase};
-        if (edge_index > 0) begin
-            if (edge_index > edge_limit) begin
-                $display("BENCH FAIL watchdog: %0d cycles without the end of test %s", edge_index, test);
-                $finish;
+        if (edge_index > edge_limit) begin
+            $display("BENCH FAIL watchdog: %0d cycles without the end of test %s", edge_index, test);
+            $finish;
+        end
+
+        // Skip the first edge, whose reset copy is still unknown
+        if (edge_index > 1) begin
+
+            // Count first edges of a reset on which an early clear would show
+            if (reset_sampled == 2'b10) begin
+                if (pending.size() > 0 && latency >= 0 && pending[0].read_edge + latency == edge_index)
+                    entry_due++;
+                else if (last_result != '0 || last_tag != '0)
+                    entry_held++;
             end
 
-            // Expect cleared outputs under reset
-            if (!edge_released) begin
+            // Expect cleared outputs after every edge that follows one with the reset sampled low
+            // Every pixel still in flight is dropped.
+            if (reset_sampled[1] == 1'b0) begin
                 if (res_valid !== 1'b0 || seen !== '0 || res_tag !== '0)
                     fail($sformatf("outputs not cleared under reset: res_valid %b %s", res_valid, fields(seen, res_tag)));
-                last_result = '0;
-                last_tag = '0;
-
-            // Accept a due result or cleared outputs as the reset falls, since the tile may clear its flops
-            // asynchronously. Every other pixel in flight is dropped.
-            end else if (!rst_core_n) begin
-                if (res_valid === 1'b1) begin
-                    if (pending.size() > 0 && latency >= 0 && pending[0].read_edge + latency == edge_index)
-                        check_result(pending.pop_front(), seen);
-                    else
-                        fail("res_valid without a pixel as the reset falls");
-                end else if (!(seen === last_result && res_tag === last_tag) && !(seen === '0 && res_tag === '0)) begin
-                    fail($sformatf("outputs changed without res_valid as the reset falls: %s", fields(seen, res_tag)));
-                end
                 dropped += pending.size();
                 pending.delete();
                 last_result = '0;
@@ -431,7 +445,7 @@ module ire_tile_tb;
                 last_result = seen;
                 last_tag = res_tag;
 
-            // Expect held outputs between results
+            // Expect held outputs between results, also on the edge at which the reset is first sampled low
             end else begin
                 if (res_valid !== 1'b0)
                     fail("res_valid unknown");
@@ -451,7 +465,7 @@ module ire_tile_tb;
                 end
             end
         end
-        edge_released = rst_core_n;
+        reset_sampled = {reset_sampled[0], rst_core_n};
     end
 
     // Load and check the vector pools
@@ -604,34 +618,38 @@ module ire_tile_tb;
                     idle_cycles($urandom_range(1, 5));
             end
 
-            // Cut a pixel short or reset in a gap
-            if (cut < 8)
-                send_partial(any_pixel(1'($urandom)), cut);
-            else
+            // Cut a pixel after 1 to 8 subframes or reset in a gap
+            if (cut < 8) begin
+                core_reset($urandom_range(4, 8), any_pixel(1'($urandom)), cut + 1);
+            end else begin
                 idle_cycles($urandom_range(1, 30));
-            core_reset($urandom_range(4, 8));
+                core_reset($urandom_range(4, 8), any_pixel(1'($urandom)), 0);
+            end
             idle_cycles($urandom_range(0, 2));
         end
         for (int i = 0; i < 16; i++)
             send_pixel(any_pixel(1'($urandom)));
         drain();
         $display("reset: %0d pixels dropped in flight, %0d results checked", dropped, results);
+        $display("reset: first reset edges with a result due %0d, with a result held %0d", entry_due, entry_held);
     endtask
 
-    // Reset at every cycle of a burst
+    // Reset at every cycle of a burst and in the cycle after it
     task automatic run_reset_sweep();
         pixel_t burst [6];
         scramble = 1'b1;
-        edge_limit = 48 * 200 + 400;
-        for (int offset = 0; offset < 48; offset++) begin
+        edge_limit = 49 * 200 + 400;
+        for (int offset = 0; offset <= 48; offset++) begin
             for (int i = 0; i < 6; i++)
                 burst[i] = any_pixel(1'($urandom));
 
-            // Send the burst up to the reset
+            // Send the burst up to the first reset edge
             for (int i = 0; i < offset / 8; i++)
                 send_pixel(burst[i]);
-            send_partial(burst[offset / 8], offset % 8);
-            core_reset(4);
+            if (offset < 48)
+                core_reset(4, burst[offset / 8], offset % 8 + 1);
+            else
+                core_reset(4, burst[0], 0);
 
             // Resume in the first cycle after release
             for (int i = 0; i < 6; i++)
@@ -639,6 +657,12 @@ module ire_tile_tb;
             drain();
         end
         $display("reset sweep: %0d pixels dropped in flight, %0d results checked", dropped, results);
+        $display("reset sweep: first reset edges with a result due %0d, with a result held %0d", entry_due,
+                 entry_held);
+        if (entry_due == 0)
+            fail("no result fell due on the first edge of a reset");
+        if (entry_held == 0)
+            fail("no result was held on the first edge of a reset");
     endtask
 
     // Find a sample whose derotation lands exactly on a rounding half
@@ -922,8 +946,7 @@ module ire_tile_tb;
         load_vectors();
 
         // Reset, then measure the latency
-        reset_cycles_left = 5;
-        idle_cycles(5);
+        core_reset(5, any_pixel(1'b0), 0);
         send_pixel(pool_pixel(0, 0, 0, $urandom_range(PIXELS - 1), 1'b0));
         drain();
 
