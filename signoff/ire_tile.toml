@@ -98,3 +98,20 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/cordic_loop_open.patch"
 fails = "bench"
+
+# Reset copy one edge early or late, on entry or release
+[[fault]]
+patch = "tests/faults/reset_entry_early.patch"
+fails = "bench:run/test=reset_sweep"
+
+[[fault]]
+patch = "tests/faults/reset_entry_late.patch"
+fails = "bench:run/test=reset_sweep"
+
+[[fault]]
+patch = "tests/faults/reset_release_early.patch"
+fails = "bench:run/test=reset_sweep"
+
+[[fault]]
+patch = "tests/faults/reset_release_late.patch"
+fails = "bench:run/test=reset_sweep"
