@@ -902,13 +902,14 @@ Run           Checks
 sustained     back-to-back pixels that all differ, bit-exact, latency *L*
 thresholds    multiples changing with every pixel
 gaps          pixels with random gaps, *L* fixed
-reset         reset in mid-traffic, no result for a pixel in flight, outputs
-              held on the first edge that samples ``rst_core_n`` low and 0
-              from the next, a subframe 7 on the release edge ignored and the
-              next pixel taken from the edge after it
-reset_sweep   the same checks with the first reset edge at every cycle of a
-              burst of six pixels and in the cycle after it, including a
-              result due on that edge
+reset         reset of 3 to 8 edges in mid-traffic, no result for a pixel in
+              flight, outputs held on the first edge that samples
+              ``rst_core_n`` low and 0 from the next, a subframe 7 on the
+              release edge ignored and the next pixel taken from the edge
+              after it
+reset_sweep   the same checks at the minimum length of 3 edges, with the first
+              reset edge at every cycle of a burst of six pixels and in the
+              cycle after it, including a result due on that edge
 ============= ==================================================================
 
 Three control mutants of the sign-off draw only open a clock gate where the

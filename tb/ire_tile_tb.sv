@@ -620,10 +620,10 @@ module ire_tile_tb;
 
             // Cut a pixel after 1 to 8 subframes or reset in a gap
             if (cut < 8) begin
-                core_reset($urandom_range(4, 8), any_pixel(1'($urandom)), cut + 1);
+                core_reset($urandom_range(3, 8), any_pixel(1'($urandom)), cut + 1);
             end else begin
                 idle_cycles($urandom_range(1, 30));
-                core_reset($urandom_range(4, 8), any_pixel(1'($urandom)), 0);
+                core_reset($urandom_range(3, 8), any_pixel(1'($urandom)), 0);
             end
             idle_cycles($urandom_range(0, 2));
         end
@@ -647,9 +647,9 @@ module ire_tile_tb;
             for (int i = 0; i < offset / 8; i++)
                 send_pixel(burst[i]);
             if (offset < 48)
-                core_reset(4, burst[offset / 8], offset % 8 + 1);
+                core_reset(3, burst[offset / 8], offset % 8 + 1);
             else
-                core_reset(4, burst[0], 0);
+                core_reset(3, burst[0], 0);
 
             // Resume in the first cycle after release
             for (int i = 0; i < 6; i++)
