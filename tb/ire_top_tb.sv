@@ -399,6 +399,7 @@ module ire_top_tb;
     int          dma_gap_percent = 0;
     int          dma_long_gap_permille = 0;
     int          dma_gap_remaining = 0;
+    bit          dma_quiet = 1'b0;
     logic [63:0] code_requests [$];
 
     int          res_mode = 0;
@@ -467,17 +468,34 @@ module ire_top_tb;
     logic [31:0]  history_status [HISTORY];
     logic [31:0]  history_status_mask [HISTORY];
     bit           history_in_reset [HISTORY];
+    bit           history_core_in_reset [HISTORY];
 
-    // reset synchronizer mirrors
-    bit           core_stage1 = 1'b0;
-    bit           core_stage2 = 1'b0;
+    // Reset mirrors: synchronizer, the top's copy and the units' copy of each domain. The pins change half a
+    // period before an edge, so the first edge always samples them and every count below is exact.
+    bit           core_sync_first = 1'b0;
+    bit           core_sync_out = 1'b0;
+    bit           core_top_copy = 1'b0;
+    bit           core_unit_copy = 1'b0;
+    bit           core_was_live = 1'b0;
+    bit           core_in_reset_view = 1'b1;
     bit           core_reset_hold = 1'b1;
     longint       core_release_edge = -1;
     longint       core_assert_edge = -1;
-    bit           ctrl_stage1 = 1'b0;
-    bit           ctrl_stage2 = 1'b0;
+    bit           ctrl_sync_first = 1'b0;
+    bit           ctrl_sync_out = 1'b0;
+    bit           ctrl_top_copy = 1'b0;
+    bit           ctrl_unit_copy = 1'b0;
+    bit           ctrl_was_live = 1'b0;
     bit           ctrl_reset_hold = 1'b1;
     longint       ctrl_release_edge = -1;
+    longint       ctrl_assert_edge = -1;
+
+    // reset witnesses
+    int           entries_with_dma_ready = 0;
+    int           entries_with_result = 0;
+    int           entries_with_response = 0;
+    int           slverr_answers = 0;
+    int           okay_next_to_window = 0;
 
     // output history
     bit           previous_res_valid = 1'b0;
@@ -531,7 +549,8 @@ module ire_top_tb;
     response_state_t write_state = RESPONSE_NONE;
     response_state_t read_state = RESPONSE_NONE;
     logic [1:0]   write_expected_response = OKAY;
-    bit           write_response_either = 1'b0;
+    logic [7:0]   write_address = '0;
+    longint       write_edge = 0;
     logic [1:0]   held_bresp = OKAY;
     longint       read_edge = 0;
     logic [7:0]   read_address = '0;
@@ -553,10 +572,6 @@ module ire_top_tb;
     bit           axi_first_half_valid = 1'b0;
     logic [38:0]  axi_first_half = '0;
     int           axi_abort_generation = 0;
-    bit           previous_write_request = 1'b0;
-    bit           previous_read_request = 1'b0;
-    bit           write_withdrawn = 1'b0;
-    bit           read_withdrawn = 1'b0;
 
     // early sample of registered outputs
 
@@ -624,7 +639,7 @@ module ire_top_tb;
         dma_taken = 1'b0;
 
         // present the next beat or idle
-        if (!dma_valid) begin
+        if (!dma_valid && !dma_quiet) begin
             if (dma_gap_remaining > 0)
                 dma_gap_remaining = dma_gap_remaining - 1;
             else if (plan_queue.size() > 0) begin
@@ -655,10 +670,10 @@ module ire_top_tb;
                     end
                 end
             end
-            if (!dma_valid) begin
-                dma_data = random_beat();
-                dma_sof = random_word() % 2 == 0;
-            end
+        end
+        if (!dma_valid) begin
+            dma_data = random_beat();
+            dma_sof = random_word() % 2 == 0;
         end
 
         // send a frame code tied to a beat, else a requested one
@@ -837,6 +852,8 @@ module ire_top_tb;
         expected_queue.delete();
         bist_phase = BIST_IDLE;
         bist_reads_pending.delete();
+        foreach (bist_known[select, address])
+            bist_known[select][address] = 1'b0;
         control_edge = -1;
         events_clear_edge = -1;
         accepted_pass_beats = 0;
@@ -854,9 +871,9 @@ module ire_top_tb;
     // check the core-domain outputs of the cycle before edge k
     task automatic check_core_outputs(input longint k);
         if (core_reset_hold) begin
-            if (dma_ready || res_valid || bist_ack || res_data != '0)
-                fail($sformatf("core in reset: dma_ready %0b res_valid %0b bist_ack %0b res_data %016h, expected all 0",
-                               dma_ready, res_valid, bist_ack, res_data));
+            if (dma_ready || res_valid || bist_ack || res_data != '0 || bist_dout != '0)
+                fail($sformatf("core in reset: dma_ready %0b res_valid %0b bist_ack %0b res_data %016h bist_dout %08h, expected all 0",
+                               dma_ready, res_valid, bist_ack, res_data, bist_dout));
         end else begin
             if (previous_res_valid && !previous_res_ready && (!res_valid || res_data != previous_res_data))
                 fail($sformatf("result not held under backpressure: res_valid %0b res_data %016h, expected 1 %016h",
@@ -955,25 +972,69 @@ module ire_top_tb;
         history_events[slot] = {28'b0, events_model};
         history_status[slot] = {19'b0, 5'd0, 4'b0, 2'(code_queue.size()), write_synced, bist_ack};
         history_status_mask[slot] = (idle_cycles >= 80) ? 32'h0000_1F0F : 32'h0000_000E;
-        history_in_reset[slot] = !core_stage2;
+    endtask
+
+    // Advance the core reset mirror over edge k. The registers run on edge k when the units' copy was inactive
+    // before it, so the entry edge is the fifth edge after the pin falls and the first edge out the fifth after
+    // it rises. The first edge out is known one edge ahead. With test_mode high the pin drives the top's copy.
+    task automatic core_reset_edge(input longint k);
+        bit live;
+        live = core_unit_copy;
+        if (!live && core_was_live)
+            core_assert_edge = k;
+        history_in_reset[int'(k % HISTORY)] = !live;
+        core_in_reset_view = !core_sync_out || !live;
+        history_core_in_reset[int'(k % HISTORY)] = core_in_reset_view;
+        core_reset_hold = !live;
+        core_was_live = live;
+        core_unit_copy = core_top_copy;
+        core_top_copy = test_mode ? rst_core_n : core_sync_out;
+        core_sync_out = core_sync_first;
+        core_sync_first = rst_core_n;
+        if (!live && core_unit_copy)
+            core_release_edge = k + 1;
+    endtask
+
+    // advance the control reset mirror over clk_ctrl edge e
+    task automatic ctrl_reset_edge(input longint e);
+        bit live;
+        live = ctrl_unit_copy;
+        if (!live && ctrl_was_live)
+            ctrl_assert_edge = e;
+        ctrl_reset_hold = !live;
+        ctrl_was_live = live;
+        ctrl_unit_copy = ctrl_top_copy;
+        ctrl_top_copy = test_mode ? rst_ctrl_n : ctrl_sync_out;
+        ctrl_sync_out = ctrl_sync_first;
+        ctrl_sync_first = rst_ctrl_n;
+        if (!live && ctrl_unit_copy)
+            ctrl_release_edge = e + 2;
     endtask
 
     task automatic core_step();
         longint k;
         bit live;
+        bit entering;
         bit dma_handshake;
         bit sof_taken;
         k = cycle + 1;
-        live = core_stage2;
+        live = core_unit_copy;
+        entering = !live && core_was_live;
 
         check_core_outputs(k);
 
-        // handshakes on edge k
+        // witness the entry edge
+        if (entering && dma_ready)
+            entries_with_dma_ready = entries_with_dma_ready + 1;
+        if (entering && res_valid)
+            entries_with_result = entries_with_result + 1;
+
+        // Handshakes on edge k. The entry edge still takes transfers: its beat is lost and its result delivered.
         dma_handshake = dma_valid && dma_ready;
         dma_taken = dma_handshake;
-        if (!live && (dma_handshake || (res_valid && res_ready)))
+        if (core_reset_hold && (dma_handshake || (res_valid && res_ready)))
             fail("a core port took a transfer while the core was in reset");
-        if (live) begin
+        if (live || entering) begin
             if (control_edge == k) begin
                 if (control_clear) begin
                     if (res_valid && res_ready)
@@ -1046,39 +1107,33 @@ module ire_top_tb;
         previous_bist_ack = bist_ack;
         previous_bist_en = bist_en;
 
-        // synchronizer and reset
-        core_stage2 = core_stage1;
-        core_stage1 = rst_core_n;
-        if (!core_stage2) begin
-            if (live)
-                core_assert_edge = k;
+        // reset
+        if (!live)
             core_reset_flush();
-        end
-        if (core_stage2 && !live)
-            core_release_edge = k;
-        core_reset_hold = !(live && core_stage2);
+        core_reset_edge(k);
         record_history(k);
     endtask
 
     // control-domain model, one call per clk_ctrl edge
 
-    // core reset state over a span of edges
-    function automatic int core_reset_span(input longint from_edge, input longint to_edge);
-        int in_reset;
-        int out_of_reset;
-        in_reset = 0;
-        out_of_reset = 0;
-        for (longint j = from_edge; j <= to_edge; j++)
-            if (history_in_reset[int'(j % HISTORY)])
-                in_reset = in_reset + 1;
-            else
-                out_of_reset = out_of_reset + 1;
-        if (out_of_reset == 0)
-            return 1;
-        if (in_reset == 0)
-            return 0;
-        return 2;
+    // Tell whether core_in_reset is high before clk_ctrl edge e. It takes the synchronizer's output and the
+    // register file's copy on clk_core edges, so it rises two edges before the entry edge and falls on the first
+    // edge out of reset.
+    function automatic bit core_seen_in_reset(input longint e);
+        return history_core_in_reset[int'((e - 1) % HISTORY)];
     endfunction
+
+    function automatic string core_reset_edges();
+        return $sformatf("last core reset entered on edge %0d, first edge out %0d", core_assert_edge, core_release_edge);
+    endfunction
+
+    // count the answers at the edges of the SLVERR window
+    task automatic count_core_answer(input longint e, input logic [1:0] response);
+        if (response == SLVERR)
+            slverr_answers = slverr_answers + 1;
+        else if (core_seen_in_reset(e + 2) || core_seen_in_reset(e - 2))
+            okay_next_to_window = okay_next_to_window + 1;
+    endtask
 
     function automatic bit is_core_register(input logic [7:0] address);
         return address >= ADDRESS_CONTROL && address <= ADDRESS_PARTIAL;
@@ -1088,21 +1143,23 @@ module ire_top_tb;
     // since the path from the core to the read mux is registered.
     task automatic check_core_read(input logic [7:0] address, input longint handshake_edge, input logic [31:0] data,
                                    input logic [1:0] response);
-        int span;
         bit found;
         int slot;
         logic [31:0] value;
         logic [31:0] mask;
-        span = core_reset_span(handshake_edge - 4, handshake_edge);
         if (response != OKAY && response != SLVERR)
             fail($sformatf("read of %02h answered %0b", address, response));
-        if (span == 1 && response != SLVERR)
-            fail($sformatf("read of core register %02h during core reset answered OKAY, expected SLVERR", address));
-        if (span == 0 && response != OKAY)
-            fail($sformatf("read of core register %02h answered SLVERR outside core reset", address));
+        else if (core_seen_in_reset(handshake_edge) && response != SLVERR)
+            fail($sformatf("read of core register %02h on clk_ctrl edge %0d answered OKAY, expected SLVERR (%s)",
+                           address, handshake_edge, core_reset_edges()));
+        else if (!core_seen_in_reset(handshake_edge) && response != OKAY)
+            fail($sformatf("read of core register %02h on clk_ctrl edge %0d answered SLVERR, expected OKAY (%s)",
+                           address, handshake_edge, core_reset_edges()));
+        count_core_answer(handshake_edge, response);
         if (response == SLVERR) begin
             if (data != '0)
-                fail($sformatf("SLVERR read of %02h returned %08h, expected 0", address, data));
+                fail($sformatf("SLVERR read of %02h on clk_ctrl edge %0d returned %08h, expected 0 (%s)", address,
+                               handshake_edge, data, core_reset_edges()));
             return;
         end
         found = 1'b0;
@@ -1137,17 +1194,16 @@ module ire_top_tb;
     task automatic ctrl_step();
         longint e;
         bit live;
+        bit entering;
         bit write_handshake;
         bit read_handshake;
+        bit acting;
         logic [7:0] address;
         logic [38:0] outputs;
-        int span;
         e = cycle + 1;
-        live = ctrl_stage2;
+        live = ctrl_unit_copy;
+        entering = !live && ctrl_was_live;
         outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp};
-
-        write_withdrawn = previous_write_request && !(axi_awvalid && axi_wvalid);
-        read_withdrawn = previous_read_request && !axi_arvalid;
 
         // outputs move only on clk_ctrl edges
         if (axi_first_half_valid && outputs != axi_first_half)
@@ -1156,15 +1212,19 @@ module ire_top_tb;
         // protocol of the cycle before edge e
         if (ctrl_reset_hold) begin
             if (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid)
-                fail("an AXI ready or valid is high during control reset");
+                fail($sformatf("an AXI ready or valid is high during control reset: awready %0b wready %0b bvalid %0b arready %0b rvalid %0b",
+                               axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
+            if (axi_bresp != '0 || axi_rresp != '0 || axi_rdata != '0)
+                fail($sformatf("control in reset: bresp %0b rresp %0b rdata %08h, expected all 0", axi_bresp, axi_rresp,
+                               axi_rdata));
         end else begin
             if (axi_awready != axi_wready)
                 fail("awready and wready differ");
-            if (axi_awready && !(axi_awvalid && axi_wvalid) && !write_withdrawn)
+            if (axi_awready && !(axi_awvalid && axi_wvalid))
                 fail("awready raised without both awvalid and wvalid");
             if (axi_awready && axi_bvalid)
                 fail("new write taken while bvalid is high");
-            if (axi_arready && !axi_arvalid && !read_withdrawn)
+            if (axi_arready && !axi_arvalid)
                 fail("arready raised without arvalid");
             if (axi_arready && axi_rvalid)
                 fail("new read taken while rvalid is high");
@@ -1172,10 +1232,13 @@ module ire_top_tb;
                 fail("bvalid with no write outstanding");
             if (write_state != RESPONSE_NONE && !axi_bvalid)
                 fail("bvalid missing in the cycle after the write or before bready");
-            if (write_state == RESPONSE_DUE && axi_bvalid && !write_response_either && axi_bresp != write_expected_response)
-                fail($sformatf("bresp %0b, expected %0b", axi_bresp, write_expected_response));
-            if (write_state == RESPONSE_DUE && axi_bvalid && write_response_either && axi_bresp != OKAY && axi_bresp != SLVERR)
-                fail($sformatf("bresp %0b", axi_bresp));
+            if (write_state == RESPONSE_DUE && axi_bvalid) begin
+                if (axi_bresp != write_expected_response)
+                    fail($sformatf("write of %02h on clk_ctrl edge %0d answered %0b, expected %0b (%s)", write_address,
+                                   write_edge, axi_bresp, write_expected_response, core_reset_edges()));
+                if (is_core_register(write_address))
+                    count_core_answer(write_edge, axi_bresp);
+            end
             if (write_state == RESPONSE_HELD && axi_bvalid && axi_bresp != held_bresp)
                 fail("bresp changed before bready");
             if (read_state == RESPONSE_NONE && axi_rvalid)
@@ -1201,12 +1264,25 @@ module ire_top_tb;
                 fail("read not taken within 8 clk_ctrl cycles");
         end
 
+        // witness the entry edge
+        if (entering && (axi_bvalid || axi_rvalid))
+            entries_with_response = entries_with_response + 1;
+
+        // Handshakes on edge e. A write or read taken on the entry edge has no effect and gets no response.
         write_handshake = axi_awvalid && axi_awready && axi_wvalid && axi_wready;
         read_handshake = axi_arvalid && axi_arready;
-        if (!live && (write_handshake || read_handshake))
+        if (ctrl_reset_hold && (write_handshake || read_handshake || (axi_bvalid && axi_bready) || (axi_rvalid && axi_rready)))
             fail("AXI transfer taken during control reset");
+        if (read_handshake) begin
+            last_ar_edge = e;
+            ar_handshakes = ar_handshakes + 1;
+        end
+        if (write_handshake) begin
+            last_aw_edge = e;
+            aw_handshakes = aw_handshakes + 1;
+        end
 
-        if (live) begin
+        if (live || entering) begin
             // responses
             if (axi_bvalid && axi_bready) begin
                 b_handshakes = b_handshakes + 1;
@@ -1224,14 +1300,14 @@ module ire_top_tb;
                 read_state = RESPONSE_HELD;
             held_rdata = axi_rdata;
             held_rresp = axi_rresp;
+        end
 
+        if (live) begin
             // read, before any write on this edge
             if (read_handshake) begin
                 read_address = {axi_araddr[7:2], 2'b00};
                 read_edge = e;
                 read_state = RESPONSE_DUE;
-                last_ar_edge = e;
-                ar_handshakes = ar_handshakes + 1;
                 case (read_address)
                     ADDRESS_ID:     read_value_ctrl = ID_VALUE;
                     ADDRESS_THRESH: read_value_ctrl = {16'b0, thresh_model};
@@ -1242,20 +1318,13 @@ module ire_top_tb;
             // write
             if (write_handshake) begin
                 address = {axi_awaddr[7:2], 2'b00};
+                write_address = address;
+                write_edge = e;
                 write_state = RESPONSE_DUE;
-                write_expected_response = OKAY;
-                write_response_either = 1'b0;
-                last_aw_edge = e;
-                aw_handshakes = aw_handshakes + 1;
+                write_expected_response = (is_core_register(address) && core_seen_in_reset(e)) ? SLVERR : OKAY;
+                acting = (write_expected_response == OKAY);
                 if (read_handshake && read_address == address)
                     same_edge_pairs = same_edge_pairs + 1;
-                span = core_reset_span(e - 4, e);
-                if (is_core_register(address)) begin
-                    if (span == 1)
-                        write_expected_response = SLVERR;
-                    else if (span == 2 || address == ADDRESS_STATUS || address >= ADDRESS_RESULTS)
-                        write_response_either = 1'b1;
-                end
                 case (address)
                     ADDRESS_THRESH: begin
                         if (axi_wstrb[0])
@@ -1264,13 +1333,13 @@ module ire_top_tb;
                             thresh_model[15:8] = clamp_multiple(axi_wdata[15:8]);
                     end
                     ADDRESS_CONTROL:
-                        if (span != 1 && axi_wstrb[0] && axi_wdata[1:0] != 2'b00) begin
+                        if (acting && axi_wstrb[0] && axi_wdata[1:0] != 2'b00) begin
                             control_edge = e + 1;
                             control_clear = axi_wdata[0];
                             control_flush = axi_wdata[1];
                         end
                     ADDRESS_EVENTS:
-                        if (span != 1 && axi_wstrb[0]) begin
+                        if (acting && axi_wstrb[0]) begin
                             events_clear_edge = e + 1;
                             events_clear_bits = axi_wdata[3:0];
                         end
@@ -1279,34 +1348,27 @@ module ire_top_tb;
             end
         end
 
-        // remember requests, which the master withdraws only at a control reset
-        previous_write_request = axi_awvalid && axi_wvalid && !write_handshake;
-        previous_read_request = axi_arvalid && !read_handshake;
-
-        // synchronizer and reset
-        ctrl_stage2 = ctrl_stage1;
-        ctrl_stage1 = rst_ctrl_n;
-        if (!ctrl_stage2) begin
+        // Reset. The master drops a request still waiting at the entry edge, as its own reset would.
+        if (!live) begin
             thresh_model = THRESH_RESET;
             write_state = RESPONSE_NONE;
             read_state = RESPONSE_NONE;
             write_wait = 0;
             read_wait = 0;
         end
-        if (ctrl_stage2 && !live)
-            ctrl_release_edge = e;
-        ctrl_reset_hold = !(live && ctrl_stage2);
+        if (entering)
+            axi_abort_generation = axi_abort_generation + 1;
+        ctrl_reset_edge(e);
         axi_first_half_valid = 1'b0;
     endtask
 
+    // Follow the reset pins before judging starts, so that the mirrors agree with the design from the first
+    // judged edge.
     always @(posedge strobe) begin
         if (!judging) begin
-            core_stage2 = core_stage1;
-            core_stage1 = rst_core_n;
-            if (clk_ctrl == 1'b0) begin
-                ctrl_stage2 = ctrl_stage1;
-                ctrl_stage1 = rst_ctrl_n;
-            end
+            core_reset_edge(cycle + 1);
+            if (clk_ctrl == 1'b0)
+                ctrl_reset_edge(cycle + 1);
         end else if (clk_ctrl == 1'b1) begin
             axi_first_half = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp};
             axi_first_half_valid = 1'b1;
@@ -1326,13 +1388,17 @@ module ire_top_tb;
 
     // write one register
     task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe_bits,
-                             output logic [1:0] response, output bit lost, input int bready_delay = 0);
+                             output logic [1:0] response, output bit lost, input int bready_delay = 0,
+                             input bit drive_now = 1'b0);
         int start;
         int generation;
-        generation = axi_abort_generation;
         lost = 1'b0;
         response = OKAY;
-        ctrl_drive_point();
+        if (drive_now)
+            wait_drive();
+        else
+            ctrl_drive_point();
+        generation = axi_abort_generation;
         axi_awaddr = address;
         axi_awvalid = 1'b1;
         axi_wdata = data;
@@ -1367,14 +1433,17 @@ module ire_top_tb;
 
     // read one register
     task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
-                            output bit lost, input int rready_delay = 0);
+                            output bit lost, input int rready_delay = 0, input bit drive_now = 1'b0);
         int start;
         int generation;
-        generation = axi_abort_generation;
         lost = 1'b0;
         data = '0;
         response = OKAY;
-        ctrl_drive_point();
+        if (drive_now)
+            wait_drive();
+        else
+            ctrl_drive_point();
+        generation = axi_abort_generation;
         axi_araddr = address;
         axi_arvalid = 1'b1;
         start = ar_handshakes;
@@ -1537,30 +1606,18 @@ module ire_top_tb;
             fail("result still valid with nothing outstanding");
     endtask
 
-    // hold a reset pin low for some clk_core cycles from the next falling edge
-    task automatic pulse_reset(input bit core, input bit ctrl, input int core_cycles, input int ctrl_cycles,
-                               input bit restart_stream = 1'b0);
+    // hold reset pins low for some clk_core cycles from the next falling edge
+    task automatic pulse_reset(input bit core, input bit ctrl, input int core_cycles, input int ctrl_cycles);
         int count;
         wait_drive();
         if (core)
             rst_core_n = 1'b0;
-        if (ctrl) begin
+        if (ctrl)
             rst_ctrl_n = 1'b0;
-            axi_abort_generation = axi_abort_generation + 1;
-        end
         count = 0;
         while ((core && rst_core_n == 1'b0) || (ctrl && rst_ctrl_n == 1'b0)) begin
             wait_drive();
             count = count + 1;
-            if (restart_stream && count == 2) begin
-                plan_to_replacement = 1'b1;
-                if (random_below(2) == 1)
-                    queue_frame(1, 0, pool_code(), 1'b0);
-                else
-                    queue_frame(1);
-                plan_to_replacement = 1'b0;
-                dma_abort_request = 1'b1;
-            end
             if (core && count == core_cycles)
                 rst_core_n = 1'b1;
             if (ctrl && count == ctrl_cycles)
@@ -1578,16 +1635,34 @@ module ire_top_tb;
             wait_cycles(1);
     endtask
 
+    // Return just after the last core edge in a reset that ends later than edge after. Inputs driven next fall
+    // in the first cycle after the reset and meet the first edge out.
+    task automatic wait_core_release(input longint after);
+        while (core_release_edge <= after || cycle < core_release_edge - 1)
+            wait_cycles(1);
+        if (cycle != core_release_edge - 1)
+            fail("scenario missed the first cycle after core reset");
+    endtask
+
+    // return just after the last clk_ctrl edge in a reset that ends later than edge after
+    task automatic wait_ctrl_release(input longint after);
+        while (ctrl_release_edge <= after || cycle < ctrl_release_edge - 2)
+            wait_cycles(1);
+        if (cycle != ctrl_release_edge - 2)
+            fail("scenario missed the first cycle after control reset");
+    endtask
+
     // Raise both reset pins before asserting them, so that the synchronizers see a falling edge from any
-    // start state. No output is judged before the reset has acted.
+    // start state. No output is judged before both domains are in reset.
     task automatic start_up();
         wait_cycles(3);
         wait_drive();
         rst_core_n = 1'b0;
         rst_ctrl_n = 1'b0;
-        wait_cycles(6);
+        while (core_was_live || ctrl_was_live || core_assert_edge < 0 || ctrl_assert_edge < 0)
+            wait_cycles(1);
         judging = 1'b1;
-        wait_cycles(6);
+        wait_cycles(8);
         wait_drive();
         rst_core_n = 1'b1;
         rst_ctrl_n = 1'b1;
@@ -2152,16 +2227,24 @@ module ire_top_tb;
         end
     endtask
 
-    // one reset in mid-traffic at an offset from an AXI transfer
-    task automatic reset_case(input bit core, input bit ctrl, input bit counter_read, input int offset,
+    // One reset in mid-traffic at an offset from a transfer between the clocks: a THRESH write (kind 0), a
+    // RESULTS read (1) or a CONTROL write that clears the counters and flushes the code queue (2). The transfer
+    // is presented after clk_ctrl edge base + 2 and completes on base + 6. The pins fall after edge
+    // base + offset + 1, so the core enters reset on base + offset + 6 and the control domain on
+    // base + offset + 10 or 11.
+    task automatic reset_case(input bit core, input bit ctrl, input int kind, input int offset,
                               input int core_cycles, input int ctrl_cycles);
         longint start;
-        longint fall;
+        longint base;
         logic [31:0] value;
+        logic [31:0] first_value;
         logic [1:0] response;
+        logic [1:0] first_response;
         bit lost;
+        bit first_lost;
         logic [15:0] thresholds;
         logic [15:0] previous_thresholds;
+        int response_delay;
 
         // keep a stream running across the reset
         dma_gap_percent = 0;
@@ -2173,38 +2256,68 @@ module ire_top_tb;
         wait_cycles(300 + random_below(100));
         thresholds = pool_thresholds();
         previous_thresholds = thresh_model;
+        response_delay = ctrl ? random_below(6) : 0;
 
-        // start the transfer and the reset at a fixed distance
+        // line up on a clk_ctrl edge
         while (clk_ctrl != 1'b1)
             wait_drive();
         start = cycle;
-        fall = start + 6 + offset;
+        base = start + 12;
         fork
+            // transfer between the clocks
             begin
-                if (counter_read)
-                    axi_read(ADDRESS_RESULTS, value, response, lost);
-                else
-                    axi_write(ADDRESS_THRESH, {16'b0, thresholds}, 4'hF, response, lost);
+                repeat (6)
+                    ctrl_drive_point();
+                case (kind)
+                    0:       axi_write(ADDRESS_THRESH, {16'b0, thresholds}, 4'hF, response, lost, response_delay);
+                    1:       axi_read(ADDRESS_RESULTS, value, response, lost, response_delay);
+                    default: axi_write(ADDRESS_CONTROL, 32'h0000_0003, 4'hF, response, lost, response_delay);
+                endcase
             end
-            begin
-                while (cycle < fall)
-                    wait_drive();
-                pulse_reset(core, ctrl, core_cycles, ctrl_cycles, core);
-            end
-        join
 
-        // access both links as soon as the reset ends
-        wait_drive();
-        wait_drive();
-        send_code(pool_code());
-        fork
+            // reset pins
             begin
-                for (int i = 0; i < 4; i++)
-                    read_register(i == 1 ? ADDRESS_THRESH : i == 2 ? ADDRESS_STATUS : ADDRESS_RESULTS, value);
+                while (cycle < base + offset)
+                    wait_drive();
+                pulse_reset(core, ctrl, core_cycles, ctrl_cycles);
             end
+
+            // Restart the stream at the core's entry edge. For odd offsets beat 0 is first presented in the
+            // first cycle after the reset, for even ones it waits through the reset. A frame code and, with
+            // the core reset alone, a core register access are presented in that first cycle too.
             begin
-                if (ctrl && offset % 2 == 0)
-                    write_register(ADDRESS_THRESH, {16'b0, pool_thresholds()});
+                if (core) begin
+                    while (core_assert_edge <= start)
+                        wait_cycles(1);
+                    plan_to_replacement = 1'b1;
+                    queue_frame(1);
+                    plan_to_replacement = 1'b0;
+                    dma_abort_request = 1'b1;
+                    dma_quiet = (offset % 2 != 0);
+                    wait_core_release(start);
+                    dma_quiet = 1'b0;
+                    send_code(pool_code());
+                    if (!ctrl) begin
+                        if (kind == 1)
+                            axi_write(ADDRESS_EVENTS, 32'h0000_000F, 4'hF, first_response, first_lost, 0, 1'b1);
+                        else
+                            axi_read(offset % 2 != 0 ? ADDRESS_STATUS : ADDRESS_RESULTS, first_value, first_response,
+                                     first_lost, 0, 1'b1);
+                    end
+                end
+            end
+
+            // an access in the control domain's first cycle after reset
+            begin
+                if (ctrl) begin
+                    wait_ctrl_release(start);
+                    if (kind == 1)
+                        axi_write(ADDRESS_THRESH, {16'b0, pool_thresholds()}, 4'hF, first_response, first_lost, 0, 1'b1);
+                    else
+                        axi_read(ADDRESS_THRESH, first_value, first_response, first_lost, 0, 1'b1);
+                    if (first_lost)
+                        fail("the access of the first cycle after control reset was lost");
+                end
             end
         join
         wait_idle();
@@ -2218,7 +2331,93 @@ module ire_top_tb;
         if (!ctrl)
             expect_model(thresh_model == previous_thresholds || thresh_model == thresholds, "core reset kept THRESH");
         if (core)
-            expect_model(core_assert_edge > start, "core reset took effect");
+            expect_model(core_assert_edge > start && core_release_edge > core_assert_edge, "core reset took effect");
+        if (ctrl)
+            expect_model(ctrl_assert_edge > start && ctrl_release_edge > ctrl_assert_edge, "control reset took effect");
+    endtask
+
+    // Hold bist_en high through a core reset in BIST, then raise it in the first cycle after another reset.
+    task automatic reset_in_bist(input bit ctrl);
+        longint start;
+        int waited;
+
+        // BIST in mid-traffic with a known word
+        wait_idle();
+        dma_gap_percent = 0;
+        res_mode = 0;
+        send_code(pool_code());
+        queue_frame(1);
+        wait_cycles(200);
+        enter_bist();
+        bist_command(4, 1'b1, 21, 32'h0BAD_F00D, '1);
+        bist_command(4, 1'b0, 21, '0, '0);
+        wait_cycles(4);
+        expect_model(bist_known[4][21], "BIST word written before the reset");
+
+        // reset with bist_en high and a write command in every cycle
+        note("core reset in BIST with bist_en held high");
+        start = cycle;
+        fork
+            pulse_reset(1'b1, ctrl, 4, 8);
+            begin
+                wait_drive();
+                while (core_release_edge <= start) begin
+                    bist_sel = 3'd4;
+                    bist_men = 1'b1;
+                    bist_wen = 1'b1;
+                    bist_ren = 1'b0;
+                    bist_addr = 8'(random_below(256));
+                    bist_din = random_word();
+                    bist_bm = '1;
+                    wait_drive();
+                end
+                bist_men = 1'b0;
+                bist_wen = 1'b0;
+            end
+        join
+        while (core_release_edge <= start || cycle < core_release_edge)
+            wait_cycles(1);
+        expect_model(bist_phase == BIST_ENTERING && bist_entry_edge == core_release_edge,
+                     "bist_en held through the reset starts an entry on the first edge out");
+        waited = 0;
+        while (bist_phase != BIST_ACTIVE && waited < 100) begin
+            wait_cycles(1);
+            waited = waited + 1;
+        end
+        wait_cycles(2);
+        bist_command(4, 1'b0, 21, '0, '0);
+        bist_command(4, 1'b1, 22, 32'h1357_9BDF, '1);
+        bist_command(4, 1'b0, 22, '0, '0);
+        wait_cycles(4);
+        expect_model(!bist_known[4][21] && bist_known[4][22], "SRAM contents dropped at the reset, BIST usable after it");
+        leave_bist(1'b0);
+
+        // raise bist_en in the first cycle after a reset
+        note("bist_en raised in the first cycle after a core reset");
+        start = cycle;
+        fork
+            pulse_reset(1'b1, ctrl, 4, 8);
+            begin
+                wait_core_release(start);
+                wait_drive();
+                bist_en = 1'b1;
+                wait_cycles(1);
+            end
+        join
+        expect_model(bist_phase == BIST_ENTERING && bist_entry_edge == core_release_edge,
+                     "bist_en of the first cycle after reset taken on the first edge out");
+        waited = 0;
+        while (bist_phase != BIST_ACTIVE && waited < 100) begin
+            wait_cycles(1);
+            waited = waited + 1;
+        end
+        wait_cycles(2);
+        leave_bist(1'b0);
+
+        // a frame after BIST
+        send_code(pool_code());
+        queue_frame(1);
+        wait_idle();
     endtask
 
     // Reset the core alone at beat 110 of a frequency 1 pass while the DMA goes on without dma_sof. The write
@@ -2288,24 +2487,36 @@ module ire_top_tb;
         int cases;
         int core_cycles;
         int ctrl_cycles;
+        string kind_names [3] = '{"threshold write", "counter read", "CONTROL write"};
         cases = 0;
         note("random start state");
         random_traffic(1500 + random_below(1000));
-        for (int transfer = 0; transfer < 2; transfer++)
-            for (int offset = -6; offset <= 8; offset++) begin
+        for (int kind = 0; kind < 3; kind++)
+            for (int offset = -10; offset <= 5; offset++) begin
                 core_cycles = (offset % 3 == 0) ? 4 + random_below(20) : 4;
                 ctrl_cycles = (offset % 3 == 0) ? 8 + 2 * random_below(10) : 8;
-                reset_case(core, ctrl, transfer == 1, offset, core_cycles, ctrl_cycles);
+                reset_case(core, ctrl, kind, offset, core_cycles, ctrl_cycles);
                 cases = cases + 1;
                 if (offset % 5 == 0)
-                    note($sformatf("%0d reset cases done (%s, offset %0d)", cases, transfer ? "counter read" : "threshold write",
-                                   offset));
+                    note($sformatf("%0d reset cases done (%s, offset %0d)", cases, kind_names[kind], offset));
             end
         random_traffic(800);
         if (core && !ctrl)
             reset_in_pass();
+        if (core)
+            reset_in_bist(ctrl);
         wait_idle();
         note($sformatf("%0d reset cases, %0d passes checked", cases, passes_completed));
+        note($sformatf("entry edges with dma_ready high %0d, with res_valid high %0d, with an AXI response waiting %0d",
+                       entries_with_dma_ready, entries_with_result, entries_with_response));
+        note($sformatf("core register answers: %0d SLVERR, %0d OKAY on the clk_ctrl edge next to the SLVERR window",
+                       slverr_answers, okay_next_to_window));
+        if (core) begin
+            expect_model(entries_with_dma_ready > 0 && entries_with_result > 0, "core entry edges with both links busy");
+            expect_model(slverr_answers > 0 && okay_next_to_window > 0, "core register accesses on both sides of the window edges");
+        end
+        if (ctrl)
+            expect_model(entries_with_response > 0, "control entry edge with a response waiting");
     endtask
 
     // registers, counters and stream errors
