@@ -821,10 +821,13 @@ thresholds    threshold writes under sustained traffic, every pixel of the passe
               on either side bit for bit
 bist          BIST entered and left in mid-traffic, macro access rule, read-back
               back to back on all eight SRAMs
-resets        each reset alone and both together, in mid-traffic, at every
-              ``clk_core`` cycle of a transfer between clocks, an access in the
-              first cycle after each reset, minimum reset length, a core reset
-              in a frequency 1 pass with the DMA going on without ``dma_sof``
+resets        each reset alone and both together, in mid-traffic, at minimum
+              length, with each domain's entry edge at every ``clk_core`` cycle
+              of a THRESH write, a counter read and a CONTROL write, an access
+              in the first cycle after each reset, both edges of the SLVERR
+              window, a core reset in a frequency 1 pass with the DMA going on
+              without ``dma_sof``, core resets in BIST with ``bist_en`` held
+              high and with ``bist_en`` raised in the first cycle after
 axi           handshake orders, a read and a write of one register together,
               write strobes, clear against increment, SLVERR during core reset
 ============= ==================================================================
