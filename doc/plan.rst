@@ -369,18 +369,18 @@ Around a reset every port that a domain drives changes only on its clock
 edges. Up to the entry edge the ports show normal operation. From the entry
 edge to the first edge out of reset they show these values:
 
-=============================================== ====================== ===============================
-Port                                            Domain                 In reset
-=============================================== ====================== ===============================
-``dma_ready``                                   core                   low
-``res_valid``                                   core                   low
-``res_data``                                    core                   0
-``bist_ack``                                    core                   low
-``bist_dout``                                   core                   0
+================================================ ====================== ===============================
+Port                                             Domain                 In reset
+================================================ ====================== ===============================
+``dma_ready``                                    core                   low
+``res_valid``                                    core                   low
+``res_data``                                     core                   0
+``bist_ack``                                     core                   low
+``bist_dout``                                    core                   0
 ``axi_awready``, ``axi_wready``, ``axi_arready`` control                low
-``axi_bvalid``, ``axi_rvalid``                  control                low
-``axi_bresp``, ``axi_rresp``, ``axi_rdata``     control                0
-=============================================== ====================== ===============================
+``axi_bvalid``, ``axi_rvalid``                   control                low
+``axi_bresp``, ``axi_rresp``, ``axi_rdata``      control                0
+================================================ ====================== ===============================
 
 ``res_data``, ``bist_dout`` and ``axi_rdata`` come from registers that the
 reset clears, so they read 0 rather than stale data. ``res_valid`` falls on
