@@ -2284,7 +2284,9 @@ module ire_top_tb;
 
             // Restart the stream at the core's entry edge. For odd offsets beat 0 is first presented in the
             // first cycle after the reset, for even ones it waits through the reset. A frame code and, with
-            // the core reset alone, a core register access are presented in that first cycle too.
+            // the core reset alone, a core register access are presented in that first cycle too. Every
+            // fourth offset sends no code, so that the frame runs stale on the frame code of 0 that the
+            // reset leaves.
             begin
                 if (core) begin
                     while (core_assert_edge <= start)
@@ -2296,7 +2298,8 @@ module ire_top_tb;
                     dma_quiet = (offset % 2 != 0);
                     wait_core_release(start);
                     dma_quiet = 1'b0;
-                    send_code(pool_code());
+                    if (offset % 4 != 0)
+                        send_code(pool_code());
                     if (!ctrl) begin
                         if (kind == 1)
                             axi_write(ADDRESS_EVENTS, 32'h0000_000F, 4'hF, first_response, first_lost, 0, 1'b1);
