@@ -369,19 +369,7 @@ Around a reset every port that a domain drives changes only on its clock
 edges. Up to the entry edge the ports show normal operation. From the entry
 edge to the first edge out of reset they show these values:
 
-================================================= ======== =========
-Port                                              Domain   In reset
-================================================= ======== =========
-``dma_ready``                                     core     low
-``res_valid``                                     core     low
-``res_data``                                      core     0
-``bist_ack``                                      core     low
-``bist_dout``                                     core     0
-``axi_awready``, ``axi_wready``, ``axi_arready``  control  low
-``axi_bvalid``, ``axi_rvalid``                    control  low
-``axi_bresp``, ``axi_rresp``, ``axi_rdata``       control  0
-================================================= ======== =========
-
+================================================= ======== ==
 ``res_data``, ``bist_dout`` and ``axi_rdata`` come from registers that the
 reset clears, so they read 0 rather than stale data. ``res_valid`` falls on
 the entry edge whether or not ``res_ready`` was high, so a result can be
@@ -886,10 +874,13 @@ thresholds    threshold writes under sustained traffic, every pixel of the passe
               on either side bit for bit
 bist          BIST entered and left in mid-traffic, macro access rule, read-back
               back to back on all eight SRAMs
-resets        each reset alone and both together, in mid-traffic, at every
-              ``clk_core`` cycle of a transfer between clocks, an access in the
-              first cycle after each reset, minimum reset length, a core reset
-              in a frequency 1 pass with the DMA going on without ``dma_sof``
+resets        each reset alone and both together, in mid-traffic, at minimum
+              length, with each domain's entry edge at every ``clk_core`` cycle
+              of a THRESH write, a counter read and a CONTROL write, an access
+              in the first cycle after each reset, both edges of the SLVERR
+              window, a core reset in a frequency 1 pass with the DMA going on
+              without ``dma_sof``, core resets in BIST with ``bist_en`` held
+              high and with ``bist_en`` raised in the first cycle after
 axi           handshake orders, a read and a write of one register together,
               write strobes, clear against increment, SLVERR during core reset
 ============= ==================================================================
