@@ -194,6 +194,12 @@ module ire_regs (
             ADDR_PARTIAL:  read_value = count_partial_pixels;
             default:       read_value = 32'd0;
         endcase
+
+        // Answer 0 from a core register while the core is in reset. The
+        // window opens two edges before the core registers clear.
+        if (read_core & core_in_reset) begin
+            read_value = 32'd0;
+        end
     end
 
     // answer the read
