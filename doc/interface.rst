@@ -14,10 +14,11 @@ valid and ready are both high. An "edge" is a rising edge of the port's
 clock. Every output marked registered comes straight from a flop. A value
 "before an edge" is the value a flop samples at that edge.
 
-Each domain is in reset from the second edge of its clock after its reset pin
-falls to the second edge after the pin rises. It enters reset at the first of
-these edges and leaves reset at the last. The first cycle after a reset is the
-cycle that follows the edge at which the domain leaves reset.
+Each domain enters reset on the fifth edge of its clock after its reset pin
+falls (the entry edge) and runs again from the fifth edge after the pin rises
+(the first edge out of reset). Either can be one edge later, since the first
+edge after a change of the pin may sample it too late. The first cycle after
+a reset is the cycle that ends on the first edge out of reset.
 
 Top ports
 =========
@@ -314,13 +315,12 @@ AXI4-Lite rules
   SLVERR while the control domain sees the core in reset. A read then
   returns 0, and a write is ignored.
 
-The control domain sees the core's reset through a register,
-``core_in_reset``, which samples the core's synchronized reset on every
-``clk_ctrl`` edge, so it lags the core by one ``clk_ctrl`` edge at entry and
-at exit. An access that completes on the first ``clk_ctrl`` edge after the
-core enters reset answers OKAY, and a read then returns the cleared value. An
-access that completes on the first ``clk_ctrl`` edge after the core leaves
-reset answers SLVERR. From the second edge on, core accesses answer OKAY.
+The control domain sees the core's reset through a ``clk_core`` register,
+``core_in_reset``, which is high from two ``clk_core`` edges before the
+core's entry edge until its first edge out of reset. The core registers
+therefore answer SLVERR on every ``clk_ctrl`` edge from the last one before
+the entry edge, or the entry edge itself, through the last one before the
+first edge out of reset, or that edge itself, and OKAY on every other edge.
 
 BIST port
 =========
