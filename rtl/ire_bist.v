@@ -70,11 +70,13 @@ module ire_bist (
     assign take = (state == ACTIVE) & bist_en;
     assign selected = 8'd1 << bist_sel;
 
-    // Copy the reset for its four groups of loads
-    wire [3:0] reset_copy;
+    // Copy the reset for its five groups of loads. The read-back register
+    // has copies of its own, since it is placed in the SRAM band, away from
+    // the rest of the unit.
+    wire [4:0] reset_copy;
 
     ire_reset_copies #(
-        .COPIES (4)
+        .COPIES (5)
     ) u_reset_copies (
         .clk    (clk),
         .rst_n  (rst_n),
@@ -129,26 +131,26 @@ module ire_bist (
     assign read_data = bank_dout[31:0] | bank_dout[63:32] | bank_dout[95:64] | bank_dout[127:96];
 
     always @(posedge clk) begin
-        if (!reset_copy[1]) begin
-            bist_dout[7:0] <= 8'd0;
-        end else begin
-            bist_dout[7:0] <= read_data[7:0];
-        end
-    end
-
-    always @(posedge clk) begin
         if (!reset_copy[2]) begin
-            bist_dout[19:8] <= 12'd0;
+            bist_dout[10:0] <= 11'd0;
         end else begin
-            bist_dout[19:8] <= read_data[19:8];
+            bist_dout[10:0] <= read_data[10:0];
         end
     end
 
     always @(posedge clk) begin
         if (!reset_copy[3]) begin
-            bist_dout[31:20] <= 12'd0;
+            bist_dout[21:11] <= 11'd0;
         end else begin
-            bist_dout[31:20] <= read_data[31:20];
+            bist_dout[21:11] <= read_data[21:11];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_copy[4]) begin
+            bist_dout[31:22] <= 10'd0;
+        end else begin
+            bist_dout[31:22] <= read_data[31:22];
         end
     end
 

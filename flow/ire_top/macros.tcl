@@ -141,6 +141,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The reset copies that serve only the read-back cells go with them
+foreach inst [$block getInsts] {
+  if { ![string match u_bist/u_reset_copies/* [$inst getName]] || ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  set loads 0
+  set outside 0
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SCD" } {
+      incr loads
+      if { [lsearch -exact $readback [$iterm getInst]] < 0 } {
+        incr outside
+      }
+    }
+  }
+  if { $loads > 0 && $outside == 0 } {
+    lappend readback $inst
+  }
+}
+
 set fence_lx [expr {$core_lx + 20 * $::site_w}]
 set fence_ux [expr {$core_lx + $::site_w * floor(($::west_w - $halo_x) / $::site_w)}]
 set fence_ly [expr {$core_ly + 4 * $::row_h}]

@@ -31,10 +31,12 @@ set center_y [lindex [lindex $upper 0] 2]
 # the bank read registers).
 set moved 0
 set gates 0
+set ::readback_cells {}
 foreach inst [$block getInsts] {
   if { ![string match {u_bist/bist_dout*} [$inst getName]] } {
     continue
   }
+  lappend ::readback_cells $inst
   set column [expr {$moved % 4}]
   set row [expr {$moved / 4}]
   set x [expr {$center_x + round((($column - 2) * 24.0) * $dbu)}]
@@ -63,10 +65,70 @@ foreach inst [$block getInsts] {
       }
       lappend seen $gate
       lappend cone $gate
+      lappend ::readback_cells $gate
       incr offset
       $gate setLocation [expr {$x + round(4.8 * $offset * $dbu)}] $y
       incr gates
     }
   }
 }
-puts "Moved $moved BIST read-back flops and $gates gates of their cones to ([expr {$center_x / $dbu}], [expr {$center_y / $dbu}])"
+
+# Bring along the reset copies that serve only these cones, leaving out
+# their scan data pins
+set copies 0
+foreach inst [$block getInsts] {
+  if { ![string match {u_bist/u_reset_copies/*} [$inst getName]] || ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SCD" } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set inside [expr {$loads != {}}]
+  foreach load $loads {
+    if { [lsearch -exact $::readback_cells $load] < 0 } {
+      set inside 0
+    }
+  }
+  if { !$inside } {
+    continue
+  }
+  $inst setLocation [expr {$center_x - round(60.0 * $dbu)}] [expr {$center_y + round(($copies - 2) * 3.78 * $dbu)}]
+  incr copies
+}
+puts "Moved $moved BIST read-back flops, $gates gates of their cones and $copies reset copies to ([expr {$center_x / $dbu}], [expr {$center_y / $dbu}])"
+
+# Drive each bank's read register output through a strong buffer beside it,
+# and keep the long net to the band's middle free of repair buffers. With a
+# buffer every 300 um, as repair placed them, the 128 nets had to pass
+# through the pin channels' rows, and global routing overflowed in the north
+# channel's west half; unbuffered, they may cross over the SRAMs on Metal5.
+set driven 0
+foreach inst [$block getInsts] {
+  if { ![string match {u_bank*/bist_dout*} [$inst getName]] || ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  set net [[$inst findITerm Q] getNet]
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SCD" ? $iterm : [continue]}
+  }]
+  if { $loads == {} } {
+    continue
+  }
+  set name readback_drive_[incr driven]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set long [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $long
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $long
+  lassign [$inst getLocation] x y
+  $buffer setLocation [expr {$x + round(6.0 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  $long setDoNotTouch 1
+}
+puts "Drove $driven bank read register outputs through sg13g2_buf_16"
