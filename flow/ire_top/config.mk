@@ -101,6 +101,11 @@ export HOLD_SLACK_MARGIN = 0.08
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+# The repair after global routing is left to the timing ECO, which repairs
+# on extracted figures. Its 7 buffers for capacitance, routed incrementally,
+# left 5 gcells of one track over at the upper SRAM row's edge after global
+# routing had ended with none (top trial on the bank read registers).
+export SKIP_INCREMENTAL_REPAIR = 1
 # The route stage's detailed routing is a draft for the timing ECO, which
 # extracts it, repairs and routes the whole top again (eco.tcl). One pass of
 # the detailed router puts every wire in place for extraction; its remaining
