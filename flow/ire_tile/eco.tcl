@@ -66,41 +66,55 @@ foreach bterm [$block getBTerms] {
 }
 puts "Buffered $buffered scan ports"
 
-# Repair slew, then setup and hold
-repair_design -slew_margin 30
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-check_placement
+# Repair on the extracted figures and route the whole tile again, then
+# extract once more. Routing again moves a path's slack: on tile run t16,
+# repaired to a margin of 0.2 ns on the draft's figures, one path came out
+# at -0.382 ns, behind a buf_1 that the new routes left with 1.1 ns of
+# delay. So the repair keeps 0.5 ns of setup margin, and a second round
+# repairs and routes again if the routed tile still misses.
+proc ire_repair_and_route { setup_margin } {
+  repair_design -slew_margin 30
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  check_placement
 
-# Route the whole tile again on the repaired netlist
-# The router read the first routing's wires back, and an untouched output's
-# wire stopped it with DRT-1010 (tile run t10). With only the changed nets'
-# wires taken off, it began at 334,000 violations against the first
-# routing's 16,700 and did not come down (tile run t11).
-foreach net [$block getNets] {
-  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  # The router read the first routing's wires back, and an untouched
+  # output's wire stopped it with DRT-1010 (tile run t10). With only the
+  # changed nets' wires taken off, it began at 334,000 violations against
+  # the first routing's 16,700 and did not come down (tile run t11).
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.05
-set_global_routing_layer_adjustment Metal4 0.15
-set_routing_layers -signal Metal2-Metal4 -clock Metal3-Metal4
-global_route -congestion_iterations 30 -verbose
-# Repair antennas with a margin, since sign-off found a ratio of 214 on a net
-# that the router's own check passed (tile run t12)
-repair_antennas -ratio_margin 10
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-for { set round 1 } { $round <= 4 && [check_antennas] } { incr round } {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.05
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_routing_layers -signal Metal2-Metal4 -clock Metal3-Metal4
+  global_route -congestion_iterations 30 -verbose
+  # Repair antennas with a margin, since sign-off found a ratio of 214 on a
+  # net that the router's own check passed (tile run t12)
   repair_antennas -ratio_margin 10
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+  for { set round 1 } { $round <= 4 && [check_antennas] } { incr round } {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 
-# Write the database, then report on fresh parasitics
-# Extraction drops the router's patch wires, so it comes after the write.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  # Write the database, then report on fresh parasitics
+  # Extraction drops the router's patch wires, so it comes after the write.
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}
+
+ire_repair_and_route 0.5
 ire_extract 5_eco_after
+if { [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 } {
+  puts "ECO: the routed tile misses, so it is repaired and routed once more"
+  remove_fillers
+  ire_repair_and_route 0.3
+  ire_extract 5_eco_again
+}
