@@ -96,6 +96,14 @@ repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement 1000
 check_placement
 
+# Free the read-back nets that readback.tcl kept from this repair, since
+# antenna repair must put its diodes on them
+foreach net [$block getNets] {
+  if { [string match readback_drive_*_net [$net getName]] } {
+    $net setDoNotTouch 0
+  }
+}
+
 # Hold the clock gates where they now stand. Legalization after the clock
 # tree's repair moved the DMA input's first gate 670 um from its enable
 # driver again (top run r24, second attempt).
