@@ -9,7 +9,8 @@ setup and the fast corner for hold, from the flow's own reports.
    :file: runs.csv
    :header-rows: 1
 
-Pictures of the placed tile (run t7), the routed tile (run t9) and the
-placed top (run r5), the routed top (runs r23, r24, r28 and r29) and the
-top's draft route (run r27) are in ``images/``. ``signoff.csv`` holds the main figures
+Pictures of the placed tile (run t7), the routed tile (runs t9 and t16,
+the release run's route stage) and the placed top (runs r5 and r33), the
+routed top (runs r23, r24, r28 to r32) and the top's draft route (run r27)
+are in ``images/``. ``signoff.csv`` holds the main figures
 of the last recorded sign-off run of each level.

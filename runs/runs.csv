@@ -42,3 +42,5 @@ r30,"565eca3 (ECO only, on run r28's draft)",ire_top,"final (GDS) and sign-off F
 r31,"ceb17d5 (late ECO, on run r30's final layout)",ire_top,"final (GDS, flow variant fix) and sign-off FAIL (slack; clocks only for its stale pending row)",-0.051 at sign-off,-0.074 at sign-off,-0.0003 at sign-off (fast),0 (late ECO),0 after the late ECO's routing,,2897.28 x 1772.82 um (1.63:1),top_r31_late_eco.rst
 r32,"2577c91 (late ECO, on run r30's final layout)",ire_top,"final (GDS, flow variant fix) and SIGNOFF PASS",+0.119 at sign-off,0 at sign-off,+0.069 at sign-off (fast),0 (late ECO),0 after the late ECO's routing,,2897.28 x 1772.82 um (1.63:1),top_r32_late_eco_margins.rst
 t15,348aa4b,ire_tile,placement,+0.541 (placement),0,+0.118 (placement),,,"39,053 at synthesis; 36,995 placed",1239.36 x 665.28 um (fixed) at 58.7%,tile_t15_fanout.rst
+t16,"628f3f6 (release run, first ECO)",ire_tile,"final (GDS) and sign-off FAIL (slack only; DRC and LVS not finished)",-0.382 at sign-off,-7.331 at sign-off,+0.123 (ECO's extraction),0,0 after the ECO's routing,,1239.36 x 665.28 um (fixed) at 58.5% at placement,tile_t16_release.rst
+r33,"e8c273c to f1ec07b (trial, on tile run t14's views)",ire_top,global route,-0.027 (clock tree),-0.027 (clock tree),+0.080 (clock tree),"152 gcells, then 4, then 0 with the read-back fixes",,,2897.28 x 1772.82 um (1.63:1),top_r33_trial.rst
