@@ -43,6 +43,9 @@ copies fenced in the west strip. The fixes, in order:
 - placement frees the read-back nets after its repair, since antenna
   repair must put diodes on them (it stopped with ODB-0373).
 
+With all four, global routing ended with no overflow after 25 extra rounds
+(run r28 needed 5), and antenna repair left no violation.
+
 The timing ECO, the finish and the late ECO were not run in this trial.
 
 .. figure:: images/ire_top_r33_place.png

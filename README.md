@@ -73,103 +73,73 @@ release run replaces them.
 Closed:
 
 - The specification, the bit-exact model and its vectors, the full RTL and
-  both testbenches. Mutants are caught 30 of 30 and 18 of 20 in control
-  logic at the tile, and 30 of 30 and 19 of 20 at the top. Coverage is 100%
-  of lines and branches at the tile, and 99.8% of lines and 99.6% of
-  branches at the top. Coverage and mutants run in CI.
-- The tile, from RTL to GDS with a timing ECO at sign-off's parasitics, and
-  its sign-off: SIGNOFF PASS, 29 checks passed (run t13).
-- The tile's own checks on its final netlist: four-state, scan shift with a
-  capture, and clock latency. Each own check fails on its broken input
-  (`make check-faults`), flat timing and the scan_en protocol included.
-- The top floorplan: pin channels of 26 rows on both sides of the SRAM
-  band, a west strip sized for its vertical routing, and keep-outs cut into
-  the rows around every macro.
-  The floorplan check passes on the placed top, and CI now runs it.
-- The multicycle paths from `scan_en` rest on the test protocol in
-  `doc/interface.rst`, which the scan shift bench asserts.
-- CI on a clean clone with an empty HOME: 12 steps passed in 22 minutes
-  on 4 cores, the top's placement and floorplan check among them (commit
-  4c71776, beside the top's sign-off run).
-- The top's routing: nets that crossed the SRAM band over the SRAMs are
-  split by row, the resets and `test_mode` have their own trees, the banks
-  keep to their channels, both strips are sized for their routing, and
-  estimates scale wire capacitance as sign-off does. The route stage's
-  detailed routing is a one-pass draft; the timing ECO extracts it as
-  sign-off does, corrects the clock branches, repairs and routes the whole
-  top again. On run r28 the ECO's routing ended with no violation in 14
-  iterations and two antenna rounds, 78 minutes for the ECO and the
-  finish, and sign-off finds DRC, LVS, IR drop and routing within their
-  limits.
-- The top's sign-off: SIGNOFF PASS on run r32, after the late ECO
-  (commit 2577c91) fed eight register-tree buffers of the west strip, the
-  reset synchronizer and the collector from the net above their driver
-  (0.08 to 0.25 ns earlier), buffered 41 weak drivers on paths within
-  0.3 ns of setup (37 of them read-back bank selects) and put delay cells
-  on 5 scan inputs within 0.06 ns of hold, then routed the top again
-  (14 iterations and one antenna round, 95 minutes).
-- The top's own checks on run r32: fanout 19, four-state, scan shift with
-  all 16 SRAM enables low, and clock latency pass.
-- The ECOs' extraction: every extraction of a session now equals
-  sign-off's on all 18,191 nets of run r32 at both corners. OpenRCX's
-  `adjust_rc` scales by the new factor over the last one given, so a second
-  extraction had read 1.12/0.88 times the capacitance at slow (r32: setup
-  -0.130 ns against sign-off's +0.119 ns); the scripts now set it back to 1.
-- The late ECO passes a top that meets sign-off's limits through without
-  routing. On run r32's final database it wrote the database through
-  unchanged in 6 minutes at 4 threads, and its final database is r32's byte
-  for byte. Both ECO stages share one procedure file, and the top's views
-  are written from the late ECO's database.
-- The top's crossings and structure: the two clocks are declared related,
-  as the specification times them together, and the 16 outputs that it
-  fixes at zero are listed.
+  both testbenches, written from the specification. On the current RTL the
+  tile's bench passes its 11 runs with 100% of lines and branches covered,
+  30 of 30 mutants and 19 of 20 control mutants caught, and 7 planted faults
+  caught; the top's bench passes its 12 runs with 99.86% of lines and 99.67%
+  of branches, 30 of 30 and 20 of 20 mutants, and its planted fault caught.
+  Coverage and mutants run in CI.
+- Both cases of the second review that were open, entered in
+  `doc/design_review.rst`: a core reset in mid-pass (S2, the last case of
+  the top bench's `reset_core` run, with a planted fault) and the paths
+  through clear pins (S3), which the synchronous reset scheme removes. The
+  scheme was reviewed against the requirements and the plan before the RTL
+  changed, and its fifteen findings (T1 to T15) are settled in the plan.
+- The reset-arc timing check (`make check-reset-arcs`,
+  `scripts/flat_timing.tcl -resets 1`) and its planted fault; on run r32 it
+  found the asynchronous clears 4.4 ns late, which led to the new scheme.
+- Flat timing counts the port budgets from the top's own clock reference,
+  the register that the top's sign-off uses. On run r32 with tile run t14
+  it then passes in func mode (+0.062 ns setup, +0.051 ns hold).
+- The BIST read-back class: each bank registers its SRAMs' read data beside
+  them, and `bist_dout` follows one cycle later (read latency n + 3).
+- The tile's fanout: copies of the CORDIC's start flag, sign and rotating
+  flag keep every data flop at 18 loads on the synthesized and 19 on the
+  placed tile (run t15), the reset copies at 16.
+- Fixed outlines: the tile at 1239.36 x 665.28 um (58.5% at placement in
+  the release run, inside the check's 55 to 61%), the top's strips at their
+  run r28 widths, so the top stays 2897.28 x 1772.82 um under the locked
+  die-area goals.
+- The ECO scripts: one shared procedure file, every extraction of a session
+  equal to sign-off's (`adjust_rc` set back to 1), the late ECO's rules in
+  the ECO stage, a late ECO that passes a clean top through unrouted, and
+  every view written from the database that sign-off reads. The views
+  extract the routed block per corner as sign-off does.
+- Thread counts are pinned by level: 8 for the tile, 12 for the top.
+- The hand-off views and their read-back checks (`make handoff`,
+  `make handoff-check`, `make handoff-check-faults`), shown on runs r32 and
+  t14.
+- The plan's insertion delay split is revised to the measured figures.
 
 Open, each with its figure in `signoff/pending` or here:
 
-- Flat timing across the hierarchy, the project's own check, fails on run
-  r32 at -0.026 ns setup at slow (`scan_in[9]` into a scan input of tile
-  1's `u_residual` in the functional mode, behind the tile's own 1.05 ns
-  hold delay cell on that input; the input budget counts from the mean
-  clock arrival, which the flat netlist puts at a tile 1 register) and
-  -0.007 ns hold at fast (`u_collector/result[6]` to `res_data[6]`). The
-  shift mode's setup passes. Run r31 had -0.216 ns and -0.011 ns.
-- The ECO stage now applies the late ECO's rules (P, S and H) before its
-  one routing, with margins taken from the slack that one routing moved at
-  each endpoint (`doc/plan.rst`, section "Timing ECOs"). Its edits were
-  judged on run r28's draft only: setup +0.153 ns and hold +0.120 ns
-  before routing, against +0.123 and +0.100 ns in run r30
-  (`runs/top_eco_trials.rst`). No top has been routed with it, so whether
-  the late ECO then passes the top through unrouted is not shown. The
-  signed-off layout of run r32 comes from the scripts before this change
-  (commit 2577c91), and a rebuild routes a new top.
+- The release run: one `make signoff` from an empty build folder. It was
+  started at commit 628f3f6; the tile's stages ran (synthesis 71 s,
+  floorplan 30 s, placement 321 s, clock tree 138 s, routing 2,792 s, then
+  its ECO) and the top's stages, its sign-off and the own checks on its
+  layouts are still to come. The top's files have changed since that
+  commit (the register file's read data in reset, the read-back placement),
+  so the run resumes at a later commit and redoes only the stages whose
+  inputs changed.
+- The top on the new RTL has been taken through placement, its clock tree
+  and global routing only as a trial on the tile views of run t14: setup
+  -0.027 ns and hold +0.080 ns after the clock tree, and global routing
+  overflowed in the north pin channel's west half (4 gcells at the end, on
+  Metal3, beside bank 0's SRAMs), where the SRAMs' read data now runs to the
+  banks' read registers. Moving the whole BIST read-back cone into the band
+  took it from 152 gcells to 4.
+- Flat timing, the tile's final fanout, the reset-arc timing and the cell
+  count of the tile against the specification's planned size await the
+  release run (`signoff/pending`).
 - Routing only the nets that an ECO touches does not work on the routed
-  top: the router cannot read back 2,217 of its wires (DRT-1010, paths
-  that start with an extended point), and with those taken off it routed
-  every net again and began at 388,998 violations (run r31's first
-  attempt). An ECO that edits therefore routes the whole top again (about
-  2 hours at 14 threads), which also moves the paths that it did not touch.
-- The ECO's routing took 29 iterations and three antenna rounds on run
-  r30, 134 minutes for the ECO and the finish against 78 on run r28; its
-  first antenna round stalled at 57 shorts for three iterations at the
-  lower-left corner of `u_tile0`. The late ECO's routing on r31 (151
-  minutes in all) stalled in its first antenna round for seven iterations
-  of four to ten minutes on Metal5 at the north SRAM row's pin edge.
-  On r32 it needed 14 iterations and one antenna round (95 minutes).
+  top (DRT-1010), so an ECO that edits routes the whole top again (about
+  2 hours at 14 threads).
 - In the east strip, the collector's result flops share tie cells eight to
-  a net in name order, so the tie nets run along the strip's height: they
-  carried 544 of the strip's 5,172 draft violations on run r28. The ECO's
-  routing cleared them, but sharing ties by place would free the strip.
-- The fanout check finds `u_cordic/starting[0]` and `starting[1]` at 21
-  loads on the final tile: 20 gate inputs of their 12 selects and a scan
-  input. Twelve copies of the flag (commit 1296810, reverted) moved the
-  worst fanout to `u_cordic/down[0]` at 22 and grew the tile's
-  area-derived outline, at which the top's power grid failed, so a fix
-  needs a floorplan that holds the outline as well.
-- Three mutants survive because no input that the interface allows can
-  observe them: two on the tile's `ire_mean` arrival enable, and a CORDIC
-  clock gate's enable stuck at 1 at the top.
-- The tile's own insertion delay, 1.70 to 2.08 ns, is over the plan's
-  1.5 ns. The top's trunk absorbs it.
+  a net in name order, so the tie nets run along the strip's height.
+- One control mutant of the tile (`rtl/ire_mean.v:22`, the subframe compare
+  stuck at 1) survives, since it only opens a clock gate where its register
+  holds; an RTL assertion and a planted fault catch it in the bench, but the
+  mutant check reads the RTL without assertions.
 - In the scan capture, 84 captured bits are unknown in simulation (SRAM
   read data that test mode never drives); they are reported, not judged.
 
@@ -202,7 +172,8 @@ it.
 | `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-finish` | builds the top on the tile's views under `build/ire_top`; `top-route` is a one-pass draft that the ECO extracts and routes again |
 | `make top-fix` | the late ECO on a copy of the finished top, in the flow variant `fix`, which sign-off and the own checks read; a top that meets sign-off's limits is copied through unrouted |
 | `make top-abstract` | writes the top's LEF and Liberty views from the late ECO's database, into the flow variant `fix` |
-| `make checks`, `make check-faults` | runs the project's own checks, and shows each failing on a broken input |
+| `make checks`, `make check-faults` | runs the project's own checks (fanout, four-state, scan shift, clock latency, flat timing, reset-arc timing), and shows each failing on a broken input |
+| `make handoff`, `make handoff-check` | writes the integration views of both levels into `build/handoff`, and reads them back |
 | `make signoff` | rebuilds both levels where their inputs changed, runs `signoff run` on each and the project's own checks |
 | `make signoff-record-tile` | records the tile's main figures in `runs/signoff.csv` |
 | `make signoff-record-top` | records the top's main figures in `runs/signoff.csv` |
