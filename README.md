@@ -24,7 +24,12 @@ west and east strips of top logic.
 
 The design is not yet signed off. It is signed off when one `make signoff`
 from an empty build folder, at one commit, gives SIGNOFF PASS at both
-levels and every own check passes; that release run has not been made.
+levels and every own check passes. That release run is under way: it began
+from an empty build folder at commit 628f3f6 and goes on at the later
+commits below, redoing only the stages whose inputs changed. Its tile
+(run t16) came out of the timing ECO 0.38 ns short of setup, which sign-off
+confirmed, and is being repaired and routed again by the ECO as it now
+stands; its top has not been built yet.
 
 Earlier runs reached SIGNOFF PASS, but not in that way. The tile reached it
 in both modes at every corner (run t13, rebuilt from an empty build folder
@@ -50,8 +55,9 @@ current design:
 - the tile's outline and the top's strips are fixed at their run t15 and
   r28 sizes.
 
-The table below still gives the figures of runs t13, t14 and r32 until the
-release run replaces them.
+The table below still gives the figures of runs t13 (commit 5fff692, rebuilt
+as t14 at 179d4cc) and r32 (commit 2577c91, signed off from 4c71776) until
+the release run replaces them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
