@@ -119,21 +119,23 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or here:
 
-- The release run: one `make signoff` from an empty build folder. It was
-  started at commit 628f3f6; the tile's stages ran (synthesis 71 s,
-  floorplan 30 s, placement 321 s, clock tree 138 s, routing 2,792 s, then
-  its ECO) and the top's stages, its sign-off and the own checks on its
-  layouts are still to come. The top's files have changed since that
-  commit (the register file's read data in reset, the read-back placement),
-  so the run resumes at a later commit and redoes only the stages whose
-  inputs changed.
-- The top on the new RTL has been taken through placement, its clock tree
-  and global routing only as a trial on the tile views of run t14: setup
-  -0.027 ns and hold +0.080 ns after the clock tree, and global routing
-  overflowed in the north pin channel's west half (4 gcells at the end, on
-  Metal3, beside bank 0's SRAMs), where the SRAMs' read data now runs to the
-  banks' read registers. Moving the whole BIST read-back cone into the band
-  took it from 152 gcells to 4.
+- The release run: one `make signoff` from an empty build folder. It
+  began at commit 628f3f6: the tile's synthesis (71 s), floorplan (30 s),
+  placement (321 s), clock tree (138 s) and routing (2,792 s) are kept; its
+  first ECO left setup at -0.382 ns (sign-off agreed, 46 endpoints), so the
+  ECO now keeps 0.5 ns of margin and repairs and routes a second time when
+  the routed tile misses (commit 7ea6292). With 0.5 ns the first round still
+  came out at -0.349 ns on the same path, behind a buf_1 fanout buffer that
+  the new routes leave with 1.06 ns of delay, and the second round was
+  running when this landed. The top, its sign-off and the own checks on
+  both layouts are still to come (`runs/tile_t16_release.rst`).
+- The top on the new RTL has been taken through global routing only, as a
+  trial on the tile views of run t14 (run r33): setup -0.063 ns and hold
+  +0.077 ns after the clock tree, and, after four fixes for the BIST
+  read-back wires in the north pin channel, global routing with no
+  overflow and antenna repair with no violation
+  (`runs/top_r33_trial.rst`). Its timing ECO and late ECO have not run on
+  the new RTL.
 - Flat timing, the tile's final fanout, the reset-arc timing and the cell
   count of the tile against the specification's planned size await the
   release run (`signoff/pending`).
