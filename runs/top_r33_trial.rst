@@ -46,7 +46,22 @@ copies fenced in the west strip. The fixes, in order:
 With all four, global routing ended with no overflow after 25 extra rounds
 (run r28 needed 5), and antenna repair left no violation.
 
-The timing ECO, the finish and the late ECO were not run in this trial.
+The route stage's draft took 2,532 s on 4 threads. The timing ECO was then
+run to its edits only (``IRE_ECO_EDIT_ONLY=1``), on the draft's extraction:
+
+================================= ============ ==========
+ECO figures                        setup (ns)   hold (ns)
+================================= ============ ==========
+draft, extracted as sign-off does  -0.508       -0.320
+after the clock edits              -0.240       -0.097
+after repair                       +0.271       +0.120
+================================= ============ ==========
+
+The port registers stood from -0.368 to +0.299 ns about their mean, within
+the script's 0.30 ns. Rule S buffered 19 weak drivers (107 on run r28's
+draft, 97 of them read-back bank selects), and rule 1e left the reset
+synchronizer on its net, 4.38 ns of setup from it. The ECO's routing, the
+finish and the late ECO were not run in this trial.
 
 .. figure:: images/ire_top_r33_place.png
    :width: 600px
