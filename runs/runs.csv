@@ -44,3 +44,4 @@ r32,"2577c91 (late ECO, on run r30's final layout)",ire_top,"final (GDS, flow va
 t15,348aa4b,ire_tile,placement,+0.541 (placement),0,+0.118 (placement),,,"39,053 at synthesis; 36,995 placed",1239.36 x 665.28 um (fixed) at 58.7%,tile_t15_fanout.rst
 t16,"628f3f6 (release run, first ECO)",ire_tile,"final (GDS) and sign-off FAIL (slack only; DRC and LVS not finished)",-0.382 at sign-off,-7.331 at sign-off,+0.123 (ECO's extraction),0,0 after the ECO's routing,,1239.36 x 665.28 um (fixed) at 58.5% at placement,tile_t16_release.rst
 r33,"e8c273c to f1ec07b (trial, on tile run t14's views)",ire_top,global route,-0.027 (clock tree),-0.027 (clock tree),+0.080 (clock tree),"152 gcells, then 4, then 0 with the read-back fixes",,,2897.28 x 1772.82 um (1.63:1),top_r33_trial.rst
+t16b,"7ea6292 (release run, ECO in two rounds)",ire_tile,"final (GDS); sign-off slack passes (run going on)",+0.235 at sign-off,0 at sign-off,+0.105 at sign-off (fast),0,0 after the ECO's routing,,1239.36 x 665.28 um (fixed) at 58.5% at placement,tile_t16_release.rst

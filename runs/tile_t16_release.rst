@@ -44,6 +44,27 @@ and repairs and routes a second time when the routed tile still misses.
 The release run resumed from the tile's ECO stage with it; the stages
 before it were kept, since their inputs had not changed.
 
+============================== ============ ==========
+ECO figures (sign-off's scale)  setup (ns)   hold (ns)
+============================== ============ ==========
+draft route                     +0.130       +0.123
+first round, 0.5 ns margin      -0.349       +0.121
+second round, 0.3 ns margin     +0.234       +0.129
+============================== ============ ==========
+
+The first round still missed on the same path, behind the same buf_1
+(1.06 ns), which its repair on the draft's figures had not touched. The
+second round repaired on the routed figures and held. The ECO took
+9,019 s in all on 8 threads, finishing 306 s and the views 147 s. Its
+sign-off then passed slack on every item: setup +0.235 ns at slow and hold
++0.109 ns at fast in func, +0.105 ns in shift; bench, structure,
+placement, antenna, grid, crossings, coverage, parasitics, electrical,
+mutants, corners and equivalence passed too before this record was
+written, and the rest of that sign-off run was still going.
+
+905 of the tile's 1,505 buf_1 repeaters drive 8 loads or more, or span
+over 150 um, which is what makes a new routing move paths this far.
+
 .. figure:: images/ire_tile_t16_route.png
    :width: 600px
 

@@ -27,9 +27,12 @@ from an empty build folder, at one commit, gives SIGNOFF PASS at both
 levels and every own check passes. That release run is under way: it began
 from an empty build folder at commit 628f3f6 and goes on at the later
 commits below, redoing only the stages whose inputs changed. Its tile
-(run t16) came out of the timing ECO 0.38 ns short of setup, which sign-off
-confirmed, and is being repaired and routed again by the ECO as it now
-stands; its top has not been built yet.
+(run t16) first came out of the timing ECO 0.38 ns short of setup, which
+sign-off confirmed; with the ECO as it now stands (commit 7ea6292, two
+rounds of repair and routing) the tile's sign-off passes slack at every
+corner in both modes (setup +0.235 ns at slow, hold +0.105 ns at fast),
+and that sign-off run, with its DRC and LVS, was still going when this
+landed. The top of the release run had reached placement.
 
 Earlier runs reached SIGNOFF PASS, but not in that way. The tile reached it
 in both modes at every corner (run t13, rebuilt from an empty build folder
@@ -124,11 +127,15 @@ Open, each with its figure in `signoff/pending` or here:
   placement (321 s), clock tree (138 s) and routing (2,792 s) are kept; its
   first ECO left setup at -0.382 ns (sign-off agreed, 46 endpoints), so the
   ECO now keeps 0.5 ns of margin and repairs and routes a second time when
-  the routed tile misses (commit 7ea6292). With 0.5 ns the first round still
-  came out at -0.349 ns on the same path, behind a buf_1 fanout buffer that
-  the new routes leave with 1.06 ns of delay, and the second round was
-  running when this landed. The top, its sign-off and the own checks on
-  both layouts are still to come (`runs/tile_t16_release.rst`).
+  the routed tile misses (commit 7ea6292). The first round still came out
+  at -0.349 ns on the same path, behind a buf_1 fanout buffer that the new
+  routes leave with 1.06 ns of delay; the second, repairing on the routed
+  figures, ended at +0.234 ns (9,019 s for the ECO). The tile's sign-off
+  (DRC and LVS among it), the top, its sign-off and the own checks on both
+  layouts are still to come (`runs/tile_t16_release.rst`).
+- 905 of the tile's 1,505 buf_1 repeaters drive 8 loads or more or span
+  over 150 um, which is why a new routing moves the tile's paths by more
+  than half a nanosecond.
 - The top on the new RTL has been taken through global routing only, as a
   trial on the tile views of run t14 (run r33): setup -0.063 ns and hold
   +0.077 ns after the clock tree, and, after four fixes for the BIST
