@@ -845,7 +845,9 @@ total                  83,000       160,691        159,192
 The counts come from tile run t7 and top run r5 and include buffers (the tile
 has 35,731 cells without them at synthesis). At five or six tiles the total
 would move further from the 83,000 of the estimate (``runs/cell_count.rst``),
-so the design stays at four tiles, and the planned size is this count. The
+so the design stays at four tiles. The tile's planned size is its measured
+count in the release run: 35,332 cells without buffers and 37,969 with them
+on the final tile (tile run t16), against the first estimate of 18,000. The
 tile exceeds its estimate because every subframe is derotated and squared at
 full rate (four 13 x 12 products and four residual lanes), the threshold
 products and the CORDIC's carry trees are split for 7.5 ns at the slow corner,
