@@ -369,7 +369,19 @@ Around a reset every port that a domain drives changes only on its clock
 edges. Up to the entry edge the ports show normal operation. From the entry
 edge to the first edge out of reset they show these values:
 
-================================================= ======== ==
+================================================= ======== =========
+Port                                              Domain   In reset
+================================================= ======== =========
+``dma_ready``                                     core     low
+``res_valid``                                     core     low
+``res_data``                                      core     0
+``bist_ack``                                      core     low
+``bist_dout``                                     core     0
+``axi_awready``, ``axi_wready``, ``axi_arready``  control  low
+``axi_bvalid``, ``axi_rvalid``                    control  low
+``axi_bresp``, ``axi_rresp``, ``axi_rdata``       control  0
+================================================= ======== =========
+
 ``res_data``, ``bist_dout`` and ``axi_rdata`` come from registers that the
 reset clears, so they read 0 rather than stale data. ``res_valid`` falls on
 the entry edge whether or not ``res_ready`` was high, so a result can be
@@ -864,46 +876,106 @@ committed generator writes its vectors into ``tests/cases/``: 8 strips,
 The top testbench, ``ire_top_tb``, is written from the specification, not from the
 RTL. Its twelve runs finish within 40 s together.
 
-============= ==================================================================
-Run           Checks
-============= ==================================================================
-workload      sustained stream, every result bit for bit, prints
-              ``FIGURE results_per_kcycle`` (at least 500)
-backpressure  random stalls on both links, no result lost, duplicated or reordered
-codes         codes with ``dma_sof``, in mid-frame, twice, never, back to back,
-              overflow and flush
-thresholds    threshold writes under sustained traffic, every pixel of the passes
-              on either side bit for bit
-bist          BIST entered and left in mid-traffic, macro access rule, read-back
-              back to back on all eight SRAMs
-resets        each reset alone and both together, in mid-traffic, at minimum
-              length, with each domain's entry edge at every ``clk_core`` cycle
-              of a THRESH write, a counter read and a CONTROL write, an access
-              in the first cycle after each reset, both edges of the SLVERR
-              window, a core reset in a frequency 1 pass with the DMA going on
-              without ``dma_sof``, core resets in BIST with ``bist_en`` held
-              high and with ``bist_en`` raised in the first cycle after
-axi           handshake orders, a read and a write of one register together,
-              write strobes, clear against increment, SLVERR during core reset
-============= ==================================================================
+================================ ==================================================================
+Run                              Checks
+================================ ==================================================================
+``workload``                     sustained stream, every result bit for bit, prints
+                                 ``FIGURE results_per_kcycle`` (at least 500)
+``backpressure`` (seeds 1, 2)    random stalls on both links, no result lost, duplicated or
+                                 reordered
+``codes``                        codes with ``dma_sof``, in mid-frame, twice, never, back to back,
+                                 overflow and flush
+``thresholds`` (and seed 7)      threshold writes under sustained traffic, every pixel of the
+                                 passes on either side bit for bit
+``bist`` (and seed 8)            BIST entered and left in mid-traffic, macro access rule,
+                                 read-back back to back on all eight SRAMs
+``reset_core``, ``reset_ctrl``,  each reset alone and both together; see the reset record below
+``reset_both``
+``registers``                    handshake orders, a read and a write of one register together,
+                                 write strobes, unmapped addresses, clear against increment,
+                                 SLVERR during a core reset
+================================ ==================================================================
 
-The tile testbench, ``ire_tile_tb``, prints ``FIGURE latency_cycles``.
+The tile testbench, ``ire_tile_tb``, prints ``FIGURE latency_cycles``. Its
+eleven runs:
 
-============= ==================================================================
-Run           Checks
-============= ==================================================================
-sustained     back-to-back pixels that all differ, bit-exact, latency *L*
-thresholds    multiples changing with every pixel
-gaps          pixels with random gaps, *L* fixed
-reset         reset of 3 to 8 edges in mid-traffic, no result for a pixel in
-              flight, outputs held on the first edge that samples
-              ``rst_core_n`` low and 0 from the next, a subframe 7 on the
-              release edge ignored and the next pixel taken from the edge
-              after it
-reset_sweep   the same checks at the minimum length of 3 edges, with the first
-              reset edge at every cycle of a burst of six pixels and in the
-              cycle after it, including a result due on that edge
-============= ==================================================================
+=========================== ==================================================================
+Run                         Checks
+=========================== ==================================================================
+``sustained``               back-to-back pixels that all differ, bit-exact, latency *L*
+``thresholds``              multiples changing with every pixel
+``gaps`` (and seed 2)       pixels with random gaps, *L* fixed
+``reset`` (and seed 2)      reset of 3 to 8 edges in mid-traffic, no result for a pixel in
+                            flight, outputs held on the first edge that samples
+                            ``rst_core_n`` low and 0 from the next, a subframe 7 on the
+                            release edge ignored and the next pixel taken from the edge
+                            after it
+``reset_sweep``             the same checks at the minimum length of 3 edges, with the first
+                            reset edge at every cycle of a burst of six pixels and in the
+                            cycle after it, including a result due on that edge
+``corners``                 samples and coefficients at the extremes of the arithmetic
+``ties``                    pixels with exact ties at the weights
+``rounding``                amplitudes next to a rounding step, derotations on a rounding half
+``banks``                   the bank select toggling with every pixel
+=========================== ==================================================================
+
+Reset record
+------------
+
+Each requirement on resets, the run that tests it and where it runs.
+Sign-off's bench item runs every bench run on the RTL; its gate simulation
+runs every one of them again on the synthesized netlist and on the final
+netlist of the signed-off layout, from three random starts and from all
+ones, at each level. So every run named here also runs on the final
+netlists of both levels.
+
+=========================================== ============================================================
+Requirement                                 Run and what it checks
+=========================================== ============================================================
+each reset alone                            ``reset_core`` and ``reset_ctrl``: 48 reset cases each, the
+                                            other domain running on; every port's value from the entry
+                                            edge to the first edge out, and the stated outcome (banks
+                                            empty and the write side unsynchronized, ``THRESH`` kept
+                                            or back to 0x6030, SLVERR from the core registers)
+both resets together                        ``reset_both``: the same 48 cases with both pins low
+in mid-traffic                              every case above keeps a DMA stream and the result link
+                                            running across the reset; ``reset_core`` counts entry
+                                            edges with ``dma_ready`` high and with ``res_valid`` high
+                                            and fails unless both occur; at the tile, ``reset`` cuts a
+                                            pixel after 1 to 8 subframes
+at the minimum length                       in 11 of each 16 cases, the pins are low for exactly
+                                            4 cycles of their own clock (30 ns and 60 ns), the rest
+                                            longer at random; the core reset in a frequency 1 pass and
+                                            the BIST cases also at the minimum; at the tile,
+                                            ``reset_sweep`` at 3 edges
+from a random start state                   every reset run starts with 1,500 to 2,500 cycles of random
+                                            traffic of every kind (codes, frames, partial passes,
+                                            THRESH writes, counter reads, garbage beats); on the
+                                            netlists the gate simulation adds three random power-up
+                                            states and all ones, from which ``start_up`` applies the
+                                            first reset
+in each cycle of a transfer between clocks  the pins fall at 16 offsets (-10 to +5 ``clk_core``
+                                            cycles) around each of a THRESH write, a counter read and a
+                                            CONTROL write, so that each domain's entry edge falls in
+                                            every cycle of the transfer and on both sides of it; the
+                                            SLVERR window's two edges are hit and counted
+an access in the first cycle after reset    after a core reset, beat 0, a frame code and a core register
+                                            access are presented in the first cycle after it; after a
+                                            control reset, an AXI access; ``bist_en`` raised in the
+                                            first cycle after a core reset; at the tile, a pixel in the
+                                            first cycle after release (``reset_sweep``)
+a core reset in mid-pass                    ``reset_core``'s last case: reset after beat 109 of a
+                                            frequency 1 pass, the DMA going on without ``dma_sof``; no
+                                            result, ``EVENTS.dropped``, and the next ``dma_sof`` frame
+                                            exact (review S2)
+a core reset in BIST                        ``reset_core`` and ``reset_both``: ``bist_en`` held high
+                                            through the reset with a write command in every cycle
+paths through the reset's own logic         ``make check-reset-arcs``: every path from a synchronizer
+                                            through a clear arc, timed flat on the final netlists with
+                                            sign-off's parasitics (review S3); with the synchronous
+                                            scheme, every reset path is an ordinary data path that
+                                            sign-off's timing covers
+=========================================== ============================================================
 
 Three control mutants of the sign-off draw only open a clock gate where the
 rules in "Modes, scan and clock gating" say that its registers hold. Two sit

@@ -21,10 +21,21 @@ TOP_VIEWS = -lib $(SRAM_SLOW_LIB) -lib $(TILE_SLOW_LIB)
 .PHONY: checks checks-tile checks-top check-faults
 .PHONY: check-fanout-tile check-xcheck-tile check-xcheck-tile-synth check-scan-tile check-latency-tile
 .PHONY: check-fanout-top check-xcheck-top check-xcheck-top-synth check-scan-top check-latency-top check-flat-timing
+.PHONY: check-floorplan-tile check-floorplan-top
 
 checks: checks-tile checks-top check-flat-timing check-reset-arcs
-checks-tile: check-fanout-tile check-xcheck-tile check-scan-tile check-latency-tile
-checks-top: check-fanout-top check-xcheck-top check-scan-top check-latency-top
+checks-tile: check-fanout-tile check-xcheck-tile check-scan-tile check-latency-tile check-floorplan-tile
+checks-top: check-fanout-top check-xcheck-top check-scan-top check-latency-top check-floorplan-top
+
+# Floorplan, macros, supplies, scan and utilization, judged on the placed
+# databases from which the final layouts grew
+FLOORPLAN_CHECK = openroad -exit -no_init -no_splash -threads 2 -python scripts/check_floorplan.py
+
+check-floorplan-tile:
+	$(FLOORPLAN_CHECK) ire_tile $(CHECK_TILE_BASE)/3_place.odb
+
+check-floorplan-top:
+	$(FLOORPLAN_CHECK) ire_top $(CHECK_TOP_BASE)/3_place.odb
 
 # Check the tile
 check-fanout-tile:
