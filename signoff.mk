@@ -3,10 +3,15 @@
 # make signoff rebuilds the tile and the top to GDS where their inputs have
 # changed, runs the sign-off command on each level in both modes and then the
 # project's own checks. Each verdict is written to build/signoff/NAME.verdict;
-# the target fails unless every level passes.
+# the target fails unless every level passes. SIGNOFF_FLAGS passes options to
+# every sign-off run: the release is signed off with
+#   make signoff SIGNOFF_FLAGS="--release --record"
+# which applies the release bars (nothing may be open) and writes the figures
+# that later runs are held to into runs/signoff.csv.
 
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_LEVELS = ire_tile ire_top
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-tile signoff-top signoff-verdicts
 
@@ -18,7 +23,7 @@ signoff: signoff-tile signoff-top
 define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "[signoff] $(1) started $$(date -u '+%H:%M:%S')"
-	-signoff run signoff/$(1).toml > $(SIGNOFF_OUT)/$(1).log 2>&1
+	-signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(1).log 2>&1
 	@tail -n 1 $(SIGNOFF_OUT)/$(1).log | tee $(SIGNOFF_OUT)/$(1).verdict
 endef
 
@@ -45,3 +50,10 @@ signoff-record-tile: $(BUILD)/ire_tile/stamp/finish $(BUILD)/ire_tile/stamp/abst
 
 signoff-record-top: $(BUILD)/ire_top/stamp/fix
 	signoff run signoff/ire_top.toml --record
+
+# Sign-off's netlist and parasitics of one level alone (a few minutes), so that
+# the own checks, which read them, can run ahead of a full sign-off; the full
+# run writes the same files again from the same database
+.PHONY: signoff-parasitics-ire_tile signoff-parasitics-ire_top
+signoff-parasitics-%:
+	signoff run signoff/$*.toml --only parasitics --out $(SIGNOFF_OUT)/$*
