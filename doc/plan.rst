@@ -1024,9 +1024,30 @@ layers.
 RTL freeze
 ==========
 
-The RTL is frozen at commit d62ec72, the last commit that changed the logic
-in ``rtl/``. Later commits there add only assertions.
-Its benches pass at both levels, with coverage of 100% of lines and branches
-at the tile and 99.8% of lines and 99.6% of branches at the top, and coverage
-runs in CI. From here on a change to ``rtl/`` needs a reason from a report, a
-review finding or a failing test, and its commit message gives it.
+The RTL was first frozen at commit d62ec72. It was opened again for these
+changes, each with the reason that its commit gives:
+
+=========== ==================================================================
+Commit      Change and reason
+=========== ==================================================================
+1296810,    copies of the CORDIC's start flag (the tile's fanout target, run
+27a5dce,    t13); then of the sign of y and the rotating flag, kept apart
+ef4448e     through synthesis (21 loads on the final tile)
+14999e4     a register for each bank's BIST read data beside its SRAMs (the
+            read-back path, the top's worst setup path from run r2 to r32)
+cc0e4ab     synchronous resets through two levels of registered copies (the
+            paths through clear pins, 4.4 ns late on run r32; review S3)
+aabc9bd,    assertions only, for the three mutants that open a clock gate
+1b460f3
+bc93d6a     a core register reads 0 while the core is in reset (a failing
+            run of the top bench's reset model)
+e8c273c     three reset copies of the BIST read-back register of its own (the
+            trial top's global-route overflow in the north pin channel,
+            run r33)
+=========== ==================================================================
+
+The RTL is frozen again at commit e8c273c, the last commit that changed
+``rtl/``, and the release run is built from it. Its benches pass at both
+levels; the coverage of the release run's sign-off is in the README. From
+here on a change to ``rtl/`` needs a reason from a report, a review finding
+or a failing test, and its commit message gives it.
