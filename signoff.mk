@@ -4,10 +4,8 @@
 # changed, runs the sign-off command on each level in both modes and then the
 # project's own checks. Each verdict is written to build/signoff/NAME.verdict;
 # the target fails unless every level passes. SIGNOFF_FLAGS passes options to
-# every sign-off run: the release is signed off with
-#   make signoff SIGNOFF_FLAGS="--release --record"
-# which applies the release bars (nothing may be open) and writes the figures
-# that later runs are held to into runs/signoff.csv.
+# every sign-off run; make release records each level's figures and then
+# signs both off with the release bars (nothing may be open).
 
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_LEVELS = ire_tile ire_top
@@ -42,14 +40,23 @@ signoff-verdicts:
 	done; \
 	exit $$status
 
-# Record the main figures of a passing level in runs/signoff.csv, which the
-# record check compares every later run against
-.PHONY: signoff-record-tile signoff-record-top
+# Record the main figures of a level in runs/signoff.csv, which the record
+# check compares every later run against. Sign-off takes --record only in a
+# run of its own, so this runs just the checks that give the recorded figures
+# (4 to 5 minutes for the tile), leaving out DRC and LVS.
+RECORD_CHECKS = bench,size,structure,placement,routing,power,slack,constrained,exceptions
+.PHONY: signoff-record-tile signoff-record-top release
 signoff-record-tile: $(BUILD)/ire_tile/stamp/finish $(BUILD)/ire_tile/stamp/abstract
-	signoff run signoff/ire_tile.toml --record
+	signoff run signoff/ire_tile.toml --record --only $(RECORD_CHECKS) --out $(SIGNOFF_OUT)/record/ire_tile
 
 signoff-record-top: $(BUILD)/ire_top/stamp/fix
-	signoff run signoff/ire_top.toml --record
+	signoff run signoff/ire_top.toml --record --only $(RECORD_CHECKS) --out $(SIGNOFF_OUT)/record/ire_top
+
+# A release: both layouts built, their figures recorded, then both levels
+# signed off with the release bars and the own checks run
+release: $(BUILD)/ire_tile/stamp/finish $(BUILD)/ire_tile/stamp/abstract $(BUILD)/ire_top/stamp/fix
+	$(MAKE) --no-print-directory signoff-record-tile signoff-record-top
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # Sign-off's netlist and parasitics of one level alone (a few minutes), so that
 # the own checks, which read them, can run ahead of a full sign-off; the full
