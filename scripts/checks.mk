@@ -116,6 +116,9 @@ check-faults:
 	  -fault tests/faults/scan_skip_flop.tcl $(FAULT_DB),forks at)
 	$(call expect_failure,scan_enable_low,scripts/scan_shift.tcl -out $(CHECKS_OUT)/faults/scan_enable \
 	  -fault tests/faults/scan_enable_low.tcl $(FAULT_DB),BROKEN)
+	$(call expect_failure,clock_net_unannotated,tests/faults/cut_clock_net.sh $(TILE_CHECK_SPEF) $(CHECKS_OUT)/faults/cut.spef \
+	  && scripts/clock_latency.tcl -out $(CHECKS_OUT)/faults/latency_cut -spef $(CHECKS_OUT)/faults/cut.spef $(TILE_CHECK_DB),\
+	  clock nets have no parasitics)
 	$(call expect_failure,clock_delay_chain,scripts/clock_latency.tcl -out $(CHECKS_OUT)/faults/latency \
 	  -fault tests/faults/clock_delay_chain.tcl $(FAULT_DB),exceeds the limit)
 	$(call expect_failure,scan_enable_late,scripts/scan_shift.tcl -out $(CHECKS_OUT)/faults/scan_late \

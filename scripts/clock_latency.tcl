@@ -75,6 +75,50 @@ if {[catch {
     set sinks [dict values $unique]
     puts "Found [llength $sinks] clock pins of registers and macros"
 
+    # With extracted parasitics, every net of the clock network must be
+    # annotated: walk back from each sink through the pins that carry a
+    # clock, and fail on a driver that the SPEF left out
+    if {$option(spef) ne ""} {
+        with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+        set unannotated {}
+        foreach line [split $report "\n"] {
+            # The report escapes a slash inside a flat name, get_full_name does not
+            set name [string map [list "\\/" "/"] [string trim $line]]
+            if {$name ne "" && ![string match "Found *" $name]} {
+                dict set unannotated $name 1
+            }
+        }
+        set seen {}
+        set missing {}
+        set queue $sinks
+        while {[llength $queue] > 0} {
+            set pin [lindex $queue end]
+            set queue [lrange $queue 0 end-1]
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [dict exists $seen [get_full_name $net]]} {
+                continue
+            }
+            dict set seen [get_full_name $net] 1
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                if {[dict exists $unannotated [get_full_name $driver]]} {
+                    lappend missing "[get_full_name $net] (driven by [get_full_name $driver])"
+                }
+                foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+                    if {[llength [get_property $input clocks]] > 0} {
+                        lappend queue $input
+                    }
+                }
+            }
+        }
+        puts "Clock network: [dict size $seen] nets, [llength $missing] without parasitics"
+        if {[llength $missing] > 0} {
+            foreach net [lrange $missing 0 9] {
+                puts "  no parasitics on $net"
+            }
+            error "[llength $missing] clock nets have no parasitics in $option(spef)"
+        }
+    }
+
     # Measure each pin's late arrival of the rising edge, adding the inside of blocks
     foreach pin $sinks {
         set clocks [get_property $pin clocks]
