@@ -876,25 +876,24 @@ committed generator writes its vectors into ``tests/cases/``: 8 strips,
 The top testbench, ``ire_top_tb``, is written from the specification, not from the
 RTL. Its twelve runs finish within 40 s together.
 
-================================ ==================================================================
-Run                              Checks
-================================ ==================================================================
-``workload``                     sustained stream, every result bit for bit, prints
-                                 ``FIGURE results_per_kcycle`` (at least 500)
-``backpressure`` (seeds 1, 2)    random stalls on both links, no result lost, duplicated or
-                                 reordered
-``codes``                        codes with ``dma_sof``, in mid-frame, twice, never, back to back,
-                                 overflow and flush
-``thresholds`` (and seed 7)      threshold writes under sustained traffic, every pixel of the
-                                 passes on either side bit for bit
-``bist`` (and seed 8)            BIST entered and left in mid-traffic, macro access rule,
-                                 read-back back to back on all eight SRAMs
-``reset_core``, ``reset_ctrl``,  each reset alone and both together; see the reset record below
-``reset_both``
-``registers``                    handshake orders, a read and a write of one register together,
-                                 write strobes, unmapped addresses, clear against increment,
-                                 SLVERR during a core reset
-================================ ==================================================================
+====================================== ==================================================================
+Run                                    Checks
+====================================== ==================================================================
+``workload``                           sustained stream, every result bit for bit, prints
+                                       ``FIGURE results_per_kcycle`` (at least 500)
+``backpressure`` (seeds 1, 2)          random stalls on both links, no result lost, duplicated or
+                                       reordered
+``codes``                              codes with ``dma_sof``, in mid-frame, twice, never, back to back,
+                                       overflow and flush
+``thresholds`` (and seed 7)            threshold writes under sustained traffic, every pixel of the
+                                       passes on either side bit for bit
+``bist`` (and seed 8)                  BIST entered and left in mid-traffic, macro access rule,
+                                       read-back back to back on all eight SRAMs
+``reset_core``, ``_ctrl``, ``_both``   each reset alone and both together; see the reset record below
+``registers``                          handshake orders, a read and a write of one register together,
+                                       write strobes, unmapped addresses, clear against increment,
+                                       SLVERR during a core reset
+====================================== ==================================================================
 
 The tile testbench, ``ire_tile_tb``, prints ``FIGURE latency_cycles``. Its
 eleven runs:
@@ -1027,24 +1026,27 @@ RTL freeze
 The RTL was first frozen at commit d62ec72. It was opened again for these
 changes, each with the reason that its commit gives:
 
-=========== ==================================================================
-Commit      Change and reason
-=========== ==================================================================
-1296810,    copies of the CORDIC's start flag (the tile's fanout target, run
-27a5dce,    t13); then of the sign of y and the rotating flag, kept apart
-ef4448e     through synthesis (21 loads on the final tile)
-14999e4     a register for each bank's BIST read data beside its SRAMs (the
-            read-back path, the top's worst setup path from run r2 to r32)
-cc0e4ab     synchronous resets through two levels of registered copies (the
-            paths through clear pins, 4.4 ns late on run r32; review S3)
-aabc9bd,    assertions only, for the three mutants that open a clock gate
-1b460f3
-bc93d6a     a core register reads 0 while the core is in reset (a failing
-            run of the top bench's reset model)
-e8c273c     three reset copies of the BIST read-back register of its own (the
-            trial top's global-route overflow in the north pin channel,
-            run r33)
-=========== ==================================================================
+========================= ==========================================================
+Commits                   Change and reason
+========================= ==========================================================
+1296810, 27a5dce, ef4448e copies of the CORDIC's start flag (the tile's fanout
+                          target, run t13), then of the sign of y and the rotating
+                          flag, kept apart through synthesis (21 loads on the
+                          final tile)
+14999e4                   a register for each bank's BIST read data beside its
+                          SRAMs (the read-back path, the top's worst setup path
+                          from run r2 to r32)
+cc0e4ab                   synchronous resets through two levels of registered
+                          copies (the paths through clear pins, 4.4 ns late on
+                          run r32; review S3)
+aabc9bd, 1b460f3          assertions only, for the three mutants that open a
+                          clock gate
+bc93d6a                   a core register reads 0 while the core is in reset (a
+                          failing run of the top bench's reset model)
+e8c273c                   three reset copies of the BIST read-back register of its
+                          own (the trial top's global-route overflow in the north
+                          pin channel, run r33)
+========================= ==========================================================
 
 The RTL is frozen again at commit e8c273c, the last commit that changed
 ``rtl/``, and the release run is built from it. Its benches pass at both

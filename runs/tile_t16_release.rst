@@ -55,12 +55,53 @@ second round, 0.3 ns margin     +0.234       +0.129
 The first round still missed on the same path, behind the same buf_1
 (1.06 ns), which its repair on the draft's figures had not touched. The
 second round repaired on the routed figures and held. The ECO took
-9,019 s in all on 8 threads, finishing 306 s and the views 147 s. Its
-sign-off then passed slack on every item: setup +0.235 ns at slow and hold
-+0.109 ns at fast in func, +0.105 ns in shift; bench, structure,
-placement, antenna, grid, crossings, coverage, parasitics, electrical,
-mutants, corners and equivalence passed too before this record was
-written, and the rest of that sign-off run was still going.
+9,019 s in all on 8 threads, finishing 306 s and the views 147 s.
+
+Sign-off
+--------
+
+Three sign-off runs read this tile, at commits 03384dd to 2e38d2f, which
+change no input of its stages:
+
+====================================== ========= ==================================================
+Run                                    Wall time Verdict
+====================================== ========= ==================================================
+``signoff run``, from make signoff     36 min    FAIL on record alone (13 of 15 items): its
+                                                 figures were held to run t14's, setup +0.235
+                                                 against +0.064 ns, wire length 1.518 against
+                                                 1.624 m
+``--record --only`` nine checks        4.6 min   the checks that give the recorded figures;
+                                                 written to ``runs/signoff.csv`` (sign-off takes
+                                                 --record only in a run of its own)
+``--release``                          30 min    SIGNOFF PASS: 30 checks passed, record 15 of 15
+====================================== ========= ==================================================
+
+The release run was made while ``signoff/pending`` still held the two
+rows of the project's own checks that wait for the top (flat timing and
+the reset-arc timing); sign-off reads only rows of its own checks.
+
+================================ =====================================================
+Figure (``--release`` run)        Value
+================================ =====================================================
+setup, func                      +0.235 ns at slow, +1.445 ns at fast
+hold, func                       +0.405 ns at slow, +0.109 ns at fast
+hold, shift                      +0.179 ns at slow, +0.105 ns at fast
+clock arrival (mean, slow)       1.761 ns; skew 0.413 ns; port-register skew 0.138 ns
+DRC and LVS                      0 violations (DRC 1,970 s); LVS clean
+IR drop                          0.07% on VDD and VSS, static at 24.26 mW
+coverage                         100% of lines and branches
+mutants                          30 of 30, and 19 of 20 control mutants caught
+gate simulation                  22 of 22 (11 runs on the synthesized and the final
+                                 netlist, from random starts and all ones)
+cells                            38,774 at synthesis, 38,222 placed; 62.5% final
+die                              1239.36 x 665.28 um (824,521 um2)
+================================ =====================================================
+
+The project's own checks on this tile: fanout 19 (``stage[12]``, FANOUT
+PASS), floorplan (58.5% at placement, all items), four-state (XCHECK PASS),
+scan shift through 8 chains of 342 flops (SCAN SHIFT PASS), and clock latency
+1.610 to 2.044 ns with 0.434 ns of skew over 782 clock nets, all annotated
+(CLOCK LATENCY PASS).
 
 905 of the tile's 1,505 buf_1 repeaters drive 8 loads or more, or span
 over 150 um, which is what makes a new routing move paths this far.
