@@ -61,6 +61,10 @@ release: $(BUILD)/ire_tile/stamp/finish $(BUILD)/ire_tile/stamp/abstract $(BUILD
 # Sign-off's netlist and parasitics of one level alone (a few minutes), so that
 # the own checks, which read them, can run ahead of a full sign-off; the full
 # run writes the same files again from the same database
+# (make applies no pattern rule to a phony target, so each level has its own)
 .PHONY: signoff-parasitics-ire_tile signoff-parasitics-ire_top
-signoff-parasitics-%:
-	signoff run signoff/$*.toml --only parasitics --out $(SIGNOFF_OUT)/$*
+signoff-parasitics-ire_tile:
+	signoff run signoff/ire_tile.toml --only parasitics --out $(SIGNOFF_OUT)/ire_tile
+
+signoff-parasitics-ire_top:
+	signoff run signoff/ire_top.toml --only parasitics --out $(SIGNOFF_OUT)/ire_top
