@@ -37,11 +37,11 @@ from = ["rst_core_n", "rst_ctrl_n"]
 modes = ["func"]
 reason = "each reset pin is asserted and released through a two-stage synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ctrl_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both synchronizers, and the tester holds the reset pins steady while the chains shift"
+# In test mode both pins bypass their synchronizers into the top's reset
+# copies, and the tester holds them steady while the chains shift. Since
+# every flop takes its reset synchronously, that bypass ends in the D input
+# of a copy register and shows as no crossing in either mode (the shift
+# mode only shifts chains and is not searched), so it has no entry here.
 
 # Scan
 [[inserted]]

@@ -52,8 +52,76 @@ set hold_margin 0.12
 set ::ire_port_margin 0.39
 set ::ire_wire_delay 0.0002
 
+# SRAM outputs near their capacitance limit (C)
+# The ECO stage buffers an SRAM output when its figures before routing put
+# it over its limit; routing then lengthened two such wires, to 75 and
+# 68 fF against 64 at sign-off (top run r34). Here each SRAM output is
+# judged on its routed wires made 20% heavier, for what routing the top
+# again moves, before the edits free any wire.
+proc fix_heavy_sram_outputs { factor } {
+  set block [ord::get_db_block]
+  set scale [expr {1.12 * $factor}]
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $::env(RESULTS_DIR)/6_fix_heavy_slow.spef
+  adjust_rc -cc_factor 1 -gndc_factor 1
+  read_spef -corner slow $::env(RESULTS_DIR)/6_fix_heavy_slow.spef
+  sta::with_output_to_variable report {
+    report_check_types -max_capacitance -violators
+  }
+  read_spef -corner slow $::env(RESULTS_DIR)/6_fix_before_slow.spef
+  set pins {}
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if { $iterm == "NULL" || ![string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]] ||
+         ![$iterm isOutputSignal] || [lsearch -exact $pins $iterm] >= 0 } {
+      continue
+    }
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+# A delay cell in front of a macro pin goes to that pin. Put at the
+# macro's origin, as ire_insert_before places it, the delay cells of top run
+# r34 drove 115 to 320 um of wire to SRAM pins, at up to 1.42 ns of slew
+# at sign-off against 0.60.
+proc fix_hold_cells_to_pins { suffix } {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match *_$suffix [$inst getName]] } {
+      continue
+    }
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if { [$load getInst] != $inst && [[[$load getInst] getMaster] isBlock] } {
+        lassign [$load getAvgXY] ok x y
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        incr moved
+      }
+    }
+  }
+  puts "ECO: $moved delay cells moved to the macro pins that they drive"
+}
+
+set heavy_outputs [fix_heavy_sram_outputs 1.2]
+
 # Note each cell's master and each net, then open the layout for edits
 ire_open_edits before
+
+# Buffer the heavy SRAM outputs at their pins (C)
+foreach iterm $heavy_outputs {
+  set net [$iterm getNet]
+  set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+  lassign [$iterm getAvgXY] ok x y
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  ire_buffer_loads $net $loads sg13g2_buf_4 [regsub -all {[^A-Za-z0-9_]} $pin_name _]_fix_buffer $x $y
+  puts "ECO: $pin_name buffered at its pin"
+}
+puts "ECO: [llength $heavy_outputs] SRAM outputs buffered at their pins"
+ire_new_net_loads
 
 # Feed late port-register groups from higher up (P)
 ire_late_groups $port_limit
@@ -65,6 +133,7 @@ ire_new_net_loads
 
 # Delay data pins within the hold margin (H)
 ire_hold_cells $hold_margin fix_hold
+fix_hold_cells_to_pins fix_hold
 ire_new_net_loads
 set ::ire_port_pins [ire_port_clock_pins]
 ire_report 6_fix_after_edits
