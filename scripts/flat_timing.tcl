@@ -109,7 +109,7 @@ proc reset_arc_slack {check} {
     }
     if {$worst == 1e30} {
         puts "No path runs through a clear arc"
-        return 0.0
+        return ""
     }
     return $worst
 }
@@ -224,8 +224,12 @@ if {[catch {
         }
         set worst [reset_arc_slack $check]
         set kind [expr {$check eq "max" ? "setup" : "hold"}]
-        puts [format "Worst %s slack through the clear arcs %.3f ns" $kind $worst]
-        if {$worst < 0} {
+        if {$worst eq ""} {
+            puts "Worst $kind slack through the clear arcs: none, since no path runs through one"
+        } else {
+            puts [format "Worst %s slack through the clear arcs %.3f ns" $kind $worst]
+        }
+        if {$worst ne "" && $worst < 0} {
             puts "RESET ARC TIMING FAIL"
             exit 1
         }
