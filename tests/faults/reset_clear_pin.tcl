@@ -13,4 +13,10 @@ set fault_pin [get_pins $fault_name/RESET_B]
 disconnect_pin [get_nets -of_objects $fault_pin] $fault_pin
 connect_pin $fault_net $fault_pin
 set_assigned_delay -cell -from $fault_pin -to [get_pins $fault_name/Q] 5.0
+
+# The clear pin kept the constant of its tie, which disables the clear arc,
+# since the timer does not propagate constants again after connect_pin: a
+# case analysis set and unset on the pin makes it
+set_case_analysis 1 $fault_pin
+unset_case_analysis $fault_pin
 puts "Cleared $fault_name from [get_full_name $fault_net], clear arc 5 ns"
