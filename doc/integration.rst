@@ -68,25 +68,25 @@ They are the same in both modes. ``scripts/clock_reference.tcl`` measures the
 reference, and ``make handoff`` stops if its register is not the one that
 sign-off used.
 
-======== ====== ======== ========= ======== ============================================= ====== ======
-Level    Corner Clock    Registers Mean, ns Reference register                            Early  Late
-======== ====== ======== ========= ======== ============================================= ====== ======
-ire_top  slow   clk_core      2486   3.1428 ``u_collector/g_entry[6].stored[47]$_DFF_P_`` 2.9857 3.3000
-ire_top  slow   clk_ctrl        62   3.6210 ``u_regs/thresh_part[0]$_DFFE_PN0P_``         3.5018 3.8704
-ire_top  fast   clk_core      2486   1.3476 ``u_collector/g_entry[3].stored[9]$_DFF_P_``  1.2802 1.4150
-ire_top  fast   clk_ctrl        62   1.5637 ``u_regs/thresh_part[0]$_DFFE_PN0P_``         1.5049 1.6633
-ire_tile slow   clk_core      2719   1.8385 ``u_cordic/x_far[10]$_DFF_P_``                1.7470 1.9308
-ire_tile fast   clk_core      2719   0.7830 ``u_cordic/y_far[6]$_DFF_P_``                 0.7438 0.8221
-======== ====== ======== ========= ======== ============================================= ====== ======
+======== ====== ======== ========= ======== ================================================ ====== ======
+Level    Corner Clock    Registers Mean, ns Reference register                               Early  Late
+======== ====== ======== ========= ======== ================================================ ====== ======
+ire_top  slow   clk_core      2658 2.7973   ``u_collector/g_entry[23].stored[40]$_DFF_P_``   2.6577 2.9374
+ire_top  slow   clk_ctrl        68 3.2255   ``u_regs/axi_rdata[6]$_SDFF_PP0_``               3.1274 3.4566
+ire_top  fast   clk_core      2658 1.1867   ``u_collector/pick[46]$_SDFF_PN0_``              1.1280 1.2468
+ire_top  fast   clk_ctrl        68 1.3895   ``u_regs/axi_rdata[6]$_SDFF_PP0_``               1.3473 1.4892
+ire_tile slow   clk_core      2736 1.7609   ``u_refit/stored_carry_i[9]$_DFF_P_``            1.6728 1.8489
+ire_tile fast   clk_core      2736 0.7471   ``u_cordic/product_carry[25]$_DFF_P_``           0.7098 0.7845
+======== ====== ======== ========= ======== ================================================ ====== ======
 
-The figures are those of top run r32 and tile run t14. The top's figures at
+The figures are those of top run r35 and tile run t16. The top's figures at
 the typical corner, in ``clock_reference.txt``, rest on the SRAM's typical
 view and are estimates. For example, the DMA link's 3.00 ns input budget becomes
-``set_input_delay -clock clk_core -max 6.3000`` at slow, and the result
+``set_input_delay -clock clk_core -max 5.9374`` at slow, and the result
 link's 2.70 ns output budget becomes ``set_output_delay -clock clk_core
--max -0.6000``. Timed with the top's netlist and slow SPEF on run r32,
+-max -0.2374`` (run r35). Timed with the top's netlist and slow SPEF on run r32,
 ``ire_top_func_slow.sdc`` gave sign-off's slack within 1 ps at every port
-that sign-off records.
+that sign-off records; that comparison has not been repeated on run r35.
 
 Timing views
 ------------
@@ -105,7 +105,9 @@ The tile's Liberty views come from its abstract stage, which extracts the
 routed tile with the kit's rules and scales the capacitance for the one
 corner loaded, as sign-off does. Written from the flow's nominal extraction
 instead, the slow view's outputs came out 0.10 to 0.23 ns optimistic against
-the tile's sign-off (tile run t14).
+the tile's sign-off (tile run t14). Each corner's view is written in a
+session of its own, so that the fast view does not take the slow corner's
+delays.
 
 Rebuilding and checking
 -----------------------
@@ -117,8 +119,9 @@ Rebuilding and checking
     make handoff-check
 
 ``HANDOFF_FROM`` names another build folder to take the views from, and
-``build/handoff_work/`` keeps each step's log. On run r32, the commands above
-took 3 min 31 s for ``make handoff`` and 1 min 4 s for ``make handoff-check``. ``make
+``build/handoff_work/`` keeps each step's log. On runs r35 and t16, the
+commands above took about 2 min 40 s for ``make handoff`` and 45 s for
+``make handoff-check``, and every read-back check passed. ``make
 handoff-check-faults`` shows each check and each guard of ``make handoff``
 failing on a broken view.
 
@@ -148,10 +151,13 @@ sign-off met setup, the path inside the block is shorter than *P* - *D* +
 the worst path of each endpoint. An input whose worst path ends where
 another path is worse is therefore listed with a better slack, or not at
 all. This happened to 4 inputs at slow and 5 at fast on run r32 (``dma_sof``,
-``axi_wvalid``, ``axi_wstrb[0]``, ``axi_araddr[3]``). The reset inputs are
+``axi_wvalid``, ``axi_wstrb[0]``, ``axi_araddr[3]``). On run r35 the inputs'
+``-max`` slack in the view lay from 1.601 ns below to 0.345 ns above
+sign-off's at slow and from 0.533 ns below to 0.156 ns above at fast, each
+within its bound. The reset inputs are
 skipped, because their ``set_max_delay -ignore_clock_latency`` has no
-counterpart in the view. On run r32 the outputs agreed within 0.041 ns at
-slow and 0.036 ns at fast.
+counterpart in the view. On run r35 the outputs agreed within 0.048 ns at
+slow and 0.034 ns at fast.
 
 The views are of the function mode only. Scan shift runs from the tester at
 25 MHz, so you time it with the netlist and the shift SDC.
@@ -191,15 +197,18 @@ The port budgets count from the clock reference: the arrival at the
 register nearest the mean clock arrival of the top's own registers (the
 table under "Constraints" above). Clock the neighbors' registers that talk
 to the block at that insertion delay, measured from the block's clock pin,
-and the budgets hold as written. On run r32 the reference was 3.143 ns at
-slow and 1.348 ns at fast for ``clk_core``, and 3.621 ns and 1.564 ns for
-``clk_ctrl``.
+and the budgets hold as written. On run r35 the reference was 2.798 ns at
+slow and 1.187 ns at fast for ``clk_core``, and 3.292 ns and 1.418 ns for
+``clk_ctrl`` (the register's own arrival; the means were 3.226 and
+1.390 ns).
 
 At the slow corner the insertion delay from the ``clk_core`` pin is at most
-4.6 ns to any flop or SRAM, tiles included. On run r32 it was 2.99 to
-3.88 ns at the top's registers, 2.98 to 3.07 ns at the SRAMs and up to
-4.03 ns inside the tiles, and 3.40 to 3.92 ns for ``clk_ctrl``. The skew of
-the top's port registers is within sign-off's 0.5 ns.
+4.6 ns to any flop or SRAM, tiles included. On run r35 with tile run t16 it
+was 2.67 to 3.37 ns at the top's registers, 2.58 to 2.69 ns at the SRAMs
+and up to 3.74 ns inside the tiles, and 3.13 to 3.50 ns for ``clk_ctrl``
+(``scripts/clock_latency.tcl``). Inside the tile it is 1.61 to 2.04 ns from
+its own clock pin, with 0.43 ns of skew. The skew of the top's port
+registers is 0.364 ns at sign-off, within its 0.5 ns.
 
 Resets
 ======
@@ -238,7 +247,8 @@ sustained stream (500 results per 1,000 cycles in the top testbench's
 workload). A pixel's result leaves its tile 29 cycles after the SRAM read of
 its last subframe, equal for every pixel. No data flop drives more than 20
 loads: the project's fanout check counts loads through buffers and
-inverters, scan inputs included, on each level's final netlist.
+inverters, scan inputs included, on each level's final netlist. The largest
+is 19 at both levels (``stage[12]`` in the tile, run t16; the top, run r35).
 
 Power
 =====
@@ -253,9 +263,9 @@ signal routes off the crossings that you use for supply.
 The specification's static IR-drop limit of 3% per rail is shared out
 between the levels, 1.5% inside the tile and 1.5% in the top, measured from
 the TopMetal2 crossings. The drop in the chip's own grid up to those
-crossings is not part of the block's 3%. On run r32 the top dropped 0.07%
-on VDD and 0.09% on VSS at 144.3 mW in the workload, and the tile 0.08% and
-0.07% at 24.2 mW (tile run t13).
+crossings is not part of the block's 3%. On run r35 the top dropped 0.08%
+on VDD and 0.07% on VSS at 144.9 mW in the workload (118.6 mW of it in the
+SRAMs), and the tile (run t16) 0.07% on each rail at 24.3 mW.
 
 Test
 ====
@@ -277,9 +287,12 @@ edge *n* + 3.
 Status
 ======
 
-The design is not yet signed off in the way that the specification counts
-it: one ``make signoff`` from an empty build folder at one commit. Figures
-named above come from the runs given with them; the top of run r32 and the
-tile of run t14 predate the synchronous reset, the BIST read register and
-the CORDIC copies, and the release run replaces them. Figures at the typical
+Both levels are signed off with the release bars: tile run t16 and top run
+r35, built by one ``make signoff`` from an empty build folder (the top's
+late ECO run again alone after a fix of its rules), and every own check
+passes on them, flat timing across the levels included (setup +0.073 ns at
+slow, hold +0.068 ns at fast). Figures named above come from the runs given
+with them; those of runs r32, t13 and t14 describe the tile and top before
+the synchronous reset, the BIST read register and the CORDIC copies, and
+are given where no newer measurement exists. Figures at the typical
 corner rest on the SRAM's typical-only view and are estimates.

@@ -926,7 +926,8 @@ Sign-off's bench item runs every bench run on the RTL; its gate simulation
 runs every one of them again on the synthesized netlist and on the final
 netlist of the signed-off layout, from three random starts and from all
 ones, at each level. So every run named here also runs on the final
-netlists of both levels.
+netlists of both levels: in the release run's sign-off, 22 of 22 items at
+the tile (run t16) and 24 of 24 at the top (run r35).
 
 =========================================== ============================================================
 Requirement                                 Run and what it checks
@@ -1009,8 +1010,12 @@ between pixels.
 The RTL assertions catch all three in the tile bench, and sign-off's fault
 check plants them from ``tests/faults/``. The mutant check reads the RTL
 without assertions, and its proof takes free inputs at the tile and does
-not finish at the top, so the three stay survivors: 18 of 20 control
-mutants are caught at the tile and 19 of 20 at the top.
+not finish at the top, so a drawn one stays a survivor. In the release
+run's sign-off (tile run t16, top run r35) the tile's draw holds one of
+them, the compare for subframe 6, and catches 19 of 20 control mutants; the
+top's draw holds none of them and catches 20 of 20 (19 by a failing run,
+one by a run that hangs, and one more set aside by sign-off's proof and
+replaced).
 
 The project's own scripts cover the rest: the scan shift simulation through
 every chain (which also checks that no SRAM enable rises in shift mode), a

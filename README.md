@@ -9,154 +9,131 @@ lower median of their residuals, refits the phasor and returns its phase,
 amplitude and survivor mask. The block is built on IHP SG13G2 at 133 MHz as
 four hardened tiles (`ire_tile`) under a hardened top (`ire_top`).
 
-![routed tile, run t9](runs/images/ire_tile_t9_route.png)
+<img src="runs/images/ire_top_r35_final.png" width="480" alt="signed-off top, run r35">
 
-The picture shows the tile routed in run t9, with the Metal5 grid straps
-across it. Run t13 repaired and routed it again in place.
+The top as signed off (run r35): the eight SRAMs in the middle band, the
+four tiles under the Metal5 and TopMetal1 grid, and the west and east
+strips of top logic.
 
-![routed top, run r32](runs/images/ire_top_r32_route.png)
+## Release 1.0
 
-The top as signed off in run r32: the eight SRAMs in the middle band, the
-four tiles as black boxes under the Metal5 and TopMetal1 grid, and the
-west and east strips of top logic.
+Release 1.0 is the commit tagged `v1.0`, whose figures are those of the
+release run below (tile run t16, top run r35). It delivers:
+
+- the specification (`doc/plan.rst`), the interface specification, the
+  review table, and the integration notes (`doc/integration.rst`) with the
+  release run's figures;
+- the bit-exact model and its vectors, the RTL, and both testbenches;
+- both hardened levels, built by `make signoff` and signed off by
+  `signoff run --release` at both levels with nothing open, and every own
+  check passing on them;
+- the hand-off views (`make handoff`: GDS with the tiles' and SRAMs' merged
+  in, LEF, Liberty at each corner, netlists, SPEF, standalone SDC and the
+  clock reference) and their read-back checks (`make handoff-check`).
+
+To rebuild it from an empty build folder: `make -j2 signoff` builds both
+levels and signs them off (on this machine about 3.6 hours for the tile,
+most of it its routing and two-round ECO, and 3.3 hours for the top,
+most of it its two ECO stages); `make release` then records both levels'
+figures and signs both off with the release bars (about 45 minutes); and
+`make handoff` and `make handoff-check` write and read back the views
+(about 3.5 minutes). What stays open is listed under Status.
 
 ## Status
 
-The design is not yet signed off. It is signed off when one `make signoff`
-from an empty build folder, at one commit, gives SIGNOFF PASS at both
-levels and every own check passes. That release run is under way: it began
-from an empty build folder at commit 628f3f6 and goes on at the later
-commits below, redoing only the stages whose inputs changed. Its tile
-(run t16) first came out of the timing ECO 0.38 ns short of setup, which
-sign-off confirmed; with the ECO as it now stands (commit 7ea6292, two
-rounds of repair and routing) the tile's sign-off passes slack at every
-corner in both modes (setup +0.235 ns at slow, hold +0.105 ns at fast),
-and that sign-off run, with its DRC and LVS, was still going when this
-landed. The top of the release run had reached placement.
+Both levels are signed off with the release bars, and every own check
+passes. The layouts come from the release run, one `make -j2 signoff` begun
+from an empty build folder at commit 628f3f6 and resumed at later commits,
+redoing only the stages whose inputs' content changed: tile run t16 and top
+run r34, whose late ECO stage alone ran again at commit 7fecd2d as run r35.
+No later commit changes an input of any stage.
 
-Earlier runs reached SIGNOFF PASS, but not in that way. The tile reached it
-in both modes at every corner (run t13, rebuilt from an empty build folder
-as run t14 at 8 threads). The top's signed-off layout, run r32, was stitched
-from three commits, the draft route of run r28 (commit 9d69428), the timing
-ECO of run r30 (commit 565eca3) and the late ECO of run r32 (commit
-2577c91), finished and renamed into the flow variant by hand, at 14 threads
-where the Makefile pinned 8. Its sign-off passed (setup +0.119 ns at slow,
-hold +0.069 ns at fast, DRC and LVS clean, IR drop 0.07% on VDD and 0.09% on
-VSS). On those runs the project's flat timing missed (-0.026 ns setup,
--0.007 ns hold), and the tile's fanout reached 21 against 20.
-
-Since then the RTL has changed, so none of those figures describes the
-current design:
-
-- every flop takes its reset synchronously, through two levels of
-  registered copies, after the paths through the clear pins were timed and
-  found 4.4 ns late (run r32);
-- each SRAM bank registers its BIST read data, so the read-back path that
-  was the top's worst from run r2 to r32 ends beside the SRAMs;
-- the CORDIC's start flag, sign and rotating flag have more copies, which
-  take the tile's worst data-flop fanout to 19 at placement (run t15);
-- the tile's outline and the top's strips are fixed at their run t15 and
-  r28 sizes.
-
-The table below still gives the figures of runs t13 (commit 5fff692, rebuilt
-as t14 at 179d4cc) and r32 (commit 2577c91, signed off from 4c71776) until
-the release run replaces them.
+- `ire_tile`, run t16: **SIGNOFF PASS with `--release`** (30 checks,
+  record 15 of 15), after `make signoff-record-tile`. Its first sign-off in
+  the run failed only the record check, which held it to run t14's figures.
+- `ire_top`, run r35: **SIGNOFF PASS with `--release`** (32 checks, record
+  16 of 16, 19 min), after `make signoff-record-top`. Run r34's sign-off had
+  failed electrical limits that the late ECO made or left (hold delay cells
+  at an SRAM's origin driving up to 320 um, two SRAM outputs at 75 and
+  68 fF against 64) and a crossing entry that matched nothing; the late
+  ECO's rules and the configuration were fixed (commit 7fecd2d) and that
+  stage alone ran again (`runs/top_r35_late_eco.rst`).
+- Own checks on r35 with t16 (`make checks`): fanout 19 at both levels,
+  four-state, scan shift, clock latency and floorplan at both levels, flat
+  timing in both modes at both corners (setup +0.073 ns at slow, hold
+  +0.068 ns at fast, func), and the reset-arc timing (no path runs through
+  a clear arc: the synchronizers reach 6 and 2 endpoints and no clear pin).
+  `make check-faults` shows each of them failing on a broken input.
+- `signoff/pending` is empty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 7.5 ns | tile +0.064 ns at sign-off; top +0.119 ns at sign-off (r32; r31 -0.051 ns); flat -0.026 ns on a scan input in func mode (r32; r31 -0.216 ns) | t13, r32, r31 |
-| Hold at fast | met | tile +0.125 ns at sign-off; top +0.069 ns at sign-off in both modes (r32; r31 -0.0003 ns); flat -0.007 ns at fast on `res_data[6]` (r32; r31 -0.011 ns) | t13, r32, r31 |
+| Core clock, setup at slow with OCV | 7.5 ns | tile +0.235 ns, top +0.073 ns at sign-off; flat +0.073 ns | t16, r35 |
+| Hold at fast | met | tile +0.109 ns func, +0.105 ns shift; top +0.068 ns in both modes; flat +0.068 ns | t16, r35 |
 | Latency, SRAM read to result | at most 31 cycles | 29 cycles, equal for every pixel | `ire_tile_tb` |
 | Throughput | 500 results per 1000 cycles | 500 | `ire_top_tb` workload |
-| Insertion delay | at most 4.6 ns | tile 1.704 to 2.075 ns, skew 0.371 ns; top up to 4.033 ns with the tiles' own trees, top registers 2.992 to 3.876 ns, SRAMs 2.982 to 3.068 ns, `clk_ctrl` 3.401 to 3.921 ns (`scripts/clock_latency.tcl` on the routed top); port-register skew within sign-off's 0.5 ns | t13, r32 |
-| Data-flop fanout | at most 20 loads | tile 19 on its final netlist (`stage[12]`); top 19 on its routed netlist | t16, r32 |
-| Tile utilization | 58% | 57.9% at placement, 62% final | t7, t13 |
-| Channel between tiles | at most 30 um | 28.8 um | r28 |
-| Top aspect | about 1.6:1 | 2897.28 x 1772.82 um, 1.63:1 | r28 |
-| Tile size | planned as measured; locked ceiling 36,000 | 35,332 final without buffers, 37,969 with them; sign-off's size check passes | t16 |
-| Static IR drop | 1.5% each level | tile 0.08% on VDD and 0.07% on VSS at 24.2 mW; top 0.07% on VDD and 0.09% on VSS | t13, r32 |
-| Scan chains | at most 400 flops, one domain | tile 8 chains of 339 or 340; top 8 own chains with the tiles' 32, flushed through a capture on the routed netlist with all 16 SRAM enables low | t13, r32 |
-| Global-route overflow | none | tile 0; top 0 | t13, r32 |
-| DRC and LVS | clean | tile 0 and 0; top 0 markers of 862 rules and LVS clean | t13, r32 |
+| Insertion delay | at most 4.6 ns | tile 1.610 to 2.044 ns, skew 0.434 ns; top up to 3.737 ns with the tiles' own trees, top registers 2.666 to 3.366 ns, SRAMs 2.579 to 2.687 ns, `clk_ctrl` 3.131 to 3.502 ns (`scripts/clock_latency.tcl`); port-register skew 0.364 ns at sign-off (0.5 allowed) | t16, r35 |
+| Data-flop fanout | at most 20 loads | 19 at the tile (`stage[12]`) and at the top, on the final netlists | t16, r35 |
+| Tile utilization | 58% | 58.5% at placement, 62.5% final | t16 |
+| Channel between tiles | at most 30 um | 28.8 um | r35 |
+| Top aspect | about 1.6:1 | 2897.28 x 1772.82 um, 1.63:1 | r35 |
+| Tile size | planned as measured; locked ceiling 36,000 | 38,774 cells at synthesis, 35,332 final without buffers; sign-off's size check passes | t16 |
+| Power at the workload | | top 144.9 mW (118.6 mW in the SRAMs, each tile 24.3 mW) | r35, t16 |
+| Static IR drop | 1.5% each level | tile 0.07% on VDD and VSS; top 0.08% on VDD, 0.07% on VSS | t16, r35 |
+| Scan chains | at most 400 flops, one domain | tile 8 chains of 342; top 8 own chains (68 on `clk_ctrl`, 379 or 380 on `clk_core`) with the tiles' 32, flushed on the final netlist | t16, r35 |
+| Global-route overflow | none | tile 0; top 0 | t16, r34 |
+| DRC and LVS | clean | tile 0 and clean; top 0 and clean | t16, r35 |
 
 Closed:
 
-- The specification, the bit-exact model and its vectors, the full RTL and
-  both testbenches, written from the specification. On the current RTL the
-  tile's bench passes its 11 runs with 100% of lines and branches covered,
-  30 of 30 mutants and 19 of 20 control mutants caught, and 7 planted faults
-  caught; the top's bench passes its 12 runs with 99.86% of lines and 99.67%
-  of branches, 30 of 30 and 20 of 20 mutants, and its planted fault caught.
-  Coverage and mutants run in CI.
-- Both cases of the second review that were open, entered in
-  `doc/design_review.rst`: a core reset in mid-pass (S2, the last case of
-  the top bench's `reset_core` run, with a planted fault) and the paths
-  through clear pins (S3), which the synchronous reset scheme removes. The
-  scheme was reviewed against the requirements and the plan before the RTL
-  changed, and its fifteen findings (T1 to T15) are settled in the plan.
-- The reset-arc timing check (`make check-reset-arcs`,
-  `scripts/flat_timing.tcl -resets 1`) and its planted fault; on run r32 it
-  found the asynchronous clears 4.4 ns late, which led to the new scheme.
-- Flat timing counts the port budgets from the top's own clock reference,
-  the register that the top's sign-off uses. On run r32 with tile run t14
-  it then passes in func mode (+0.062 ns setup, +0.051 ns hold).
-- The BIST read-back class: each bank registers its SRAMs' read data beside
-  them, and `bist_dout` follows one cycle later (read latency n + 3).
-- The tile's fanout: copies of the CORDIC's start flag, sign and rotating
-  flag keep every data flop at 18 loads on the synthesized and 19 on the
-  placed tile (run t15), the reset copies at 16.
-- Fixed outlines: the tile at 1239.36 x 665.28 um (58.5% at placement in
-  the release run, inside the check's 55 to 61%), the top's strips at their
-  run r28 widths, so the top stays 2897.28 x 1772.82 um under the locked
-  die-area goals.
-- The ECO scripts: one shared procedure file, every extraction of a session
-  equal to sign-off's (`adjust_rc` set back to 1), the late ECO's rules in
-  the ECO stage, a late ECO that passes a clean top through unrouted, and
-  every view written from the database that sign-off reads. The views
-  extract the routed block per corner as sign-off does.
-- Thread counts are pinned by level: 8 for the tile, 12 for the top.
+- The specification, the bit-exact model and its vectors, the full RTL
+  (frozen again at e8c273c, with each reopening listed in the plan) and
+  both testbenches, written from the specification. In the release run's
+  sign-off the tile's bench covers 100% of lines and branches and catches
+  30 of 30 mutants and 19 of 20 control mutants; the top's covers 99.86% of
+  lines and 99.68% of branches and catches 30 of 30 and 20 of 20.
+- Both cases of the second review (S2, S3 in `doc/design_review.rst`) and
+  the synchronous reset scheme; the plan's reset record maps each
+  requirement on resets to its run, and sign-off's gate simulation runs
+  every run on the final netlists of both levels (22 of 22 at the tile, 24
+  of 24 at the top, runs t16 and r35).
+- The tile's fanout, the fixed outlines, the BIST read-back class, the ECO
+  scripts' rework, pinned thread counts and the revised insertion split.
+- The floorplan check now runs in `make checks` on both levels' placed
+  databases, and the clock latency check fails on a clock net that the
+  SPEF leaves unannotated (782 clock nets of the tile, all annotated).
+- The release sign-off itself: `make release` records both levels' figures
+  and signs both off with `--release`; a top's sign-off must start after its
+  tile's has passed, since the top's LVS and levels checks read the tile's
+  passing run (run r34's sign-off, started beside the tile's, failed those
+  and its power for that reason alone).
 - The hand-off views and their read-back checks (`make handoff`,
-  `make handoff-check`, `make handoff-check-faults`), shown on runs r32 and
-  t14.
-- The plan's insertion delay split is revised to the measured figures.
+  `make handoff-check`, `make handoff-check-faults`): on runs r35 and t16 `make handoff` wrote every view in about 2 min 40 s and every read-back check passed (layout at both levels, the top's Liberty against sign-off's port slacks at slow and fast, and the standalone SDC of each level, mode and corner).
 
-Open, each with its figure in `signoff/pending` or here:
+Open:
 
-- The release run: one `make signoff` from an empty build folder. It
-  began at commit 628f3f6: the tile's synthesis (71 s), floorplan (30 s),
-  placement (321 s), clock tree (138 s) and routing (2,792 s) are kept; its
-  first ECO left setup at -0.382 ns (sign-off agreed, 46 endpoints), so the
-  ECO now keeps 0.5 ns of margin and repairs and routes a second time when
-  the routed tile misses (commit 7ea6292). The first round still came out
-  at -0.349 ns on the same path, behind a buf_1 fanout buffer that the new
-  routes leave with 1.06 ns of delay; the second, repairing on the routed
-  figures, ended at +0.234 ns (9,019 s for the ECO). The tile's sign-off
-  (DRC and LVS among it), the top, its sign-off and the own checks on both
-  layouts are still to come (`runs/tile_t16_release.rst`).
+- The ECO stage's own hold rule (`flow/ire_top/eco_procs.tcl`) still places
+  a delay cell at its load's origin; it added none in run r34, and changing
+  the file reruns the ECO stage, so it is left for the next change of that
+  stage. The late ECO's rules (`flow/ire_top/fix.tcl`) place them at the
+  pin, and buffer the SRAM outputs there, as their own procedures.
 - 905 of the tile's 1,505 buf_1 repeaters drive 8 loads or more or span
   over 150 um, which is why a new routing moves the tile's paths by more
-  than half a nanosecond.
-- The top on the new RTL has been taken through global routing only, as a
-  trial on the tile views of run t14 (run r33): setup -0.063 ns and hold
-  +0.077 ns after the clock tree, and, after four fixes for the BIST
-  read-back wires in the north pin channel, global routing with no
-  overflow and antenna repair with no violation
-  (`runs/top_r33_trial.rst`). Its timing ECO and late ECO have not run on
-  the new RTL.
-- Flat timing and the reset-arc timing await the release run's top
-  (`signoff/pending`). The tile's final fanout passes (19, run t16), and
-  the plan now takes its final cell count as the planned size.
+  than half a nanosecond; the tile's ECO needed two rounds (9,019 s).
 - Routing only the nets that an ECO touches does not work on the routed
-  top (DRT-1010), so an ECO that edits routes the whole top again (about
-  2 hours at 14 threads).
+  top (DRT-1010), so each ECO stage routes the whole top again (77 and 78
+  minutes at 12 threads in runs r34 and r35).
 - In the east strip, the collector's result flops share tie cells eight to
-  a net in name order, so the tie nets run along the strip's height.
+  a net in name order.
 - One control mutant of the tile (`rtl/ire_mean.v:22`, the subframe compare
   stuck at 1) survives, since it only opens a clock gate where its register
   holds; an RTL assertion and a planted fault catch it in the bench, but the
   mutant check reads the RTL without assertions.
 - In the scan capture, 84 captured bits are unknown in simulation (SRAM
   read data that test mode never drives); they are reported, not judged.
+- The clock latency check reads sign-off's SPEF onto the flow's database,
+  whose names differ on 231 data nets of the tile (RTL paths in their
+  names); every clock net is annotated, and the check fails if one is not.
 
 ## Tools
 
@@ -187,11 +164,12 @@ it.
 | `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-finish` | builds the top on the tile's views under `build/ire_top`; `top-route` is a one-pass draft that the ECO extracts and routes again |
 | `make top-fix` | the late ECO on a copy of the finished top, in the flow variant `fix`, which sign-off and the own checks read; a top that meets sign-off's limits is copied through unrouted |
 | `make top-abstract` | writes the top's LEF and Liberty views from the late ECO's database, into the flow variant `fix` |
-| `make checks`, `make check-faults` | runs the project's own checks (fanout, four-state, scan shift, clock latency, flat timing, reset-arc timing), and shows each failing on a broken input |
+| `make checks`, `make check-faults` | runs the project's own checks (fanout, four-state, scan shift, clock latency, floorplan, flat timing, reset-arc timing), and shows each failing on a broken input |
 | `make handoff`, `make handoff-check` | writes the integration views of both levels into `build/handoff`, and reads them back |
 | `make signoff` | rebuilds both levels where their inputs changed, runs `signoff run` on each and the project's own checks |
-| `make signoff-record-tile` | records the tile's main figures in `runs/signoff.csv` |
-| `make signoff-record-top` | records the top's main figures in `runs/signoff.csv` |
+| `make signoff-record-tile`, `make signoff-record-top` | records a level's main figures in `runs/signoff.csv`, from the checks that give them (sign-off takes `--record` only in a run of its own) |
+| `make release` | records both levels' figures, then `make signoff SIGNOFF_FLAGS=--release`: sign-off with the release bars at both levels and the own checks |
+| `make signoff-parasitics-ire_tile`, `-ire_top` | writes sign-off's netlist and SPEF of a level alone, for the own checks that read them |
 
 The tools run on 8 threads for the tile and 12 for the top (`ire_tile_NUM_CORES`
 and `ire_top_NUM_CORES` in the `Makefile`), and `NUM_CORES=N` on the command
