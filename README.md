@@ -63,7 +63,8 @@ No later commit changes an input of any stage.
   timing in both modes at both corners (setup +0.073 ns at slow, hold
   +0.068 ns at fast, func), and the reset-arc timing (no path runs through
   a clear arc: the synchronizers reach 6 and 2 endpoints and no clear pin).
-  `make check-faults` shows each of them failing on a broken input.
+  `make check-faults` shows each of them failing on a broken input (the
+  floorplan check in CI's `check-floorplan-altered` and `-shrunk`).
 - `signoff/pending` is empty.
 
 | Target | Specification | Measured | Run |
