@@ -9,8 +9,8 @@ setup and the fast corner for hold, from the flow's own reports.
    :file: runs.csv
    :header-rows: 1
 
-Pictures of the placed tile (run t7), the routed tile (runs t9 and t16,
-the release run's route stage) and the placed top (runs r5 and r33), the top as signed off (run r35, and run r34 before its late ECO ran again), the
+Pictures of the placed tile (run t7), the tile as signed off (run t17), the routed tile (runs t9 and t16,
+the release run's route stage) and the placed top (runs r5 and r33), the top as signed off (runs r35 and r36, and run r34 before its late ECO ran again), the
 routed top (runs r23, r24, r28 to r32) and the top's draft route (run r27)
 are in ``images/``. ``signoff.csv`` holds the main figures
 of the last recorded sign-off run of each level.

@@ -49,3 +49,4 @@ t16c,"7ea6292 (release run), signed off at fe30b60",ire_tile,"SIGNOFF PASS with 
 r34,"03384dd to a0fadae (release run, on tile t16's views)",ire_top,"final (GDS); sign-off FAIL (electrical, crossings; lvs, levels and record from the run order)",+0.119 at sign-off,0 at sign-off,+0.071 at sign-off (fast),0,0,"7,784 at synthesis; 19,484 placed",2897.28 x 1772.82 um (1.63:1),top_r34_release.rst
 r35,"7fecd2d (late ECO of run r34 run again), signed off at 9363d2d to 6865632",ire_top,"SIGNOFF PASS with --release",+0.073 at sign-off,0 at sign-off,+0.068 at sign-off (fast),0,0,"7,784 at synthesis; 19,480 placed",2897.28 x 1772.82 um (1.63:1),top_r35_late_eco.rst
 t17,"0ac0e01 (v1.0, rebuilt from an empty build folder on a new machine)",ire_tile,"SIGNOFF PASS, and with --release",+0.235 at sign-off,0 at sign-off,+0.105 at sign-off (fast),0,0,"38,774 at synthesis; 38,222 placed",1239.36 x 665.28 um (fixed) at 58.5% at placement and 62.5% final,tile_t17_rebuild.rst
+r36,"0ac0e01 (v1.0, rebuilt from an empty build folder on a new machine)",ire_top,"SIGNOFF PASS, and with --release",+0.073 at sign-off,0 at sign-off,+0.068 at sign-off (fast),0,0,"7,784 at synthesis; 19,480 placed",2897.28 x 1772.82 um (1.63:1),top_r36_rebuild.rst

@@ -17,8 +17,9 @@ strips of top logic.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, whose figures are those of the
-release run below (tile run t16, top run r35). It delivers:
+Release 1.0 is commit 0ac0e01, tagged `v1.0`, whose figures are those of
+the release run below (tile run t16, top run r35), reproduced exactly from
+an empty build folder at that commit by runs t17 and r36. It delivers:
 
 - the specification (`doc/plan.rst`), the interface specification, the
   review table, and the integration notes (`doc/integration.rst`) with the
@@ -32,9 +33,10 @@ release run below (tile run t16, top run r35). It delivers:
   clock reference) and their read-back checks (`make handoff-check`).
 
 To rebuild it from an empty build folder: `make -j2 signoff` builds both
-levels and signs them off (on this machine about 3.6 hours for the tile,
-most of it its routing and two-round ECO, and 3.3 hours for the top,
-most of it its two ECO stages); `make release` then records both levels'
+levels, signs them off and runs the own checks (5 h 8 min in runs t17 and
+r36: 2.2 hours for the tile's stages, most of it its routing and two-round
+ECO, 2 hours for the top's, most of it its two ECO stages, and the top's
+sign-off); `make release` then records both levels'
 figures and signs both off with the release bars (about 45 minutes); and
 `make handoff` and `make handoff-check` write and read back the views
 (about 3.5 minutes). What stays open is listed under Status.
@@ -47,6 +49,17 @@ from an empty build folder at commit 628f3f6 and resumed at later commits,
 redoing only the stages whose inputs' content changed: tile run t16 and top
 run r34, whose late ECO stage alone ran again at commit 7fecd2d as run r35.
 No later commit changes an input of any stage.
+
+Runs t17 and r36 then rebuilt both levels on a newly set-up machine with
+one `make -j2 signoff` from an empty build folder at commit 0ac0e01 (tagged
+`v1.0`), with no stage run twice: 2 h 12 min for the tile's stages and 2 h 1
+min for the top's, which began once the tile's views were written, to the
+end of the own checks at 22:30 from a start at 17:22. Every stage's figures,
+both sign-offs (SIGNOFF PASS, plain and with `--release`, record 15 of 15
+and 16 of 16) and every own check came out equal to runs t16 and r35's,
+`make handoff` and `make handoff-check` passed again, and the tile's route picture and the top's final picture are
+byte for byte the same (`runs/tile_t17_rebuild.rst`, `runs/top_r36_rebuild.rst`).
+The figures below are those of both pairs of runs.
 
 - `ire_tile`, run t16: **SIGNOFF PASS with `--release`** (30 checks,
   record 15 of 15), after `make signoff-record-tile`. Its first sign-off in
