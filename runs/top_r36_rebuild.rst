@@ -46,7 +46,11 @@ Sign-off and own checks
   2.579 to 2.687 ns, ``clk_ctrl`` 3.131 to 3.502 ns), flat timing in both
   modes (setup +0.073 ns at slow, hold +0.068 ns at fast in the function
   mode) and the reset-arc timing (no path runs through a clear arc): every
-  one passed.
+  one passed. The flat timing reads 965 drivers without parasitics: the
+  trees' dummy clock loads, whose outputs drive nothing (171 in each tile,
+  235 in the top), and 46 top inputs that the design does not read, as
+  ``report_parasitic_annotation`` lists them on each level's netlist and
+  SPEF.
 - ``make handoff`` (3 min 14 s): HANDOFF PASS, 33 views; ``make
   handoff-check`` (24 s): HANDOFF CHECK PASS.
 

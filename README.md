@@ -77,7 +77,12 @@ The figures below are those of both pairs of runs.
   +0.068 ns at fast, func), and the reset-arc timing (no path runs through
   a clear arc: the synchronizers reach 6 and 2 endpoints and no clear pin).
   `make check-faults` shows each of them failing on a broken input (the
-  floorplan check in CI's `check-floorplan-altered` and `-shrunk`).
+  floorplan check in CI's `check-floorplan-altered` and `-shrunk`). The flat
+  timing reads 965 drivers without parasitics; on run r36 these were the
+  tree's dummy clock loads, whose outputs drive nothing (171 in each tile,
+  235 in the top), and 46 top inputs that the design does not read
+  (`dma_data` bits 26 to 31 of each word, `axi_wdata[31:16]`,
+  `axi_wstrb[3:2]`, the byte offsets of `axi_araddr` and `axi_awaddr`).
 - `signoff/pending` is empty.
 
 | Target | Specification | Measured | Run |
