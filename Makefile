@@ -47,4 +47,5 @@ include flow/ire_top/top.mk
 include ci.mk
 include scripts/checks.mk
 include handoff.mk
+include eco/eco.mk
 -include signoff.mk

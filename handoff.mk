@@ -3,6 +3,7 @@
 # make handoff writes the views of both levels into build/handoff from the
 # databases that sign-off read after the last ECO, and make handoff-check
 # reads them back. Neither builds anything: run make signoff first.
+# HANDOFF_RELEASE=1.0 takes release 1.0's top in place of release 1.1's.
 
 HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
@@ -27,9 +28,16 @@ sram_condition_typ = 1p20V_25C
 sram_condition_fast = 1p32V_m55C
 
 # Databases that sign-off reads, and its own runs
+# Release 1.1 changed only the top, as an ECO in the flow variant
+# axi_errors with a sign-off of its own.
+HANDOFF_RELEASE ?= 1.1
+handoff_top_variant_1.0 = fix
+handoff_top_variant_1.1 = axi_errors
+signoff_run_ire_tile = ire_tile
+signoff_run_ire_top = $(if $(filter 1.0,$(HANDOFF_RELEASE)),ire_top,ire_top_eco)
 HANDOFF_TILE = $(HANDOFF_FROM)/ire_tile/results/ihp-sg13g2/ire_tile/base
-HANDOFF_TOP = $(HANDOFF_FROM)/ire_top/results/ihp-sg13g2/ire_top/fix
-handoff_signoff = $(HANDOFF_FROM)/signoff/$(1)
+HANDOFF_TOP = $(HANDOFF_FROM)/ire_top/results/ihp-sg13g2/ire_top/$(handoff_top_variant_$(HANDOFF_RELEASE))
+handoff_signoff = $(HANDOFF_FROM)/signoff/$(signoff_run_$(1))
 handoff_spef = $(call handoff_signoff,$(1))/parasitics/$(2)_$(condition_$(2)).spef
 handoff_timing = $(call handoff_signoff,$(1))/timing/$(2)/$(3)_$(condition_$(3))
 HANDOFF_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -67,7 +75,8 @@ handoff: handoff-gds handoff-views handoff-reference handoff-copies
 handoff-inputs:
 	@rm -rf $(HANDOFF_OUT) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_OUT) $(HANDOFF_WORK)
-	$(call handoff_step,inputs,$(PYTHON) scripts/handoff_inputs.py --build $(HANDOFF_FROM) $(HANDOFF_LEVELS),.)
+	$(call handoff_step,inputs,$(PYTHON) scripts/handoff_inputs.py --build $(HANDOFF_FROM) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(signoff_run_$(level))),.)
 
 # Merge the tile's and the SRAM's own GDS into the top's
 handoff-gds: handoff-inputs
@@ -113,13 +122,12 @@ handoff-reference: handoff-sdc
 # Copy the tile's abstract and Liberty, sign-off's netlists and its parasitics
 handoff-copies: handoff-inputs
 	cp $(HANDOFF_TILE)/ire_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/ire_tile_$(corner).lib) $(HANDOFF_OUT)/
-	for level in $(HANDOFF_LEVELS); do \
-	  cp $(call handoff_signoff,$$level)/layout/final.v $(HANDOFF_OUT)/$$level.v && \
-	  cp $(call handoff_signoff,$$level)/layout/final.pg.v $(HANDOFF_OUT)/$$level.pg.v || exit 1; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(HANDOFF_FROM)/signoff/$$level/parasitics/$${corner}_*.spef $(HANDOFF_OUT)/$${level}_$$corner.spef || exit 1; \
-	  done; \
-	done
+	$(foreach level,$(HANDOFF_LEVELS),\
+	  cp $(call handoff_signoff,$(level))/layout/final.v $(HANDOFF_OUT)/$(level).v && \
+	  cp $(call handoff_signoff,$(level))/layout/final.pg.v $(HANDOFF_OUT)/$(level).pg.v && \
+	  $(foreach corner,$(HANDOFF_CORNERS),\
+	    cp $(call handoff_signoff,$(level))/parasitics/$(corner)_*.spef $(HANDOFF_OUT)/$(level)_$(corner).spef && ) \
+	  ) true
 
 # Read-back checks
 # Each check runs to its end before the target fails.
@@ -147,7 +155,7 @@ handoff-check-timing:
 	  echo "scripts/check_handoff_timing.tcl -level ire_top -mode func -corner $$corner"; \
 	  scripts/check_handoff_timing.tcl -level ire_top -mode func -corner $$corner \
 	    -sdc $(HANDOFF_OUT)/ire_top_func_$$corner.sdc -reference $(HANDOFF_OUT)/clock_reference.txt \
-	    -signoff_timing $$(ls -d $(HANDOFF_FROM)/signoff/ire_top/timing/func/$${corner}_*) \
+	    -signoff_timing $$(ls -d $(call handoff_signoff,ire_top)/timing/func/$${corner}_*) \
 	    -out $(HANDOFF_CHECK_OUT) $(HANDOFF_OUT)/ire_top_$$corner.lib || failed="$$failed $$corner"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "HANDOFF TIMING FAIL in$$failed"; exit 1; fi

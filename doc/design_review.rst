@@ -302,3 +302,95 @@ plan alone, by working each reset cycle by cycle, before the RTL changed.
      - minor
      - The release run rebuilds every figure from the new RTL.
      - the release run's record
+
+Review of the release 1.1 error responses
+=========================================
+
+The error responses of release 1.1 were checked against the requirements and
+the interface specification alone, before the RTL patch was written, by
+working register accesses edge by edge through the new table of answers.
+Each fix is in the interface specification. The patched bench's run
+``+test=errors`` reports each case by its id as it checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A SLVERR write response waits with ``axi_bready`` low while the
+       master presents a THRESH write. The text held ``axi_bvalid`` until
+       ``axi_bready`` but said nothing of ``axi_bresp``, so a response that
+       followed the address on the port would turn into OKAY.
+     - serious
+     - ``axi_bresp`` holds with ``axi_bvalid``, as ``axi_rresp`` does with
+       ``axi_rvalid``.
+     - ``ire_top_tb +test=errors`` (E1)
+   * - E2
+     - A write to EVENTS or CONTROL completes on the ``clk_ctrl`` edge two
+       ``clk_core`` edges before the core's entry edge. The window "from the
+       last edge before the entry edge, or the entry edge itself" could be
+       read as SLVERR there, where the answer is OKAY.
+     - minor
+     - The window is given in ``clk_core`` edges, from one before the entry
+       edge through the first edge out of reset.
+     - ``ire_top_tb +test=errors`` (E2), the reset runs
+   * - E3
+     - A write to STATUS inside the core reset window answered SLVERR in
+       release 1.0 already, but the rule said that 1.0 answered every
+       read-only write OKAY.
+     - note
+     - The rule names that exception.
+     - ``ire_top_tb +test=errors`` (E3)
+   * - E4
+     - Writes to 0x23 and 0xFF. The table gave byte ranges that left out
+       0x21 to 0x23 and 0xFD to 0xFF.
+     - note
+     - The table is keyed on word addresses, and the unmapped range is
+       0x24 to 0xFF.
+     - ``ire_top_tb +test=errors`` (E4)
+   * - E5
+     - A write of THRESH data to 0x44. If the decode ignored address bits
+       7:6, the write would land in THRESH and the change to the response
+       alone would not make it SLVERR.
+     - minor
+     - The text states that bits 7:2 are decoded in full, so every
+       unmapped write was ignored in 1.0 already and only the response
+       changes.
+     - ``ire_top_tb +test=errors`` (E5)
+   * - E6
+     - An unmapped read is presented while an ID read response waits on
+       ``axi_rready``. The text did not say whether the readies are
+       registered, so the edge on which the second read completes was open.
+     - minor
+     - The readies are registered, and the earliest completing edges after
+       the valids and after a response are given.
+     - ``ire_top_tb +test=errors`` (E6)
+   * - E7
+     - An unmapped read and a THRESH write complete on one edge. The text
+       was silent on two requests of which one is unmapped.
+     - note
+     - A read and a write on one edge are independent, and each is answered
+       from its own address.
+     - ``ire_top_tb +test=errors`` (E7)
+   * - E8
+     - A write completes on the control domain's entry edge. Its response is
+       lost, and the text gave neither that nor the response outputs during
+       the reset.
+     - minor
+     - The text states that such an access gets no response, that the
+       response outputs are 0 from the entry edge, and that the AXI master
+       is reset with ``rst_ctrl_n``.
+     - ``ire_top_tb +test=errors`` (E8), ``+test=reset_ctrl``
+   * - E9
+     - Software reads ID to learn whether the part reports errors, but ID is
+       the same in both releases.
+     - minor
+     - No change to ID, since the release changes only the two responses.
+       The text tells you to probe with a write to an unmapped address,
+       which both releases ignore.
+     - none (documentation)

@@ -220,7 +220,8 @@ Registers
 =========
 
 The registers are 32 bits wide at byte addresses. Address bits 1:0 are
-ignored.
+ignored, and bits 7:2 are decoded in full, so every address from 0x24 to 0xFF
+is unmapped.
 
 ======= =================== ======== ======= ============= ==========================================
 Address Name                Access   Domain  Reset         Fields
@@ -234,7 +235,7 @@ Address Name                Access   Domain  Reset         Fields
 0x18    REJECTED_SUBFRAMES  RO       core    0             subframes with weight 0
 0x1C    REJECT_PIXELS       RO       core    0             results with the rejected flag
 0x20    PARTIAL_PIXELS      RO       core    0             results with the partial flag
-other                       none                           reads 0, writes ignored, OKAY
+0x24+   (unmapped)          none                           reads 0, writes ignored, SLVERR
 ======= =================== ======== ======= ============= ==========================================
 
 THRESH
@@ -298,8 +299,8 @@ AXI4-Lite rules
   ``axi_awready`` and ``axi_wready`` are all high. The slave waits for both
   valids, whichever comes first, and then raises both readies together for
   one cycle. ``axi_bvalid`` rises in the cycle after the write completes and
-  holds until ``axi_bready``. The slave takes no new write while
-  ``axi_bvalid`` is high.
+  holds, with ``axi_bresp``, until ``axi_bready``. The slave takes no new
+  write while ``axi_bvalid`` is high.
 * A read completes on the edge at which ``axi_arvalid`` and ``axi_arready``
   are high. ``axi_arready`` is high for one cycle when ``axi_arvalid`` is
   high and no read response is pending. ``axi_rvalid`` rises in the next
@@ -307,20 +308,60 @@ AXI4-Lite rules
 * A read returns the register's value before the edge on which it completes.
 * ``axi_wstrb`` gates each byte of THRESH, CONTROL and EVENTS.
 * A write to a read-only register or an unmapped address is ignored and
-  answered OKAY, except as given for the core reset below.
+  answered SLVERR. Release 1.0 answered it OKAY, except for a core register
+  written while the core was in reset.
+* The readies are registered. With the valids high before edge *n* and no
+  response pending, the readies are high after edge *n*, and the transfer
+  completes on edge *n* + 1. After a response transfers on edge *m*, the next
+  transfer of that direction completes on edge *m* + 2 at the earliest.
+* A read and a write that complete on the same edge are independent, and each
+  is answered from its own address as the table below gives.
 * A write's effect in the core domain lands on the ``clk_core`` edge that
   follows the ``clk_ctrl`` edge on which it completed. CONTROL is carried as a
   one-cycle ``clk_ctrl`` pulse and acts in exactly one ``clk_core`` cycle.
-* ID and THRESH always answer OKAY. The core registers (0x08 to 0x20) answer
-  SLVERR while the control domain sees the core in reset. A read then
-  returns 0, and a write is ignored.
+* ID and THRESH answer OKAY to a read in every case. The core registers
+  (0x08 to 0x20) answer SLVERR while the control domain sees the core in
+  reset. A read then returns 0, and a write is ignored.
+* The response depends on the address and the core reset state alone, never
+  on ``axi_wstrb`` or the data. A write with ``axi_wstrb`` of 0 gets the same
+  response as any other write to its address and changes nothing.
+
+The table gives the answer to each access. "Running" and "in reset" are the
+core reset state that the control domain sees on the completing edge, as
+defined below. Entries marked 1.1 changed in release 1.1 and answered OKAY
+before. Addresses are word addresses (bits 7:2).
+
+============ ================== ================= ================= ====================== ======================
+Address      Register           Read, running     Read, in reset    Write, running         Write, in reset
+============ ================== ================= ================= ====================== ======================
+0x00         ID                 ID, OKAY          ID, OKAY          ignored, SLVERR (1.1)  ignored, SLVERR (1.1)
+0x04         THRESH             value, OKAY       value, OKAY       written, OKAY          written, OKAY
+0x08         CONTROL            0, OKAY           0, SLVERR         acts, OKAY             ignored, SLVERR
+0x0C         STATUS             value, OKAY       0, SLVERR         ignored, SLVERR (1.1)  ignored, SLVERR
+0x10         EVENTS             value, OKAY       0, SLVERR         bits cleared, OKAY     ignored, SLVERR
+0x14 to 0x20 counters           value, OKAY       0, SLVERR         ignored, SLVERR (1.1)  ignored, SLVERR
+0x24 to 0xFF unmapped           0, SLVERR (1.1)   0, SLVERR (1.1)   ignored, SLVERR (1.1)  ignored, SLVERR (1.1)
+============ ================== ================= ================= ====================== ======================
+
+Handshakes, their timing and the read data of every address are the same in
+both releases, and so is every register's content after any access. ID is
+the same too, so you tell the releases apart by a write to an unmapped
+address (0xFC, say), which is ignored in both and answered SLVERR from
+release 1.1 on.
 
 The control domain sees the core's reset through a ``clk_core`` register,
-``core_in_reset``, which is high from two ``clk_core`` edges before the
-core's entry edge until its first edge out of reset. The core registers
-therefore answer SLVERR on every ``clk_ctrl`` edge from the last one before
-the entry edge, or the entry edge itself, through the last one before the
-first edge out of reset, or that edge itself, and OKAY on every other edge.
+``core_in_reset``. It is set on the ``clk_core`` edge two before the core's
+entry edge and cleared on the core's first edge out of reset. Every
+``clk_ctrl`` edge falls on a ``clk_core`` edge, so the core registers answer
+SLVERR to an access that completes on a ``clk_ctrl`` edge from one
+``clk_core`` edge before the entry edge through the first edge out of reset,
+and OKAY on every other edge. A write that is answered OKAY acts while the
+core runs.
+
+A control reset ends any access in flight. A read or a write that completes
+on the control domain's entry edge gets no response, and ``axi_bresp``,
+``axi_rresp`` and ``axi_rdata`` are 0 from that edge. Reset the AXI master
+with ``rst_ctrl_n``, so that it does not wait for such a response.
 
 BIST port
 =========
