@@ -84,9 +84,9 @@ the typical corner, in ``clock_reference.txt``, rest on the SRAM's typical
 view and are estimates. For example, the DMA link's 3.00 ns input budget becomes
 ``set_input_delay -clock clk_core -max 5.9374`` at slow, and the result
 link's 2.70 ns output budget becomes ``set_output_delay -clock clk_core
--max -0.2374`` (run r35). Timed with the top's netlist and slow SPEF on run r32,
-``ire_top_func_slow.sdc`` gave sign-off's slack within 1 ps at every port
-that sign-off records; that comparison has not been repeated on run r35.
+-max -0.2374`` (run r35). The hand-off SDC has not been timed with the top's
+netlist and SPEF against sign-off on the release runs. Its read-back is the
+Liberty comparison below.
 
 Timing views
 ------------
@@ -150,8 +150,7 @@ sign-off met setup, the path inside the block is shorter than *P* - *D* +
 *C*. An input may come out lower without limit, because sign-off records only
 the worst path of each endpoint. An input whose worst path ends where
 another path is worse is therefore listed with a better slack, or not at
-all. This happened to 4 inputs at slow and 5 at fast on run r32 (``dma_sof``,
-``axi_wvalid``, ``axi_wstrb[0]``, ``axi_araddr[3]``). On run r35 the inputs'
+all. On run r35 the inputs'
 ``-max`` slack in the view lay from 1.601 ns below to 0.345 ns above
 sign-off's at slow and from 0.533 ns below to 0.156 ns above at fast, each
 within its bound. The reset inputs are

@@ -48,7 +48,7 @@ proc port_net { name } {
   }
   set net [$bterm getNet]
   set loads [ire_loads $net]
-  if { [llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]] } {
+  if { [llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
     set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
   return $net
@@ -168,56 +168,52 @@ foreach name $removed {
   puts "  removed $name"
 }
 
-# Place each new cell at the mean of the pins that it connects to
-proc place_new_cell { cell } {
-  set xs {}
-  set ys {}
-  foreach iterm [$cell getITerms] {
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+# Place each cone's cells at its register
+# The mean of a cell's pins can fall in a fence or a macro's halo, since a
+# cone joins ports at the north edge to registers across the east strip.
+proc cone_cells_of { iterm } {
+  set cells {}
+  set pending [list [$iterm getNet]]
+  array set seen {}
+  while { $pending != {} } {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
       continue
     }
-    foreach other [$net getITerms] {
-      set inst [$other getInst]
-      if { $inst != $cell && [$inst getPlacementStatus] in {PLACED LOCKED FIRM} } {
-        lassign [$other getAvgXY] ok x y
-        if { $ok } {
-          lappend xs $x
-          lappend ys $y
-        }
-      }
+    set inst [$driver getInst]
+    if { ![string match axi_errors_* [$inst getName]] || [info exists seen([$inst getName])] } {
+      continue
     }
-    foreach bterm [$net getBTerms] {
-      lassign [$bterm getFirstPinLocation] ok x y
-      if { $ok } {
-        lappend xs $x
-        lappend ys $y
+    set seen([$inst getName]) 1
+    lappend cells $inst
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+        lappend pending [$input getNet]
       }
     }
   }
-  if { $xs == {} } {
-    return 0
-  }
-  set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}]
-  set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  return 1
+  return $cells
 }
 
-# Cells next to placed pins first, then the ones between new cells
-set unplaced $new_cells
-for { set round 0 } { $unplaced != {} && $round < 10 } { incr round } {
-  set left {}
-  foreach cell $unplaced {
-    if { ![place_new_cell $cell] } {
-      lappend left $cell
+set spots {}
+foreach iterm $target_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set cells [cone_cells_of $iterm]
+  foreach cell $cells {
+    if { [$cell getPlacementStatus] ni {PLACED} } {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
     }
   }
-  set unplaced $left
+  lappend spots [list $x $y $cells]
+  puts "ECO: [llength $cells] cells placed at [[$iterm getInst] getName]"
 }
-if { $unplaced != {} } {
-  utl::error FLW 74 "[llength $unplaced] new cells connect to nothing placed."
+foreach cell $new_cells {
+  if { [$cell getPlacementStatus] != "PLACED" } {
+    utl::error FLW 74 "[$cell getName] is in no cone of a moved D pin."
+  }
 }
 
 # Time the new cones on estimated wires
@@ -238,9 +234,10 @@ set delay_index 0
 foreach iterm $target_pins {
   for { set stage 0 } { $stage < 6 } { incr stage } {
     set pin [get_pins [$iterm getName]]
+    # Read each slack before the next search, which frees the paths
     set hold_paths [find_timing_paths -to $pin -path_delay min -corner fast]
-    set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow]
     set hold [expr {$hold_paths == {} ? 10.0 : [get_property [lindex $hold_paths 0] slack]}]
+    set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow]
     set setup [expr {$setup_paths == {} ? 10.0 : [get_property [lindex $setup_paths 0] slack]}]
     puts [format "ECO: %s hold %.3f ns, setup %.3f ns" [$iterm getName] $hold $setup]
     if { $hold >= $hold_margin || $setup < 1.0 } {
@@ -254,28 +251,56 @@ foreach iterm $target_pins {
   }
 }
 
-# Free sites around the new cells
-# Only the fill cells where a new cell goes are taken out, so that all
-# other fill keeps its place.
-set window [expr {round(15 * $::ire_dbu)}]
-set spots [lmap cell $new_cells { $cell getLocation }]
-set fill_removed 0
+# Free sites next to each register
+# The fill cells nearest to it are taken out until they free three times
+# the width of the cells placed there, so that all other fill keeps its
+# place.
+set fills {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] != "CORE_SPACER" } {
-    continue
-  }
-  set bbox [$inst getBBox]
-  foreach spot $spots {
-    lassign $spot x y
-    if { [$bbox xMax] > $x - $window && [$bbox xMin] < $x + $window &&
-         [$bbox yMax] > $y - $window && [$bbox yMin] < $y + $window } {
-      odb::dbInst_destroy $inst
-      incr fill_removed
-      break
-    }
+  if { [[$inst getMaster] getType] == "CORE_SPACER" } {
+    lassign [$inst getLocation] x y
+    lappend fills [list $inst $x $y [[$inst getMaster] getWidth]]
   }
 }
-puts "ECO: $fill_removed fill cells taken out around the new cells"
+set fill_removed {}
+foreach spot $spots {
+  lassign $spot x y cells
+  set needed 0
+  foreach cell $cells {
+    incr needed [expr {3 * [[$cell getMaster] getWidth]}]
+  }
+  set nearest [lsort -integer -index 0 [lmap fill $fills {
+    lassign $fill inst fill_x fill_y width
+    list [expr {abs($fill_x - $x) + abs($fill_y - $y)}] $inst $width
+  }]]
+  set freed 0
+  foreach entry $nearest {
+    if { $freed >= $needed } {
+      break
+    }
+    lassign $entry distance inst width
+    if { [lsearch -exact $fill_removed $inst] >= 0 } {
+      continue
+    }
+    lappend fill_removed $inst
+    incr freed $width
+  }
+}
+set fill_names [lsort [lmap inst $fill_removed { $inst getName }]]
+foreach inst $fill_removed {
+  odb::dbInst_destroy $inst
+}
+puts "ECO: [llength $fill_names] fill cells taken out next to the registers"
+
+# List what the ECO removes, for the sign-off's frozen exceptions
+set out [open $::env(RESULTS_DIR)/7_eco_removed.txt w]
+foreach name $removed {
+  puts $out "cell [lindex $name 0] [string trim [lindex $name 1] ()]"
+}
+foreach name $fill_names {
+  puts $out "fill $name"
+}
+close $out
 
 # Legalize the new cells around every other cell
 ire_legalize before 200

@@ -19,7 +19,7 @@ ECO_REGISTERS = u_regs/axi_bresp[1] u_regs/axi_rresp[1]
 # The top's own sources, with the patched copies in place of rtl/
 ECO_TOP_RTL = $(addprefix $(CURDIR)/$(ECO_SRC)/,$(filter-out $(TILE_RTL_FILES),$(call design_field,ire_top,files)))
 TILE_RTL_FILES = $(filter-out %/ire_clock_gate.v %/ire_reset_copies.v,$(call design_field,ire_tile,files))
-ECO_SCRIPTS = eco/cone.tcl eco/axi_errors.tcl eco/route.tcl flow/ire_top/eco_procs.tcl flow/ire_top/rc.tcl
+ECO_SCRIPTS = eco/cone.tcl eco/axi_errors.tcl eco/route.tcl eco/route_scratch.tcl flow/ire_top/eco_procs.tcl flow/ire_top/rc.tcl
 
 .PHONY: eco-sources eco-synth eco-cone eco signoff-eco checks-eco eco-mutants
 
@@ -85,6 +85,9 @@ $(ECO_STAMP)/eco_final: $(ECO_STAMP)/eco_final.sha
 	$(call orfs,ire_top) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=6_timing \
 	  REPORT_STAGE=6_final
 	$(call block_picture_in,ire_top,6_final,$(ECO_VARIANT))
+	RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) QT_QPA_PLATFORM=offscreen \
+	  XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/ire_top/gui openroad -gui -no_init -threads $(call block_cores,ire_top) \
+	  eco/picture.tcl > $(ECO_LOGS)/6_eco_region_picture.log 2>&1
 	cp $< $@
 	@echo "[eco] ECO done in $$(( $$(date +%s) - $$(stat -c %Y $<.start) )) s"
 	@rm -f $<.start

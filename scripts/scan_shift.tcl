@@ -54,6 +54,7 @@ proc trace_chain {bterm} {
     set outputs [list [list [$bterm getNet] 0]]
     set length 0
     set first ""
+    set order {}
     while 1 {
         set sinks {}
         foreach output $outputs {
@@ -79,7 +80,7 @@ proc trace_chain {bterm} {
         set outputs {}
         switch $type {
             port {
-                return [list [$object getName] $length $inverted $first]
+                return [list [$object getName] $length $inverted $first $order]
             }
             block {
                 set inst [$object getInst]
@@ -90,6 +91,9 @@ proc trace_chain {bterm} {
                 }
                 lassign $block_chains($master,$input) output inner flip
                 incr length $inner
+                for {set bit 0} {$bit < $inner} {incr bit} {
+                    lappend order "[$inst getName] $input flop $bit"
+                }
                 set net [[instance_pin $inst $output] getNet]
                 if {$net eq "NULL"} {
                     error "[$inst getName]/$output drives nothing"
@@ -105,6 +109,7 @@ proc trace_chain {bterm} {
                 set on_chain([$inst getName]) [$bterm getName]
                 if {$type eq "flop"} {
                     incr length
+                    lappend order [$inst getName]
                     if {$first eq ""} {
                         set first [$inst getName]
                     }
@@ -198,7 +203,8 @@ if {[catch {
     foreach entry [lsort -integer -index 0 $inputs] {
         lassign $entry index bterm
         puts "Tracing the chain from scan_in\[$index\]"
-        lassign [trace_chain $bterm] output length inverted first
+        lassign [trace_chain $bterm] output length inverted first order
+        set chain_order($index) $order
         puts "  ends at $output after $length flops[expr {$inverted ? ", inverted" : ""}]"
         if {$output ne "scan_out\[$index\]"} {
             error "the chain from scan_in\[$index\] ends at $output"
@@ -372,8 +378,10 @@ if {[catch {
     puts $file "            if (cycle < length) begin"
     puts $file "                if (unloading && scan_out\[index\] !== (pattern(CYCLES - length + cycle + 1) ^ inverted\[0\]))"
     puts $file "                    differ\[index\] = differ\[index\] + 1;"
-    puts $file "                if (unloading && scan_out\[index\] !== 1'b0 && scan_out\[index\] !== 1'b1)"
+    puts $file "                if (unloading && scan_out\[index\] !== 1'b0 && scan_out\[index\] !== 1'b1) begin"
     puts $file "                    unknown\[index\] = unknown\[index\] + 1;"
+    puts $file "                    \$display(\"unknown capture: chain %0d, bit %0d out\", index, cycle);"
+    puts $file "                end"
     puts $file "            end else begin"
     puts $file "                if (scan_out\[index\] === (1'b1 ^ inverted\[0\]))"
     puts $file "                    run\[index\] = run\[index\] + 1;"
@@ -575,6 +583,20 @@ if {[catch {
         lappend sources [file rootname $path].v
     }
     set output [run_icarus $out $bench [concat $sources [write_cell_models $out]]]
+
+    # Name the flops whose captured bit came out unknown
+    # The first bit out of a chain is the flop nearest its scan output.
+    set file [open $out/unknown_captures.txt w]
+    set unknown_count 0
+    foreach line $output {
+        if {[regexp {^unknown capture: chain ([0-9]+), bit ([0-9]+) out$} $line -> index bit]} {
+            set order $chain_order($index)
+            puts $file "scan_out\[$index\] bit $bit: [lindex $order [expr {[llength $order] - 1 - $bit}]]"
+            incr unknown_count
+        }
+    }
+    close $file
+    puts "Unknown captured bits: $unknown_count, listed in $out/unknown_captures.txt"
     if {[lsearch -exact $output "RESULT PASS"] < 0} {
         puts "SCAN SHIFT FAIL"
         exit 1
