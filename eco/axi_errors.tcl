@@ -10,8 +10,12 @@ source $::env(IRE_FLOW_DIR)/eco_procs.tcl
 source [file join [file dirname [info script]] route.tcl]
 set start_time [clock seconds]
 
-# Time the signed-off top as sign-off extracts it
-ire_extract 7_eco_before
+# Time the signed-off top on the parasitics that its late ECO extracted
+# Extracting here would reorder every wire, which the router then cannot
+# read back (DRT-1010), so the touched nets could not be routed alone.
+read_spef -corner slow $::env(ECO_BEFORE_SPEF)_slow.spef
+read_spef -corner fast $::env(ECO_BEFORE_SPEF)_fast.spef
+ire_report 7_eco_before
 
 # Read the cones of the patched synthesis
 source $::env(ECO_CONE)
@@ -329,11 +333,10 @@ if { [info exists ::env(IRE_ECO_EDIT_ONLY)] && $::env(IRE_ECO_EDIT_ONLY) } {
   exit
 }
 
-# Route the touched nets, fill and connect
-eco_route_touched $touched 7_eco
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# Route the touched nets alone, fill and connect
+set ::ire_route_setup [file join [file dirname [info script]] route_setup.tcl]
+set ::ire_route_threads $::env(NUM_CORES)
+ire_route_touched $touched $::env(RESULTS_DIR)/7_eco_route
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Time the result on fresh parasitics

@@ -19,7 +19,7 @@ ECO_REGISTERS = u_regs/axi_bresp[1] u_regs/axi_rresp[1]
 # The top's own sources, with the patched copies in place of rtl/
 ECO_TOP_RTL = $(addprefix $(CURDIR)/$(ECO_SRC)/,$(filter-out $(TILE_RTL_FILES),$(call design_field,ire_top,files)))
 TILE_RTL_FILES = $(filter-out %/ire_clock_gate.v %/ire_reset_copies.v,$(call design_field,ire_tile,files))
-ECO_SCRIPTS = eco/cone.tcl eco/axi_errors.tcl eco/route.tcl eco/route_scratch.tcl flow/ire_top/eco_procs.tcl flow/ire_top/rc.tcl
+ECO_SCRIPTS = eco/cone.tcl eco/axi_errors.tcl eco/route.tcl eco/route_scratch.tcl eco/route_setup.tcl flow/ire_top/eco_procs.tcl flow/ire_top/rc.tcl
 
 .PHONY: eco-sources eco-synth eco-cone eco signoff-eco checks-eco eco-mutants
 
@@ -77,8 +77,9 @@ $(ECO_STAMP)/eco_final: $(ECO_STAMP)/eco_final.sha
 	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/7_* $(ECO_LOGS)/6_* $(ECO_LOGS)/7_* $(ECO_REPORTS)/6_* $(ECO_REPORTS)/7_*
 	cp $(TOP_FINAL)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(TOP_FINAL)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	before=$(CURDIR)/$(TOP_FINAL)/6_fix_after; [ -f $${before}_slow.spef ] || before=$(CURDIR)/$(TOP_FINAL)/6_fix_before; \
 	$(call orfs,ire_top) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/axi_errors.tcl RUN_LOG_NAME_STEM=7_eco \
-	  IRE_FLOW_DIR=$(CURDIR)/flow/ire_top ECO_CONE=$(CURDIR)/$(ECO_RESULTS)/cone.tcl
+	  IRE_FLOW_DIR=$(CURDIR)/flow/ire_top ECO_CONE=$(CURDIR)/$(ECO_RESULTS)/cone.tcl ECO_BEFORE_SPEF=$$before
 	cp $(ECO_RESULTS)/6_0_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_0_routed.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call orfs,ire_top) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -16,10 +16,32 @@ odb = "build/ire_top/results/ihp-sg13g2/ire_top/axi_errors/6_final.odb"
 gds = "build/ire_top/results/ihp-sg13g2/ire_top/axi_errors/6_final.gds"
 
 # Release 1.0's signed-off top
+# The five gates are the old cones' cells that drive nothing once the two
+# D pins take the new cones (eco/axi_errors.tcl lists them in
+# 7_eco_removed.txt). They keep their synthesis names through release 1.0's
+# flow, so the list holds for any rebuild of it.
 [frozen]
 start = "build/ire_top/results/ihp-sg13g2/ire_top/fix/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes only the next state of the two AXI response registers"
+except = ["u_regs._711_", "u_regs._723_", "u_regs._724_", "u_regs._725_", "u_regs._726_"]
+reason = "release 1.1 changes only the next state of the two AXI response registers, whose old cones lose five gates"
+
+# The ECO's own targets, from the synthesized cones of 36 gates and 19
+# leaves: every gate copied and at most two delay cells for each register's
+# hold, no cell moved, and at most two rerouted nets for each gate and leaf
+# (its output or leaf net, the old cones' nets that lose pins, and held
+# nets that the router releases around the new pins)
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 110
 
 # Modes
 [[mode]]

@@ -19,7 +19,8 @@ strips of top logic.
 
 Release 1.0 is commit 0ac0e01, tagged `v1.0`, whose figures are those of
 the release run below (tile run t16, top run r35), reproduced exactly from
-an empty build folder at that commit by runs t17 and r36. It delivers:
+an empty build folder at that commit by runs t17 and r36 on one machine,
+and within a few tens of picoseconds on another (below). It delivers:
 
 - the specification (`doc/plan.rst`), the interface specification, the
   review table, and the integration notes (`doc/integration.rst`) with the
@@ -60,6 +61,30 @@ and 16 of 16) and every own check came out equal to runs t16 and r35's,
 `make handoff` and `make handoff-check` passed again, and the tile's route picture and the top's final picture are
 byte for byte the same (`runs/tile_t17_rebuild.rst`, `runs/top_r36_rebuild.rst`).
 The figures below are those of both pairs of runs.
+
+The committed files rebuild the layouts exactly on one machine at the
+pinned thread counts. Across machines they do not. A rebuild on another
+machine of the same kind, by `make -j2 signoff` from a clean checkout of
+5f7c86f, whose logs were not kept, gave the same synthesis, floorplan,
+placement and clock tree (tile placement +0.407 / +0.119 ns and clock tree
++0.090 / +0.150 ns, setup / hold), but the tile's routing was the first
+stage to differ, and from there every figure moved by a few tens of
+picoseconds. Both levels gave SIGNOFF PASS and every own check passed, in
+6 h 30 min in all.
+
+| Figure (setup / hold, ns) | That rebuild | Runs t17 and r36 |
+|---|---|---|
+| tile ECO: draft; first round; second round | +0.115 / +0.132; -0.430; +0.218 / +0.131 | +0.130 / +0.123; -0.349 / +0.121; +0.234 / +0.129 |
+| tile sign-off | +0.218 at slow; +0.108 func and +0.105 shift at fast | +0.235; +0.109 and +0.105 |
+| top ECO: draft; after repair; routed | -0.645 / -0.411; +0.170 / +0.120; +0.085 / +0.043, in 10,942 s | routed +0.073 / +0.068, in 2,659 s |
+| top late ECO, routed | +0.051 / +0.084, in 3,323 s | +0.073 / +0.068, in 3,390 s |
+| top sign-off | +0.126 / +0.084, 144.81 mW | +0.073 / +0.068, 144.86 mW |
+| flat timing | +0.093 at slow / +0.084 at fast | +0.073 / +0.068 |
+| insertion delay; fanout | up to 3.730 ns; 19 | up to 3.737 ns; 19 |
+
+That top ECO stage took four times as long because its detailed routing
+ran all 64 iterations with two Metal2 spacing violations left and then went
+through antenna rounds.
 
 - `ire_tile`, run t16: **SIGNOFF PASS with `--release`** (30 checks,
   record 15 of 15), after `make signoff-record-tile`. Its first sign-off in
@@ -139,9 +164,18 @@ Open:
 - 905 of the tile's 1,505 buf_1 repeaters drive 8 loads or more or span
   over 150 um, which is why a new routing moves the tile's paths by more
   than half a nanosecond; the tile's ECO needed two rounds (9,019 s).
-- Routing only the nets that an ECO touches does not work on the routed
-  top (DRT-1010), so each ECO stage routes the whole top again (77 and 78
-  minutes at 12 threads in runs r34 and r35).
+- Release 1.0's ECO stages route the whole top again (77 and 78 minutes at
+  12 threads in runs r34 and r35), and the ECO stage's detailed routing
+  (`ire_route_all` in `flow/ire_top/eco_procs.tcl`) runs up to 64
+  iterations on a few violations that it does not clear, then antenna
+  rounds: on the rebuild on another machine it took 10,942 s. Changing the
+  file rebuilds release 1.0's top, so this is left for the next release
+  that rebuilds the top, which should stop the iterations once the count no
+  longer falls and route only the touched nets, as release 1.1's ECO does.
+- `flow/ire_top/clock.tcl` opens with a 22-line summary of how the clock
+  branches are delayed. Its derivation belongs in `doc/plan.rst`, and is to
+  move there the next time the file changes for another reason, since
+  changing it now would rebuild release 1.0's top.
 - In the east strip, the collector's result flops share tie cells eight to
   a net in name order.
 - One control mutant of the tile (`rtl/ire_mean.v:22`, the subframe compare
