@@ -101,22 +101,24 @@ signoff-eco: $(ECO_STAMP)/eco_final $(ECO_SRC)/stamp | signoff-top
 	-signoff run signoff/ire_top_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(SIGNOFF_OUT)/ire_top_eco.log 2>&1
 	@tail -n 1 $(SIGNOFF_OUT)/ire_top_eco.log | tee $(SIGNOFF_OUT)/ire_top_eco.verdict
 
-# The own checks on the ECO's database, with release 1.0's tile
-ECO_SPEF = $(firstword $(wildcard $(ECO_SIGNOFF_OUT)/parasitics/slow_*.spef) $(ECO_RESULTS)/6_final.spef)
+# The own checks on the ECO's database, with release 1.0's tile, on the
+# netlist and parasitics of a sign-off run of the ECO (ECO_CHECK_FROM)
+ECO_CHECK_FROM ?= $(ECO_SIGNOFF_OUT)
+ECO_SPEF = $(firstword $(wildcard $(ECO_CHECK_FROM)/parasitics/slow_*.spef) $(ECO_RESULTS)/6_final.spef)
 checks-eco:
 	$(MAKE) --no-print-directory -k checks-top check-floorplan-eco CHECKS_OUT=$(BUILD)/checks/eco \
 	  TOP_CHECK_DB=$(ECO_RESULTS)/6_final.odb TOP_CHECK_SPEF=$(ECO_SPEF)
 	@failed=""; for run in $(FLAT_RUNS); do \
 	  corner=$${run%%:*}; mode=$${run##*:}; \
-	  spef=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/$${corner}_*.spef | head -n 1); \
+	  spef=$$(ls $(ECO_CHECK_FROM)/parasitics/$${corner}_*.spef | head -n 1); \
 	  echo "scripts/flat_timing.tcl -corner $$corner -mode $$mode (release 1.1 top)"; \
-	  scripts/flat_timing.tcl -corner $$corner -mode $$mode -top_netlist $(ECO_SIGNOFF_OUT)/layout/final.v \
+	  scripts/flat_timing.tcl -corner $$corner -mode $$mode -top_netlist $(ECO_CHECK_FROM)/layout/final.v \
 	    -top_spef $$spef || failed="$$failed $$run"; \
 	done; \
 	for corner in $(RESET_ARC_RUNS); do \
-	  spef=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/$${corner}_*.spef | head -n 1); \
+	  spef=$$(ls $(ECO_CHECK_FROM)/parasitics/$${corner}_*.spef | head -n 1); \
 	  echo "scripts/flat_timing.tcl -corner $$corner -mode func -resets 1 (release 1.1 top)"; \
-	  scripts/flat_timing.tcl -corner $$corner -mode func -resets 1 -top_netlist $(ECO_SIGNOFF_OUT)/layout/final.v \
+	  scripts/flat_timing.tcl -corner $$corner -mode func -resets 1 -top_netlist $(ECO_CHECK_FROM)/layout/final.v \
 	    -top_spef $$spef || failed="$$failed resets:$$corner"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ECO FLAT TIMING FAIL in$$failed"; exit 1; fi
@@ -124,6 +126,11 @@ checks-eco:
 # The floorplan targets on the ECO's database, which holds the new cells
 check-floorplan-eco:
 	$(FLOORPLAN_CHECK) ire_top $(ECO_RESULTS)/6_final.odb
+
+# Sign-off's netlist and parasitics of the ECO alone, for its own checks
+.PHONY: signoff-parasitics-eco
+signoff-parasitics-eco: $(ECO_STAMP)/eco_final $(ECO_SRC)/stamp
+	signoff run signoff/ire_top_eco.toml --only parasitics --out $(SIGNOFF_OUT)/ire_top_eco_parasitics
 
 # Mutants of the changed decode
 eco-mutants: $(ECO_SRC)/stamp
