@@ -261,9 +261,12 @@ ire_progress "detailed route ($iterations iterations): $violations violations"
 set antenna_rounds [ire_setting IRE_SCRATCH_ANTENNAS 0]
 set antenna_margin [ire_setting IRE_SCRATCH_ANTENNA_MARGIN 10]
 set antenna_round 0
-set last_inst_id 0
+# Note the cells before the repair
+# Instance ids are reused after a cell is removed, so the new diodes are
+# told by name.
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  set last_inst_id [expr { max($last_inst_id, [$inst getId]) }]
+  dict set cells_before [$inst getName] 1
 }
 set antenna_nets [check_antennas]
 while { $antenna_nets > 0 && $antenna_round < $antenna_rounds } {
@@ -291,7 +294,7 @@ foreach name [concat [dict keys $touched] [dict keys $released]] {
   puts $stream "net $name"
 }
 foreach inst [$block getInsts] {
-  if { [$inst getId] > $last_inst_id } {
+  if { ![dict exists $cells_before [$inst getName]] } {
     puts $stream "cell [$inst getName]"
   }
 }

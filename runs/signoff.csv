@@ -26,3 +26,17 @@ ire_top,setup_slack_ns,0.073135
 ire_top,synth_cells,7784
 ire_top,timed_endpoints,13113
 ire_top,wire_length_um,2.95861e+06
+ire_top-eco,bench_results_per_kcycle,500
+ire_top-eco,cell_area_um2,396817
+ire_top-eco,core_area_um2,5.09751e+06
+ire_top-eco,die_area_um2,5.13636e+06
+ire_top-eco,excepted_endpoints,10
+ire_top-eco,exceptions,6
+ire_top-eco,hold_slack_ns,0.067549
+ire_top-eco,max_delays_ns,7.5
+ire_top-eco,period_ns,7.5
+ire_top-eco,power_mw,144.86
+ire_top-eco,setup_slack_ns,0.073135
+ire_top-eco,synth_cells,7749
+ire_top-eco,timed_endpoints,13113
+ire_top-eco,wire_length_um,2.96054e+06

@@ -27,13 +27,15 @@ except = ["u_regs._711_", "u_regs._723_", "u_regs._724_", "u_regs._725_", "u_reg
 reason = "release 1.1 changes only the next state of the two AXI response registers, whose old cones lose five gates"
 
 # The ECO's own targets, from the synthesized cones of 36 gates and 19
-# leaves: every gate copied and at most two delay cells for each register's
-# hold, no cell moved, and at most two rerouted nets for each gate and leaf
-# (its output or leaf net, the old cones' nets that lose pins, and held
-# nets that the router releases around the new pins)
+# leaves: every gate copied, at most two delay cells for each register's
+# hold and two antenna diodes for each of the four new pins on the leaf
+# nets that cross the east strip (core_in_reset and two reset copies), no
+# cell moved, and at most two rerouted nets for each gate and leaf (its
+# output or leaf net, the old cones' nets that lose pins, and held nets
+# that the router releases around the new pins)
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 48
 
 [[goal]]
 figure = "cells_moved"
