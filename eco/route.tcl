@@ -234,6 +234,20 @@ proc ire_route_touched { nets stem } {
     [llength $routed] [llength $released] [llength $cells]]
 
   # Put fill back and connect supplies
+  # The legalizer keeps the rows as its last run saw them, so it is run
+  # once more with every cell locked: without it the fill went over the
+  # copied diodes (8 overlaps).
+  set locked [list]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   filler_placement $::ire_fill_cells
   global_connect
   check_placement
