@@ -263,8 +263,17 @@ The specification's static IR-drop limit of 3% per rail is shared out
 between the levels, 1.5% inside the tile and 1.5% in the top, measured from
 the TopMetal2 crossings. The drop in the chip's own grid up to those
 crossings is not part of the block's 3%. On run r35 the top dropped 0.08%
-on VDD and 0.07% on VSS at 144.9 mW in the workload (118.6 mW of it in the
-SRAMs), and the tile (run t16) 0.07% on each rail at 24.3 mW.
+on VDD and 0.07% on VSS at 144.9 mW in the workload, and the tile (run t16)
+0.07% on each rail at 24.3 mW.
+
+Budget the block at 144.9 mW at the workload (runs r35 and t16, the same
+in the rebuild runs r37 and t18). That figure is the whole block. Sign-off
+times the top's power on the top's workload and adds each tile at the
+24.26 mW of the tile's own sign-off, whose workload streams a pixel every
+eight cycles into the tile, as the top's workload does into each of its
+four. Of the total, the four tiles take 97.0 mW, the eight SRAMs 21.5 mW
+(2.69 mW each) and the top's own cells 26.3 mW. Release 1.1 adds 37 cells
+to the top and changes none of these figures by more than 0.01 mW.
 
 Test
 ====
@@ -279,6 +288,34 @@ enable low and lets the reset pins drive the resets directly. Change
 ``scan_en`` only while both clocks are quiet, as the interface specification
 says.
 
+In the capture, ``test_mode`` holds every SRAM enable low, so the SRAMs'
+read data is never driven and 141 captured bits come out unknown in the
+scan check's simulation (``scripts/scan_shift.tcl`` on run r37, which lists
+them in ``unknown_captures.txt``). They are the flops that take SRAM read
+data in one cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 10
+
+   * - Flops
+     - Chains
+     - Bits
+   * - ``sample_a[25:0]`` and ``sample_b[25:0]`` of ``u_tile0`` and
+       ``u_tile2``
+     - each tile's chain 7 (``scan_out[7]``, ``scan_out[23]``)
+     - 104
+   * - ``bist_dout[10:0]`` of ``u_bank0``, ``[15:11]`` of ``u_bank1``,
+       ``[31:22]`` of ``u_bank2``, ``[21:11]`` of ``u_bank3``
+     - top chains ``scan_out[34]`` and ``scan_out[35]``
+     - 37
+
+Give your ATPG tool the SRAMs as black boxes whose outputs are X in the
+capture (or as RAM models that are never enabled), so that it masks these
+bits, or constrain ``test_mode`` as above and let it find them itself. Do
+not compare them on the tester. The other captured bits are known, and the
+shift itself is checked on every chain.
+
 The SRAMs are tested through the BIST port on the north edge, which runs at
 ``clk_core``. A read presented before edge *n* is on ``bist_dout`` after
 edge *n* + 3.
@@ -286,12 +323,34 @@ edge *n* + 3.
 Status
 ======
 
-Both levels are signed off with the release bars: tile run t16 and top run
-r35, built by one ``make signoff`` from an empty build folder (the top's
-late ECO run again alone after a fix of its rules), and every own check
-passes on them, flat timing across the levels included (setup +0.073 ns at
-slow, hold +0.068 ns at fast). Figures named above come from the runs given
-with them; those of runs r32, t13 and t14 describe the tile and top before
-the synchronous reset, the BIST read register and the CORDIC copies, and
-are given where no newer measurement exists. Figures at the typical
-corner rest on the SRAM's typical-only view and are estimates.
+Release 1.1 is the current release. Its top is run r38, the release 1.1
+ECO on release 1.0's top, and its tile is release 1.0's (run t16, rebuilt
+identically as run t18). Both release 1.0 levels are signed off with the
+release bars (tile run t16, top run r35, rebuilt identically as runs r36
+and r37), and so is the ECO's configuration on run r38. Every own check
+passes on both tops, flat timing across the levels included (setup
++0.073 ns at slow, hold +0.068 ns at fast, the same on both). Figures named
+above come from the runs given with them; those of run t14 describe the
+tile before the CORDIC copies and are given where no newer measurement
+exists. Figures at the typical corner rest on the SRAM's typical-only view
+and are estimates.
+
+Release 1.1 changed only the top's register port, as an ECO of 37 cells at
+the north end of the east strip, so every figure above that describes the
+top's ports, clocks, timing views and power holds for both releases except
+where it says otherwise.
+
+Release 1.1 changed these hand-off views of the top: its GDS, netlists,
+SPEF, Liberty at each corner, standalone SDC and the clock reference. Its
+LEF and every view of the tile are release 1.0's, byte for byte. The
+clock references moved by at most 2.5 ps, since the rerouted wires load the
+trees a little differently (the table above gives release 1.0's). Of the
+1,972 timing tables of the top's slow Liberty, 509 moved, 112 of them by
+more than 5 ps, all on the AXI4-Lite port and ``scan_in[39]``, whose
+registers sit next to the new cells. The largest change is 0.45 ns, on the
+setup constraint of ``axi_araddr[2]``, whose path into ``axi_rresp`` now
+runs through the new decode. At fast the largest is 0.19 ns (74 tables
+over 5 ps). Every other table moved by less than 5 ps. ``make handoff``
+writes the release 1.1 views (run r38) and ``make handoff-check`` passed on
+them; ``HANDOFF_RELEASE=1.0`` writes release 1.0's from the late ECO's
+database.

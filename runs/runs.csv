@@ -50,3 +50,6 @@ r34,"03384dd to a0fadae (release run, on tile t16's views)",ire_top,"final (GDS)
 r35,"7fecd2d (late ECO of run r34 run again), signed off at 9363d2d to 6865632",ire_top,"SIGNOFF PASS with --release",+0.073 at sign-off,0 at sign-off,+0.068 at sign-off (fast),0,0,"7,784 at synthesis; 19,480 placed",2897.28 x 1772.82 um (1.63:1),top_r35_late_eco.rst
 t17,"0ac0e01 (v1.0, rebuilt from an empty build folder on a new machine)",ire_tile,"SIGNOFF PASS, and with --release",+0.235 at sign-off,0 at sign-off,+0.105 at sign-off (fast),0,0,"38,774 at synthesis; 38,222 placed",1239.36 x 665.28 um (fixed) at 58.5% at placement and 62.5% final,tile_t17_rebuild.rst
 r36,"0ac0e01 (v1.0, rebuilt from an empty build folder on a new machine)",ire_top,"SIGNOFF PASS, and with --release",+0.073 at sign-off,0 at sign-off,+0.068 at sign-off (fast),0,0,"7,784 at synthesis; 19,480 placed",2897.28 x 1772.82 um (1.63:1),top_r36_rebuild.rst
+t18,"5f7c86f (stage inputs of v1.0, rebuilt from an empty build folder on a new machine)",ire_tile,"SIGNOFF PASS",+0.235 at sign-off,0 at sign-off,+0.105 at sign-off (fast),0,0,"38,774 at synthesis; 38,222 placed",1239.36 x 665.28 um (fixed) at 58.5% at placement and 62.5% final,tile_t18_rebuild.rst
+r37,"5f7c86f (stage inputs of v1.0, rebuilt from an empty build folder on a new machine)",ire_top,"SIGNOFF PASS",+0.073 (late ECO),0,+0.068 (late ECO),0,0,"7,784 at synthesis; 19,480 placed",2897.28 x 1772.82 um (1.63:1),top_r37_rebuild.rst
+r38,"c786688 (release 1.1 ECO on run r37)",ire_top,"SIGNOFF PASS with --release (ECO configuration)",+0.073 at sign-off,0 at sign-off,+0.068 at sign-off (fast),0,0,"7,749 at synthesis; 19,516 placed (37 added, 5 removed, 0 moved)",2897.28 x 1772.82 um (1.63:1),top_r38_eco.rst

@@ -27,7 +27,7 @@ ire_top,synth_cells,7784
 ire_top,timed_endpoints,13113
 ire_top,wire_length_um,2.95861e+06
 ire_top-eco,bench_results_per_kcycle,500
-ire_top-eco,cell_area_um2,396817
+ire_top-eco,cell_area_um2,396838
 ire_top-eco,core_area_um2,5.09751e+06
 ire_top-eco,die_area_um2,5.13636e+06
 ire_top-eco,excepted_endpoints,10

@@ -241,11 +241,21 @@ if {[catch {
         error "[llength $missing] scan flops are on no chain, such as [lindex $missing 0]"
     }
 
-    # Save the chains for the level above
+    # Save the chains for the level above, and each chain's flops from its scan input
     set file [open $out/$level.chains w]
     foreach chain $chains {
         lassign $chain index length inverted
         puts $file "scan_in\[$index\] scan_out\[$index\] $length $inverted"
+    }
+    close $file
+    set file [open $out/$level.order w]
+    foreach chain $chains {
+        lassign $chain index
+        set position 0
+        foreach name $chain_order($index) {
+            puts $file "scan_in\[$index\] $position $name"
+            incr position
+        }
     }
     close $file
 

@@ -42,10 +42,88 @@ figures and signs both off with the release bars (about 45 minutes); and
 `make handoff` and `make handoff-check` write and read back the views
 (about 3.5 minutes). What stays open is listed under Status.
 
+## Release 1.1
+
+Release 1.1 answers SLVERR to a write to a read-only register and to any
+access to an unmapped address (0x24 to 0xFF), which release 1.0 answered
+OKAY. `doc/interface.rst` gives the answer of every address in each case in
+one table, with the changes marked, and `doc/design_review.rst` lists the
+review of the change (E1 to E9) with the test that covers each case.
+
+It is made as an ECO on release 1.0's signed-off top, whose sources stay
+frozen: `rtl/`, `tb/`, `flow/` and `constraints/` are release 1.0's, and
+`make signoff` still rebuilds its two levels with no stage input changed.
+The tile does not change.
+
+- `eco/ire_regs.patch` and `eco/ire_top_tb.patch` change the RTL and the
+  bench, applied by `make eco-sources` to a copy in `build/eco/src`. The RTL
+  change is the next state of `axi_bresp[1]` and `axi_rresp[1]`. The bench
+  predicts the new answers and adds `+test=errors`, which covers every row
+  of the table and each review case, reads the registers back and checks
+  the core reset's SLVERR window edge by edge; `eco/mutants.sh` shows the
+  run catching 10 mutants of the new decode.
+- `make eco` synthesizes the patched RTL as release 1.0's flow does
+  (`eco-synth`), writes the two registers' fan-in cones from that netlist
+  (`eco/cone.tcl`), and copies them into a copy of the signed-off top
+  (`eco/axi_errors.tcl`, flow variant `axi_errors`). The script finds the
+  registers, ports and leaf registers by name, removes the old cones' cells
+  that drive nothing, places the new cells in free sites next to their pins
+  with every other cell locked, and routes only the nets whose pins changed
+  (`eco/route.tcl`), before the stock flow's final report and GDS.
+  The router takes every other net as fixed special shapes in scratch
+  sessions and releases only the held nets that its markers name. It
+  routes a database written before any extraction, since extraction
+  reorders the wires in a way that the router cannot read back (DRT-1010),
+  which is why release 1.0's ECO stages routed the whole top.
+- `signoff/ire_top_eco.toml` signs the ECO off with the locked `ire_top`
+  limits, the patched bench, the patched RTL's synthesis as `files.synth`,
+  and a `[frozen]` table that holds ports, pins, pin order, outline,
+  placement and the clock tree to release 1.0's database, with goals on the
+  cells added and moved and the nets rerouted.
+
+Run r38 made release 1.1 at commit c786688 from the release 1.0 databases
+of runs t18 and r37, which `make -j2 signoff` rebuilt at 5f7c86f equal to
+runs t16/t17 and r35/r36 (`runs/top_r38_eco.rst`, `runs/tile_t18_rebuild.rst`,
+`runs/top_r37_rebuild.rst`):
+
+| Figure | Release 1.0 (r37, as r35 and r36) | Release 1.1 (r38) |
+|---|---|---|
+| `ire_top` sign-off | SIGNOFF PASS (32 checks) | **SIGNOFF PASS with `--release`** (33 checks, record 16 of 16, goals 5 of 5) |
+| setup, func, slow / fast | +0.073 / +2.062 ns | +0.073 / +2.062 ns |
+| hold, func, slow / fast; shift at fast | +0.278 / +0.068 ns; +0.068 ns | +0.278 / +0.068 ns; +0.068 ns |
+| cells added, removed, moved, resized | | 37, 5, 0, 0 (and 4 antenna diodes) |
+| nets rerouted | the whole top | 78 by sign-off's count; the router routed the 63 touched nets and 10 held nets that it released |
+| DRC, LVS | 0, clean | 0, clean |
+| IR drop; power | 0.08%; 144.86 mW | 0.08% (0.918 mV); 144.86 mW |
+| port-register skew | 0.364 ns | 0.363 ns |
+| own checks (`make checks-eco`) | pass | pass: fanout 19, four-state, scan shift, clock latency up to 3.737 ns, floorplan, flat timing +0.073 / +0.068 ns, reset arcs |
+| time | ECO stages 2,703 s and 2,811 s | ECO 502 s (routing 297 s), sign-off 14.5 min, own checks 13 min |
+
+The ECO stage ran three times at three commits. At b58b5cc its router's
+four antenna diodes were not copied back, and sign-off's routing check
+found four Min Area markers; at d68296f the fill went over the copied
+diodes; run r38 at c786688 is the one signed off, with no stage run twice
+after it. The release 1.1 views (`make handoff`, run r38) passed their
+read-back (`make handoff-check`); the integration notes say which views
+changed and by how much the top's Liberty moved.
+
+To rebuild release 1.1: `make -j2 signoff` now builds release 1.0, the
+ECO, and signs off all three configurations, then runs the own checks on
+release 1.0 and on the ECO (`make checks-eco`); `make release` records and
+signs them off with the release bars. `make handoff` writes the release 1.1
+views (`HANDOFF_RELEASE=1.0` gives release 1.0's).
+
 ## Status
 
-Both levels are signed off with the release bars, and every own check
-passes. The layouts come from the release run, one `make -j2 signoff` begun
+Release 1.1 is signed off: the ECO's configuration gives SIGNOFF PASS with
+`--release` on run r38, every own check passes on its database, and its
+hand-off views pass their read-back. Release 1.0's two levels, below, are
+signed off with the release bars, and every own check passes on them.
+The figures in this file are those of commit c786688 (runs t18, r37 and
+r38) and of release 1.0's runs that they name.
+
+For release 1.0, both levels are signed off with the release bars, and
+every own check passes. The layouts come from the release run, one `make -j2 signoff` begun
 from an empty build folder at commit 628f3f6 and resumed at later commits,
 redoing only the stages whose inputs' content changed: tile run t16 and top
 run r34, whose late ECO stage alone ran again at commit 7fecd2d as run r35.
@@ -62,8 +140,15 @@ and 16 of 16) and every own check came out equal to runs t16 and r35's,
 byte for byte the same (`runs/tile_t17_rebuild.rst`, `runs/top_r36_rebuild.rst`).
 The figures below are those of both pairs of runs.
 
-The committed files rebuild the layouts exactly on one machine at the
-pinned thread counts. Across machines they do not. A rebuild on another
+Runs t18 and r37, the release 1.0 databases of release 1.1, were built
+once more from an empty build folder on another newly set-up machine, by
+`make -j2 signoff` at 5f7c86f: every stage's figures equal runs t17 and
+r36's again, and the tile's route picture and the top's final picture are
+byte for byte theirs (`runs/tile_t18_rebuild.rst`, `runs/top_r37_rebuild.rst`).
+
+So the committed files rebuild the layouts exactly on one machine at the
+pinned thread counts, and did so on two machines of this kind, but not on
+every one. A rebuild on another
 machine of the same kind, by `make -j2 signoff` from a clean checkout of
 5f7c86f, whose logs were not kept, gave the same synthesis, floorplan,
 placement and clock tree (tile placement +0.407 / +0.119 ns and clock tree
@@ -76,7 +161,7 @@ picoseconds. Both levels gave SIGNOFF PASS and every own check passed, in
 |---|---|---|
 | tile ECO: draft; first round; second round | +0.115 / +0.132; -0.430; +0.218 / +0.131 | +0.130 / +0.123; -0.349 / +0.121; +0.234 / +0.129 |
 | tile sign-off | +0.218 at slow; +0.108 func and +0.105 shift at fast | +0.235; +0.109 and +0.105 |
-| top ECO: draft; after repair; routed | -0.645 / -0.411; +0.170 / +0.120; +0.085 / +0.043, in 10,942 s | routed +0.073 / +0.068, in 2,659 s |
+| top ECO: draft; after repair; routed | -0.645 / -0.411; +0.170 / +0.120; +0.085 / +0.043, in 10,942 s | -0.577 / -0.304; +0.300 / +0.120; +0.128 / +0.054, in 2,659 s |
 | top late ECO, routed | +0.051 / +0.084, in 3,323 s | +0.073 / +0.068, in 3,390 s |
 | top sign-off | +0.126 / +0.084, 144.81 mW | +0.073 / +0.068, 144.86 mW |
 | flat timing | +0.093 at slow / +0.084 at fast | +0.073 / +0.068 |
@@ -110,6 +195,10 @@ through antenna rounds.
   `axi_wstrb[3:2]`, the byte offsets of `axi_araddr` and `axi_awaddr`).
 - `signoff/pending` is empty.
 
+The table gives release 1.0's figures. Release 1.1 (run r38) measures the
+same in every row, since its 37 cells sit off the worst paths (port-register
+skew 0.363 ns).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at slow with OCV | 7.5 ns | tile +0.235 ns, top +0.073 ns at sign-off; flat +0.073 ns | t16, r35 |
@@ -122,7 +211,7 @@ through antenna rounds.
 | Channel between tiles | at most 30 um | 28.8 um | r35 |
 | Top aspect | about 1.6:1 | 2897.28 x 1772.82 um, 1.63:1 | r35 |
 | Tile size | planned as measured; locked ceiling 36,000 | 38,774 cells at synthesis, 35,332 final without buffers; sign-off's size check passes | t16 |
-| Power at the workload | | top 144.9 mW (118.6 mW in the SRAMs, each tile 24.3 mW) | r35, t16 |
+| Power at the workload | | 144.9 mW for the whole block: four tiles 97.0 mW (24.3 mW each), eight SRAMs 21.5 mW, the top's own cells 26.3 mW | r35, t16 |
 | Static IR drop | 1.5% each level | tile 0.07% on VDD and VSS; top 0.08% on VDD, 0.07% on VSS | t16, r35 |
 | Scan chains | at most 400 flops, one domain | tile 8 chains of 342; top 8 own chains (68 on `clk_ctrl`, 379 or 380 on `clk_core`) with the tiles' 32, flushed on the final netlist | t16, r35 |
 | Global-route overflow | none | tile 0; top 0 | t16, r34 |
@@ -154,7 +243,22 @@ Closed:
 - The hand-off views and their read-back checks (`make handoff`,
   `make handoff-check`, `make handoff-check-faults`): on runs r35 and t16 `make handoff` wrote every view in about 2 min 40 s and every read-back check passed (layout at both levels, the top's Liberty against sign-off's port slacks at slow and fast, and the standalone SDC of each level, mode and corner).
 
+- Release 1.1: the interface change, its review (E1 to E9), the patched
+  RTL and bench (`+test=errors`, 10 of 10 mutants of the new decode caught),
+  the ECO with touched-net routing, its sign-off with the release bars, its
+  own checks and its hand-off views (run r38).
+
 Open:
+
+- The release 1.1 bench runs 11 of release 1.0's 12 runs and
+  `+test=errors`: `+test=bist +seed=8` gave way, because sign-off's design
+  check allows 12 runs. Coverage and mutants are as high as release 1.0's
+  (99.86% of lines, 99.68% of branches, 30 of 30 and 20 of 20).
+- The ECO's hold rule works on estimated wires before routing (margin
+  0.10 ns) and the new paths are not reported apart after routing; the
+  worst paths at sign-off are release 1.0's.
+- Sign-off's `cells_added` does not count the four antenna diodes that the
+  ECO's routing added.
 
 - The ECO stage's own hold rule (`flow/ire_top/eco_procs.tcl`) still places
   a delay cell at its load's origin; it added none in run r34, and changing
@@ -182,8 +286,13 @@ Open:
   stuck at 1) survives, since it only opens a clock gate where its register
   holds; an RTL assertion and a planted fault catch it in the bench, but the
   mutant check reads the RTL without assertions.
-- In the scan capture, 84 captured bits are unknown in simulation (SRAM
-  read data that test mode never drives); they are reported, not judged.
+- In the scan capture, 141 captured bits are unknown in simulation (SRAM
+  read data that test mode never drives; runs r37 and r38): the tiles'
+  sample registers in tiles 0 and 2 and the banks' BIST read registers.
+  The scan check now names each of them, and the integration notes list
+  them and tell ATPG to mask them; they are reported, not judged. The
+  count of 84 given before came from a top run older than the banks' BIST
+  read registers.
 - The clock latency check reads sign-off's SPEF onto the flow's database,
   whose names differ on 231 data nets of the tile (RTL paths in their
   names); every clock net is annotated, and the check fails if one is not.
@@ -202,12 +311,13 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-test, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the tile flow through
-placement with its constraint and floorplan checks, the fanout check, and
-`signoff run --early` on the placed tile and the synthesized top, and the
-top's floorplan and placement with their check. It took 10 minutes on an
-earlier machine, and 16 to 23 minutes on this one with other runs beside
-it.
+lock,design,bench,coverage,mutants` at both levels, `signoff run --only
+lock,design,bench,mutants` on the release 1.1 configuration with its
+patched sources and `eco/mutants.sh`, the tile flow through placement with
+its constraint and floorplan checks, the fanout check, and `signoff run
+--early` on the placed tile and the synthesized top, and the top's
+floorplan and placement with their check. It took 19 minutes at d0cf938,
+beside a top build.
 
 | Command | Result |
 |---|---|
@@ -219,7 +329,10 @@ it.
 | `make top-abstract` | writes the top's LEF and Liberty views from the late ECO's database, into the flow variant `fix` |
 | `make checks`, `make check-faults` | runs the project's own checks (fanout, four-state, scan shift, clock latency, floorplan, flat timing, reset-arc timing), and shows each failing on a broken input |
 | `make handoff`, `make handoff-check` | writes the integration views of both levels into `build/handoff`, and reads them back |
-| `make signoff` | rebuilds both levels where their inputs changed, runs `signoff run` on each and the project's own checks |
+| `make signoff` | rebuilds both levels where their inputs changed and the release 1.1 ECO, runs `signoff run` on each level and on the ECO, and the project's own checks on release 1.0 and on the ECO |
+| `make eco-sources`, `eco-synth`, `eco` | applies the release 1.1 patches to a copy of the sources, synthesizes them, and makes the ECO on the signed-off top (flow variant `axi_errors`) |
+| `make checks-eco`, `make eco-mutants` | runs the own checks on the ECO's database, and the mutants of the new decode |
+| `make signoff-record-eco`, `make signoff-parasitics-eco` | records the ECO's figures, and writes its netlist and SPEF for the own checks |
 | `make signoff-record-tile`, `make signoff-record-top` | records a level's main figures in `runs/signoff.csv`, from the checks that give them (sign-off takes `--record` only in a run of its own) |
 | `make release` | records both levels' figures, then `make signoff SIGNOFF_FLAGS=--release`: sign-off with the release bars at both levels and the own checks |
 | `make signoff-parasitics-ire_tile`, `-ire_top` | writes sign-off's netlist and SPEF of a level alone, for the own checks that read them |
@@ -240,6 +353,7 @@ hashes as well.
 | `tb/`, `tests/` | the two testbenches, their vectors, and broken inputs for the own checks |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the flow library and each level's setup, floorplan, pins, grid, scan and clock scripts |
+| `eco/` | release 1.1: the RTL and bench patches, the mutants of the new decode, and the ECO's scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, and pictures |
