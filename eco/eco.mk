@@ -35,9 +35,11 @@ $(ECO_SRC)/stamp: $(ECO_PATCHES) $(wildcard rtl/*.v tb/*.sv)
 	touch $@
 
 # Write a stamp's hash of its inputs, touching it only when the hash changes
+# The hashes are written under make -n as well, so that a dry run lists only
+# the steps that would run again.
 define eco_hash
-	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new.$$$$ && \
+	+@mkdir -p $(@D)
+	+@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new.$$$$ && \
 	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; \
 	elif cmp -s $@.new.$$$$ $(basename $@); then rm $@.new.$$$$; cp -p $(basename $@) $@; \
 	else mv $@.new.$$$$ $@; echo "[eco] inputs changed: $(notdir $(basename $@))"; fi
