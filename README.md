@@ -44,7 +44,8 @@ figures and signs both off with the release bars (about 45 minutes); and
 
 ## Release 1.1
 
-Release 1.1 answers SLVERR to a write to a read-only register and to any
+Release 1.1 is tagged `v1.1`; its top comes from run r38 at commit c786688
+and its tile is release 1.0's. It answers SLVERR to a write to a read-only register and to any
 access to an unmapped address (0x24 to 0xFF), which release 1.0 answered
 OKAY. `doc/interface.rst` gives the answer of every address in each case in
 one table, with the changes marked, and `doc/design_review.rst` lists the
