@@ -17,7 +17,7 @@ Step                                Wall time  Result
 patched sources (``eco-sources``)   1 s        ``eco/ire_regs.patch``, ``eco/ire_top_tb.patch``
 patched synthesis (``eco-synth``)   10 s       7,749 cells
 cones (``eco/cone.tcl``)            2 s        2 registers, 36 gates, 19 leaves
-edits, legalization, extraction    44 s       36 gates copied, 5 removed, 1 delay cell, 258 fill
+edits, legalization, extraction     44 s       36 gates copied, 5 removed, 1 delay cell, 258 fill
                                                cells freed; 37 cells legalized in place; setup
                                                +0.073 ns and hold +0.068 ns after routing, as before
 routing of the touched nets         297 s      63 touched nets and 10 released held nets, 3 rounds,
