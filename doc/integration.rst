@@ -189,7 +189,14 @@ Clocks
 ``clk_ctrl`` must coincide at the block pins with a rising edge of
 ``clk_core``. The block times every transfer between the two clocks in one
 ``clk_core`` period, so the chip's skew between the two pins comes out of the
-0.25 ns setup uncertainty. In scan shift both pins take the tester clock at
+0.25 ns setup uncertainty. The transfers are timed for hold with 0.05 ns of
+uncertainty and the two pins at zero skew, and some of them run directly from
+register to register, such as the CONTROL and EVENTS command pulse into the
+core and the core reset state into the AXI responses. The skew between the
+two pins must therefore stay within 0.05 ns with either clock early. A larger
+skew can make the core capture a command pulse on the wrong edge, which loses
+the clear, flush or EVENTS clear without an error. The hand-off Liberty view
+does not show these paths. In scan shift both pins take the tester clock at
 25 MHz.
 
 The port budgets count from the clock reference: the arrival at the

@@ -129,9 +129,18 @@ DMA link
 ========
 
 A beat is taken on an edge with ``dma_valid`` and ``dma_ready`` high.
-``dma_ready`` is low during a core reset, from the cycle after ``bist_en``
-is first seen high until BIST exit completes, and when the write bank is full
-and the read side has not finished its bank. Otherwise it is high.
+``dma_valid`` may fall before its beat is taken. ``dma_ready`` is low
+
+* during a core reset,
+* from the cycle after ``bist_en`` is first seen high until BIST exit
+  completes, and on through an entry that a ``bist_en`` seen during the exit
+  starts,
+* from the cycle after a beat is taken while the write bank is full and the
+  read side has not finished its bank, until the banks swap.
+
+Otherwise it is high. The beat taken while the write bank is full waits in
+the write register and is written after the swap, with the attributes of the
+edge that took it. A beat waiting there when BIST begins is discarded.
 
 Each pass is 256 beats. Beat *b* carries subframe *b* div 32 of pixels
 4 (*b* mod 32) to 4 (*b* mod 32) + 3, one pixel a lane. The write side counts
@@ -209,7 +218,8 @@ two (A, B)  1            no       unchanged                        unchanged    
 
 A flush in a cycle acts after that cycle's pop. The pop is served as in the
 table, the entries left from before the cycle are discarded, and a code pushed
-in the same cycle is kept as the only entry.
+in the same cycle is kept as the only entry, unless the pop took it directly
+(bypass). A push that a flush keeps raises no ``code_overflow``.
 
 ``code_valid`` during a core reset is ignored. A core reset empties the queue,
 sets the frame code to 0 and the stale bit to 0. BIST entry and exit leave the
@@ -258,14 +268,14 @@ CONTROL reads 0.
 STATUS
 ------
 
-====== ==================================================
+====== ==========================================================================
 Bits   Field
-====== ==================================================
+====== ==========================================================================
 0      ``bist_ack``
-1      write side synchronized
+1      write side synchronized, kept during BIST, cleared when ``bist_ack`` falls
 3:2    pending frame codes, 0 to 2
-12:8   result FIFO occupancy
-====== ==================================================
+12:8   results held, including the one on ``res_data``
+====== ==========================================================================
 
 Other bits read 0.
 
@@ -273,7 +283,7 @@ EVENTS
 ------
 
 Each bit is set by its event and cleared by writing 1 to it. A bit is set one
-``clk_core`` cycle after the beat that raised it.
+``clk_core`` cycle after the beat or ``code_valid`` that raised it.
 
 ====== ================= ===================================================
 Bit    Name              Set when
@@ -290,7 +300,8 @@ Counters
 The four counters are 32 bits and wrap around. They count on each result
 transfer (``res_valid`` and ``res_ready``): RESULTS by 1,
 REJECTED_SUBFRAMES by the number of zero bits in the mask, REJECT_PIXELS by 1
-for a rejected result and PARTIAL_PIXELS by 1 for a partial one.
+for a rejected result and PARTIAL_PIXELS by 1 for a partial one. A counter
+changes on the edge of the transfer.
 
 AXI4-Lite rules
 ---------------
@@ -374,24 +385,31 @@ Step                                     Behaviour
 no SRAM read or write left               one cycle with every SRAM enable low, ``A_BIST_EN`` rises on all
                                          eight SRAMs, one more cycle with every enable low, ``bist_ack``
                                          rises
-``bist_ack`` high                        commands are taken (below)
-``bist_en`` seen low                     commands ignored, one cycle with every enable low, ``A_BIST_EN``
+``bist_ack`` high, ``bist_en`` seen high a command is taken on each such edge (below)
+``bist_en`` seen low                     no command taken, one cycle with every enable low, ``A_BIST_EN``
                                          falls, one more cycle low, ``bist_ack`` falls
-after ``bist_ack`` falls                 both banks empty, write side unsynchronized, ``dma_ready`` high
+after ``bist_ack`` falls                 both banks empty, write side unsynchronized, ``dma_ready`` high,
+                                         unless ``bist_en`` was seen high during the exit (below)
 ======================================== ====================================================================
 
-While ``bist_ack`` is high, ``bist_sel``, ``bist_men``, ``bist_wen``,
-``bist_ren``, ``bist_addr``, ``bist_din`` and ``bist_bm`` are registered once
-and drive the BIST pins of the selected SRAM. The other SRAMs get
-``A_BIST_MEN`` low. The macro operation follows the enables (read, write, or
-write-through with both). A read presented before edge *n* is on
-``bist_dout`` after edge *n* + 3. Commands presented while ``bist_ack`` is low
-are ignored.
+``bist_ack`` rises 3 to 10 edges after the edge that first sees ``bist_en``
+high and falls on the second edge after the one that sees it low.
+
+A command is taken on each edge that sees ``bist_en`` high, from the edge
+after ``bist_ack`` rises. The edge that sees it low and the edges of the exit
+take none. A command is ``bist_sel``, ``bist_men``, ``bist_wen``,
+``bist_ren``, ``bist_addr``, ``bist_din`` and ``bist_bm``, registered once to
+drive the BIST pins of the selected SRAM. The other SRAMs get ``A_BIST_MEN``
+low. The macro operation follows the enables (read, write, or write-through
+with both). A read presented before edge *n* is on ``bist_dout`` after edge
+*n* + 3. ``bist_dout`` is free on every other edge.
 
 An entry that has begun completes, and ``bist_ack`` is then high for at least
-one cycle, even if ``bist_en`` fell meanwhile. An exit that has begun also
-completes. A ``bist_en`` seen high during an exit starts a new entry after
-``bist_ack`` has fallen.
+one cycle, even if ``bist_en`` fell meanwhile. From the edge after
+``bist_ack`` rises, BIST stays active while ``bist_en`` is seen high. A fall
+during the entry alone does not end it. An exit that has begun also
+completes. A ``bist_en`` seen high during an exit starts a new entry as
+``bist_ack`` falls, and ``dma_ready`` stays low from the exit into that entry.
 
 Results of pixels read before ``bist_en`` was seen keep flowing through the
 tiles and out of the FIFO during BIST. Data written to the banks but not yet
@@ -427,9 +445,9 @@ On the edge at which the core enters reset, ``dma_ready``, ``res_valid`` and
   registers answering as given in "AXI4-Lite rules".
 
 In the first cycle after a core reset, ``dma_ready``, ``res_valid`` and
-``bist_ack`` are still low. ``dma_ready`` rises on the next edge at the
-earliest, and the first beat that carries ``dma_sof`` synchronizes the write
-side. ``code_valid`` and ``bist_en`` in that first cycle are taken on the
+``bist_ack`` are still low. ``dma_ready`` rises on the first edge out of
+reset, unless ``bist_en`` is seen on that edge, and the first beat that
+carries ``dma_sof`` synchronizes the write side. ``code_valid`` and ``bist_en`` in that first cycle are taken on the
 next edge.
 
 Control reset
@@ -469,7 +487,8 @@ write of a multiple below 1.0                                stored as 0x10, eac
 flush, ``code_valid`` and ``dma_sof`` beat                   pop first, then flush the old entries, the pushed code stays
 ``bist_en`` and DMA beat                                     the beat taken on the edge that sees ``bist_en`` is written,
                                                              ``dma_ready`` is low from the next cycle
-``bist_en`` and pixel reads                                  a pixel already started is read to the end, no new pixel starts
+``bist_en`` and pixel reads                                  a pixel group whose first read starts on or before the edge that
+                                                             sees ``bist_en`` is read to the end, and no later one starts
 ``bist_en`` and results                                      results keep flowing, ``res_ready`` applies as usual
 reset and a transfer in progress                             see "Resets at the ports"
 ============================================================ ===================================================================

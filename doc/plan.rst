@@ -59,7 +59,9 @@ SRAM rather than for the 256th beat to be accepted, because the write path is
 registered and the first read of the new pass would otherwise meet the last
 write on the same edge. After reset both banks are empty and the read side
 counts as done. Both sides take 256 cycles a pass, so a sustained stream
-loses no cycle at the swap.
+loses no cycle at the swap. A beat taken while the write bank is full waits in
+the write register until the swap, so with ``res_ready`` held low the link
+takes 513 beats, one more than the two banks hold.
 
 Pass attributes
 ---------------
@@ -139,7 +141,8 @@ is lost, it is restored as follows.
 * BIST entry and exit leave the queue as it is. If the DMA skips frames
   around BIST, their codes stay queued, and you must flush the queue before
   the sequencer sends the code of the first frame after BIST.
-* ``CONTROL.flush`` empties the queue.
+* ``CONTROL.flush`` empties the queue, except for a code pushed on the edge
+  where the flush lands, which stays as the only entry.
 
 ``STATUS`` shows the number of pending codes. The outcome of every
 combination of push, pop and flush is given in the lannion-ire interface
@@ -456,7 +459,8 @@ Pixels read before BIST keep flowing through the tiles and out of the FIFO.
 When ``bist_en`` falls, the same two idle cycles surround the fall of
 ``A_BIST_EN`` and ``bist_ack`` falls. Both banks then count as empty, the
 write side is unsynchronized and ``dma_ready`` rises. Writing restarts at the
-next ``dma_sof``. The command timing is in the interface specification,
+next ``dma_sof``. A ``bist_en`` seen high during the exit starts the next
+entry as ``bist_ack`` falls, and ``dma_ready`` then stays low. The command timing is in the interface specification,
 section "BIST port".
 
 Floorplan
@@ -551,16 +555,23 @@ The top is 2897.28 x 1772.82 um, an aspect ratio of 1.63:1 (top runs r28 to
 r32). The SRAM band is the two 118.8 um SRAM rows rounded up to 63 whole
 rows. The channel between the tile columns is 28.8 um, under the
 specification's 30 um for a plain channel, and carries only the clock trunk
-and power. The top's floorplan reads the tile's size from its abstract and
-sizes the strips from the top's own cells, so the tile's cell area does not
-move the top's die.
+and power. The top's floorplan reads the tile's size from its abstract. The
+strip widths are fixed, as sized from the top's own cells on top run r28, so
+a change of cell area at either level does not move the top's die.
 
 Strips
 ------
 
-The strips run the full core height and are sized from their contents at
-45% utilization, because the clock tree, the repeaters of the long east-west
-buses and the timing repair still have to fit. Fences hold the collector in
+The strips run the full core height. Each is sized from its cell area at a
+share of the rows it spans, 22% in the west and 30% in the east, because the
+clock tree, the repeaters of the long buses, the timing repair and the
+routing through the strip still have to fit. The west strip carries the BIST
+bus from the north pins down to both SRAM rows, the read-back up to the pins
+and the DMA input's nets to both channels. At 45% its vertical tracks
+overflowed over 600 um of its height, and at 30% global routing did not
+converge where it meets the north channel (top run r24). The east strip's
+collector fence leaves out the top 250 um, and at 45% the fence was 72% full
+and held most of the draft route's violations (top run r27). Fences hold the collector in
 the east strip and the DMA input, read sequencer and BIST in the west strip.
 Without them the placer spread the FIFO over the SRAM band and the band's
 routing overflowed (top runs r2 and r4). Each bank registers its SRAM pair's
@@ -569,24 +580,25 @@ take the OR of the four banks stay free and are placed at the middle of the
 band.
 
 =========== ============================================== ============ ============ ===========
-Strip       Contents                                       Width        Cell area    Utilization
+Strip       Contents                                       Width        Cell area    Share
 =========== ============================================== ============ ============ ===========
-west        input buffer, write and read sequencers,       76.8 um      58,672       36.6%
+west        input buffer, write and read sequencers,       152.16 um    58,926       22%
             BIST registers
-east        collector, 24 x 50-bit FIFO, counters,         157.4 um     120,571      48.2%
+east        collector, 24 x 50-bit FIFO, counters,         228.00 um    120,571      30%
             registers
 =========== ============================================== ============ ============ ===========
 
-Cell areas are in um\ :sup:`2` at synthesis; the utilization is after
-placement (top run r5). The feeder's per-tile register sets stay in the pin
+Cell areas are in um\ :sup:`2` at the floorplan of top run r28, and the share
+is the cell area over the strip's width times the core height (1765.26 um).
+The feeder's per-tile register sets stay in the pin
 channels at their tiles' pins.
 
 Pin channels
 ------------
 
-The pin channels are sized by their horizontal routing. The south channel is
-18 rows (68.0 um) and the north channel 26 rows (98.3 um). Next to the west
-strip, the north channel carries about 300 east-west signals:
+The pin channels are sized by their horizontal routing, and both are 26 rows
+(98.28 um). Next to the west strip, the north channel carries about 300
+east-west signals:
 
 ========================================================================== =====
 Signals                                                                    Count
@@ -596,7 +608,7 @@ feeder set for tiles 0 and 1 (``coef_*``, ``thr_*``, ``smp_*`` controls)   112
 BIST address, data, mask, enables and read-back                            110
 ========================================================================== =====
 
-Metal3 and Metal5 give 166 tracks each in 70 um at their 0.42 um pitch. The
+Metal3 and Metal5 give 234 tracks each in 98.28 um at their 0.42 um pitch. The
 SRAMs block only Metal1 to Metal4, so Metal5 over the SRAM row adds
 280 tracks for the longer buses, less the Metal5 supply stripes. Further east
 the tile 0 results (51 signals) join the channel as the tile 0 inputs end.
@@ -604,10 +616,11 @@ The channel's cells are the feeder output registers and the bank steering,
 placed at the pins they drive.
 
 At 18 rows the north channel's west half overflowed by 166 tracks at global
-route, and the south channel had none (top run r16). The BIST bus to the
-upper SRAMs and the read-back to the BIST pins are the north channel's extra
-load. With 26 rows, global route ends without overflow (top runs r18 and
-r19).
+route (top run r16). The BIST bus to the upper SRAMs and the read-back to the
+BIST pins are the north channel's extra load. Once the BIST bus was split by
+SRAM row and the banks kept to their channels, an 18-row south channel
+overflowed too, by 254 tracks (top run r24). With 26 rows each, global route
+ends without overflow.
 
 The rows are cut 10.08 um beside every tile and SRAM and three rows
 (11.34 um) above and below it. The SRAM and tile pins then have room on
@@ -646,9 +659,13 @@ tile         Metal4                    VDD and VSS strap pairs, vertical, 2 um w
                                        2 um apart, at a 60 um pitch
 tile         Metal5                    straps, horizontal, 4 um wide at a 54 um pitch,
                                        the tile's power pins
-top          Metal1, Metal4            rails and straps in the strips and channels
-top          Metal5                    stripes over the SRAMs, horizontal
-top          TopMetal1                 straps, vertical, over the whole top
+top          Metal1                    standard-cell rails, horizontal, tied directly
+                                       to TopMetal1
+top          Metal5                    stripes over the SRAMs only, horizontal, 2 um
+                                       wide, 2 um apart, at a 40 um pitch
+top          TopMetal1                 VDD and VSS strap pairs, vertical, 4 um wide,
+                                       4 um apart, at a 60 um pitch over the whole
+                                       top, the top's power pins
 ============ ========================= ==============================================
 
 Metal1 and Metal5 both run horizontally, so the tile needs the vertical
@@ -658,7 +675,8 @@ the IR check asks for it. The top reaches the tiles' Metal5 pins from
 TopMetal1 through a macro grid. The SRAM supply pins are vertical Metal4 bars
 (``VSS!`` over the full 118.8 um height, ``VDD!`` in the 38.8 um next to the
 pin edge and ``VDDARRAY!`` in the 73.3 um beyond it). Each SRAM therefore
-needs Metal5 stripes in both bands. The top is fed where the chip's
+needs Metal5 stripes in both bands, which reach TopMetal1. The top has no
+Metal4 or Metal5 straps of its own. The top is fed where the chip's
 TopMetal2 crosses its TopMetal1 straps.
 
 Clock distribution
