@@ -37,7 +37,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=codes",
                   "+test=thresholds", "+test=bist", "+test=reset_core +seed=3", "+test=reset_ctrl +seed=4",
-                  "+test=reset_both +seed=5", "+test=registers", "+test=thresholds +seed=7", "+test=bist +seed=8"]
+                  "+test=reset_both +seed=5", "+test=registers", "+test=thresholds +seed=7", "+test=errors +seed=9"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ire_model.py",

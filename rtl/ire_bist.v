@@ -40,6 +40,7 @@ module ire_bist (
     localparam [2:0] ACTIVE = 3'd4;
     localparam [2:0] LEAVE_HIGH = 3'd5;
     localparam [2:0] LEAVE_LOW = 3'd6;
+    localparam [2:0] LEAVE_AGAIN = 3'd7;
 
     reg [2:0] state;
     reg [2:0] state_next;
@@ -53,15 +54,18 @@ module ire_bist (
             ENTER_LOW:  state_next = ENTER_HIGH;
             ENTER_HIGH: state_next = ACTIVE;
             ACTIVE:     state_next = bist_en ? ACTIVE : LEAVE_HIGH;
-            LEAVE_HIGH: state_next = LEAVE_LOW;
-            LEAVE_LOW:  state_next = IDLE;
+            LEAVE_HIGH: state_next = bist_en ? LEAVE_AGAIN : LEAVE_LOW;
+            LEAVE_LOW:  state_next = bist_en ? DRAIN : IDLE;
+            LEAVE_AGAIN: state_next = DRAIN;
             default:    state_next = IDLE;
         endcase
     end
 
+    // An exit always completes. A request seen during it is kept in
+    // LEAVE_AGAIN and starts the next entry as bist_ack falls.
     assign busy = state != IDLE;
     assign busy_next = state_next != IDLE;
-    assign leaving = state == LEAVE_LOW;
+    assign leaving = (state == LEAVE_LOW) | (state == LEAVE_AGAIN);
 
     // take commands only while acknowledged
     wire take;
@@ -93,7 +97,7 @@ module ire_bist (
             macro_ren <= 1'b0;
         end else begin
             state <= state_next;
-            bist_ack <= (state_next == ACTIVE) | (state_next == LEAVE_HIGH) | (state_next == LEAVE_LOW);
+            bist_ack <= (state_next == ACTIVE) | (state_next == LEAVE_HIGH) | (state_next == LEAVE_LOW) | (state_next == LEAVE_AGAIN);
             macro_enable <= (state_next == ENTER_HIGH) | (state_next == ACTIVE) | (state_next == LEAVE_HIGH);
             macro_men <= selected & {8{take & bist_men}};
             macro_wen <= take & bist_wen;

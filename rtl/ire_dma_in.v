@@ -111,11 +111,13 @@ module ire_dma_in (
     wire load_second;
     wire [1:0] pending_next;
 
+    // A flush discards the entries left after the pop, and a code pushed in
+    // the same cycle becomes the only entry.
     assign push = code_valid & ~pop_bypass;
     assign overflow = push & ~pop_queue & (codes_pending == 2'd2) & ~code_flush;
-    assign load_first = (pop_queue & (codes_pending == 2'd2)) | (push & (codes_pending == 2'd0)) | (push & pop_queue & (codes_pending == 2'd1));
+    assign load_first = (pop_queue & (codes_pending == 2'd2)) | (push & (codes_pending == 2'd0)) | (push & pop_queue & (codes_pending == 2'd1)) | (push & code_flush);
     assign load_second = push & (((codes_pending == 2'd1) & ~pop_queue) | ((codes_pending == 2'd2) & pop_queue));
-    assign pending_next = code_flush ? 2'd0 : codes_pending - {1'b0, pop_queue} + {1'b0, push & ~overflow};
+    assign pending_next = code_flush ? {1'b0, push} : codes_pending - {1'b0, pop_queue} + {1'b0, push & ~overflow};
 
     // pick the frequency of a starting pass
     wire begin_freq;
@@ -236,7 +238,7 @@ module ire_dma_in (
 
     // shift and fill the code queue
     always @(posedge clk_first) begin
-        queue_first <= (codes_pending == 2'd2) ? queue_second : code_phase;
+        queue_first <= ((codes_pending == 2'd2) & ~code_flush) ? queue_second : code_phase;
     end
 
     always @(posedge clk_second) begin

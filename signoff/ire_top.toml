@@ -100,3 +100,19 @@ workload = "test=workload"
 [[fault]]
 patch = "tests/faults/reset_keeps_sync.patch"
 fails = "bench:run/test=reset_core,seed=3"
+
+[[fault]]
+patch = "tests/faults/unmapped_okay.patch"
+fails = "bench:run/test=errors,seed=9"
+
+[[fault]]
+patch = "tests/faults/flush_drops_push.patch"
+fails = "bench:run/test=codes"
+
+[[fault]]
+patch = "tests/faults/flush_keeps_second.patch"
+fails = "bench:run/test=codes"
+
+[[fault]]
+patch = "tests/faults/exit_forgets_request.patch"
+fails = "bench:run/test=bist"

@@ -516,6 +516,8 @@ module ire_top_tb;
     longint       bist_ack_rise_edge = -1;
     longint       bist_exit_edge = -1;
     longint       bist_ack_fall_edge = -1000;
+    longint       bist_reentry_edge = -1;
+    bit           bist_reentering = 1'b0;
     longint       last_beat_edge = -1000;
     logic [31:0]  bist_memory [8][256];
     bit           bist_known [8][256];
@@ -543,6 +545,8 @@ module ire_top_tb;
     int           dropped_beats = 0;
     int           idle_cycles = 0;
     int           clears_with_increment = 0;
+    bit           recording_results = 1'b0;
+    logic [63:0]  recorded_results [$];
 
     // AXI monitor
     typedef enum int {RESPONSE_NONE, RESPONSE_DUE, RESPONSE_HELD} response_state_t;
@@ -555,6 +559,7 @@ module ire_top_tb;
     longint       read_edge = 0;
     logic [7:0]   read_address = '0;
     logic [31:0]  read_value_ctrl = '0;
+    logic [1:0]   read_expected_response = OKAY;
     logic [1:0]   held_rresp = OKAY;
     logic [31:0]  held_rdata = '0;
     int           aw_handshakes = 0;
@@ -563,6 +568,8 @@ module ire_top_tb;
     int           r_handshakes = 0;
     longint       last_aw_edge = 0;
     longint       last_ar_edge = 0;
+    longint       last_b_edge = 0;
+    longint       last_r_edge = 0;
     logic [1:0]   last_bresp = OKAY;
     logic [1:0]   last_rresp = OKAY;
     logic [31:0]  last_rdata = '0;
@@ -834,6 +841,8 @@ module ire_top_tb;
         count_partial_pixels = count_partial_pixels + res_data[38];
         delivered_results = delivered_results + 1;
         result_edges.push_back(edge_number);
+        if (recording_results)
+            recorded_results.push_back(res_data);
     endtask
 
     // clear the core state on a core reset
@@ -851,6 +860,8 @@ module ire_top_tb;
         count_partial_pixels = 0;
         expected_queue.delete();
         bist_phase = BIST_IDLE;
+        bist_reentry_edge = -1;
+        bist_reentering = 1'b0;
         bist_reads_pending.delete();
         foreach (bist_known[select, address])
             bist_known[select][address] = 1'b0;
@@ -902,6 +913,10 @@ module ire_top_tb;
             else if (k - 1 - last_beat_edge < 3)
                 fail($sformatf("bist_ack rose %0d cycles after the last DMA beat was taken, before its write and a quiet cycle",
                                k - 1 - last_beat_edge));
+            if (bist_reentering && k - 1 - bist_entry_edge < 3)
+                fail($sformatf("BIST re-entry: bist_ack rose %0d edges after bist_en was seen high during the exit, expected 3 to 10",
+                               k - 1 - bist_entry_edge));
+            bist_reentering = 1'b0;
             bist_phase = BIST_ACTIVE;
             bist_ack_rise_edge = k - 1;
             if (!previous_bist_en) begin
@@ -916,9 +931,30 @@ module ire_top_tb;
                 fail($sformatf("bist_ack fell %0d cycles after bist_en fell", k - 1 - bist_exit_edge));
             bist_phase = BIST_IDLE;
             bist_ack_fall_edge = k - 1;
+            if (bist_reentry_edge >= 0) begin
+                bist_phase = BIST_ENTERING;
+                bist_entry_edge = bist_reentry_edge;
+                bist_reentering = 1'b1;
+            end
+            bist_reentry_edge = -1;
             write_synced = 1'b0;
             write_position = 0;
             next_frequency = 1'b0;
+        end
+
+        // Drop an entry that bist_en asked for during an exit as soon as the design shows that it will not come,
+        // so that the miss is reported once.
+        if (bist_reentering && !core_reset_hold && dma_ready) begin
+            fail($sformatf("BIST re-entry: dma_ready high after edge %0d, between the exit and the entry that bist_en requested on edge %0d",
+                           k - 1, bist_entry_edge));
+            bist_phase = BIST_IDLE;
+            bist_reentering = 1'b0;
+        end
+        if (bist_reentering && !bist_ack && k - 1 >= bist_entry_edge + 10) begin
+            fail($sformatf("BIST re-entry: bist_ack still low 10 edges after bist_en was seen high on edge %0d during the exit",
+                           bist_entry_edge));
+            bist_phase = BIST_IDLE;
+            bist_reentering = 1'b0;
         end
         if (!core_reset_hold && dma_ready && bist_phase != BIST_IDLE && (bist_phase != BIST_ENTERING || k - 1 > bist_entry_edge))
             fail($sformatf("dma_ready high during BIST (bist_en seen %0d cycles ago, bist_ack %0b)", k - 1 - bist_entry_edge,
@@ -1017,6 +1053,7 @@ module ire_top_tb;
         bit entering;
         bit dma_handshake;
         bit sof_taken;
+        bit code_bypassed;
         k = cycle + 1;
         live = core_unit_copy;
         entering = !live && core_was_live;
@@ -1035,37 +1072,37 @@ module ire_top_tb;
         if (core_reset_hold && (dma_handshake || (res_valid && res_ready)))
             fail("a core port took a transfer while the core was in reset");
         if (live || entering) begin
-            if (control_edge == k) begin
-                if (control_clear) begin
-                    if (res_valid && res_ready)
-                        clears_with_increment = clears_with_increment + 1;
-                    count_results = 0;
-                    count_rejected_subframes = 0;
-                    count_reject_pixels = 0;
-                    count_partial_pixels = 0;
-                end
-                if (control_flush)
-                    code_queue.delete();
+            if (control_edge == k && control_clear) begin
+                if (res_valid && res_ready)
+                    clears_with_increment = clears_with_increment + 1;
+                count_results = 0;
+                count_rejected_subframes = 0;
+                count_reject_pixels = 0;
+                count_partial_pixels = 0;
             end
             if (events_clear_edge == k)
                 events_model = events_model & ~events_clear_bits;
 
-            // frame code queue
+            // Serve the pop, flush what was left from before this edge, then push. A code that an empty queue
+            // hands straight to the pop is not queued as well.
             sof_taken = dma_handshake && dma_sof;
+            code_bypassed = 1'b0;
             if (sof_taken) begin
                 if (code_queue.size() > 0) begin
                     frame_code = code_queue.pop_front();
                     frame_stale = 1'b0;
-                    if (code_valid)
-                        push_code(code_phase);
                 end else if (code_valid) begin
                     frame_code = code_phase;
                     frame_stale = 1'b0;
+                    code_bypassed = 1'b1;
                 end else begin
                     frame_stale = 1'b1;
                     events_model = events_model | EVENT_CODE_MISSING;
                 end
-            end else if (code_valid)
+            end
+            if (control_edge == k && control_flush)
+                code_queue.delete();
+            if (code_valid && !code_bypassed)
                 push_code(code_phase);
 
             if (dma_handshake)
@@ -1083,7 +1120,8 @@ module ire_top_tb;
             end else if (bist_phase == BIST_ACTIVE && !bist_en) begin
                 bist_phase = BIST_EXITING;
                 bist_exit_edge = k;
-            end
+            end else if (bist_phase == BIST_EXITING && bist_en && bist_reentry_edge < 0)
+                bist_reentry_edge = k;
             take_bist_command(k);
         end
 
@@ -1137,6 +1175,24 @@ module ire_top_tb;
 
     function automatic bit is_core_register(input logic [7:0] address);
         return address >= ADDRESS_CONTROL && address <= ADDRESS_PARTIAL;
+    endfunction
+
+    function automatic bit is_writable_core_register(input logic [7:0] address);
+        return address == ADDRESS_CONTROL || address == ADDRESS_EVENTS;
+    endfunction
+
+    function automatic bit is_mapped(input logic [7:0] address);
+        return address <= ADDRESS_PARTIAL;
+    endfunction
+
+    // Predict a write's answer. THRESH takes every write, CONTROL and EVENTS take one while the core runs, and
+    // every other address answers SLVERR.
+    function automatic logic [1:0] write_answer(input logic [7:0] address, input bit in_reset);
+        if (address == ADDRESS_THRESH)
+            return OKAY;
+        if (is_writable_core_register(address) && !in_reset)
+            return OKAY;
+        return SLVERR;
     endfunction
 
     // A core register read may return the value of any edge from four before to one after the handshake,
@@ -1236,7 +1292,7 @@ module ire_top_tb;
                 if (axi_bresp != write_expected_response)
                     fail($sformatf("write of %02h on clk_ctrl edge %0d answered %0b, expected %0b (%s)", write_address,
                                    write_edge, axi_bresp, write_expected_response, core_reset_edges()));
-                if (is_core_register(write_address))
+                if (is_writable_core_register(write_address))
                     count_core_answer(write_edge, axi_bresp);
             end
             if (write_state == RESPONSE_HELD && axi_bvalid && axi_bresp != held_bresp)
@@ -1248,9 +1304,9 @@ module ire_top_tb;
             if (read_state == RESPONSE_DUE && axi_rvalid) begin
                 if (is_core_register(read_address))
                     check_core_read(read_address, read_edge, axi_rdata, axi_rresp);
-                else if (axi_rresp != OKAY || axi_rdata != read_value_ctrl)
-                    fail($sformatf("read of %02h returned %08h resp %0b, expected %08h OKAY",
-                                   read_address, axi_rdata, axi_rresp, read_value_ctrl));
+                else if (axi_rresp != read_expected_response || axi_rdata != read_value_ctrl)
+                    fail($sformatf("read of %02h returned %08h resp %0b, expected %08h resp %0b",
+                                   read_address, axi_rdata, axi_rresp, read_value_ctrl, read_expected_response));
             end
             if (read_state == RESPONSE_HELD && axi_rvalid && (axi_rdata != held_rdata || axi_rresp != held_rresp))
                 fail("rdata or rresp changed before rready");
@@ -1286,6 +1342,7 @@ module ire_top_tb;
             // responses
             if (axi_bvalid && axi_bready) begin
                 b_handshakes = b_handshakes + 1;
+                last_b_edge = e;
                 last_bresp = axi_bresp;
                 write_state = RESPONSE_NONE;
             end else if (write_state == RESPONSE_DUE)
@@ -1293,6 +1350,7 @@ module ire_top_tb;
             held_bresp = axi_bresp;
             if (axi_rvalid && axi_rready) begin
                 r_handshakes = r_handshakes + 1;
+                last_r_edge = e;
                 last_rresp = axi_rresp;
                 last_rdata = axi_rdata;
                 read_state = RESPONSE_NONE;
@@ -1308,6 +1366,7 @@ module ire_top_tb;
                 read_address = {axi_araddr[7:2], 2'b00};
                 read_edge = e;
                 read_state = RESPONSE_DUE;
+                read_expected_response = is_mapped(read_address) ? OKAY : SLVERR;
                 case (read_address)
                     ADDRESS_ID:     read_value_ctrl = ID_VALUE;
                     ADDRESS_THRESH: read_value_ctrl = {16'b0, thresh_model};
@@ -1321,7 +1380,7 @@ module ire_top_tb;
                 write_address = address;
                 write_edge = e;
                 write_state = RESPONSE_DUE;
-                write_expected_response = (is_core_register(address) && core_seen_in_reset(e)) ? SLVERR : OKAY;
+                write_expected_response = write_answer(address, core_seen_in_reset(e));
                 acting = (write_expected_response == OKAY);
                 if (read_handshake && read_address == address)
                     same_edge_pairs = same_edge_pairs + 1;
@@ -1766,6 +1825,174 @@ module ire_top_tb;
 
     // frame codes
 
+    // Check the stale bit and the frame code of the recorded results of a one-pass frame. A miss also counts
+    // the results that match each of two other codes, so that the message tells which code the frame took.
+    task automatic check_frame_results(input string name, input int strip, input logic [63:0] code, input bit stale,
+                                       input logic [63:0] other_codes [2], input string other_names [2]);
+        logic [207:0] samples;
+        logic [39:0] expected;
+        int wrong_stale;
+        int wrong_code;
+        int other_matches [2];
+        wrong_stale = 0;
+        wrong_code = 0;
+        other_matches = '{0, 0};
+        if (recorded_results.size() != 128)
+            fail($sformatf("%s: %0d results delivered, expected 128", name, recorded_results.size()));
+        foreach (recorded_results[i]) begin
+            samples = strip_samples(strip, int'(recorded_results[i][46:40]));
+            expected = pixel_model(samples, code[31:0], thresh_model[7:0], thresh_model[15:8]);
+            if (recorded_results[i][49] != stale)
+                wrong_stale = wrong_stale + 1;
+            if (recorded_results[i][39:0] != expected) begin
+                wrong_code = wrong_code + 1;
+                for (int c = 0; c < 2; c++)
+                    if (recorded_results[i][39:0] == pixel_model(samples, other_codes[c][31:0], thresh_model[7:0],
+                                                                 thresh_model[15:8]))
+                        other_matches[c] = other_matches[c] + 1;
+            end
+        end
+        if (wrong_stale > 0)
+            fail($sformatf("%s: stale bit %0b in %0d of %0d results, expected %0b", name, !stale, wrong_stale,
+                           recorded_results.size(), stale));
+        if (wrong_code > 0)
+            fail($sformatf("%s: %0d of %0d results not derotated with code %016h, %0d match the %s %016h, %0d the %s %016h",
+                           name, wrong_code, recorded_results.size(), code, other_matches[0], other_names[0],
+                           other_codes[0], other_matches[1], other_names[1], other_codes[1]));
+        recorded_results.delete();
+    endtask
+
+    task automatic check_queue_depth(input string name, input int depth);
+        logic [31:0] value;
+        read_register(ADDRESS_STATUS, value);
+        if (value[3:2] != 2'(depth))
+            fail($sformatf("%s: STATUS[3:2] reads %0d, expected %0d", name, value[3:2], depth));
+    endtask
+
+    task automatic check_code_events(input string name, input logic [3:0] events);
+        logic [31:0] value;
+        read_register(ADDRESS_EVENTS, value);
+        if (value[1:0] != events[1:0])
+            fail($sformatf("%s: EVENTS code_overflow, code_missing read %0b%0b, expected %0b%0b", name, value[1], value[0],
+                           events[1], events[0]));
+    endtask
+
+    // Land a CONTROL flush on the edge that takes a new code C, with some codes pending and with or without a
+    // dma_sof beat on that edge, then follow the next frame. The pop takes the oldest pending code, the flush
+    // drops the rest, and C stays unless an empty queue handed it straight to the pop.
+    task automatic flush_with_push(input int pending, input bit sof);
+        string name;
+        logic [63:0] codes [3];
+        logic [63:0] previous;
+        logic [63:0] new_code;
+        logic [63:0] stale_code;
+        logic [63:0] flushed_code;
+        int strip;
+        int start;
+        longint landing_edge;
+        bit bypass;
+
+        name = $sformatf("flush with a push, %0d pending", pending);
+        if (sof)
+            name = {name, ", dma_sof beat"};
+        note(name);
+
+        // Draw random codes rather than pool ones, so that no code of an earlier case, which the design may
+        // still hold after a miss there, can derotate a frame as this case expects.
+        for (int i = 0; i < 3; i++)
+            codes[i] = {random_word(), random_word()};
+        previous = frame_code;
+        new_code = codes[2];
+        bypass = sof && pending == 0;
+        stale_code = (sof && pending > 0) ? codes[0] : previous;
+        flushed_code = (pending > int'(sof)) ? codes[pending - 1] : previous;
+
+        // pending codes
+        write_register(ADDRESS_EVENTS, 32'h0000_000F);
+        for (int i = 0; i < pending; i++) begin
+            send_code(codes[i]);
+            wait_cycles(2);
+        end
+        wait_cycles(4);
+        expect_model(code_queue.size() == pending, $sformatf("%s: codes pending", name));
+
+        // the flush lands on edge e + 1 after a CONTROL write that completes on clk_ctrl edge e
+        recorded_results.delete();
+        recording_results = 1'b1;
+        strip = random_below(strip_count);
+        start = aw_handshakes;
+        fork
+            write_register(ADDRESS_CONTROL, 32'h0000_0002);
+            begin
+                while (aw_handshakes == start)
+                    wait_cycles(1);
+                landing_edge = cycle + 1;
+                send_code(new_code);
+                if (sof)
+                    queue_pass(strip, 1'b1);
+                wait_cycles(1);
+                expect_model(control_edge == landing_edge && code_valid && code_phase == new_code
+                             && (!sof || (last_beat_edge == landing_edge && pass_sof && write_position == 1)),
+                             $sformatf("%s: code and beat on the flush edge", name));
+            end
+        join
+        wait_idle();
+        check_queue_depth(name, bypass ? 0 : 1);
+        if (sof && bypass)
+            check_frame_results({name, ", frame on the flush edge"}, strip, new_code, 1'b0, '{previous, previous},
+                                '{"previous code", "previous code"});
+        else if (sof)
+            check_frame_results({name, ", frame on the flush edge"}, strip, codes[0], 1'b0, '{new_code, codes[1]},
+                                '{"new code", "second pending code"});
+        check_code_events(name, 4'b0000);
+
+        // the next frame takes C, or runs stale on C after the bypass
+        strip = random_below(strip_count);
+        queue_pass(strip, 1'b1);
+        wait_idle();
+        check_frame_results({name, ", next frame"}, strip, new_code, bypass, '{stale_code, flushed_code},
+                            '{"code in force", "flushed code"});
+        check_code_events({name, ", next frame"}, bypass ? EVENT_CODE_MISSING : 4'b0000);
+        recording_results = 1'b0;
+        expect_model(code_queue.size() == 0, $sformatf("%s: queue empty after the next frame", name));
+        write_register(ADDRESS_EVENTS, 32'h0000_000F);
+    endtask
+
+    // Push a code on the edge before or after the one on which a flush lands, with the queue empty. A CONTROL
+    // write presented after clk_ctrl edge p completes on p + 4 and lands on p + 5, in clk_core edges.
+    task automatic flush_beside_push(input int offset);
+        string name;
+        longint landing_edge;
+        int start;
+
+        if (offset < 0)
+            name = "push on the edge before the flush lands";
+        else
+            name = "push on the edge after the flush lands";
+        note(name);
+        expect_model(code_queue.size() == 0, $sformatf("%s: queue empty", name));
+        write_register(ADDRESS_EVENTS, 32'h0000_000F);
+        start = aw_handshakes;
+        fork
+            write_register(ADDRESS_CONTROL, 32'h0000_0002);
+            begin
+                while (!(axi_awvalid && axi_wvalid))
+                    wait_cycles(1);
+                landing_edge = cycle + 4;
+                wait_cycles(int'(landing_edge + offset - 1 - cycle));
+                send_code({random_word(), random_word()});
+                wait_cycles(2);
+            end
+        join
+        expect_model(control_edge == landing_edge && aw_handshakes == start + 1,
+                     $sformatf("%s: flush landed on edge %0d as planned", name, landing_edge));
+        wait_cycles(4);
+        check_queue_depth(name, offset < 0 ? 0 : 1);
+        check_code_events(name, 4'b0000);
+        write_register(ADDRESS_CONTROL, 32'h0000_0002);
+        wait_cycles(4);
+    endtask
+
     task automatic run_codes();
         logic [63:0] first;
         logic [63:0] second;
@@ -1883,6 +2110,13 @@ module ire_top_tb;
         wait_idle();
         expect_model(frame_stale, "frame after flush is stale");
         read_register(ADDRESS_EVENTS, value);
+
+        // a push next to and on the edge on which a flush lands
+        flush_beside_push(-1);
+        flush_beside_push(1);
+        for (int pending = 0; pending < 3; pending++)
+            for (int sof = 0; sof < 2; sof++)
+                flush_with_push(pending, sof[0]);
     endtask
 
     // threshold writes under sustained traffic
@@ -2029,6 +2263,86 @@ module ire_top_tb;
         bist_wen = 1'b0;
         wait_cycles(3);
         note("BIST left");
+    endtask
+
+    // Drop bist_en so that edge X starts an exit, and raise it again only in the cycles ending on X + n for each
+    // bit n set in offsets. The exit must complete with bist_ack falling on X + 2 and a new entry must follow,
+    // with dma_ready low from the exit until that entry's bist_ack and an exit of its own after it.
+    task automatic bist_exit_request(input logic [3:0] offsets);
+        string name;
+        bit ack_after [48];
+        bit ready_after [48];
+        int seen;
+        int fall;
+        int rise;
+        int second_fall;
+        int ready_again;
+        int third_rise;
+
+        seen = 1;
+        while (!offsets[seen])
+            seen = seen + 1;
+        name = "BIST exit with bist_en on";
+        for (int n = 1; n < 4; n++)
+            if (offsets[n]) begin
+                if (n > seen)
+                    name = {name, " and"};
+                name = $sformatf("%s X + %0d", name, n);
+            end
+        note(name);
+        enter_bist();
+
+        // sample the outputs after each edge from X on and drive bist_en for the edge after
+        wait_drive();
+        bist_en = 1'b0;
+        for (int n = 0; n < 48; n++) begin
+            wait_drive();
+            ack_after[n] = bist_ack;
+            ready_after[n] = dma_ready;
+            bist_en = (n < 3) ? offsets[n + 1] : 1'b0;
+        end
+
+        // find the edges, counted from X
+        fall = 0;
+        while (fall < 48 && ack_after[fall])
+            fall = fall + 1;
+        rise = fall;
+        while (rise < 48 && !ack_after[rise])
+            rise = rise + 1;
+        second_fall = rise;
+        while (second_fall < 48 && ack_after[second_fall])
+            second_fall = second_fall + 1;
+        ready_again = second_fall;
+        while (ready_again < 48 && !ready_after[ready_again])
+            ready_again = ready_again + 1;
+        third_rise = second_fall;
+        while (third_rise < 48 && !ack_after[third_rise])
+            third_rise = third_rise + 1;
+
+        // judge them
+        if (fall != 2)
+            fail($sformatf("%s: bist_ack fell on X + %0d, expected X + 2", name, fall));
+        for (int n = (seen > 2) ? seen + 1 : 0; n <= rise && n < 48; n++)
+            if (ready_after[n]) begin
+                fail($sformatf("%s: dma_ready high after X + %0d, before the requested entry's bist_ack", name, n));
+                break;
+            end
+        if (rise >= 48) begin
+            fail($sformatf("%s: no BIST entry followed the exit, bist_ack low from X + %0d through X + 47", name, fall));
+            return;
+        end
+        if (rise - seen < 3 || rise - seen > 10)
+            fail($sformatf("%s: bist_ack rose on X + %0d, %0d edges after bist_en was seen on X + %0d, expected 3 to 10",
+                           name, rise, rise - seen, seen));
+        if (second_fall - rise < 2 || second_fall - rise > 3)
+            fail($sformatf("%s: bist_ack high from X + %0d to X + %0d with bist_en low, expected an exit 2 or 3 edges after the rise",
+                           name, rise, second_fall));
+        if (ready_again - second_fall > 3)
+            fail($sformatf("%s: dma_ready still low 3 edges after bist_ack fell on X + %0d", name, second_fall));
+        if (third_rise < 48)
+            fail($sformatf("%s: bist_ack rose again on X + %0d with bist_en low", name, third_rise));
+        note($sformatf("%s: bist_ack fell on X + %0d, rose on X + %0d, fell on X + %0d, dma_ready high after X + %0d",
+                       name, fall, rise, second_fall, ready_again));
     endtask
 
     task automatic run_bist();
@@ -2198,6 +2512,12 @@ module ire_top_tb;
         bist_en = 1'b0;
         wait_cycles(80);
         expect_model(bist_phase == BIST_IDLE && bist_ack_rise_edge > bist_entry_edge, "short request completed");
+
+        // a short request during an exit
+        bist_exit_request(4'b0010);
+        bist_exit_request(4'b0100);
+        bist_exit_request(4'b0110);
+        bist_exit_request(4'b1000);
         send_code(pool_code());
         queue_frame(1);
         wait_idle();
@@ -2664,6 +2984,616 @@ module ire_top_tb;
         read_register(ADDRESS_ID, value);
     endtask
 
+    // error answers of every address
+
+    logic [31:0] known_values [9];
+    int          window_hits [3][8];
+    int          closing_flushes_ignored = 0;
+    logic [7:0]  unmapped_words [16] = '{8'h24, 8'h28, 8'h34, 8'h40, 8'h44, 8'h48, 8'h4C, 8'h50, 8'h60, 8'h84, 8'h90,
+                                         8'hA0, 8'hC4, 8'hCC, 8'hE0, 8'hFC};
+    logic [7:0]  read_only_registers [6] = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_RESULTS, ADDRESS_REJECTED,
+                                              ADDRESS_REJECT_PIXELS, ADDRESS_PARTIAL};
+
+    // Keep the register table as written, apart from the monitor's rules, so that each checks the other. A row
+    // holds the answers to a read with the core running and in reset, then to a write in the same order.
+    function automatic logic [1:0] table_answer(input logic [7:0] address, input bit write, input bit in_reset);
+        logic [7:0] row;
+        case ({address[7:2], 2'b00})
+            ADDRESS_ID:            row = {OKAY, OKAY, SLVERR, SLVERR};
+            ADDRESS_THRESH:        row = {OKAY, OKAY, OKAY, OKAY};
+            ADDRESS_CONTROL:       row = {OKAY, SLVERR, OKAY, SLVERR};
+            ADDRESS_STATUS:        row = {OKAY, SLVERR, SLVERR, SLVERR};
+            ADDRESS_EVENTS:        row = {OKAY, SLVERR, OKAY, SLVERR};
+            ADDRESS_RESULTS, ADDRESS_REJECTED, ADDRESS_REJECT_PIXELS, ADDRESS_PARTIAL:
+                                   row = {OKAY, SLVERR, SLVERR, SLVERR};
+            default:               row = {SLVERR, SLVERR, SLVERR, SLVERR};
+        endcase
+        return row[6 - 4 * int'(write) - 2 * int'(in_reset) +: 2];
+    endfunction
+
+    function automatic string register_name(input logic [7:0] address);
+        case ({address[7:2], 2'b00})
+            ADDRESS_ID:            return "ID";
+            ADDRESS_THRESH:        return "THRESH";
+            ADDRESS_CONTROL:       return "CONTROL";
+            ADDRESS_STATUS:        return "STATUS";
+            ADDRESS_EVENTS:        return "EVENTS";
+            ADDRESS_RESULTS:       return "RESULTS";
+            ADDRESS_REJECTED:      return "REJECTED_SUBFRAMES";
+            ADDRESS_REJECT_PIXELS: return "REJECT_PIXELS";
+            ADDRESS_PARTIAL:       return "PARTIAL_PIXELS";
+            default:               return $sformatf("unmapped %02h", address);
+        endcase
+    endfunction
+
+    // value that a read of a word returns, from the values last read while the core ran
+    function automatic logic [31:0] expected_read(input logic [7:0] word, input bit in_reset);
+        if (word > ADDRESS_PARTIAL || (in_reset && word >= ADDRESS_CONTROL))
+            return '0;
+        return known_values[word[5:2]];
+    endfunction
+
+    // pool pair other than the one in THRESH
+    function automatic logic [15:0] other_thresholds();
+        int first;
+        first = random_below(threshold_count);
+        for (int t = 0; t < threshold_count; t++)
+            if (threshold_pool[(first + t) % threshold_count] != known_values[1][15:0])
+                return threshold_pool[(first + t) % threshold_count];
+        return known_values[1][15:0] ^ 16'h2020;
+    endfunction
+
+    function automatic logic [31:0] sweep_data(input logic [7:0] word, input int pattern);
+        case (pattern)
+            0:       return {16'b0, other_thresholds()};
+            1:       return 32'hFFFF_FFFF;
+            2:       return 32'h0000_0000;
+            3:       return random_word();
+            4:       return {16'hABCD, other_thresholds()};
+            5:       return 32'h0000_000F;
+            6:       return 32'h0000_0F0F;
+            default: return ~known_values[word > ADDRESS_PARTIAL ? 1 : int'(word[5:2])];
+        endcase
+    endfunction
+
+    // follow a THRESH write in the known values
+    task automatic track_thresh(input logic [31:0] data, input logic [3:0] strobe_bits);
+        if (strobe_bits[0])
+            known_values[1][7:0] = clamp_multiple(data[7:0]);
+        if (strobe_bits[1])
+            known_values[1][15:8] = clamp_multiple(data[15:8]);
+    endtask
+
+    // read every mapped register and check it against the known values
+    task automatic check_registers_kept(input string step, input bit in_reset);
+        logic [31:0] value;
+        logic [31:0] expected;
+        logic [1:0] response;
+        logic [7:0] address;
+        bit lost;
+        for (int r = 0; r < 9; r++) begin
+            address = 8'(4 * r);
+            axi_read(address, value, response, lost);
+            expected = expected_read(address, in_reset);
+            if (lost || value != expected || response != table_answer(address, 1'b0, in_reset))
+                fail($sformatf("%s: %s reads %08h resp %0b, expected %08h resp %0b", step, register_name(address), value,
+                               response, expected, table_answer(address, 1'b0, in_reset)));
+        end
+    endtask
+
+    // take the known values from the registers while the core runs
+    task automatic capture_registers();
+        logic [31:0] value;
+        known_values[0] = ID_VALUE;
+        known_values[2] = '0;
+        for (int r = 1; r < 9; r++)
+            if (r != 2) begin
+                read_register(8'(4 * r), value);
+                known_values[r] = value;
+            end
+    endtask
+
+    // Write each word at its four byte offsets with every strobe pattern once, paired with other data from word
+    // to word, then read it at each offset. CONTROL and EVENTS get data that acts on nothing while the core runs.
+    task automatic sweep_table(input bit in_reset);
+        logic [7:0] words [$];
+        logic [7:0] word;
+        logic [7:0] address;
+        logic [31:0] data;
+        logic [31:0] value;
+        logic [31:0] first_value;
+        logic [3:0] strobe_bits;
+        logic [1:0] response;
+        logic [1:0] first_write;
+        logic [1:0] first_read;
+        bit lost;
+        logic [3:0] strobe_patterns [8] = '{4'h0, 4'hF, 4'h1, 4'h2, 4'h4, 4'h8, 4'h3, 4'hC};
+
+        for (int r = 0; r < 9; r++)
+            words.push_back(8'(4 * r));
+        foreach (unmapped_words[i])
+            words.push_back(unmapped_words[i]);
+        foreach (words[w]) begin
+            word = words[w];
+
+            // write at every offset
+            for (int p = 0; p < 8; p++) begin
+                address = word + 8'(p / 2);
+                strobe_bits = strobe_patterns[(p + w) % 8];
+                data = sweep_data(word, p);
+                if (!in_reset && is_writable_core_register(word) && strobe_bits[0])
+                    data[3:0] = 4'h0;
+                axi_write(address, data, strobe_bits, response, lost);
+                if (word == ADDRESS_THRESH)
+                    track_thresh(data, strobe_bits);
+                if (lost || response != table_answer(word, 1'b1, in_reset))
+                    fail($sformatf("table: write of %02h (%s) with data %08h strobes %4b answered %0b, expected %0b",
+                                   address, register_name(word), data, strobe_bits, response,
+                                   table_answer(word, 1'b1, in_reset)));
+                if (p == 0)
+                    first_write = response;
+                else if (response != first_write)
+                    fail($sformatf("E4: write of %02h with strobes %4b answered %0b, the first write of %02h %0b", address,
+                                   strobe_bits, response, word, first_write));
+            end
+
+            // read at every offset
+            for (int offset = 0; offset < 4; offset++) begin
+                address = word + 8'(offset);
+                axi_read(address, value, response, lost);
+                if (lost || value != expected_read(word, in_reset) || response != table_answer(word, 1'b0, in_reset))
+                    fail($sformatf("table: read of %02h (%s) returned %08h resp %0b, expected %08h resp %0b", address,
+                                   register_name(word), value, response, expected_read(word, in_reset),
+                                   table_answer(word, 1'b0, in_reset)));
+                if (offset == 0) begin
+                    first_read = response;
+                    first_value = value;
+                end else if (response != first_read || value != first_value)
+                    fail($sformatf("E4: read of %02h returned %08h resp %0b, %02h returned %08h resp %0b", address, value,
+                                   response, word, first_value, first_read));
+            end
+
+            check_registers_kept($sformatf("table: after writes to %s", register_name(word)), in_reset);
+        end
+        note($sformatf("E4: %0d words written with eight strobe and data pairs and read at all four byte offsets, answers alike",
+                       words.size()));
+    endtask
+
+    // E3: write each read-only register with all strobes and with none
+    task automatic write_read_only(input bit in_reset);
+        logic [1:0] response;
+        bit lost;
+        foreach (read_only_registers[i])
+            for (int k = 0; k < 2; k++) begin
+                axi_write(read_only_registers[i], k == 0 ? 32'hFFFF_FFFF : ~expected_read(read_only_registers[i], 1'b0),
+                          k == 0 ? 4'hF : 4'h0, response, lost);
+                if (lost || response != SLVERR)
+                    fail($sformatf("E3: write of %s with the core %s answered %0b, expected SLVERR",
+                                   register_name(read_only_registers[i]), in_reset ? "in reset" : "running", response));
+            end
+        check_registers_kept(in_reset ? "E3: read-only registers written in the window"
+                                      : "E3: read-only registers written outside the window", in_reset);
+    endtask
+
+    // E5: THRESH-like data to the words that alias THRESH when bits 7:6 are dropped
+    task automatic write_thresh_aliases();
+        logic [7:0] aliases [3] = '{8'h44, 8'h84, 8'hC4};
+        logic [31:0] value;
+        logic [1:0] response;
+        bit lost;
+        note("E5: THRESH-like data written to 0x44, 0x84 and 0xC4");
+        foreach (aliases[i])
+            for (int offset = 0; offset < 4; offset += 3) begin
+                axi_write(aliases[i] + 8'(offset), {16'b0, other_thresholds()}, 4'hF, response, lost);
+                if (lost || response != SLVERR)
+                    fail($sformatf("E5: write of %02h answered %0b, expected SLVERR", aliases[i] + 8'(offset), response));
+                read_register(ADDRESS_THRESH, value);
+                if (value != known_values[1])
+                    fail($sformatf("E5: THRESH reads %08h after a write of %02h, expected %08h kept", value,
+                                   aliases[i] + 8'(offset), known_values[1]));
+            end
+        check_registers_kept("E5: registers after the writes to the THRESH aliases", 1'b0);
+    endtask
+
+    // the running column's writes that act on the core
+    task automatic write_acting();
+        logic [1:0] response;
+        bit lost;
+        note("table, core running: EVENTS bit cleared and a CONTROL flush, each answered OKAY");
+
+        // clear code_missing alone, after a write whose strobes leave bits 3:0 alone
+        axi_write(ADDRESS_EVENTS, 32'h0000_000F, 4'b1110, response, lost);
+        if (lost || response != OKAY)
+            fail($sformatf("table: EVENTS write without byte 0 answered %0b, expected OKAY", response));
+        axi_write(ADDRESS_EVENTS, {28'b0, EVENT_CODE_MISSING}, 4'b0001, response, lost);
+        if (lost || response != OKAY)
+            fail($sformatf("table: EVENTS write clearing code_missing answered %0b, expected OKAY", response));
+        known_values[4][3:0] = known_values[4][3:0] & ~EVENT_CODE_MISSING;
+
+        // flush the pending code
+        axi_write(ADDRESS_CONTROL, 32'h0000_0002, 4'b0001, response, lost);
+        if (lost || response != OKAY)
+            fail($sformatf("table: CONTROL flush answered %0b, expected OKAY", response));
+        known_values[3][3:2] = 2'd0;
+        wait_cycles(4);
+        check_registers_kept("table: writes that act", 1'b0);
+    endtask
+
+    // E1: an error response held with bready low while a THRESH write waits behind it
+    task automatic held_error_response();
+        logic [15:0] thresholds;
+        logic [31:0] value;
+        logic [1:0] response;
+        bit lost;
+        int writes;
+        int answers;
+        longint answer_edge;
+        note("E1: SLVERR to a write of 0xFC held six cycles with bready low, a THRESH write waiting");
+        thresholds = other_thresholds();
+        ctrl_drive_point();
+        writes = aw_handshakes;
+        answers = b_handshakes;
+        axi_awaddr = 8'hFC;
+        axi_wdata = {16'b0, thresholds};
+        axi_wstrb = 4'hF;
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+        while (aw_handshakes == writes)
+            ctrl_drive_point();
+
+        // present THRESH at once and read it back while the response waits
+        axi_awaddr = ADDRESS_THRESH;
+        fork
+            begin
+                for (int i = 0; i < 6; i++) begin
+                    if (!axi_bvalid || axi_bresp != SLVERR || axi_awready || aw_handshakes != writes + 1)
+                        fail($sformatf("E1: cycle %0d with bready low has bvalid %0b bresp %0b awready %0b and %0d writes taken, expected 1 10 0 and 1",
+                                       i, axi_bvalid, axi_bresp, axi_awready, aw_handshakes - writes));
+                    ctrl_drive_point();
+                end
+            end
+            begin
+                axi_read(ADDRESS_THRESH, value, response, lost);
+                if (lost || value != known_values[1])
+                    fail($sformatf("E1: THRESH read while the error response waited returned %08h, expected %08h", value,
+                                   known_values[1]));
+            end
+        join
+
+        // let the response go, then the THRESH write completes two clk_ctrl edges later
+        axi_bready = 1'b1;
+        while (b_handshakes == answers)
+            ctrl_drive_point();
+        answer_edge = last_b_edge;
+        if (last_bresp != SLVERR)
+            fail($sformatf("E1: the write of 0xFC transferred resp %0b, expected SLVERR", last_bresp));
+        while (aw_handshakes == writes + 1)
+            ctrl_drive_point();
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        if (last_aw_edge != answer_edge + 4)
+            fail($sformatf("E1: THRESH write completed on clk_ctrl edge %0d, expected %0d, the second clk_ctrl edge after the error response",
+                           last_aw_edge, answer_edge + 4));
+        while (b_handshakes == answers + 1)
+            ctrl_drive_point();
+        axi_bready = 1'b0;
+        if (last_bresp != OKAY)
+            fail($sformatf("E1: the THRESH write behind the error answered %0b, expected OKAY", last_bresp));
+        track_thresh({16'b0, thresholds}, 4'hF);
+        read_register(ADDRESS_THRESH, value);
+        if (value != known_values[1])
+            fail($sformatf("E1: THRESH reads %08h after the waiting write, expected %08h", value, known_values[1]));
+    endtask
+
+    // E6: an unmapped read presented while a THRESH read waits on rready
+    task automatic read_behind_pending_read();
+        int reads;
+        int answers;
+        longint answer_edge;
+        note("E6: read of 0xC6 presented while a THRESH read waits five cycles with rready low");
+        ctrl_drive_point();
+        reads = ar_handshakes;
+        answers = r_handshakes;
+        axi_araddr = ADDRESS_THRESH;
+        axi_arvalid = 1'b1;
+        while (ar_handshakes == reads)
+            ctrl_drive_point();
+
+        // hold rready low with the next read presented
+        axi_araddr = 8'hC6;
+        for (int i = 0; i < 5; i++) begin
+            if (!axi_rvalid || axi_rdata != known_values[1] || axi_rresp != OKAY || axi_arready || ar_handshakes != reads + 1)
+                fail($sformatf("E6: cycle %0d with rready low has rvalid %0b rdata %08h rresp %0b arready %0b, expected 1 %08h 00 0",
+                               i, axi_rvalid, axi_rdata, axi_rresp, axi_arready, known_values[1]));
+            ctrl_drive_point();
+        end
+
+        // let the response go, then the unmapped read completes two clk_ctrl edges later
+        axi_rready = 1'b1;
+        while (r_handshakes == answers)
+            ctrl_drive_point();
+        answer_edge = last_r_edge;
+        if (last_rdata != known_values[1] || last_rresp != OKAY)
+            fail($sformatf("E6: the THRESH read transferred %08h resp %0b, expected %08h OKAY", last_rdata, last_rresp,
+                           known_values[1]));
+        while (ar_handshakes == reads + 1)
+            ctrl_drive_point();
+        axi_arvalid = 1'b0;
+        if (last_ar_edge != answer_edge + 4)
+            fail($sformatf("E6: read of 0xC6 completed on clk_ctrl edge %0d, expected %0d, the second clk_ctrl edge after the first response",
+                           last_ar_edge, answer_edge + 4));
+        while (r_handshakes == answers + 1)
+            ctrl_drive_point();
+        axi_rready = 1'b0;
+        if (last_rdata != '0 || last_rresp != SLVERR)
+            fail($sformatf("E6: read of 0xC6 returned %08h resp %0b, expected 0 SLVERR", last_rdata, last_rresp));
+    endtask
+
+    // E7: a read and a write on one edge, each pairing of mapped and unmapped twice
+    task automatic same_edge_answers();
+        logic [7:0] read_addresses [8] = '{ADDRESS_THRESH, ADDRESS_ID, ADDRESS_THRESH, ADDRESS_RESULTS, 8'h44, 8'h24,
+                                           8'hFC, 8'h80};
+        logic [7:0] write_addresses [8] = '{ADDRESS_THRESH, ADDRESS_STATUS, 8'hC4, 8'h94, ADDRESS_THRESH, ADDRESS_EVENTS,
+                                            8'h24, 8'hC0};
+        string pairings [4] = '{"mapped read, mapped write", "mapped read, unmapped write", "unmapped read, mapped write",
+                                "unmapped read, unmapped write"};
+        logic [31:0] data;
+        logic [31:0] value;
+        logic [31:0] expected;
+        logic [1:0] read_response;
+        logic [1:0] write_response;
+        bit read_lost;
+        bit write_lost;
+        note("E7: reads and writes completing on one edge, every pairing of mapped and unmapped");
+        for (int p = 0; p < 8; p++) begin
+            data = (write_addresses[p] == ADDRESS_EVENTS) ? 32'h0 : {16'b0, other_thresholds()};
+            expected = expected_read(read_addresses[p], 1'b0);
+            fork
+                axi_write(write_addresses[p], data, 4'hF, write_response, write_lost);
+                axi_read(read_addresses[p], value, read_response, read_lost);
+            join
+            if (write_addresses[p] == ADDRESS_THRESH)
+                track_thresh(data, 4'hF);
+            if (last_aw_edge != last_ar_edge)
+                fail($sformatf("E7 (%s): read completed on clk_ctrl edge %0d, write on %0d, expected one edge",
+                               pairings[p / 2], last_ar_edge, last_aw_edge));
+            if (read_lost || write_lost || value != expected || read_response != table_answer(read_addresses[p], 1'b0, 1'b0)
+                || write_response != table_answer(write_addresses[p], 1'b1, 1'b0))
+                fail($sformatf("E7 (%s): read of %02h returned %08h resp %0b and write of %02h answered %0b, expected %08h resp %0b and %0b",
+                               pairings[p / 2], read_addresses[p], value, read_response, write_addresses[p], write_response,
+                               expected, table_answer(read_addresses[p], 1'b0, 1'b0),
+                               table_answer(write_addresses[p], 1'b1, 1'b0)));
+        end
+        check_registers_kept("E7: registers after the paired accesses", 1'b0);
+    endtask
+
+    // Number a completing edge near the window, 0 to 3 from three edges before the entry edge and 4 to 7 from
+    // one edge before the first edge out.
+    function automatic int window_position(input longint edge_number);
+        if (edge_number >= core_assert_edge - 3 && edge_number <= core_assert_edge)
+            return int'(edge_number - core_assert_edge + 3);
+        if (edge_number >= core_release_edge - 1 && edge_number <= core_release_edge + 2)
+            return int'(edge_number - core_release_edge + 5);
+        return -1;
+    endfunction
+
+    // E2: back-to-back writes of EVENTS and CONTROL, and reads of RESULTS and 0x28, across one core reset
+    task automatic window_case(input int shift, input int length);
+        longint start;
+        longint write_edges [$];
+        logic [7:0] write_addresses [$];
+        logic [1:0] write_responses [$];
+        longint read_edges [$];
+        logic [7:0] read_addresses [$];
+        logic [1:0] read_responses [$];
+        logic [1:0] expected;
+        logic [1:0] response;
+        logic [31:0] value;
+        bit lost;
+        bit flushed;
+        bit closing_flush;
+        int position;
+
+        // line up on a clk_ctrl edge
+        while (clk_ctrl != 1'b1)
+            wait_drive();
+        start = cycle;
+        fork
+            // EVENTS and CONTROL in turn
+            begin
+                logic [1:0] write_response;
+                bit write_lost;
+                for (int i = 0; core_release_edge <= start || cycle < core_release_edge + 4; i++) begin
+                    write_addresses.push_back(i % 2 == 0 ? ADDRESS_EVENTS : ADDRESS_CONTROL);
+                    axi_write(write_addresses[i], i % 2 == 0 ? 32'h0000_000F : 32'h0000_0003, 4'hF, write_response, write_lost);
+                    write_edges.push_back(last_aw_edge);
+                    write_responses.push_back(write_response);
+                end
+            end
+
+            // RESULTS and an unmapped word in turn
+            begin
+                logic [31:0] read_value;
+                logic [1:0] read_response;
+                bit read_lost;
+                for (int i = 0; core_release_edge <= start || cycle < core_release_edge + 4; i++) begin
+                    read_addresses.push_back(i % 2 == 0 ? ADDRESS_RESULTS : 8'h28);
+                    axi_read(read_addresses[i], read_value, read_response, read_lost);
+                    read_edges.push_back(last_ar_edge);
+                    read_responses.push_back(read_response);
+                end
+            end
+
+            // core pin, then a frame code in the first cycle after the reset
+            begin
+                while (cycle < start + 9 + shift)
+                    wait_drive();
+                pulse_reset(1'b1, 1'b0, length, 0);
+                wait_core_release(start);
+                send_code(pool_code());
+            end
+        join
+
+        // judge each answer against the window, from one edge before the entry edge through the first edge out
+        flushed = 1'b0;
+        closing_flush = 1'b0;
+        foreach (write_edges[i]) begin
+            expected = (write_edges[i] >= core_assert_edge - 1 && write_edges[i] <= core_release_edge) ? SLVERR : OKAY;
+            if (write_responses[i] != expected)
+                fail($sformatf("E2: write of %s on clk_ctrl edge %0d answered %0b, expected %0b (window from edge %0d through %0d)",
+                               register_name(write_addresses[i]), write_edges[i], write_responses[i], expected,
+                               core_assert_edge - 1, core_release_edge));
+            if (write_addresses[i] == ADDRESS_CONTROL && expected == OKAY && write_edges[i] > core_release_edge)
+                flushed = 1'b1;
+            if (write_addresses[i] == ADDRESS_CONTROL && write_edges[i] >= core_release_edge - 1
+                && write_edges[i] <= core_release_edge)
+                closing_flush = 1'b1;
+            position = window_position(write_edges[i]);
+            if (position >= 0)
+                window_hits[write_addresses[i] == ADDRESS_CONTROL][position]++;
+        end
+        foreach (read_edges[i]) begin
+            expected = (read_addresses[i] != ADDRESS_RESULTS
+                        || (read_edges[i] >= core_assert_edge - 1 && read_edges[i] <= core_release_edge)) ? SLVERR : OKAY;
+            if (read_responses[i] != expected)
+                fail($sformatf("E2: read of %s on clk_ctrl edge %0d answered %0b, expected %0b (window from edge %0d through %0d)",
+                               register_name(read_addresses[i]), read_edges[i], read_responses[i], expected,
+                               core_assert_edge - 1, core_release_edge));
+            position = window_position(read_edges[i]);
+            if (position >= 0 && read_addresses[i] == ADDRESS_RESULTS)
+                window_hits[2][position]++;
+        end
+
+        // The code pushed on the first edge out stays unless a CONTROL flush answered OKAY acted after it.
+        wait_cycles(4);
+        axi_read(ADDRESS_STATUS, value, response, lost);
+        if (value[3:2] != (flushed ? 2'd0 : 2'd1))
+            fail($sformatf("E2: STATUS shows %0d frame codes after the reset, expected %0d (CONTROL flush answered OKAY after the first edge out: %0b)",
+                           value[3:2], flushed ? 0 : 1, flushed));
+        if (closing_flush && !flushed)
+            closing_flushes_ignored++;
+    endtask
+
+    task automatic run_errors();
+        logic [1:0] response;
+        bit lost;
+        longint start;
+        int answers;
+        int cases;
+        longint running_start;
+        string hit_names [3] = '{"EVENTS write", "CONTROL write", "RESULTS read"};
+        string position_names [8] = '{"three edges before the entry edge", "two edges before the entry edge",
+                                      "one edge before the entry edge", "on the entry edge",
+                                      "one edge before the first edge out", "on the first edge out",
+                                      "one edge after the first edge out", "two edges after the first edge out"};
+
+        // give every register a value that a stray write would change
+        note("registers set: beats dropped, codes overflowed, a pass restarted, a frame without code, counters counted");
+        write_register(ADDRESS_THRESH, {16'b0, wide_thresholds()});
+        queue_garbage(6);
+        wait_stream_sent();
+        send_code(pool_code());
+        send_code(pool_code());
+        send_code(pool_code());
+        wait_cycles(6);
+        queue_pass(random_below(strip_count), 1'b1, 100);
+        queue_pass(random_below(strip_count), 1'b1);
+        queue_pass(0, 1'b0, 256, -1, '0, 1'b0, 1'b1);
+        queue_pass(random_below(strip_count), 1'b1);
+        queue_pass(0, 1'b0, 256, -1, '0, 1'b0, 1'b1);
+        wait_idle();
+        send_code(pool_code());
+        wait_cycles(8);
+        expect_model(events_model == 4'hF && code_queue.size() == 1 && write_synced, "every event raised and a code pending");
+        expect_model(count_rejected_subframes > 0 && count_reject_pixels > 0 && count_partial_pixels > 0, "counters all moved");
+        capture_registers();
+        note($sformatf("THRESH %08h STATUS %08h EVENTS %08h counters %0d %0d %0d %0d", known_values[1], known_values[3],
+                       known_values[4], known_values[5], known_values[6], known_values[7], known_values[8]));
+
+        // running column
+        running_start = cycle;
+        note($sformatf("table, core running: %0d mapped and %0d unmapped words from 0x24 to 0xFF", 9, $size(unmapped_words)));
+        sweep_table(1'b0);
+        note("E3: read-only registers written outside the window");
+        write_read_only(1'b0);
+        write_thresh_aliases();
+        write_acting();
+
+        // review cases with the core running
+        held_error_response();
+        read_behind_pending_read();
+        same_edge_answers();
+        check_registers_kept("registers after the running column", 1'b0);
+        expect_model(!core_reset_hold && core_release_edge < running_start, "core running through the column");
+
+        // in-reset column, with the core pin held low throughout
+        note("table, core in reset: the pin held low through every access");
+        wait_drive();
+        rst_core_n = 1'b0;
+        while (!core_reset_hold)
+            wait_cycles(1);
+        sweep_table(1'b1);
+        note("E3: read-only registers written in the window");
+        write_read_only(1'b1);
+        expect_model(core_reset_hold && core_seen_in_reset(last_aw_edge) && core_seen_in_reset(last_ar_edge),
+                     "every access of the column inside the window");
+        wait_drive();
+        rst_core_n = 1'b1;
+        wait_core_live();
+        wait_cycles(4);
+        for (int r = 3; r < 9; r++)
+            known_values[r] = '0;
+        check_registers_kept("core registers cleared by the reset, THRESH kept", 1'b0);
+
+        // E2
+        note("E2: EVENTS and CONTROL written and RESULTS read on every clk_ctrl edge around 32 core resets");
+        cases = 0;
+        for (int length = 4; length <= 5; length++)
+            for (int shift = 0; shift < 16; shift++) begin
+                window_case(shift, length);
+                cases = cases + 1;
+                if (cases % 8 == 0)
+                    note($sformatf("E2: %0d core resets done", cases));
+            end
+        foreach (window_hits[kind])
+            for (int position = 0; position < 8; position++)
+                expect_model(window_hits[kind][position] > 0,
+                             $sformatf("E2: %s completing %s", hit_names[kind], position_names[position]));
+        note($sformatf("E2: %0d resets with a CONTROL flush on the window's last edges left unacted", closing_flushes_ignored));
+        expect_model(closing_flushes_ignored > 0, "E2: CONTROL flush on the closing edge of the window");
+        note($sformatf("core register answers: %0d SLVERR, %0d OKAY on the clk_ctrl edge next to the SLVERR window",
+                       slverr_answers, okay_next_to_window));
+        expect_model(slverr_answers > 0 && okay_next_to_window > 0, "core register accesses on both sides of the window edges");
+        capture_registers();
+
+        // E8
+        note("E8: write of 0x24 in the first cycle after a control reset");
+        start = cycle;
+        fork
+            pulse_reset(1'b0, 1'b1, 0, 8);
+            begin
+                wait_ctrl_release(start);
+                answers = b_handshakes;
+                axi_write(8'h24, {16'b0, other_thresholds()}, 4'hF, response, lost, 0, 1'b1);
+            end
+        join
+        if (lost || response != SLVERR || b_handshakes != answers + 1)
+            fail($sformatf("E8: write of 0x24 after the control reset got %0d responses, last %0b, expected one SLVERR",
+                           b_handshakes - answers, response));
+        ctrl_drive_point();
+        axi_bready = 1'b1;
+        for (int i = 0; i < 6; i++) begin
+            ctrl_drive_point();
+            if (axi_bvalid)
+                fail($sformatf("E8: bvalid high %0d cycles after the response to 0x24", i + 1));
+        end
+        axi_bready = 1'b0;
+        if (b_handshakes != answers + 1)
+            fail($sformatf("E8: %0d responses to one write of 0x24, expected one", b_handshakes - answers));
+        known_values[1] = {16'b0, THRESH_RESET};
+        check_registers_kept("E8: registers after the control reset", 1'b0);
+    endtask
+
     // main
 
     initial begin : main
@@ -2695,6 +3625,7 @@ module ire_top_tb;
             "reset_ctrl":   run_resets(1'b0, 1'b1);
             "reset_both":   run_resets(1'b1, 1'b1);
             "registers":    run_registers();
+            "errors":       run_errors();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
