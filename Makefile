@@ -47,5 +47,4 @@ include flow/ire_top/top.mk
 include ci.mk
 include scripts/checks.mk
 include handoff.mk
-include eco/eco.mk
 -include signoff.mk

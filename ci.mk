@@ -25,7 +25,7 @@ define ci_step
 	fi
 endef
 
-CI_STEPS = model tile-function top-function eco-function eco-mutants tile-place tile-constraints tile-early tile-floorplan tile-fanout \
+CI_STEPS = model tile-function top-function tile-place tile-constraints tile-early tile-floorplan tile-fanout \
   top-synth top-early top-place top-floorplan
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
@@ -59,14 +59,6 @@ ci-tile-function:
 ci-top-function: | ci-tile-function
 	$(call ci_step,top-function,signoff run signoff/ire_top.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
 	  --out $(CI_OUT)/top_function)
-
-# Bench and mutants of release 1.1, on the patched copy of the sources
-ci-eco-function: | ci-top-function
-	$(call ci_step,eco-function,$(MAKE) --no-print-directory -f $(CI_MAKEFILE) eco-sources && \
-	  signoff run signoff/ire_top_eco.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_OUT)/eco_function)
-
-ci-eco-mutants: | ci-eco-function
-	$(call ci_step,eco-mutants,$(MAKE) --no-print-directory -f $(CI_MAKEFILE) eco-mutants)
 
 # Tile flow through placement
 # The stages run one at a time, since the stock flow's steps within a stage

@@ -3,7 +3,6 @@
 # make handoff writes the views of both levels into build/handoff from the
 # databases that sign-off read after the last ECO, and make handoff-check
 # reads them back. Neither builds anything: run make signoff first.
-# HANDOFF_RELEASE=1.0 takes release 1.0's top in place of release 1.1's.
 
 HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
@@ -28,15 +27,10 @@ sram_condition_typ = 1p20V_25C
 sram_condition_fast = 1p32V_m55C
 
 # Databases that sign-off reads, and its own runs
-# Release 1.1 changed only the top, as an ECO in the flow variant
-# axi_errors with a sign-off of its own.
-HANDOFF_RELEASE ?= 1.1
-handoff_top_variant_1.0 = fix
-handoff_top_variant_1.1 = axi_errors
 signoff_run_ire_tile = ire_tile
-signoff_run_ire_top = $(if $(filter 1.0,$(HANDOFF_RELEASE)),ire_top,ire_top_eco)
+signoff_run_ire_top = ire_top
 HANDOFF_TILE = $(HANDOFF_FROM)/ire_tile/results/ihp-sg13g2/ire_tile/base
-HANDOFF_TOP = $(HANDOFF_FROM)/ire_top/results/ihp-sg13g2/ire_top/$(handoff_top_variant_$(HANDOFF_RELEASE))
+HANDOFF_TOP = $(HANDOFF_FROM)/ire_top/results/ihp-sg13g2/ire_top/fix
 handoff_signoff = $(HANDOFF_FROM)/signoff/$(signoff_run_$(1))
 handoff_spef = $(call handoff_signoff,$(1))/parasitics/$(2)_$(condition_$(2)).spef
 handoff_timing = $(call handoff_signoff,$(1))/timing/$(2)/$(3)_$(condition_$(3))

@@ -1,22 +1,20 @@
 # Sign-off of every level
 #
 # make signoff rebuilds the tile and the top to GDS where their inputs have
-# changed, and the release 1.1 ECO on the top, runs the sign-off command on
-# each level and on the ECO in both modes, and then the project's own checks
-# on release 1.0 and on the ECO. Each verdict is written to build/signoff/NAME.verdict;
-# the target fails unless every level passes. SIGNOFF_FLAGS passes options to
+# changed, runs the sign-off command on each level in both modes, and then
+# the project's own checks. Each verdict is written to
+# build/signoff/NAME.verdict; the target fails unless every level passes. SIGNOFF_FLAGS passes options to
 # every sign-off run; make release records each level's figures and then
 # signs both off with the release bars (nothing may be open).
 
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_LEVELS = ire_tile ire_top ire_top_eco
+SIGNOFF_LEVELS = ire_tile ire_top
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-tile signoff-top signoff-verdicts
 
-signoff: signoff-tile signoff-top signoff-eco
+signoff: signoff-tile signoff-top
 	-$(MAKE) --no-print-directory -k checks
-	-$(MAKE) --no-print-directory -k checks-eco
 	@$(MAKE) --no-print-directory signoff-verdicts
 
 # Run one level's sign-off and keep its last line
@@ -47,21 +45,17 @@ signoff-verdicts:
 # run of its own, so this runs just the checks that give the recorded figures
 # (4 to 5 minutes for the tile), leaving out DRC and LVS.
 RECORD_CHECKS = bench,size,structure,placement,routing,power,slack,constrained,exceptions
-.PHONY: signoff-record-tile signoff-record-top signoff-record-eco release
+.PHONY: signoff-record-tile signoff-record-top release
 signoff-record-tile: $(BUILD)/ire_tile/stamp/finish $(BUILD)/ire_tile/stamp/abstract
 	signoff run signoff/ire_tile.toml --record --only $(RECORD_CHECKS) --out $(SIGNOFF_OUT)/record/ire_tile
 
 signoff-record-top: $(BUILD)/ire_top/stamp/fix
 	signoff run signoff/ire_top.toml --record --only $(RECORD_CHECKS) --out $(SIGNOFF_OUT)/record/ire_top
 
-signoff-record-eco: $(BUILD)/ire_top/stamp/eco_final $(BUILD)/eco/src/stamp
-	signoff run signoff/ire_top_eco.toml --record --only $(RECORD_CHECKS) --out $(SIGNOFF_OUT)/record/ire_top_eco
-
 # A release: both layouts built, their figures recorded, then both levels
 # signed off with the release bars and the own checks run
-release: $(BUILD)/ire_tile/stamp/finish $(BUILD)/ire_tile/stamp/abstract $(BUILD)/ire_top/stamp/fix \
-  $(BUILD)/ire_top/stamp/eco_final
-	$(MAKE) --no-print-directory signoff-record-tile signoff-record-top signoff-record-eco
+release: $(BUILD)/ire_tile/stamp/finish $(BUILD)/ire_tile/stamp/abstract $(BUILD)/ire_top/stamp/fix
+	$(MAKE) --no-print-directory signoff-record-tile signoff-record-top
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # Sign-off's netlist and parasitics of one level alone (a few minutes), so that
