@@ -1069,10 +1069,15 @@ bc93d6a                   a core register reads 0 while the core is in reset (a
 e8c273c                   three reset copies of the BIST read-back register of its
                           own (the trial top's global-route overflow in the north
                           pin channel, run r33)
+69636bf                   the SLVERR answers of release 1.1, until then an ECO
+                          patch; a code pushed on the edge where a flush lands
+                          kept as the only entry, and a ``bist_en`` seen during a
+                          BIST exit starting the next entry (interface rules that
+                          the top bench's new cases showed broken)
 ========================= ==========================================================
 
-The RTL is frozen again at commit e8c273c, the last commit that changed
-``rtl/``, and the release run is built from it. Its benches pass at both
-levels; the coverage of the release run's sign-off is in the README. From
+The RTL is frozen again at commit 69636bf, the last commit that changed
+``rtl/``, and release 1.2 is built from it. Its benches pass at both
+levels; the coverage of the release's sign-off is in the README. From
 here on a change to ``rtl/`` needs a reason from a report, a review finding
 or a failing test, and its commit message gives it.
