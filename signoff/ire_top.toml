@@ -116,3 +116,7 @@ fails = "bench:run/test=codes"
 [[fault]]
 patch = "tests/faults/exit_forgets_request.patch"
 fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/bist_ready_late.patch"
+fails = "bench:run/test=bist"

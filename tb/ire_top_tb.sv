@@ -956,7 +956,7 @@ module ire_top_tb;
             bist_phase = BIST_IDLE;
             bist_reentering = 1'b0;
         end
-        if (!core_reset_hold && dma_ready && bist_phase != BIST_IDLE && (bist_phase != BIST_ENTERING || k - 1 > bist_entry_edge))
+        if (!core_reset_hold && dma_ready && bist_phase != BIST_IDLE && (bist_phase != BIST_ENTERING || k - 1 >= bist_entry_edge))
             fail($sformatf("dma_ready high during BIST (bist_en seen %0d cycles ago, bist_ack %0b)", k - 1 - bist_entry_edge,
                            bist_ack));
         if (bist_phase == BIST_ENTERING && k - bist_entry_edge > 60)
