@@ -330,34 +330,15 @@ edge *n* + 3.
 Status
 ======
 
-Release 1.1 is the current release. Its top is run r38, the release 1.1
-ECO on release 1.0's top, and its tile is release 1.0's (run t16, rebuilt
-identically as run t18). Both release 1.0 levels are signed off with the
-release bars (tile run t16, top run r35, rebuilt identically as runs r36
-and r37), and so is the ECO's configuration on run r38. Every own check
-passes on both tops, flat timing across the levels included (setup
-+0.073 ns at slow, hold +0.068 ns at fast, the same on both). Figures named
-above come from the runs given with them; those of run t14 describe the
-tile before the CORDIC copies and are given where no newer measurement
-exists. Figures at the typical corner rest on the SRAM's typical-only view
-and are estimates.
+Release 1.2 is the current release. Its top is run r39, built from the RTL
+that carries the two mended interface rules and release 1.1's SLVERR
+answers, and its tile is release 1.0's (run t16, rebuilt identically as run
+t19). Both levels are signed off with the release bars, and every own check
+passes on them, flat timing across the levels included. Figures named above
+come from the runs given with them; those of run t14 describe the tile
+before the CORDIC copies and are given where no newer measurement exists.
+Figures at the typical corner rest on the SRAM's typical-only view and are
+estimates.
 
-Release 1.1 changed only the top's register port, as an ECO of 37 cells at
-the north end of the east strip, so every figure above that describes the
-top's ports, clocks, timing views and power holds for both releases except
-where it says otherwise.
-
-Release 1.1 changed these hand-off views of the top: its GDS, netlists,
-SPEF, Liberty at each corner, standalone SDC and the clock reference. Its
-LEF and every view of the tile are release 1.0's, byte for byte. The
-clock references moved by at most 2.5 ps, since the rerouted wires load the
-trees a little differently (the table above gives release 1.0's). Of the
-1,972 timing tables of the top's slow Liberty, 509 moved, 112 of them by
-more than 5 ps, all on the AXI4-Lite port and ``scan_in[39]``, whose
-registers sit next to the new cells. The largest change is 0.45 ns, on the
-setup constraint of ``axi_araddr[2]``, whose path into ``axi_rresp`` now
-runs through the new decode. At fast the largest is 0.19 ns (74 tables
-over 5 ps). Every other table moved by less than 5 ps. ``make handoff``
-writes the release 1.1 views (run r38) and ``make handoff-check`` passed on
-them; ``HANDOFF_RELEASE=1.0`` writes release 1.0's from the late ECO's
-database.
+Release 1.2 changes every hand-off view of the top, since its top is a new
+layout. The tile's views are release 1.0's.

@@ -12,38 +12,6 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 set ::ire_port_pins [ire_port_clock_pins]
 ire_extract 6_fix_before
 
-# Pass the finished top through when it meets sign-off's limits
-# These figures are sign-off's, but for the port registers: sign-off times
-# them without the late derate and from a mean 0.064 to 0.076 ns lower
-# (top runs r30 and r32), so its 0.5 ns stands at about 0.44 ns here.
-set routing_report [file join [file dirname $::env(REPORTS_DIR)] base 5_eco_drc.rpt]
-if { ![file exists $routing_report] } {
-  set routing_report [file join [file dirname $::env(REPORTS_DIR)] base 5_route_drc.rpt]
-}
-if { ![file exists $routing_report] } {
-  utl::error FLW 43 "No routing report of the finished top: its routing is unknown."
-}
-lassign [ire_port_spread] mean earliest latest
-set misses {}
-foreach {miss failed} [list \
-  setup [expr {[sta::worst_slack_cmd max] < 0}] \
-  hold [expr {[sta::worst_slack_cmd min] < 0}] \
-  slew [expr {[sta::max_slew_violation_count] > 0}] \
-  capacitance [expr {[sta::max_capacitance_violation_count] > 0}] \
-  "port registers" [expr {$latest > 0.44}] \
-  routing [expr {[file size $routing_report] > 0}]] {
-  if { $failed } {
-    lappend misses $miss
-  }
-}
-if { $misses == {} } {
-  puts "ECO: the finished top meets setup, hold, slew, capacitance and port-register skew, and its routing is clean:\
-    written through unchanged"
-  file copy -force $::env(RESULTS_DIR)/6_0_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
-  exit
-}
-puts "ECO: the finished top misses [join $misses {, }]: mended and routed again"
-
 # Margins against what the whole routing moves: sign-off's figures of run
 # r32 against this stage's after its edits on run r30's finished top
 set port_limit 0.37
@@ -107,6 +75,41 @@ proc fix_hold_cells_to_pins { suffix } {
 }
 
 set heavy_outputs [fix_heavy_sram_outputs 1.2]
+
+# Pass the finished top through when it meets sign-off's limits
+# These figures are sign-off's, but for the port registers: sign-off times
+# them without the late derate and from a mean 0.064 to 0.076 ns lower
+# (top runs r30 and r32), so its 0.5 ns stands at about 0.44 ns here. An
+# SRAM output must also meet its limit on wires 20% heavier: sign-off read
+# 64.65 fF against 64 on an output that passed here (top run r39).
+set routing_report [file join [file dirname $::env(REPORTS_DIR)] base 5_eco_drc.rpt]
+if { ![file exists $routing_report] } {
+  set routing_report [file join [file dirname $::env(REPORTS_DIR)] base 5_route_drc.rpt]
+}
+if { ![file exists $routing_report] } {
+  utl::error FLW 43 "No routing report of the finished top: its routing is unknown."
+}
+lassign [ire_port_spread] mean earliest latest
+set misses {}
+foreach {miss failed} [list \
+  setup [expr {[sta::worst_slack_cmd max] < 0}] \
+  hold [expr {[sta::worst_slack_cmd min] < 0}] \
+  slew [expr {[sta::max_slew_violation_count] > 0}] \
+  capacitance [expr {[sta::max_capacitance_violation_count] > 0}] \
+  "port registers" [expr {$latest > 0.44}] \
+  routing [expr {[file size $routing_report] > 0}] \
+  "SRAM outputs" [expr {$heavy_outputs != {}}]] {
+  if { $failed } {
+    lappend misses $miss
+  }
+}
+if { $misses == {} } {
+  puts "ECO: the finished top meets setup, hold, slew, capacitance with the SRAM outputs' margin and port-register skew,\
+    and its routing is clean: written through unchanged"
+  file copy -force $::env(RESULTS_DIR)/6_0_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+puts "ECO: the finished top misses [join $misses {, }]: mended and routed again"
 
 # Note each cell's master and each net, then open the layout for edits
 ire_open_edits before

@@ -312,13 +312,10 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-test, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, `signoff run --only
-lock,design,bench,mutants` on the release 1.1 configuration with its
-patched sources and `eco/mutants.sh`, the tile flow through placement with
-its constraint and floorplan checks, the fanout check, and `signoff run
---early` on the placed tile and the synthesized top, and the top's
-floorplan and placement with their check. It took 19 minutes at d0cf938,
-beside a top build.
+lock,design,bench,coverage,mutants` at both levels, the tile flow through
+placement with its constraint and floorplan checks, the fanout check, and
+`signoff run --early` on the placed tile and the synthesized top, and the
+top's floorplan and placement with their check. It took @@CITIME@@.
 
 | Command | Result |
 |---|---|
@@ -330,10 +327,7 @@ beside a top build.
 | `make top-abstract` | writes the top's LEF and Liberty views from the late ECO's database, into the flow variant `fix` |
 | `make checks`, `make check-faults` | runs the project's own checks (fanout, four-state, scan shift, clock latency, floorplan, flat timing, reset-arc timing), and shows each failing on a broken input |
 | `make handoff`, `make handoff-check` | writes the integration views of both levels into `build/handoff`, and reads them back |
-| `make signoff` | rebuilds both levels where their inputs changed and the release 1.1 ECO, runs `signoff run` on each level and on the ECO, and the project's own checks on release 1.0 and on the ECO |
-| `make eco-sources`, `eco-synth`, `eco` | applies the release 1.1 patches to a copy of the sources, synthesizes them, and makes the ECO on the signed-off top (flow variant `axi_errors`) |
-| `make checks-eco`, `make eco-mutants` | runs the own checks on the ECO's database, and the mutants of the new decode |
-| `make signoff-record-eco`, `make signoff-parasitics-eco` | records the ECO's figures, and writes its netlist and SPEF for the own checks |
+| `make signoff` | rebuilds both levels where their inputs changed, runs `signoff run` on each level, and the project's own checks |
 | `make signoff-record-tile`, `make signoff-record-top` | records a level's main figures in `runs/signoff.csv`, from the checks that give them (sign-off takes `--record` only in a run of its own) |
 | `make release` | records both levels' figures, then `make signoff SIGNOFF_FLAGS=--release`: sign-off with the release bars at both levels and the own checks |
 | `make signoff-parasitics-ire_tile`, `-ire_top` | writes sign-off's netlist and SPEF of a level alone, for the own checks that read them |
@@ -354,7 +348,7 @@ hashes as well.
 | `tb/`, `tests/` | the two testbenches, their vectors, and broken inputs for the own checks |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the flow library and each level's setup, floorplan, pins, grid, scan and clock scripts |
-| `eco/` | release 1.1: the RTL and bench patches, the mutants of the new decode, and the ECO's scripts |
+| `eco/` | release 1.1's ECO (patches, mutants and scripts), outside the build; it runs at commit cec35f3 (`v1.1`) |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, and pictures |
