@@ -76,6 +76,33 @@ proc fix_hold_cells_to_pins { suffix } {
 
 set heavy_outputs [fix_heavy_sram_outputs 1.2]
 
+# Register clock pins near the clock slew limit (K)
+# Sign-off holds them to 150 ps at the typical corner. A reset copy hung on
+# a tree net 950 um from its buffer read 164 ps there (top run r39), and
+# this stage sees only the slow and fast corners, whose slew is the higher,
+# so a pin is judged against 0.15 ns at slow.
+proc fix_slow_clock_pins { limit } {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]] &&
+           [get_property [get_pins [$iterm getName]] slew_max] >= $limit } {
+        lappend loads $iterm
+      }
+    }
+    if { $loads != {} } {
+      lappend groups [list $net $loads]
+    }
+  }
+  return $groups
+}
+set slow_clock_groups [fix_slow_clock_pins 0.15]
+
 # Pass the finished top through when it meets sign-off's limits
 # These figures are sign-off's, but for the port registers: sign-off times
 # them without the late derate and from a mean 0.064 to 0.076 ns lower
@@ -98,14 +125,15 @@ foreach {miss failed} [list \
   capacitance [expr {[sta::max_capacitance_violation_count] > 0}] \
   "port registers" [expr {$latest > 0.44}] \
   routing [expr {[file size $routing_report] > 0}] \
-  "SRAM outputs" [expr {$heavy_outputs != {}}]] {
+  "SRAM outputs" [expr {$heavy_outputs != {}}] \
+  "clock slew" [expr {$slow_clock_groups != {}}]] {
   if { $failed } {
     lappend misses $miss
   }
 }
 if { $misses == {} } {
-  puts "ECO: the finished top meets setup, hold, slew, capacitance with the SRAM outputs' margin and port-register skew,\
-    and its routing is clean: written through unchanged"
+  puts "ECO: the finished top meets setup, hold, slew, clock slew, capacitance with the SRAM outputs' margin and\
+    port-register skew, and its routing is clean: written through unchanged"
   file copy -force $::env(RESULTS_DIR)/6_0_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
   exit
 }
@@ -124,6 +152,23 @@ foreach iterm $heavy_outputs {
   puts "ECO: $pin_name buffered at its pin"
 }
 puts "ECO: [llength $heavy_outputs] SRAM outputs buffered at their pins"
+ire_new_net_loads
+
+# Buffer the slow clock pins at their registers (K)
+foreach group $slow_clock_groups {
+  lassign $group net loads
+  set sx 0
+  set sy 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_fix_clock
+  ire_buffer_loads $net $loads sg13g2_buf_8 $name [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]
+  puts "ECO: [llength $loads] registers of [$net getName] buffered for their clock slew"
+}
+puts "ECO: [llength $slow_clock_groups] clock nets buffered at their slow registers"
 ire_new_net_loads
 
 # Feed late port-register groups from higher up (P)
