@@ -49,7 +49,8 @@ edges, VDD and VSS on the TopMetal1 straps, and obstructions over the whole
 die on Metal1 to TopMetal1. Neither view uses TopMetal2.
 
 The netlist is sign-off's export, which names nets as its parasitics do and
-holds the 967 antenna diodes that the flow's ``6_final.v`` leaves out. Read
+holds the 1,010 antenna diodes that the flow's ``6_final.v`` leaves out
+(run r40). Read
 the SPEF with the Verilog netlist as it is. Every loaded net is then
 annotated.
 
@@ -71,20 +72,21 @@ sign-off used.
 ======== ====== ======== ========= ======== ================================================ ====== ======
 Level    Corner Clock    Registers Mean, ns Reference register                               Early  Late
 ======== ====== ======== ========= ======== ================================================ ====== ======
-ire_top  slow   clk_core      2658 2.7973   ``u_collector/g_entry[23].stored[40]$_DFF_P_``   2.6577 2.9374
-ire_top  slow   clk_ctrl        68 3.2255   ``u_regs/axi_rdata[6]$_SDFF_PP0_``               3.1274 3.4566
-ire_top  fast   clk_core      2658 1.1867   ``u_collector/pick[46]$_SDFF_PN0_``              1.1280 1.2468
-ire_top  fast   clk_ctrl        68 1.3895   ``u_regs/axi_rdata[6]$_SDFF_PP0_``               1.3473 1.4892
+ire_top  slow   clk_core      2658 2.9140   ``u_bank2/din[2]$_DFF_P_``                       2.7599 3.0504
+ire_top  slow   clk_ctrl        68 3.2052   ``u_regs/axi_rdata[13]$_SDFF_PP0_``              3.1134 3.4412
+ire_top  fast   clk_core      2658 1.2374   ``u_dma_in/write_thr_full[4]$_DFF_P_``           1.1755 1.2993
+ire_top  fast   clk_ctrl        68 1.3789   ``u_regs/axi_rdata[13]$_SDFF_PP0_``              1.3383 1.4792
 ire_tile slow   clk_core      2736 1.7609   ``u_refit/stored_carry_i[9]$_DFF_P_``            1.6728 1.8489
 ire_tile fast   clk_core      2736 0.7471   ``u_cordic/product_carry[25]$_DFF_P_``           0.7098 0.7845
 ======== ====== ======== ========= ======== ================================================ ====== ======
 
-The figures are those of top run r35 and tile run t16. The top's figures at
+The figures are those of top run r40 and tile run t16 (rebuilt identically
+as run t19). The top's figures at
 the typical corner, in ``clock_reference.txt``, rest on the SRAM's typical
 view and are estimates. For example, the DMA link's 3.00 ns input budget becomes
-``set_input_delay -clock clk_core -max 5.9374`` at slow, and the result
+``set_input_delay -clock clk_core -max 6.0504`` at slow, and the result
 link's 2.70 ns output budget becomes ``set_output_delay -clock clk_core
--max -0.2374`` (run r35). The hand-off SDC has not been timed with the top's
+-max -0.3504`` (run r40). The hand-off SDC has not been timed with the top's
 netlist and SPEF against sign-off on the release runs. Its read-back is the
 Liberty comparison below.
 
@@ -119,8 +121,8 @@ Rebuilding and checking
     make handoff-check
 
 ``HANDOFF_FROM`` names another build folder to take the views from, and
-``build/handoff_work/`` keeps each step's log. On runs r35 and t16, the
-commands above took about 2 min 40 s for ``make handoff`` and 45 s for
+``build/handoff_work/`` keeps each step's log. On runs r40 and t19, the
+commands above took about 3 min for ``make handoff`` and 35 s for
 ``make handoff-check``, and every read-back check passed. ``make
 handoff-check-faults`` shows each check and each guard of ``make handoff``
 failing on a broken view.
@@ -150,12 +152,12 @@ sign-off met setup, the path inside the block is shorter than *P* - *D* +
 *C*. An input may come out lower without limit, because sign-off records only
 the worst path of each endpoint. An input whose worst path ends where
 another path is worse is therefore listed with a better slack, or not at
-all. On run r35 the inputs'
-``-max`` slack in the view lay from 1.601 ns below to 0.345 ns above
-sign-off's at slow and from 0.533 ns below to 0.156 ns above at fast, each
+all. On run r40 the inputs'
+``-max`` slack in the view lay from 0.986 ns below to 0.355 ns above
+sign-off's at slow and from 0.380 ns below to 0.121 ns above at fast, each
 within its bound. The reset inputs are
 skipped, because their ``set_max_delay -ignore_clock_latency`` has no
-counterpart in the view. On run r35 the outputs agreed within 0.048 ns at
+counterpart in the view. On run r40 the outputs agreed within 0.052 ns at
 slow and 0.034 ns at fast.
 
 The views are of the function mode only. Scan shift runs from the tester at
@@ -203,18 +205,19 @@ The port budgets count from the clock reference: the arrival at the
 register nearest the mean clock arrival of the top's own registers (the
 table under "Constraints" above). Clock the neighbors' registers that talk
 to the block at that insertion delay, measured from the block's clock pin,
-and the budgets hold as written. On run r35 the reference was 2.798 ns at
-slow and 1.187 ns at fast for ``clk_core``, and 3.292 ns and 1.418 ns for
-``clk_ctrl`` (the register's own arrival; the means were 3.226 and
-1.390 ns).
+and the budgets hold as written. On run r40 the reference was 2.905 ns at
+slow and 1.237 ns at fast for ``clk_core``, and 3.277 ns and 1.409 ns for
+``clk_ctrl`` (the register's own arrival; the means were 3.205 and
+1.379 ns).
 
 At the slow corner the insertion delay from the ``clk_core`` pin is at most
-4.6 ns to any flop or SRAM, tiles included. On run r35 with tile run t16 it
-was 2.67 to 3.37 ns at the top's registers, 2.58 to 2.69 ns at the SRAMs
-and up to 3.74 ns inside the tiles, and 3.13 to 3.50 ns for ``clk_ctrl``
+4.6 ns to any flop or SRAM, tiles included. On run r40 with tile run t19 it
+was 2.72 to 3.53 ns at the top's registers, 2.79 to 2.83 ns at the SRAMs
+and up to 3.76 ns inside the tiles, their own trees included, and 3.10 to
+3.47 ns for ``clk_ctrl``
 (``scripts/clock_latency.tcl``). Inside the tile it is 1.61 to 2.04 ns from
 its own clock pin, with 0.43 ns of skew. The skew of the top's port
-registers is 0.364 ns at sign-off, within its 0.5 ns.
+registers is 0.444 ns at sign-off, within its 0.5 ns.
 
 Resets
 ======
@@ -254,7 +257,7 @@ workload). A pixel's result leaves its tile 29 cycles after the SRAM read of
 its last subframe, equal for every pixel. No data flop drives more than 20
 loads: the project's fanout check counts loads through buffers and
 inverters, scan inputs included, on each level's final netlist. The largest
-is 19 at both levels (``stage[12]`` in the tile, run t16; the top, run r35).
+is 19 at both levels (``stage[12]`` in the tile, run t16; the top, run r40).
 
 Power
 =====
@@ -269,18 +272,17 @@ signal routes off the crossings that you use for supply.
 The specification's static IR-drop limit of 3% per rail is shared out
 between the levels, 1.5% inside the tile and 1.5% in the top, measured from
 the TopMetal2 crossings. The drop in the chip's own grid up to those
-crossings is not part of the block's 3%. On run r35 the top dropped 0.08%
-on VDD and 0.07% on VSS at 144.9 mW in the workload, and the tile (run t16)
-0.07% on each rail at 24.3 mW.
+crossings is not part of the block's 3%. On run r40 the top dropped 0.075%
+(0.90 mV) at 145.1 mW in the workload, and the tile (run t16) 0.07% on each
+rail at 24.3 mW.
 
-Budget the block at 144.9 mW at the workload (runs r35 and t16, the same
-in the rebuild runs r37 and t18). That figure is the whole block. Sign-off
+Budget the block at 145.1 mW at the workload (runs r40 and t19). That
+figure is the whole block. Sign-off
 times the top's power on the top's workload and adds each tile at the
 24.26 mW of the tile's own sign-off, whose workload streams a pixel every
 eight cycles into the tile, as the top's workload does into each of its
 four. Of the total, the four tiles take 97.0 mW, the eight SRAMs 21.5 mW
-(2.69 mW each) and the top's own cells 26.3 mW. Release 1.1 adds 37 cells
-to the top and changes none of these figures by more than 0.01 mW.
+(2.69 mW each) and the top's own cells 26.5 mW.
 
 Test
 ====
@@ -296,10 +298,11 @@ enable low and lets the reset pins drive the resets directly. Change
 says.
 
 In the capture, ``test_mode`` holds every SRAM enable low, so the SRAMs'
-read data is never driven and 141 captured bits come out unknown in the
-scan check's simulation (``scripts/scan_shift.tcl`` on run r37, which lists
-them in ``unknown_captures.txt``). They are the flops that take SRAM read
-data in one cycle:
+read data is never driven and 209 captured bits come out unknown in the
+scan check's simulation (``scripts/scan_shift.tcl`` on run r40, which lists
+them in ``unknown_captures.txt``). They are flops that take SRAM read data
+in one cycle, and which of them come out unknown differs from one layout to
+the next:
 
 .. list-table::
    :header-rows: 1
@@ -308,14 +311,15 @@ data in one cycle:
    * - Flops
      - Chains
      - Bits
-   * - ``sample_a[25:0]`` and ``sample_b[25:0]`` of ``u_tile0`` and
-       ``u_tile2``
-     - each tile's chain 7 (``scan_out[7]``, ``scan_out[23]``)
-     - 104
-   * - ``bist_dout[10:0]`` of ``u_bank0``, ``[15:11]`` of ``u_bank1``,
-       ``[31:22]`` of ``u_bank2``, ``[21:11]`` of ``u_bank3``
+   * - ``sample_a[25:0]`` and ``sample_b[25:0]`` of ``u_tile0``,
+       ``u_tile2`` and ``u_tile3``
+     - each tile's chain 7 (``scan_out[7]``, ``scan_out[23]``,
+       ``scan_out[31]``)
+     - 156
+   * - ``bist_dout[31:22]`` of ``u_bank0``, ``[10:0]`` of ``u_bank1``,
+       ``[31:11]`` of ``u_bank2``, ``[10:0]`` of ``u_bank3``
      - top chains ``scan_out[34]`` and ``scan_out[35]``
-     - 37
+     - 53
 
 Give your ATPG tool the SRAMs as black boxes whose outputs are X in the
 capture (or as RAM models that are never enabled), so that it masks these

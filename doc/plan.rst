@@ -945,7 +945,7 @@ runs every one of them again on the synthesized netlist and on the final
 netlist of the signed-off layout, from three random starts and from all
 ones, at each level. So every run named here also runs on the final
 netlists of both levels: in the release run's sign-off, 22 of 22 items at
-the tile (run t16) and 24 of 24 at the top (run r35).
+the tile (runs t16 and t19) and 24 of 24 at the top (runs r35 and r40).
 
 =========================================== ============================================================
 Requirement                                 Run and what it checks

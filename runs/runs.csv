@@ -53,3 +53,6 @@ r36,"0ac0e01 (v1.0, rebuilt from an empty build folder on a new machine)",ire_to
 t18,"5f7c86f (stage inputs of v1.0, rebuilt from an empty build folder on a new machine)",ire_tile,"SIGNOFF PASS",+0.235 at sign-off,0 at sign-off,+0.105 at sign-off (fast),0,0,"38,774 at synthesis; 38,222 placed",1239.36 x 665.28 um (fixed) at 58.5% at placement and 62.5% final,tile_t18_rebuild.rst
 r37,"5f7c86f (stage inputs of v1.0, rebuilt from an empty build folder on a new machine)",ire_top,"SIGNOFF PASS",+0.073 (late ECO),0,+0.068 (late ECO),0,0,"7,784 at synthesis; 19,480 placed",2897.28 x 1772.82 um (1.63:1),top_r37_rebuild.rst
 r38,"c786688 (release 1.1 ECO on run r37)",ire_top,"SIGNOFF PASS with --release (ECO configuration)",+0.073 at sign-off,0 at sign-off,+0.068 at sign-off (fast),0,0,"7,749 at synthesis; 19,516 placed (37 added, 5 removed, 0 moved)",2897.28 x 1772.82 um (1.63:1),top_r38_eco.rst
+t19,"cec35f3 (no tile input changed since v1.0, rebuilt from an empty build folder on a new machine)",ire_tile,"SIGNOFF PASS with --release",+0.235 at sign-off,0 at sign-off,+0.105 at sign-off (fast),0,0,"38,774 at synthesis; 38,222 placed",1239.36 x 665.28 um (fixed) at 58.5% at placement and 62.5% final,tile_t19_rebuild.rst
+r39,"82e7560 (release 1.2 RTL, from an empty build folder)",ire_top,"late ECO passed through; sign-off FAIL (SRAM output 64.65 fF, clock pin 164 ps at typ, fault patch missing)",+0.041 at sign-off,0 at sign-off,+0.044 at sign-off (fast),0,0,"7,741 at synthesis",2897.28 x 1772.82 um (1.63:1),top_r39_release.rst
+r40,"ad63bdb (release 1.2; run r39's late ECO again)",ire_top,"SIGNOFF PASS with --release",+0.016 at sign-off,0 at sign-off,+0.020 at sign-off (fast),0,0,"7,741 at synthesis; 19,499 placed",2897.28 x 1772.82 um (1.63:1),top_r39_release.rst

@@ -13,19 +13,19 @@ ire_tile,synth_cells,38774
 ire_tile,timed_endpoints,11130
 ire_tile,wire_length_um,1.51792e+06
 ire_top,bench_results_per_kcycle,500
-ire_top,cell_area_um2,396544
+ire_top,cell_area_um2,397488
 ire_top,core_area_um2,5.09751e+06
 ire_top,die_area_um2,5.13636e+06
-ire_top,excepted_endpoints,10
+ire_top,excepted_endpoints,8
 ire_top,exceptions,6
-ire_top,hold_slack_ns,0.067544
+ire_top,hold_slack_ns,0.01973
 ire_top,max_delays_ns,7.5
 ire_top,period_ns,7.5
-ire_top,power_mw,144.859
-ire_top,setup_slack_ns,0.073135
-ire_top,synth_cells,7784
-ire_top,timed_endpoints,13113
-ire_top,wire_length_um,2.95861e+06
+ire_top,power_mw,145.052
+ire_top,setup_slack_ns,0.016135
+ire_top,synth_cells,7741
+ire_top,timed_endpoints,13112
+ire_top,wire_length_um,2.90874e+06
 ire_top-eco,bench_results_per_kcycle,500
 ire_top-eco,cell_area_um2,396838
 ire_top-eco,core_area_um2,5.09751e+06
