@@ -166,9 +166,14 @@ Open:
   stuck at 1) survives, since it only opens a clock gate where its register
   holds; an RTL assertion and a planted fault catch it in the bench, but the
   mutant check reads the RTL without assertions.
+- The top's margins at sign-off are thin (setup +0.016 ns, hold +0.020 ns on
+  run r40), and sign-off reads setup 0.146 ns and hold 0.062 ns below the
+  late ECO's own figures on that top, so the late ECO's margins leave little
+  room on a new layout.
 - In the scan capture, 209 captured bits are unknown in simulation
-  (SRAM read data that test mode never drives): the integration notes list
-  them and tell ATPG to mask them; they are reported, not judged.
+  (SRAM read data that test mode never drives; run r40, against 141 on run
+  r37, so the set changes with the layout): the integration notes list them
+  and tell ATPG to mask them; they are reported, not judged.
 - The clock latency check reads sign-off's SPEF onto the flow's database,
   whose names differ on 231 data nets of the tile; every clock net is
   annotated, and the check fails if one is not.
